@@ -1,0 +1,291 @@
+Specification
+=============
+
+Zebulonite-RTR is the readout router of the vertex-detector concentrator chip, in IHP SG13G2. It takes sixteen pixel
+front-end uplinks, descrambles each word, filters packets against a time-bin window, queues them by output stream in
+sixteen two-port SRAMs, merges them oldest time bin first and packs them into fixed frames for four output serializers.
+An 8-bit downlink configures it. What is visible at the ports and registers is defined in the interface page. This page
+describes how the block is built and derives its main sizes and margins.
+
+Levels
+------
+
+=================  ===============  =========  ===============  ===============================================
+Level              Module           Instances  Planned size     Contents
+=================  ===============  =========  ===============  ===============================================
+Link partition     ``zrtr_link``    4          15,000 cells     four uplinks, four SRAMs and their queues,
+                                                                prefetch, four stream merges
+Top                ``zrtr_top``     1          13,000 cells     global merge and crossbar, four formatters,
+                                                                time-bin counter, configuration, status
+                                                                counters, clock root and reset control
+=================  ===============  =========  ===============  ===============================================
+
+The partition is hardened once and placed four times, all in R0. Partition ``k`` (instance ``u_link<k>``) serves
+links ``4k`` to ``4k+3``. Its sizing parameter is ``PREFETCH_DEPTH``, the prefetch entries for each link and stream
+(2 to 6, 4 as built), set in the package ``zrtr_pkg``.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+Every signal that crosses the partition edge is launched and captured by the same clock on both sides.
+
+================  =====  =====  ============  ==========================================================
+Port              Dir    Width  Clock         Function
+================  =====  =====  ============  ==========================================================
+``clk_core``      in     1                    core clock from the top's gate
+``clk_link``      in     1                    link clock from the top's gate
+``clk_bin``       in     1                    bin clock from the top's gate
+``rst_n``         in     1      ``clk_core``  datapath reset, active low
+``up_data``       in     128    ``clk_link``  local link ``l`` on bits ``32l+31:32l``
+``up_marker``     in     8      ``clk_link``  local link ``l`` on bits ``2l+1:2l``
+``cand_packet``   out    128    ``clk_core``  candidate of stream ``s`` on bits ``32s+31:32s``, stored form
+``cand_valid``    out    4      ``clk_core``  candidate present, one bit per stream
+``cand_pop``      in     4      ``clk_core``  the top takes the candidate in this cycle
+``time_bin``      in     10     ``clk_bin``   the top's bin counter
+``window_min``    in     8      ``clk_bin``   next value of the top's register
+``window_max``    in     8      ``clk_bin``   next value of the top's register
+``link_enable``   in     4      ``clk_bin``   next value of the top's register, local links
+``stat_event``    out    16     ``clk_link``  one-cycle pulses, bit ``4l+k`` for local link ``l`` and
+                                              event ``k`` (0 accepted, 1 window drop, 2 full drop,
+                                              3 marker error)
+``scan_in``       in     4      ``clk_scan``  chain inputs
+``scan_out``      out    4      ``clk_scan``  chain outputs, tied low in the RTL until insertion
+``scan_enable``   in     1                    shift enable
+``test_mode``     in     1                    test mode
+================  =====  =====  ============  ==========================================================
+
+A stored packet keeps bits 9:2 of its 10-bit bin in bits 31:24, and the address, hit map and charge below. The two low
+bin bits equal the stream number.
+
+Clocking
+--------
+
+================  ==========================  ===========  ==================================================
+Clock             Source                      Period (ns)  Domain
+================  ==========================  ===========  ==================================================
+``clk_core``      port ``clk_core``           7.1429       SRAM reads, prefetch, merges, frame packing,
+                                                           phase counter, reset control
+``clk_link``      gate, every second cycle    14.2858      uplinks, descrambler, window, SRAM writes,
+                                                           frame words, status counters, reply queue
+``clk_bin``       gate, every fourth cycle    28.5715      time-bin counter, downlink, configuration
+``clk_scan``      port ``clk_scan``           40           shift mode only
+================  ==========================  ===========  ==================================================
+
+The root mux (``zrtr_clock_mux``) beside the ``clk_core`` pin selects ``clk_scan`` when ``test_mode`` is high. It feeds
+three equal clock gates (``zrtr_clock_gate``, each an ``sg13g2_slgcp_1``) placed side by side at the clock centre. The
+``clk_core`` gate is always enabled. A 2-bit phase counter on ``clk_core`` enables the ``clk_link`` gate when its value
+is 1 or 3, and the ``clk_bin`` gate when it is 3. The gate latches its enable while the clock is low, so each divided
+clock passes the high phase of ``clk_core`` that follows, and rises with the edges at which the counter becomes 0 or 2
+(``clk_link``) or 0 (``clk_bin``). ``clk_link`` is therefore high 25% of its period (``-edges {1 2 5}``) and
+``clk_bin`` 12.5% (``-edges {1 2 9}``). All three clocks pass through one cell type at one place, so they track the
+root across corners. ``scan_enable`` opens all three gates through their test enable.
+
+Paths across a ratio are ordinary synchronous paths, timed at one core period from the nearer edge. No path between
+functional clocks carries an exception. A value that crosses from ``clk_link`` or ``clk_bin`` into ``clk_core`` is
+held for the whole slower period, and one that crosses the other way is sampled on the next edge of the slower clock.
+
+Clock budget
+~~~~~~~~~~~~
+
+The insertion delay from the ``clk_core`` port to every flip-flop and SRAM clock pin must lie between 4.2 and 5.1 ns at
+the slow corner. The top pads its tree at the root so that the mean lands near 4.65 ns, which leaves 0.45 ns each side.
+Skew within each clock, and between ``clk_core`` and each divided clock at the flip-flops that talk across a ratio, is
+at most 0.7 ns. An SRAM clock pin may lead its read-data flip-flops by at most 0.3 ns.
+
+A partition is hardened with its three clocks starting at its pins, but in the top they reach those pins over
+separate branches. Every path between two of a partition's clocks is therefore closed with an extra 0.15 ns of
+uncertainty, setup and hold, on top of the specification's. It covers a difference of up to 0.1 ns between the
+arrivals at the three pins of one instance, which the top's tree must hold at all four instances, and 5% variation on
+about 1 ns of separate branch.
+
+Resets
+------
+
+Each reset pin enters a two-flip-flop synchronizer on ``clk_core`` (``zrtr_reset_sync``) whose flip-flops the pin
+clears directly, so that assertion reaches the synchronizer output at once and release takes two core edges. No other
+flip-flop sees a reset pin. The reset controller (``zrtr_reset_control``) drives two internal resets from flip-flops on
+``clk_core``:
+
+``dp_rst_n``
+  the datapath reset, asserted while any of the three synchronized resets is asserted;
+
+``cfg_rst_n``
+  the configuration reset, asserted while the synchronized ``rst_bin_n`` is asserted.
+
+Both change only at bin edges, so every clock sees them enter and leave on its own edges. While all three synchronized
+resets are asserted, the phase counter is held at 0, which stops ``clk_link`` and ``clk_bin``, and both internal resets
+are asserted at the next core edge without waiting for a bin edge. Every flip-flop behind them has an asynchronous
+clear, so it is cleared whether or not its own clock is running. In shift mode ``test_mode`` holds both internal resets
+inactive.
+
+The partition receives ``dp_rst_n`` as ``rst_n``. It registers it on ``clk_core`` at its edge and again on
+``clk_link``, each stage cleared at once by the previous one and released on its own clock. The second stage clears
+every flip-flop of the partition. After a release at bin edge ``E`` the partition's logic leaves reset at ``E+2``, and
+its port registers sample their first word at ``E+4``.
+
+The release and clear paths are timed as data: recovery and removal at every flip-flop, and the clear-to-output arcs of
+flip-flops in reset into the logic that keeps running, such as ``stat_event`` into the counters.
+
+A pin held low at 4 core edges keeps its synchronizer output low at no fewer than 6 consecutive core edges, which always
+include a bin edge. That is the minimum length. Every flip-flop is cleared directly by the internal reset, so no
+pipeline or handshake needs further edges to be cleared.
+
+Data path
+---------
+
+The word pipeline of one link, in core edges after the link edge ``E0`` from which the word is presented:
+
+=====  ============  ===========  ========================================================================
+Edge   Clock         Level        Stage
+=====  ============  ===========  ========================================================================
++2     ``clk_link``  partition    port register at the south pins
++4     ``clk_link``  partition    descrambler: the word and the two before it give the 58-bit history
++6     ``clk_link``  partition    classify: marker, enable, age, window, stream, 10-bit bin
++8     ``clk_link``  partition    SRAM write on port A, write pointer, ``stat_event``
++9     ``clk_core``  partition    read scheduler issues the read on port B
++10    ``clk_core``  partition    read-data register along the SRAM pins
++11    ``clk_core``  partition    prefetch entry in the merge band
++12    ``clk_core``  partition    stream-merge candidate register at the north pins
++13    ``clk_core``  top          global merge pops it into the formatter's packing register
++14    ``clk_link``  top          frame word presented (upper slot; +15 for a lower slot)
+=====  ============  ===========  ========================================================================
+
+The classify stage extends the 8-bit bin with the partition's copy of the bin counter ``now``:
+``bin = (now - age) mod 1024``. The partition registers the top's ``time_bin`` on ``clk_bin``, so during the classify
+stage its copy equals the bin in which the word was presented.
+
+Queues
+~~~~~~
+
+Each SRAM (``RM_IHPSG13_2P_256x32_c2_bm_bist`` behind ``zrtr_sram_2p``) holds the four stream queues of one link, at
+address ``{stream, index[5:0]}``. Port A writes on ``clk_link``, port B reads on ``clk_core``, and ``A_DLY`` and
+``B_DLY`` are tied to 1. Each queue has a 7-bit write pointer on ``clk_link`` and a 7-bit read pointer on ``clk_core``,
+and both sit beside the SRAM's pins with the comparisons, so no pointer crosses an SRAM row. A queue is full when the
+pointers differ by 64.
+
+A write at link edge ``L`` moves the write pointer at ``L``, so the reader sees the entry from ``L+1`` on. The read at
+core edge ``R`` moves the read pointer at ``R``, so the writer can reuse that slot at the next link edge after ``R`` at
+the earliest. The two ports therefore never meet on one address at one edge, and the SRAM needs no collision logic.
+
+Read scheduler and prefetch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each link and stream has a prefetch buffer of ``PREFETCH_DEPTH`` entries in the merge band. The scheduler beside each
+SRAM keeps a credit count for each stream: the free entries of the buffer less the reads in flight. In every core cycle
+it reads one packet for the stream whose queue is not empty and whose credit is highest, the lower stream on a tie. The
+read data is registered along the SRAM pins, travels up the east channel and is written into the buffer one cycle
+later. A pop is registered in the merge band and returns down the channel as a credit one cycle later. A popped entry
+is therefore refilled after four cycles: credit at +1, read at +2, read data at +3, entry at +4.
+
+Stream merge and pop loop
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each stream the partition keeps a candidate register: the oldest of the four buffers' heads, by age
+``(now - bin) mod 1024`` against the partition's ``now``, the lower link on a tie, together with its link number. In
+every cycle it computes the next candidate twice, as if the current one is popped (the popped link's second entry
+replaces its head) and as if it is not. The returning ``cand_pop`` only selects between the two, and advances the
+buffer of the candidate's link. A packet written into an empty buffer becomes a head one cycle after it is written.
+
+The top compares, for each stream, the four partitions' candidates by age against its own bin counter, the lower
+partition on a tie, raises ``cand_pop`` to the winner when the formatter has a slot in that cycle, and registers the
+winner. The loop, from a partition's candidate register through the top's compare and back to the same register, is
+one core cycle. The longest wire, from partition 0 or 3 to the middle of the top, is about 1.3 mm each way.
+
+Ages are exact to 1023 bins. A packet's age at a merge is at most ``window_max`` (255) plus the time to drain all its
+stream's queued and prefetched entries at 7/8, which is 16 links times (64 + 6) entries in 16 x 70 x 8/7 = 1280 core
+cycles, or 320 bins. The largest age, about 575 bins, is well inside the range.
+
+Formatter
+~~~~~~~~~
+
+A frame is 32 core cycles, and the frame sequencer counts them on ``clk_core`` from the configuration side, so frames
+continue through a datapath reset. With ``F`` the edge from which a header is presented, word ``w`` is presented from
+``F+2w``. Each stream's packing register takes one packet at every core edge ``F+c`` with ``c`` from 0 to 27: the
+lower half of word ``c/2+1`` when ``c`` is even and the upper half when it is odd. No packet is taken at ``c`` from 28
+to 31, while the trailer and the next header are presented. The frame word register on ``clk_link`` loads the packed
+word at ``F+2w``, and the slot mask and the CRC follow it on ``clk_link``.
+
+The header's reply slots come from the reply queue, which lies on ``clk_link`` because replies enter it at bin edges and
+leave it at header edges.
+
+Rates and latency
+~~~~~~~~~~~~~~~~~
+
+A frame carries 28 packets in 32 core cycles, exactly 7/8, so the global merge must pop in every slot cycle while a
+stream has packets. Each partition offers a new candidate right after a pop, so back-to-back pops work, and sixteen
+links' buffers feed each stream. Without contention a packet waits 13 core edges to be popped and 1 or 2 more to be
+presented, 14 or 15 in all. If it arrives while the trailer and header pass, it waits up to 4 more, which gives at most
+19 core cycles against the limit of 24.
+
+Configuration and counters
+--------------------------
+
+The downlink byte is registered on ``clk_bin`` at the west pins. The decoder assembles packets in the interface page's
+format, checks the CRC-8, and executes a packet at the bin edge after the one that sampled its last byte, so that the
+decision has a whole bin. The registers sit on ``clk_bin`` beside the decoder. The partitions' copies of
+``window_min``, ``window_max`` and ``link_enable`` are registered from the next value of the top's registers, so both
+change at the same edge.
+
+The 64 status counters are 16 bits, saturating, on ``clk_link``, and count ``stat_event`` pulses. A write that clears a
+counter and the capture of its previous value for the reply happen at the same link edge, which is the executing bin
+edge, and the counter is loaded there with that edge's own event.
+
+Floorplan
+---------
+
+The die is about 3,480 by 1,600 um, twice as wide as tall. The four partitions stand in a row along the south edge with
+40 um channels, each about 830 by 1,290 um. A strip about 15 um tall under them holds the top's uplink input buffers.
+The top's logic fills the band along the north edge. The exact outline follows from 54% starting utilization in the
+partitions, measured as standard-cell area over the core area left after the macros and their halos.
+
+Inside a partition the four SRAMs (702.83 by 136.97 um, pins on one long edge, Metal1 to Metal4 blocked) are placed
+flush west in two back-to-back pairs, with an east channel of about 120 um that carries everything that passes the SRAM
+rows on Metal2 and Metal4. About 200 signals cross each row: the write data of the links above it or the read data of
+those below (about 35 bits each), prefetch credits, the bin counter, the window settings and the counter events.
+
+=================================  ======  ==========================================================================
+Region (south to north)            Height  Contents
+=================================  ======  ==========================================================================
+front-end band                     190 um  port registers, descramblers, classify and write stages of all four links,
+                                           queue control of SRAM 0
+SRAM 0 (R0) and SRAM 1 (MX)        274 um  SRAM 0's pins face the front-end band
+interface band                     80 um   queue control and read-data registers of SRAMs 1 and 2
+SRAM 2 (R0) and SRAM 3 (MX)        274 um  SRAM 2's pins face the interface band
+merge band                         400 um  queue control and read-data registers of SRAM 3, prefetch buffers, stream
+                                           merges, candidate registers and the north pins
+=================================  ======  ==========================================================================
+
+The top's configuration decoder, counters and reset controller sit at the west end of the top band near their pins.
+The clock centre, bin counter, global merge and crossbar sit in the middle, between partitions 1 and 2, with the four
+formatters beside them and the frame pins grouped in the middle of the north edge, stream 0 to 3 from west to east.
+
+Power
+-----
+
+==========  =================  ==========================================  ============  ==============
+Level       Signals            Grid                                        Supply pins   IR drop share
+==========  =================  ==========================================  ============  ==============
+partition   Metal1 to Metal5   Metal5 and TopMetal1, Metal5 stripes        TopMetal1     2.0%
+                               across the SRAMs' Metal4 supply pins
+top         up to TopMetal1    TopMetal1 and TopMetal2, joined to the      TopMetal2     1.0%
+                               partitions' TopMetal1 from TopMetal2
+==========  =================  ==========================================  ============  ==============
+
+The drops of the two levels add, so the specification's 3% is shared as above.
+
+Test
+----
+
+Every flip-flop is a scan flip-flop. Each partition has four chains and the top four, about 1,000 flip-flops each,
+ordered by clock tree with a lockup latch wherever a chain passes from one tree to another. No chain ends on a
+synchronizer's first stage. Scan ports are declared in the RTL with their outputs tied low until insertion.
+
+Verification
+------------
+
+The reference model (``model/zrtr_model.py``) implements the interface page: scrambling and descrambling,
+classification, window and counters, frames and their CRC, the downlink decoder and replies. It generates the test
+cases in ``tests/cases`` with the results the testbench expects. The testbench checks every packet (each accepted
+packet leaves exactly once, on its stream, in order within its link and stream) and every counter and reply, and
+measures throughput and latency. The ordering of the queues, prefetch and merges and the configuration protocol are
+model-checked in Murphi (``model/*.m``).

@@ -1,0 +1,35 @@
+# Link partition, hardened once and placed four times in zrtr_top.
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 30000
+
+[limits]
+ir_drop_pct = 2.0
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 7.1429
+uncertainty_ns = [0.05, 0.2143]
+
+[[timing.clock]]
+name = "clk_link"
+modes = ["func"]
+period_ns = 14.2858
+uncertainty_ns = [0.05, 0.4286]
+
+[[timing.clock]]
+name = "clk_bin"
+modes = ["func"]
+period_ns = 28.5715
+uncertainty_ns = [0.05, 0.8572]
+
+[[timing.clock]]
+name = "clk_scan"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
