@@ -38,7 +38,8 @@ Port                   Dir    Width  Function
 ``frame_data``         out    256    stream ``s`` on bits ``64s+63:64s``
 ``frame_start``        out    1      high while the header word of a frame is presented
 ``core_phase``         out    2      phase of the last core edge
-``core_bin_zero``      out    1      high in the first core cycle of every bin whose number is 0
+``core_bin_zero``      out    1      high in the first core cycle of every bin whose number is 0, and
+                                     while the configuration side is in reset
 ``scan_in``            in     20     scan chain inputs
 ``scan_out``           out    20     scan chain outputs, not defined in functional mode
 ``scan_enable``        in     1      scan shift enable, low in functional mode
@@ -163,12 +164,13 @@ A valid packet whose byte 5 is presented in bin ``j`` executes at the bin edge t
 the register there, and applies to uplink words presented from bin ``j+1`` on. A read changes nothing. Both return
 in a reply the value that the register held just before that edge. Writes to read-only or unused addresses change
 nothing and still reply. If the reply queue is full at that edge, the packet is not executed and ``config_errors`` is
-incremented.
+incremented, but the decoder stays in step.
 
 A reply is 32 bits: the command byte in bits 31:24, the address in 23:16 and the previous value in 15:0. Replies wait in
 a four-entry queue. Each frame's headers carry the oldest waiting replies, at most four, in streams 0, 1, 2 and 3 in
-that order. A reply leaves the queue once the trailer of the frame that carried it has been presented, and a reply that
-enters the queue while a frame is under way waits for the next header.
+that order. A reply leaves the queue at the link edge that ends its frame's trailer, which is the next header's edge, and
+counts towards a full queue until then. A reply that enters the queue while a frame is under way waits for the next
+header.
 
 Registers
 ---------
