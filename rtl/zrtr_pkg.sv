@@ -17,15 +17,21 @@ package zrtr_pkg;
   localparam int EVENT_WINDOW_DROP = 1;
   localparam int EVENT_FULL_DROP = 2;
   localparam int EVENT_MARKER_ERROR = 3;
+  localparam int EVENTS = 4;
+  localparam int COUNTERS = LINKS * EVENTS;
 
   // frames
   localparam logic [15:0] FRAME_SYNC = 16'h5AC3;
   localparam logic [15:0] CRC16_INIT = 16'hFFFF;
+  localparam int FRAME_CYCLES = 32;
+  localparam int FRAME_SLOTS = 28;
+  localparam int REPLY_ENTRIES = 4;
 
   // downlink
   localparam logic [7:0] DOWN_IDLE = 8'h00;
   localparam logic [7:0] COMMAND_WRITE = 8'h57;
   localparam logic [7:0] COMMAND_READ = 8'h52;
+  localparam logic [7:0] CRC8_INIT = 8'h00;
   localparam int HUNT_IDLES = 5;
 
   // register map
