@@ -40,8 +40,8 @@ module zrtr_link
   logic [STREAMS-1:0][LOCAL_LINKS-1:0][31:0]     second_data;
   logic [STREAMS-1:0][LOCAL_LINKS-1:0]           second_valid;
 
-  // reset pipeline; test_mode holds the later stages inactive while the
-  // chains shift through the first
+  // reset pipeline. test_mode also masks the clear from the first stage,
+  // which holds scan data while the chains shift
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       reset_core <= 1'b0;

@@ -74,7 +74,7 @@ module zrtr_link_frontend
     end
   end
 
-  // descrambled word; valid once two earlier words fill the history
+  // descrambled word, valid once two earlier words fill the history
   always_ff @(posedge clk_link or negedge rst_n) begin
     if (!rst_n) begin
       desc_word <= '0;

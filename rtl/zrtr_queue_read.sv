@@ -15,8 +15,8 @@ module zrtr_queue_read
 
   localparam int CLAIM_WIDTH = $clog2(PREFETCH_DEPTH + 1);
 
-  // the credit is kept as its complement, the entries held plus the reads
-  // in flight, so that reset clears it; highest credit is fewest claimed
+  // the credit is kept as its complement (entries held plus reads in flight)
+  // so that reset clears it, and the highest credit is the fewest claimed
   logic [STREAMS-1:0][CLAIM_WIDTH-1:0] claimed;
   logic [STREAMS-1:0]                  ready;
   logic [STREAMS-1:0]                  grant;

@@ -68,10 +68,10 @@ module zrtr_stream_merge
 
   assign buffer_pop = selected & {LOCAL_LINKS{cand_pop}};
 
-  // every packet of the stream carries the stream number in bin bits 1:0, so
-  // ages order as (now_key - bin[9:2]) mod 256. That order is taken without a
-  // subtraction: a bin above now_key lies one lap back and is older than any
-  // bin at or below it, and within a lap the lower bin is older.
+  // ages of one stream order as (now_key - bin[9:2]) mod 256 because the low
+  // bin bits are the stream number. a bin above now_key lies one lap back and
+  // is older than any bin at or below it, and within a lap the lower bin is
+  // older, so the compare needs no subtraction
   assign now_stream = now - {8'd0, stream};
   assign now_key = now_stream[9:2];
 
@@ -104,7 +104,7 @@ module zrtr_stream_merge
     end
   end
 
-  // candidate register; the pop comes late from the top and only selects
+  // candidate register, where the late pop from the top only selects
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       cand_packet <= '0;
