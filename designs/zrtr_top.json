@@ -38,7 +38,19 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=latency +seed=2",
+      "+test=window +seed=3",
+      "+test=config +seed=4",
+      "+test=uplink +seed=5",
+      "+test=full +seed=6",
+      "+test=reset_pins +seed=7",
+      "+test=reset_order +seed=8",
+      "+test=reset_long +seed=9",
+      "+test=reset_random +seed=10",
+      "+test=reset_random +seed=11"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/zrtr_model.py",

@@ -1,0 +1,586 @@
+#!/usr/bin/env python3
+"""Writes the testbench cases of zrtr_top into tests/cases, one folder per run and seed."""
+
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from zrtr_model import (  # noqa: E402
+    ACCEPTED, COMMAND_READ, COMMAND_WRITE, FULL_DROPS, LINKS, MARKER_ERRORS, MARKER_ERROR_HIGH, MARKER_ERROR_LOW,
+    MARKER_IDLE, MARKER_PACKET, REG_CONFIG_ERRORS, REG_ID, REG_LINK_ENABLE, REG_TIME_BIN, REG_WINDOW_MAX,
+    REG_WINDOW_MIN, STREAMS, WINDOW_DROPS, Registers, Run, counter_address, crc8, down_packet, frame_words)
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+GENERATOR = "model/make_cases.py"
+
+POWER_UP = [(0, 0, 0)] * 6 + [(1, 1, 1)]
+MAX_BODY = 16000
+
+
+class Downlink:
+    """sequential sender of downlink packets, one byte per bin"""
+
+    def __init__(self, segment, first_bin=5):
+        self.segment = segment
+        self.bin = first_bin
+
+    def idle(self, bins):
+        self.bin += bins
+
+    def at_least(self, t):
+        self.bin = max(self.bin, (t + 3) // 4)
+
+    def raw(self, data):
+        self.bin = self.segment.put_bytes(self.bin, data)
+
+    def send(self, command, address, data=0, crc_ok=True):
+        """returns the first edge from which uplink words see a write"""
+        start = self.bin
+        self.raw(down_packet(command, address, data, crc_ok))
+        return (start + 5) * 4
+
+    def write(self, address, data):
+        return self.send(COMMAND_WRITE, address, data)
+
+    def read(self, address):
+        return self.send(COMMAND_READ, address)
+
+    def read_counters(self, links=range(LINKS)):
+        for link in links:
+            for kind in range(4):
+                self.read(counter_address(link, kind))
+        self.read(REG_CONFIG_ERRORS)
+
+    def end(self):
+        """body length that lets the last reply and every packet out"""
+        return ((self.bin + 20) * 4 + 63) // 64 * 64
+
+
+class Sender:
+    def __init__(self, run, segment, rng):
+        self.run = run
+        self.segment = segment
+        self.rng = rng
+
+    def tb(self, t, age, stream=None):
+        number = self.segment.bin_of(t)
+        if number is None:
+            number = self.rng.randrange(256)
+        tb = (number - age) % 256
+        if stream is not None:
+            tb = (tb - ((tb - stream) % 4)) % 256
+        return tb
+
+    def packet(self, t, link, age, stream=None, marker=MARKER_PACKET):
+        plain = self.run.unique(self.tb(t, age, stream))
+        self.segment.word(t, link, marker, plain)
+        return plain
+
+    def marker_error(self, t, link):
+        marker = self.rng.choice((MARKER_ERROR_LOW, MARKER_ERROR_HIGH))
+        self.segment.word(t, link, marker, self.run.unique(self.rng.randrange(256)))
+
+    def idle(self, t, link):
+        self.segment.word(t, link, MARKER_IDLE, self.rng.randrange(1 << 32))
+
+    def random_traffic(self, start, stop, links=range(LINKS), load=0.15, errors=0.01, idles=0.05, ages=(0, 200),
+                       skip=()):
+        for t in range(start - start % 2, stop, 2):
+            for link in links:
+                if (t, link) in self.segment.words or any(a <= t < b for a, b in skip):
+                    continue
+                draw = self.rng.random()
+                if draw < load:
+                    self.packet(t, link, self.rng.randint(*ages), self.rng.randrange(STREAMS))
+                elif draw < load + errors:
+                    self.marker_error(t, link)
+                elif draw < load + errors + idles:
+                    self.idle(t, link)
+
+
+def new_run(name, seed, **kwargs):
+    run = Run(name, seed, **kwargs)
+    return run, random.Random(seed * 7919 + 13)
+
+
+def workload():
+    run, rng = new_run("workload", 1, rate_figure=True)
+    segment = run.segment(POWER_UP, MAX_BODY)
+    send = Sender(run, segment, rng)
+    start, stop = 16, 16 + 1600
+    for t in range(start, stop, 2):
+        for link in range(LINKS):
+            send.packet(t, link, rng.randrange(0, 200), (t // 2 + link) % STREAMS)
+    segment.overload = {(link, stream) for link in range(LINKS) for stream in range(STREAMS)}
+    segment.measure = (start + 128, stop + 512)
+    down = Downlink(segment)
+    down.at_least(stop + 64)
+    down.read_counters()
+    segment.length = down.end()
+    return run
+
+
+def latency():
+    run, rng = new_run("latency", 2, latency_figure=True)
+    segment = run.segment(POWER_UP, MAX_BODY)
+    send = Sender(run, segment, rng)
+    links = list(range(LINKS))
+    rng.shuffle(links)
+    t = 64
+    for i in range(32):
+        send.packet(t, links[i % LINKS], rng.randrange(256), (i + i // 4) % STREAMS)
+        t += 42
+    down = Downlink(segment)
+    down.at_least(t + 64)
+    down.read_counters()
+    segment.length = down.end()
+    return run
+
+
+def window():
+    run, rng = new_run("window", 3)
+    segment = run.segment(POWER_UP, MAX_BODY)
+    send = Sender(run, segment, rng)
+    down = Downlink(segment)
+    registers = Registers()
+    link = 0
+
+    # window edges, with a word in each of the two bins around every change
+    settings = [(10, 20), (0, 0), (255, 255), (200, 50), (100, 100), (250, 5), (0, 255)]
+    for low, high in settings:
+        for address, value in ((REG_WINDOW_MIN, low), (REG_WINDOW_MAX, high)):
+            old = registers.copy()
+            start_bin = down.bin
+            apply = down.write(address, value)
+            if address == REG_WINDOW_MIN:
+                registers.window_min = value
+            else:
+                registers.window_max = value
+            changed = [age for age in range(256) if old.accepts(age) != registers.accepts(age)]
+            probe = changed[len(changed) // 2] if changed else 128
+            for t in (apply - 4, apply - 2, apply, apply + 2):
+                send.packet(t, link % LINKS, probe)
+                link += 1
+            assert start_bin * 4 < apply - 4
+        base = down.bin * 4 + 8
+        ages = {low - 1, low, high, high + 1, (low + high) // 2, 0, 255, 128}
+        for i, age in enumerate(sorted(a % 256 for a in ages)):
+            send.packet(base + 2 * i, link % LINKS, age)
+            link += 1
+        down.idle(4)
+
+    # a backlog of old packets from partition 0 on stream 1 against fresh ones from partitions 1 and 3
+    down.read(REG_WINDOW_MIN)
+    start = down.bin * 4 + 40
+    stop = start + 600
+    for t in range(start, stop, 2):
+        for backlog in range(4):
+            send.packet(t, backlog, rng.randint(150, 250), 1)
+    segment.overload = {(backlog, 1) for backlog in range(4)}
+    for t in range(start + 200, stop, 48):
+        for fresh in (6, 13):
+            send.packet(t, fresh, rng.randint(0, 2), 1)
+            segment.fresh.append((t, fresh, 0x000F))
+
+    # the same across the wrap of the bin counter, where fresh bins are small and the backlog's near 1023
+    wrap = segment.bin_start(0, after=64)
+    for t in range(wrap - 400, wrap + 200, 2):
+        for backlog in range(8, 12):
+            send.packet(t, backlog, rng.randint(0, 60), 3)
+    segment.overload |= {(backlog, 3) for backlog in range(8, 12)}
+    for t in range(wrap + 16, wrap + 200, 48):
+        for fresh in (1, 14):
+            send.packet(t, fresh, rng.randint(0, 2), 3)
+            segment.fresh.append((t, fresh, 0x0F00))
+    down.at_least(wrap - 48)
+    for _ in range(4):
+        down.read(REG_TIME_BIN)
+    down.at_least(wrap + 264)
+    down.read_counters()
+    segment.length = down.end()
+    return run
+
+
+def config():
+    run, rng = new_run("config", 4)
+    segment = run.segment(POWER_UP, MAX_BODY)
+    send = Sender(run, segment, rng)
+
+    # a packet while hunting after reset is ignored
+    down = Downlink(segment, first_bin=0)
+    down.write(REG_LINK_ENABLE, 0x0000)
+    down.idle(7)
+
+    # reads and writes of every kind of address
+    for address in (REG_ID, REG_LINK_ENABLE, REG_WINDOW_MIN, REG_WINDOW_MAX, REG_TIME_BIN, REG_CONFIG_ERRORS,
+                    0x06, 0x3F, 0x80, 0xFF):
+        down.read(address)
+    down.idle(2)
+    down.write(REG_LINK_ENABLE, 0xA5C3)
+    down.read(REG_LINK_ENABLE)
+    down.write(REG_LINK_ENABLE, 0xFFFF)
+    down.write(REG_WINDOW_MIN, 0x1234)
+    down.read(REG_WINDOW_MIN)
+    down.write(REG_WINDOW_MIN, 0x0000)
+    down.write(REG_WINDOW_MAX, 0xFF07)
+    down.read(REG_WINDOW_MAX)
+    down.write(REG_WINDOW_MAX, 0x00FF)
+    down.write(REG_ID, 0x1111)
+    down.read(REG_ID)
+    down.write(REG_TIME_BIN, 0x0000)
+    down.read(REG_TIME_BIN)
+    for address in (0x06, 0x80, 0xFF):
+        down.write(address, 0xBEEF)
+        down.read(address)
+    down.idle(3)
+
+    # a bad CRC, then a packet that the hunting decoder must ignore
+    down.send(COMMAND_WRITE, REG_WINDOW_MIN, 0x0077, crc_ok=False)
+    down.write(REG_WINDOW_MIN, 0x0066)
+    down.idle(5)
+    down.read(REG_WINDOW_MIN)
+    down.idle(2)
+    down.read(REG_CONFIG_ERRORS)
+
+    # an unknown command, its tail ignored while hunting
+    down.raw([0x41, REG_LINK_ENABLE, 0x00, 0x00, 0x13, 0x57])
+    down.idle(5)
+    down.idle(2)
+    down.read(REG_CONFIG_ERRORS)
+    down.raw([0x52])
+    down.raw([0x00, 0x00, 0x00, 0x00])
+    down.raw([0x99])
+    down.idle(5)
+    down.idle(2)
+    down.write(REG_CONFIG_ERRORS, 0x0000)
+    down.read(REG_CONFIG_ERRORS)
+    down.idle(4)
+
+    # configuration reset in the middle of back-to-back packets, then five idles
+    reset_bin = down.bin + 7
+    for i in range(6):
+        down.write(REG_WINDOW_MAX, 0x10 + i)
+    segment.pulse("bin", reset_bin * 4 + 1, 12)
+    release = next(e for e in segment.timeline().cfg_releases if e > reset_bin * 4)
+    down.at_least(release)
+    for i in range(4):
+        down.write(REG_WINDOW_MAX, 0x20 + i)
+    down.idle(5)
+    down.read(REG_WINDOW_MAX)
+    down.write(REG_WINDOW_MAX, 0x00C8)
+
+    # counter clears in the middle of traffic on links 5 and 9
+    start = down.bin * 4 + 24
+    stop = start + 900
+    for t in range(start, stop, 2):
+        for link in (5, 9):
+            step = (t - start) // 2
+            if step % 3 == 0:
+                send.packet(t, link, rng.randrange(0, 200))
+            elif step % 7 == 1:
+                send.marker_error(t, link)
+            elif step % 11 == 2:
+                send.packet(t, link, rng.randrange(210, 256))
+            elif step % 5 == 4:
+                send.idle(t, link)
+    down.at_least(start + 100)
+    for round in range(4):
+        for kind in (ACCEPTED, WINDOW_DROPS, MARKER_ERRORS, FULL_DROPS):
+            down.write(counter_address(5, kind), 0)
+            if round == 1:
+                down.read(counter_address(9, kind))
+        down.idle(2)
+    down.at_least(stop + 64)
+    down.write(REG_WINDOW_MAX, 0x00FF)
+    down.read_counters()
+    segment.length = down.end()
+    return run
+
+
+def uplink():
+    run, rng = new_run("uplink", 5)
+    segment = run.segment(POWER_UP, MAX_BODY)
+    send = Sender(run, segment, rng)
+    down = Downlink(segment)
+
+    # descrambler start-up after power-up, with restarted front-end scramblers on odd links
+    for link in range(LINKS):
+        if link % 2:
+            segment.reseeds[(0, link)] = rng.randrange(1 << 64)
+        for t in (0, 2, 4, 6, 8):
+            send.packet(t, link, rng.randrange(1, 100))
+
+    # marker errors and idle words with data
+    send.random_traffic(40, 400, load=0.2, errors=0.15, idles=0.3)
+
+    # link enable off and on, with words in the bins around each change
+    for value in (0x5A5A, 0x0000, 0xF00F, 0xFFFF):
+        apply = down.write(REG_LINK_ENABLE, value)
+        for t in range(apply - 8, apply + 8, 2):
+            for link in range(LINKS):
+                if (t, link) not in segment.words:
+                    if rng.random() < 0.3:
+                        send.marker_error(t, link)
+                    else:
+                        send.packet(t, link, rng.randrange(0, 200))
+        send.random_traffic(apply + 8, apply + 60, load=0.1, errors=0.1, idles=0.2)
+        down.idle(3)
+
+    # datapath resets with a word in every link cycle around the release
+    for pin in ("core", "link"):
+        t0 = down.bin * 4 + 41
+        segment.pulse(pin, t0, 9)
+        release = next(e for e in segment.timeline().dp_releases if e > t0)
+        for link in range(LINKS):
+            if link % 3 == 0:
+                segment.reseeds[(release - 2, link)] = rng.randrange(1 << 64)
+            for t in range(t0 - 21, release + 12, 2):
+                if (t, link) not in segment.words:
+                    send.packet(t, link, rng.randrange(0, 200))
+        down.at_least(release + 80)
+        down.read(REG_CONFIG_ERRORS)
+    down.at_least(down.bin * 4 + 64)
+    down.read_counters()
+    segment.length = down.end()
+    return run
+
+
+def full():
+    run, rng = new_run("full", 6)
+    segment = run.segment(POWER_UP, MAX_BODY)
+    send = Sender(run, segment, rng)
+    start, stop = 16, 16 + 600
+    others = (0, 1, 3)
+    for t in range(start, stop, 2):
+        for link in range(LINKS):
+            step = t // 2 + link
+            stream = 2 if step % 4 else others[(step // 4) % 3]
+            send.packet(t, link, rng.randrange(0, 100), stream)
+    segment.overload = {(link, 2) for link in range(LINKS)}
+    down = Downlink(segment)
+    down.at_least(stop + 64)
+    down.read_counters()
+    segment.length = max(down.end(), stop + 1400)
+    return run
+
+
+def reset_pins():
+    run, rng = new_run("reset_pins", 7)
+    segment = run.segment(POWER_UP, MAX_BODY)
+    send = Sender(run, segment, rng)
+    down = Downlink(segment)
+    down.read(REG_TIME_BIN)
+    t = 160
+
+    # each pin alone, long and at the minimum length from every core cycle of a bin
+    plan = [("bin", 40, 1)] + [("bin", 4, o) for o in range(4)] + \
+        [(pin, 40, 3) for pin in ("core", "link")] + [(pin, 4, o) for pin in ("core", "link") for o in range(4)]
+    for pin, cycles, offset in plan:
+        fall = t - t % 4 + offset - 1
+        segment.pulse(pin, fall, cycles)
+        line = segment.timeline()
+        releases = line.cfg_releases if pin == "bin" else line.dp_releases
+        release = next(e for e in releases if e > fall)
+        send.random_traffic(t - 120, release - 4, load=0.12)
+        for link in range(LINKS):
+            for w in range(release - 4, release + 10, 2):
+                if (w, link) not in segment.words:
+                    send.packet(w, link, rng.randrange(0, 100))
+        if pin == "bin":
+            down.bin = release // 4 + 5
+            down.read(REG_TIME_BIN)
+            down.write(REG_WINDOW_MIN, 1)
+            down.read(REG_WINDOW_MIN)
+        else:
+            down.at_least(release - 40)
+            down.read(REG_WINDOW_MIN)
+        t = max(down.bin * 4 + 40, release + 120)
+    send.random_traffic(t - 120, t, load=0.12)
+    down.at_least(t + 64)
+    down.read_counters()
+    segment.length = down.end()
+    return run
+
+
+ORDERS = [("core", "link", "bin"), ("core", "bin", "link"), ("link", "core", "bin"), ("link", "bin", "core"),
+          ("bin", "core", "link"), ("bin", "link", "core")]
+
+
+def reset_order():
+    run, rng = new_run("reset_order", 8)
+    index = {"core": 0, "link": 1, "bin": 2}
+    for number, order in enumerate([None] + ORDERS):
+        if order is None:
+            preamble = POWER_UP
+            low = 4
+        else:
+            low = 4 if number == 1 else 6 + number
+            preamble = [(0, 0, 0)] * low
+            pins = [0, 0, 0]
+            for pin in order:
+                if pin == "bin":
+                    pins[index[pin]] = 1
+                    preamble.append(tuple(pins))
+                    break
+                pins[index[pin]] = 1
+                preamble += [tuple(pins)] * (3 + number)
+        junk = [0] * len(preamble)
+        if number % 2:
+            junk[-1] = 0x57
+        segment = run.segment(preamble, MAX_BODY, junk)
+        send = Sender(run, segment, rng)
+        after = order[order.index("bin") + 1:] if order else ()
+        for i, pin in enumerate(after):
+            segment.set_pins(0, **{pin: 0})
+            segment.set_pins(64 + 12 * i + number, **{pin: 1})
+
+        # a command while hunting, then a write as soon as the decoder can take one
+        down = Downlink(segment, first_bin=0)
+        if number % 2:
+            down.raw([COMMAND_WRITE, REG_WINDOW_MIN, 0x00, 0x09])
+        else:
+            down.idle(5)
+        if number % 2:
+            down.idle(5)
+        down.write(REG_WINDOW_MIN, 2 + number)
+        down.read(REG_WINDOW_MIN)
+        release = segment.timeline().dp_releases[0]
+        for link in range(LINKS):
+            for w in range(max(0, release - 4), release + 10, 2):
+                send.packet(w, link, rng.choice((1 + number, 2 + number, 3 + number)))
+        send.random_traffic(release + 10, release + 200, load=0.1, ages=(0, 60))
+        down.at_least(release + 200)
+        if number == len(ORDERS):
+            down.read_counters()
+        else:
+            down.read(REG_WINDOW_MIN)
+        segment.length = down.end()
+    return run
+
+
+def reset_long():
+    run, rng = new_run("reset_long", 9)
+    segment = run.segment(POWER_UP, MAX_BODY)
+    send = Sender(run, segment, rng)
+    down = Downlink(segment)
+    down.write(REG_WINDOW_MAX, 0x00F0)
+    t = 120
+
+    # long datapath resets with back-to-back writes
+    for pin, address in (("link", REG_LINK_ENABLE), ("core", REG_WINDOW_MIN)):
+        segment.pulse(pin, t + 1, 360)
+        down.at_least(t + 20)
+        for _ in range(14):
+            value = rng.randrange(1 << 16) if address == REG_LINK_ENABLE else rng.randrange(20)
+            down.write(address, value)
+        down.write(address, 0xFFFF if address == REG_LINK_ENABLE else 0)
+        release = next(e for e in segment.timeline().dp_releases if e > t)
+        send.random_traffic(t - 100, release + 100, load=0.15, ages=(0, 200))
+        t = release + 200
+
+    # configuration side alone, then words aged against the new bin count
+    segment.pulse("bin", t + 2, 30)
+    release = next(e for e in segment.timeline().cfg_releases if e > t)
+    send.random_traffic(t - 100, release + 20, load=0.15, ages=(0, 200))
+    down.bin = release // 4 + 5
+    down.read(REG_TIME_BIN)
+    apply = down.write(REG_WINDOW_MAX, 3)
+    for w in range(apply, apply + 48, 2):
+        for link in range(0, LINKS, 3):
+            send.packet(w, link, rng.randrange(0, 7))
+    down.write(REG_WINDOW_MAX, 0xFF)
+    down.at_least(apply + 120)
+    down.read_counters()
+    segment.length = down.end()
+    return run
+
+
+def reset_random(seed):
+    run, rng = new_run("reset_random", seed)
+    for part in range(2):
+        if part == 0:
+            preamble = POWER_UP
+        else:
+            order = rng.choice(ORDERS)
+            preamble = [(0, 0, 0)] * rng.randint(4, 9)
+            pins = [0, 0, 0]
+            for pin in order:
+                pins[{"core": 0, "link": 1, "bin": 2}[pin]] = 1
+                preamble += [tuple(pins)] * rng.randint(1, 5)
+                if pin == "bin":
+                    break
+        segment = run.segment(preamble, MAX_BODY)
+        for index, pin in enumerate(("core", "link")):
+            if not preamble[-1][index]:
+                segment.set_pins(rng.randint(8, 60), **{pin: 1})
+        send = Sender(run, segment, rng)
+        down = Downlink(segment)
+        t = 100
+        for _ in range(5):
+            pins = rng.choice([("core",), ("link",), ("bin",), ("core", "link"), ("core", "bin"), ("link", "bin")])
+            fall = t + rng.randrange(40)
+            for pin in pins:
+                start = fall + rng.randrange(3)
+                segment.pulse(pin, start, rng.randint(4, 50))
+            t = fall + 200
+        send.random_traffic(16, t, load=0.15, ages=(0, 150))
+        while down.bin * 4 < t:
+            if rng.random() < 0.3:
+                address = rng.choice((REG_WINDOW_MIN, REG_WINDOW_MAX, REG_LINK_ENABLE, REG_TIME_BIN))
+                value = {REG_WINDOW_MIN: rng.randrange(8), REG_WINDOW_MAX: rng.randrange(120, 256),
+                         REG_LINK_ENABLE: rng.randrange(1 << 16) | 0xF0F0, REG_TIME_BIN: 0}[address]
+                down.send(rng.choice((COMMAND_WRITE, COMMAND_READ)), address, value)
+            else:
+                down.idle(rng.randint(1, 6))
+        down.at_least(t + 40)
+        down.write(REG_LINK_ENABLE, 0xFFFF)
+        if part == 1:
+            down.read_counters()
+        segment.length = down.end()
+    return run
+
+
+RUNS = [
+    workload, latency, window, config, uplink, full, reset_pins, reset_order, reset_long,
+    lambda: reset_random(10), lambda: reset_random(11),
+]
+
+
+def self_test_lines():
+    """values that the testbench checks its own CRC functions against"""
+    rng = random.Random(1)
+    slots = [rng.randrange(1, 1 << 32) if rng.random() < 0.7 else None for _ in range(28)]
+    words = frame_words(2, 0x123, 0x57014321, slots)
+    data = [COMMAND_WRITE, 0x41, 0x12, 0x34]
+    lines = ["%016x" % w for w in words]
+    lines.append("%016x" % (words[15] & 0xFFFF))
+    lines.append("%016x" % (data[0] << 24 | data[1] << 16 | data[2] << 8 | data[3]))
+    lines.append("%016x" % crc8(data))
+    return lines
+
+
+def main():
+    only = set(sys.argv[1:])
+    os.makedirs(CASES, exist_ok=True)
+    with open(os.path.join(CASES, "selftest.hex"), "w") as handle:
+        handle.write("// generated by %s; do not edit\n" % GENERATOR)
+        handle.write("\n".join(self_test_lines()) + "\n")
+    for make in RUNS:
+        run = make()
+        if only and run.name not in only and "%s_%d" % (run.name, run.seed) not in only:
+            continue
+        for segment in run.segments:
+            segment._timeline = None
+        result = run.simulate()
+        folder = os.path.join(CASES, "%s_%d" % (run.name, run.seed))
+        result.write(folder, GENERATOR)
+        print("%-16s seed %2d: %5d lines, %4d uplink lines, %5d records, %3d replies, %d constraints" % (
+            run.name, run.seed, len(result.control), len(result.uplink), len(result.records),
+            len(result.replies), len(result.constraints)))
+
+
+if __name__ == "__main__":
+    main()
