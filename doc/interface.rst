@@ -214,6 +214,8 @@ all three          all of the above; ``core_phase`` is held at 0      ``clk_core
 =================  =================================================  ==============================================
 
 During a datapath reset no uplink word is sampled or counted, every queued packet is lost, and frames carry empty slots.
+A word sampled in the last 24 core cycles before the internal reset asserts may or may not be counted, and packets
+accepted before it that have not left are lost as the tail of their link and stream.
 During a configuration reset no downlink byte is sampled, no frame is sent (``frame_data`` and ``frame_start`` are 0)
 and the registers return to their reset values.
 

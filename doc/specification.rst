@@ -22,7 +22,23 @@ Top                ``zrtr_top``     1          13,000 cells     global merge and
 
 The partition is hardened once and placed four times, all in R0. Partition ``k`` (instance ``u_link<k>``) serves
 links ``4k`` to ``4k+3``. Its sizing parameter is ``PREFETCH_DEPTH``, the prefetch entries for each link and stream
-(2 to 6, 4 as built), set in the package ``zrtr_pkg``.
+(2 to 6, 2 as built), set in the package ``zrtr_pkg``.
+
+The depth was chosen at the first synthesis, as the value that brings the partition nearest its planned 15,000 cells.
+The counts are those of the flow's synthesized netlist (ABC area script, slow corner), without buffers and tie cells,
+and the top's count is its own logic with the partitions as black boxes.
+
+==============  ==============  ==============================================
+Level           Logic cells     Run
+==============  ==============  ==============================================
+partition, 2    14,549          first synthesis, ``PREFETCH_DEPTH`` = 2
+partition, 3    16,622          first synthesis, ``PREFETCH_DEPTH`` = 3
+partition, 4    19,930          first synthesis, ``PREFETCH_DEPTH`` = 4
+top             about 11,200    first synthesis of the top's own logic (Yosys, typical library)
+==============  ==============  ==============================================
+
+The prefetch buffers are most of the difference, 32 flip-flops and their multiplexers per entry, 16 buffers in each
+partition.
 
 Partition ports
 ~~~~~~~~~~~~~~~
@@ -120,7 +136,10 @@ inactive.
 
 The partition receives ``dp_rst_n`` as ``rst_n``. It registers it on ``clk_core`` at its edge and again on
 ``clk_link``, each stage cleared at once by the previous one and released on its own clock. The second stage clears
-every flip-flop of the partition. After a release at bin edge ``E`` the partition's logic leaves reset at ``E+2``, and
+every flip-flop of the partition. ``test_mode`` holds both the partition's internal reset and the first stage's clear
+of the second inactive, because the first stage holds scan data while the chains shift. The partition's ``clk_bin``
+copies of the window settings and link enables clear to zero and load at ``E+4``, before the first word is classified
+at ``E+10``. After a release at bin edge ``E`` the partition's logic leaves reset at ``E+2``, and
 its port registers sample their first word at ``E+4``.
 
 The release and clear paths are timed as data: recovery and removal at every flip-flop, and the clear-to-output arcs of
@@ -172,10 +191,14 @@ Read scheduler and prefetch
 
 Each link and stream has a prefetch buffer of ``PREFETCH_DEPTH`` entries in the merge band. The scheduler beside each
 SRAM keeps a credit count for each stream: the free entries of the buffer less the reads in flight. In every core cycle
-it reads one packet for the stream whose queue is not empty and whose credit is highest, the lower stream on a tie. The
+it reads one packet for the stream whose queue is not empty and whose credit is highest and above zero, the lower
+stream on a tie. The count is kept as its complement, the entries held plus the reads in flight, which clears to
+zero. The
 read data is registered along the SRAM pins, travels up the east channel and is written into the buffer one cycle
 later. A pop is registered in the merge band and returns down the channel as a credit one cycle later. A popped entry
-is therefore refilled after four cycles: credit at +1, read at +2, read data at +3, entry at +4.
+is therefore refilled after four cycles: credit at +1, read at +2, read data at +3, entry at +4. With two entries one
+link keeps up half a packet per core cycle on one stream, so a stream needs at least two links with packets to be
+saturated, and the sixteen links of a loaded stream give far more than the 7/8 that the frames take.
 
 Stream merge and pop loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -184,7 +207,13 @@ For each stream the partition keeps a candidate register: the oldest of the four
 ``(now - bin) mod 1024`` against the partition's ``now``, the lower link on a tie, together with its link number. In
 every cycle it computes the next candidate twice, as if the current one is popped (the popped link's second entry
 replaces its head) and as if it is not. The returning ``cand_pop`` only selects between the two, and advances the
-buffer of the candidate's link. A packet written into an empty buffer becomes a head one cycle after it is written.
+buffer of the candidate's link. A ``cand_pop`` while ``cand_valid`` is low has no effect. A packet written into an empty
+buffer becomes a head one cycle after it is written.
+
+The compare needs no subtraction in the loop. With ``k`` the bits 9:2 of ``now - stream``, packet ``i`` is at least as
+old as packet ``j`` exactly when ``b_i > k`` and ``b_j <= k``, or both lie on the same side of ``k`` and
+``b_i <= b_j``, where ``b`` is the stored bin field. This was checked against every combination of the three 8-bit
+values.
 
 The top compares, for each stream, the four partitions' candidates by age against its own bin counter, the lower
 partition on a tie, raises ``cand_pop`` to the winner when the formatter has a slot in that cycle, and registers the
