@@ -9,13 +9,13 @@ SIGNOFF_OUT := build/signoff
 include $(sort $(wildcard mk/*.mk))
 
 # regression run by CI
-check: bench mutants link-gpl floorplan-check early
+check: bench link-gpl floorplan-check early
 
 cases:
 	python3 model/make_cases.py tests/cases
 
 bench:
-	signoff run signoff/zrtr_top.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/top_bench
+	signoff run signoff/zrtr_top.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/top_bench
 
 bench-link:
 	signoff run signoff/zrtr_link.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/link_bench

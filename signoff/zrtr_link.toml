@@ -17,3 +17,49 @@ sdc = ["constraints/zrtr_link.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/zrtr_link.shift.sdc"]
+
+# partition port budgets, the share that the top leaves (derived in the partition's constraints)
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "up_*"
+modes = ["func"]
+input_ns = [0.0, 11.5429]
+
+[[timing.port]]
+name = "cand_pop*"
+modes = ["func"]
+input_ns = [0.0, 4.8429]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 5.6429]
+
+[[timing.port]]
+name = ["time_bin*", "window_*", "link_enable*"]
+modes = ["func"]
+input_ns = [0.0, 21.4286]
+
+[[timing.port]]
+name = ["cand_packet*", "cand_valid*"]
+modes = ["func"]
+output_ns = [0.0, 5.9429]
+
+[[timing.port]]
+name = "stat_event*"
+modes = ["func"]
+output_ns = [0.0, 9.2858]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 20.0]

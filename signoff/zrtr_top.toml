@@ -16,3 +16,9 @@ sdc = ["constraints/zrtr_top.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/zrtr_top.shift.sdc"]
+
+# the bin-zero marker is timed like core_phase, whose budget the specification gives
+[[timing.port]]
+name = "core_bin_zero"
+modes = ["func"]
+output_ns = [0.0, 3.2]

@@ -1,0 +1,2 @@
+source flow/common/checks.tcl
+check_supplies

@@ -1,0 +1,51 @@
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = zrtr_top
+export DESIGN_NICKNAME = zrtr_top
+
+# partition views, from the placed partition or the stand-in
+LINK_VIEWS ?= build/zrtr_link_views
+SRAM = RM_IHPSG13_2P_256x32_c2_bm_bist
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export ADDITIONAL_LEFS = $(LINK_VIEWS)/zrtr_link.lef $(SRAM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_LIBS = $(LINK_VIEWS)/zrtr_link_typ.lib $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_TYP_LIBS = $(ADDITIONAL_LIBS)
+export ADDITIONAL_SLOW_LIBS = $(LINK_VIEWS)/zrtr_link_slow.lib $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(LINK_VIEWS)/zrtr_link_fast.lib $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export CORNERS = slow fast
+
+# synthesis: the top's own files, with the partition as a macro from its views
+LINK_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/zrtr_link.json"))["files"]))')
+TOP_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/zrtr_top.json"))["files"]))')
+export VERILOG_FILES = rtl/zrtr_pkg.sv $(filter-out $(LINK_FILES),$(TOP_FILES))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = constraints/zrtr_top.func.sdc
+export LIB_FILES = $(SLOW_LIB_FILES)
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+export FLOW_SDC = $(SDC_FILE)
+export PLATFORM_TCL = flow/common/strict_sdc.tcl
+
+# floorplan
+# The die follows the row of partitions: four of 830 um at a pitch of 870.24 um (40.24 um
+# channels, on the Metal2 track grid) span 3,440.72 um, which leaves 19.6 um each side of
+# a 3,480 um die. Three rows under the partitions hold the uplink input buffers, and the
+# top's logic fills the rows between the partitions and the north edge.
+export DIE_AREA = 0 0 3480 1600
+export CORE_AREA = 2.88 3.78 3477.12 1595.16
+export LINK_CHANNEL = 40
+export LINK_STRIP_ROWS = 3
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export MAKE_TRACKS = flow/common/tracks.tcl
+export FASTROUTE_TCL = flow/common/fastroute.tcl
+export POST_FLOORPLAN_TCL = flow/zrtr_top/floorplan.tcl
+export TAPCELL_TCL = flow/zrtr_top/rows.tcl
+export PDN_TCL = flow/zrtr_top/pdn.tcl
+export POST_PDN_TCL = flow/common/supply_checks.tcl
+
+# placement, with ideal clocks
+export PLACE_DENSITY = 0.6
+export POST_GLOBAL_PLACE_TCL = flow/zrtr_top/port_buffers.tcl
+export POST_RESIZE_TCL = flow/common/repair_setup.tcl
+export POST_DETAIL_PLACE_TCL = flow/zrtr_top/place_checks.tcl
+export TNS_END_PERCENT = 100

@@ -1,0 +1,64 @@
+# partition flow: OpenROAD-flow-scripts on the project's own config and hooks
+
+LINK_WORK := build/zrtr_link
+LINK_RESULTS := $(LINK_WORK)/results/ihp-sg13g2/zrtr_link/base
+LINK_STAMPS := $(LINK_WORK)/stamps
+LINK_CONFIG := flow/zrtr_link/config.mk
+LINK_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(LINK_CONFIG) \
+  WORK_HOME=$(LINK_WORK) FLOW_VARIANT=base NUM_CORES=4
+
+LINK_RTL := designs/zrtr_link.json $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/zrtr_link.json)
+LINK_SDC := constraints/zrtr_link.func.sdc
+LINK_SYNTH_INPUTS := $(LINK_CONFIG) $(LINK_RTL) $(LINK_SDC) flow/common/strict_sdc.tcl
+LINK_FLOORPLAN_INPUTS := $(LINK_CONFIG) flow/zrtr_link/floorplan.tcl flow/zrtr_link/pdn.tcl \
+  flow/common/tracks.tcl flow/common/fastroute.tcl flow/common/scan_swap.tcl flow/common/checks.tcl flow/common/supply_checks.tcl
+LINK_PLACE_INPUTS := $(LINK_CONFIG) flow/zrtr_link/pins.tcl flow/common/repair_setup.tcl \
+  flow/common/place_checks.tcl flow/common/checks.tcl
+
+.PHONY: link-synth link-floorplan link-gpl link-place FORCE
+
+link-synth: $(LINK_RESULTS)/1_synth.odb
+link-floorplan: $(LINK_RESULTS)/2_floorplan.odb
+link-gpl: $(LINK_RESULTS)/3_3_place_gp.odb
+link-place: $(LINK_RESULTS)/3_place.odb
+
+# a stamp is rewritten only when the content of its stage's inputs changes, so editing
+# without a change, or touching a file, redoes nothing
+$(LINK_STAMPS)/%: FORCE
+	@mkdir -p $(@D)
+	@md5sum $(LINK_$(shell echo $* | tr a-z A-Z)_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(LINK_RESULTS)/1_synth.odb: $(LINK_STAMPS)/synth
+	$(LINK_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+$(LINK_RESULTS)/2_floorplan.odb: $(LINK_RESULTS)/1_synth.odb $(LINK_STAMPS)/floorplan
+	$(LINK_ORFS) do-floorplan
+
+$(LINK_RESULTS)/3_3_place_gp.odb: $(LINK_RESULTS)/2_floorplan.odb $(LINK_STAMPS)/place
+	$(LINK_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(LINK_RESULTS)/3_place.odb: $(LINK_RESULTS)/3_3_place_gp.odb
+	$(LINK_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# checks on the placed database; a global placement overlaps the halos until legalized
+LINK_CHECK_ODB ?= $(LINK_RESULTS)/3_place.odb
+
+.PHONY: floorplan-check early early-link early-top link-times
+
+floorplan-check: $(LINK_CHECK_ODB)
+	python3 scripts/check_floorplan.py $(LINK_CHECK_ODB) --config $(LINK_CONFIG)
+
+early: early-link
+
+early-link: $(LINK_CHECK_ODB)
+	signoff run signoff/zrtr_link.toml -j 4 --early $(LINK_CHECK_ODB) --out build/flow/early_link
+
+# the top's synthesized netlist comes from the top's own flow
+TOP_NETLIST ?= build/zrtr_top/results/ihp-sg13g2/zrtr_top/base/1_2_yosys.v
+
+early-top: $(TOP_NETLIST)
+	signoff run signoff/zrtr_top.toml -j 4 --early $(TOP_NETLIST) --out build/flow/early_top
+
+link-times:
+	@grep -H "Elapsed time" $(LINK_WORK)/logs/ihp-sg13g2/zrtr_link/base/*.log | sed 's#.*/##'

@@ -1,0 +1,83 @@
+# top flow: OpenROAD-flow-scripts on zrtr_top with the partition as a macro from its views
+
+TOP_WORK := build/zrtr_top
+TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/zrtr_top/base
+TOP_STAMPS := $(TOP_WORK)/stamps
+TOP_CONFIG := flow/zrtr_top/config.mk
+LINK_VIEWS ?= build/zrtr_link_views
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
+  WORK_HOME=$(TOP_WORK) FLOW_VARIANT=base NUM_CORES=4 LINK_VIEWS=$(LINK_VIEWS)
+
+TOP_VIEW_FILES := $(LINK_VIEWS)/zrtr_link.lef $(foreach corner,slow typ fast,$(LINK_VIEWS)/zrtr_link_$(corner).lib)
+TOP_JSON_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+TOP_RTL := designs/zrtr_top.json designs/zrtr_link.json rtl/zrtr_pkg.sv \
+  $(filter-out $(call TOP_JSON_FILES,designs/zrtr_link.json),$(call TOP_JSON_FILES,designs/zrtr_top.json))
+TOP_SDC := constraints/zrtr_top.func.sdc
+TOP_SYNTH_INPUTS := $(TOP_CONFIG) $(TOP_RTL) $(TOP_SDC) $(TOP_VIEW_FILES) flow/common/strict_sdc.tcl
+TOP_FLOORPLAN_INPUTS := $(TOP_CONFIG) flow/zrtr_top/floorplan.tcl flow/zrtr_top/rows.tcl flow/zrtr_top/pdn.tcl flow/zrtr_top/checks.tcl flow/common/tracks.tcl \
+  flow/common/fastroute.tcl flow/common/scan_swap.tcl flow/common/checks.tcl flow/common/supply_checks.tcl
+TOP_PLACE_INPUTS := $(TOP_CONFIG) flow/zrtr_top/port_buffers.tcl flow/zrtr_top/place_checks.tcl \
+  flow/zrtr_top/checks.tcl flow/common/repair_setup.tcl flow/common/checks.tcl
+
+.PHONY: top-synth top-floorplan top-place link-abstract link-stub TOP_FORCE
+
+top-synth: $(TOP_RESULTS)/1_synth.odb
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+top-place: $(TOP_RESULTS)/3_place.odb
+
+# as in the partition's flow, a stamp changes only with the content of its stage's inputs
+$(TOP_STAMPS)/%: TOP_FORCE
+	@mkdir -p $(@D)
+	@md5sum $(TOP_$(shell echo $* | tr a-z A-Z)_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TOP_STAMPS)/synth: $(TOP_VIEW_FILES)
+
+$(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth
+	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	python3 flow/zrtr_top/cell_count.py $(TOP_RESULTS)/1_2_yosys.v | tee $(TOP_WORK)/reports/ihp-sg13g2/zrtr_top/base/cell_count.txt
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_STAMPS)/floorplan
+	$(TOP_ORFS) do-floorplan
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_STAMPS)/place
+	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp \
+	  do-3_place do-3_place.sdc
+
+# partition abstract from its placed database, one corner a session so that each view
+# keeps its own clock-to-output; the SDC loses its driving cells, which the timing model
+# would otherwise count into every arc
+LINK_PLACED := build/zrtr_link/results/ihp-sg13g2/zrtr_link/base/3_place
+ABSTRACT_WORK := build/zrtr_link_views/work
+ABSTRACT_RESULTS := $(ABSTRACT_WORK)/results/ihp-sg13g2/zrtr_link/base
+ABSTRACT_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/zrtr_link/config.mk \
+  WORK_HOME=$(ABSTRACT_WORK) FLOW_VARIANT=base NUM_CORES=4 ABSTRACT_SOURCE=3_place
+
+link-abstract: build/zrtr_link_views/zrtr_link.lef
+
+build/zrtr_link_views/stamp: TOP_FORCE
+	@test -f $(LINK_PLACED).odb || { echo "$(LINK_PLACED).odb is missing: place the partition first (make link-place)"; exit 1; }
+	@mkdir -p $(@D)
+	@md5sum $(LINK_PLACED).odb $(LINK_PLACED).sdc mk/top_flow.mk > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+build/zrtr_link_views/zrtr_link.lef: build/zrtr_link_views/stamp
+	rm -rf $(ABSTRACT_WORK)
+	mkdir -p $(ABSTRACT_RESULTS)
+	cp $(LINK_PLACED).odb $(ABSTRACT_RESULTS)/3_place.odb
+	grep -v '^set_driving_cell' $(LINK_PLACED).sdc > $(ABSTRACT_RESULTS)/3_place.sdc
+	for corner in fast typ slow; do \
+	  $(ABSTRACT_ORFS) CORNERS=$$corner do-generate_abstract || exit 1; \
+	  cp $(ABSTRACT_RESULTS)/zrtr_link_$$corner.lib build/zrtr_link_views/; \
+	done
+	cp $(ABSTRACT_RESULTS)/zrtr_link.lef $@
+
+$(foreach corner,slow typ fast,build/zrtr_link_views/zrtr_link_$(corner).lib): build/zrtr_link_views/zrtr_link.lef
+
+# stand-in views for work on the top before the partition is placed
+link-stub: build/topflow_stub/zrtr_link.lef
+
+build/topflow_stub/zrtr_link.lef: flow/zrtr_top/link_stub.py rtl/zrtr_link.sv
+	python3 flow/zrtr_top/link_stub.py build/topflow_stub
+
+$(foreach corner,slow typ fast,build/topflow_stub/zrtr_link_$(corner).lib): build/topflow_stub/zrtr_link.lef

@@ -1,0 +1,259 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import subprocess
+import sys
+import tempfile
+from pathlib import Path
+
+SRAM = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+UTILIZATION = 54.0
+UTILIZATION_ROOM = 1.0
+WIDTH = 830.0
+FRONT_BAND = 190.0
+INTERFACE_BAND = 80.0
+BAND_ROOM = 5.0
+CHANNEL_MIN = 110.0
+HALO_MIN = 5.0
+ORIENTATIONS = ["R0", "MX", "R0", "MX"]
+SOUTH_PORTS = re.compile(r"up_(data|marker)\[")
+CENTRE_PORTS = ["clk_core", "clk_link", "clk_bin", "rst_n"]
+SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+SUPPLY_PIN_LAYER = "TopMetal1"
+GRID_LAYERS = {"Metal1", "Metal5", "TopMetal1"}
+CHAINS = 4
+PLAIN_FLOPS = re.compile(r"sg13g2_(dfrbp|dfrbpq|dfbbp)_\d")
+SCAN_FLOPS = re.compile(r"sg13g2_sdf\w+_\d")
+
+DUMP = r"""
+read_db {odb}
+set block [ord::get_db_block]
+set out [open {facts} w]
+puts $out "dbu [$block getDbUnitsPerMicron]"
+set die [$block getDieArea]
+set core [$block getCoreArea]
+puts $out "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
+puts $out "core [$core xMin] [$core yMin] [$core xMax] [$core yMax]"
+set start [odb::dbDoubleProperty_find $block starting_cell_area]
+if {$start ne "NULL"} { puts $out "starting_area [$start getValue]" }
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  puts $out "row [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set box [$inst getBBox]
+  set kind [expr {[$master isBlock] ? "macro" : "cell"}]
+  puts $out "$kind [$inst getName] [$master getName] [$inst getOrient] [$inst getPlacementStatus] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set pin [[$iterm getMTerm] getName]
+    if {[string match sg13g2_sdf* [$master getName]] && $pin eq "SCD"} {
+      puts $out "scan_input [$inst getName] [$net getName]"
+    } elseif {[regexp {^sg13g2_(buf|inv|dll|dlh)} [$master getName]] && $pin in {A D}} {
+      puts $out "through [$inst getName] [$net getName]"
+    }
+  }
+}
+foreach net [$block getNets] {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      puts $out "driver [$net getName] [[$iterm getInst] getName]"
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia]} { puts $out "strap [$net getName] [[$wire getTechLayer] getName] [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]" }
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      puts $out "pin [$bterm getName] [$bterm getSigType] [expr {$net eq "NULL" ? "-" : [$net getName]}] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    }
+  }
+}
+close $out
+"""
+
+
+def read_config(path):
+    settings = {}
+    for line in Path(path).read_text().splitlines():
+        found = re.match(r"\s*(?:export\s+)?(\w+)\s*\??=\s*(.*?)\s*$", line)
+        if found:
+            settings[found[1]] = found[2]
+    return settings
+
+
+def read_facts(odb):
+    with tempfile.TemporaryDirectory() as scratch:
+        script, facts = Path(scratch, "dump.tcl"), Path(scratch, "facts.txt")
+        script.write_text(DUMP.replace("{odb}", str(odb)).replace("{facts}", str(facts)))
+        run = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", str(script)], capture_output=True, text=True, timeout=600)
+        if run.returncode or not facts.exists():
+            sys.exit(f"FAIL openroad could not read {odb}:\n{run.stdout[-2000:]}{run.stderr[-2000:]}")
+        return [line.split() for line in facts.read_text().splitlines()]
+
+
+def union_area(boxes):
+    xs = sorted({x for box in boxes for x in (box[0], box[2])})
+    area = 0.0
+    for left, right in zip(xs, xs[1:]):
+        spans = sorted((box[1], box[3]) for box in boxes if box[0] <= left and box[2] >= right)
+        covered, top = 0.0, None
+        for low, high in spans:
+            if top is None or low > top:
+                covered += high - low
+                top = high
+            elif high > top:
+                covered += high - top
+                top = high
+        area += covered * (right - left)
+    return area
+
+
+def overlaps(one, other):
+    return one[0] < other[2] and other[0] < one[2] and one[1] < other[3] and other[1] < one[3]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Holds a placed zrtr_link database and its flow settings to the floorplan and scan targets.")
+    parser.add_argument("odb", nargs="?", default="build/zrtr_link/results/ihp-sg13g2/zrtr_link/base/3_place.odb")
+    parser.add_argument("--config", default="flow/zrtr_link/config.mk")
+    args = parser.parse_args()
+
+    if not Path(args.odb).exists():
+        sys.exit(f"FAIL no database at {args.odb}")
+    settings = read_config(args.config)
+    facts = read_facts(args.odb)
+    failures = []
+
+    def judge(name, good, detail):
+        print(f"{'ok  ' if good else 'FAIL'} {name}: {detail}")
+        if not good:
+            failures.append(name)
+
+    dbu = float(next(row[1] for row in facts if row[0] == "dbu"))
+    um = lambda values: [int(value) / dbu for value in values]
+    die = um(next(row[1:] for row in facts if row[0] == "die"))
+    core = um(next(row[1:] for row in facts if row[0] == "core"))
+    macros = sorted(([row[1], row[2], row[3], row[4], um(row[5:9])] for row in facts if row[0] == "macro"),
+                    key=lambda macro: [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", macro[0])])
+    cells = [[row[1], row[2], row[4], um(row[5:9])] for row in facts if row[0] == "cell"]
+    rows = [um(row[1:5]) for row in facts if row[0] == "row"]
+    pins = [[row[1], row[2], row[4], um(row[5:9])] for row in facts if row[0] == "pin"]
+    straps = [[row[1], row[2], um(row[3:7])] for row in facts if row[0] == "strap"]
+
+    # settings
+    halo = [float(value) for value in settings.get("MACRO_PLACE_HALO", "").split()] or [0.0, 0.0]
+    judge("halo setting", min(halo) >= HALO_MIN, f"MACRO_PLACE_HALO = {settings.get('MACRO_PLACE_HALO')} (at least {HALO_MIN:g} um)")
+    low, high = settings.get("MIN_ROUTING_LAYER"), settings.get("MAX_ROUTING_LAYER")
+    judge("routing layers", low in SIGNAL_LAYERS and high == SIGNAL_LAYERS[-1],
+          f"{low} to {high} (signals within {SIGNAL_LAYERS[0]} to {SIGNAL_LAYERS[-1]}, up to {SIGNAL_LAYERS[-1]})")
+
+    # outline and utilization
+    width = die[2] - die[0]
+    judge("outline", abs(width - WIDTH) <= 10, f"{width:.2f} by {die[3] - die[1]:.2f} um (about {WIDTH:g} wide)")
+    keep_out = [[max(box[0] - halo[0], core[0]), max(box[1] - halo[1], core[1]), min(box[2] + halo[0], core[2]), min(box[3] + halo[1], core[3])]
+                for *_, box in macros]
+    free = (core[2] - core[0]) * (core[3] - core[1]) - union_area(keep_out)
+    start = next((float(row[1]) for row in facts if row[0] == "starting_area"), None)
+    placed = sum((box[2] - box[0]) * (box[3] - box[1]) for *_, box in cells)
+    if start is None:
+        judge("utilization", False, "the database has no starting_cell_area, which the floorplan records")
+    else:
+        utilization = 100 * start / free
+        judge("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_ROOM,
+              f"{start:.0f} um2 of starting cells over {free:.0f} um2 free, {utilization:.1f}% "
+              f"(target {UTILIZATION:g} +- {UTILIZATION_ROOM:g}); {100 * placed / free:.1f}% as placed")
+
+    # SRAMs
+    srams = [macro for macro in macros if macro[1] == SRAM]
+    judge("SRAMs", len(srams) == 4 and len(macros) == 4, f"{len(srams)} of {SRAM}, {len(macros)} macros in all")
+    if len(srams) == 4:
+        orients = [macro[2] for macro in srams]
+        judge("orientations", orients == ORIENTATIONS, f"{' '.join(orients)} by index (want {' '.join(ORIENTATIONS)})")
+        boxes = [macro[4] for macro in srams]
+        judge("flush west", all(abs(box[0] - core[0]) < 0.01 for box in boxes), f"west edges at {sorted({round(box[0], 2) for box in boxes})}, core at {core[0]:.2f}")
+        paired = abs(boxes[1][1] - boxes[0][3]) < 0.01 and abs(boxes[3][1] - boxes[2][3]) < 0.01
+        judge("back-to-back pairs", paired, f"SRAM 1 on SRAM 0 and SRAM 3 on SRAM 2")
+        front, interface = boxes[0][1] - core[1], boxes[2][1] - boxes[1][3]
+        judge("bands", abs(front - FRONT_BAND) <= BAND_ROOM and abs(interface - INTERFACE_BAND) <= BAND_ROOM,
+              f"front-end {front:.1f} um, interface {interface:.1f} um, merge {core[3] - boxes[3][3]:.1f} um")
+        channel = core[2] - max(box[2] for box in boxes)
+        judge("east channel", channel >= CHANNEL_MIN, f"{channel:.1f} um (at least {CHANNEL_MIN:g})")
+        judge("status", all(macro[3] in ("FIRM", "LOCKED") for macro in srams), " ".join(macro[3] for macro in srams))
+
+    # halos
+    inside = [name for name, _, _, box in cells if any(overlaps(box, out) for out in keep_out)]
+    judge("halo cells", not inside, f"{len(inside)} cells within {halo[0]:g} by {halo[1]:g} um of an SRAM {inside[:3]}")
+    crossing = [row for row in rows if any(overlaps(row, out) for out in keep_out)]
+    judge("halo rows", not crossing, f"{len(crossing)} rows enter a halo")
+    unplaced = [name for name, _, status, _ in cells if status == "NONE"]
+    judge("placed", not unplaced, f"{len(unplaced)} cells unplaced")
+
+    # pins
+    sides = {}
+    for name, kind, layer, box in pins:
+        if kind in ("POWER", "GROUND"):
+            continue
+        edge = "south" if box[1] <= die[1] + 0.01 else "north" if box[3] >= die[3] - 0.01 else "west" if box[0] <= die[0] + 0.01 else "east"
+        sides[name] = (edge, layer, (box[0] + box[2]) / 2)
+    wrong = [name for name, (edge, _, _) in sides.items() if edge != ("south" if SOUTH_PORTS.match(name) else "north")]
+    judge("pin sides", sides and not wrong, f"{len(sides)} pins, {len(wrong)} on the wrong edge {wrong[:4]}")
+    third = (die[2] - die[0]) / 3
+    centre = [name for name in CENTRE_PORTS if name in sides and sides[name][0] == "north" and die[0] + third <= sides[name][2] <= die[2] - third]
+    judge("clock and reset pins", len(centre) == len(CENTRE_PORTS), f"{' '.join(centre)} in the middle third of the north edge")
+    off_layer = [name for name, (_, layer, _) in sides.items() if layer not in SIGNAL_LAYERS[SIGNAL_LAYERS.index(low) if low in SIGNAL_LAYERS else 0:]]
+    judge("pin layers", not off_layer, f"{len(off_layer)} signal pins off the routing layers {off_layer[:4]}")
+    supply = {(name, layer) for name, kind, layer, _ in pins if kind in ("POWER", "GROUND")}
+    judge("supply pins", supply and {layer for _, layer in supply} == {SUPPLY_PIN_LAYER}, f"{sorted(supply)}")
+
+    # grid
+    layers = {layer for _, layer, _ in straps}
+    judge("grid layers", layers and layers <= GRID_LAYERS, f"{sorted(layers)} (within {sorted(GRID_LAYERS)})")
+    crossed = [macro[0] for macro in srams if sum(1 for _, layer, box in straps if layer == "Metal5" and overlaps(box, macro[4])) < 4]
+    judge("SRAM straps", not crossed, f"Metal5 straps cross every SRAM's supply pins {crossed}")
+
+    # scan
+    plain = [name for name, master, _, _ in cells if PLAIN_FLOPS.fullmatch(master)]
+    scan = {name for name, master, _, _ in cells if SCAN_FLOPS.fullmatch(master)}
+    judge("scan flip-flops", scan and not plain, f"{len(scan)} scan flip-flops, {len(plain)} plain ones {plain[:3]}")
+    stitched = {row[1]: row[2] for row in facts if row[0] == "scan_input"}
+    if not stitched:
+        print(f"note chains: not stitched yet, so their order is not judged")
+    else:
+        drivers = {row[1]: row[2] for row in facts if row[0] == "driver"}
+        through = {row[1]: row[2] for row in facts if row[0] == "through"}
+        follows = {}
+        for flop, net in stitched.items():
+            source = drivers.get(net)
+            while source in through and source not in scan:
+                source = drivers.get(through.pop(source))
+            follows[flop] = source if source in scan else net
+        heads = [flop for flop, source in follows.items() if source not in scan]
+        chains = []
+        nexts = {source: flop for flop, source in follows.items() if source in scan}
+        for head in heads:
+            chain, at = [head], head
+            while at in nexts and len(chain) <= len(scan):
+                at = nexts[at]
+                chain.append(at)
+            chains.append(chain)
+        on_chain = [flop for chain in chains for flop in chain]
+        judge("chains", len(chains) == CHAINS and len(on_chain) == len(set(on_chain)) == len(scan),
+              f"{len(chains)} chains of {sorted(map(len, chains))} flip-flops, {len(scan) - len(set(on_chain))} left out")
+
+    if failures:
+        print(f"FAIL {len(failures)} of the floorplan and scan targets: {', '.join(failures)}")
+        return 1
+    print("PASS floorplan and scan targets")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
