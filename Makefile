@@ -4,7 +4,7 @@ export PYTHONDONTWRITEBYTECODE := 1
 THREADS ?= 4
 SIGNOFF_OUT := build/signoff
 
-.PHONY: check bench bench-link mutants early floorplan-check cases clean
+.PHONY: check bench bench-link mutants early floorplan-check cases clean picture
 
 include $(sort $(wildcard mk/*.mk))
 
@@ -25,3 +25,13 @@ mutants:
 
 clean:
 	rm -rf build/*
+
+# layout pictures for the README and the run records
+PICTURE_ODB ?= build/zrtr_top/results/ihp-sg13g2/zrtr_top/base/3_place.odb
+PICTURE ?= doc/images/zrtr_top.png
+PICTURE_WIDTH ?= 700
+
+picture:
+	@mkdir -p build/pictures $(dir $(PICTURE))
+	ODB=$(PICTURE_ODB) BOXES=build/pictures/boxes.txt openroad -no_init -exit scripts/layout_boxes.tcl > build/pictures/boxes.log
+	klayout -zz -r scripts/layout_picture.py -rd boxes=build/pictures/boxes.txt -rd png=$(PICTURE) -rd width=$(PICTURE_WIDTH)
