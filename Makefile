@@ -9,7 +9,7 @@ SIGNOFF_OUT := build/signoff
 include $(sort $(wildcard mk/*.mk))
 
 # regression run by CI
-check: bench link-gpl floorplan-check early
+check: bench link-place floorplan-check early-link top-synth early-top
 
 cases:
 	python3 model/make_cases.py tests/cases
@@ -28,7 +28,7 @@ clean:
 
 # layout pictures for the README and the run records
 PICTURE_ODB ?= build/zrtr_top/results/ihp-sg13g2/zrtr_top/base/3_place.odb
-PICTURE ?= doc/images/zrtr_top.png
+PICTURE ?= doc/images/zrtr_top_place.png
 PICTURE_WIDTH ?= 700
 
 picture:

@@ -55,9 +55,12 @@ set_max_delay 7.1429 -ignore_clock_latency -from $resets
 # no hold requirement at the synchronizers, which the pins clear asynchronously
 set_false_path -hold -from $resets
 
-# scan ports carry a delay against clk_core, so that they are constrained
-set_input_delay {*}$core 0 [get_ports scan_in*]
-set_output_delay {*}$core 0 [get_ports scan_out*]
+# the tester holds the scan ports still in functional mode; they get the budgets of the
+# other west-edge ports so that they are constrained
+set_input_delay {*}$core -max 3.6 [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_output_delay {*}$core -max 3.2 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
 # scan_enable is held low here, so the chains' scan inputs are deselected at every
 # flip-flop, which the timer can't see through the flip-flop's own mux
 set_false_path -from [get_ports scan_in*]

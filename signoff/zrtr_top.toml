@@ -9,6 +9,13 @@ gds = "build/zrtr_top/results/ihp-sg13g2/zrtr_top/base/6_final.gds"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# the hardened partition, by its abstract and one timing view per corner
+[[macro]]
+name = "zrtr_link"
+lef = "build/zrtr_link_views/zrtr_link.lef"
+gds = "build/zrtr_link/results/ihp-sg13g2/zrtr_link/base/6_final.gds"
+lib = { slow = "build/zrtr_link_views/zrtr_link_slow.lib", typical = "build/zrtr_link_views/zrtr_link_typ.lib", fast = "build/zrtr_link_views/zrtr_link_fast.lib" }
+
 [[mode]]
 name = "func"
 sdc = ["constraints/zrtr_top.func.sdc"]
@@ -20,5 +27,18 @@ sdc = ["constraints/zrtr_top.shift.sdc"]
 # the bin-zero marker is timed like core_phase, whose budget the specification gives
 [[timing.port]]
 name = "core_bin_zero"
+modes = ["func"]
+output_ns = [0.0, 3.2]
+
+
+# scan ports in func mode: held still by the tester, budgeted like the other west-edge ports,
+# and cut by false paths with written reasons in the constraints
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 3.2]

@@ -35,7 +35,7 @@ OUTPUT_DELAY = {
     "cand_valid": ("clk_core", 1.2),
     "stat_event": ("clk_link", 5.0),
 }
-CLOCKS = ["clk_core", "clk_link", "clk_bin", "rst_n"]
+CENTRE = ["clk_core", "clk_link", "clk_bin", "rst_n"]
 SOUTH = ["up_data", "up_marker"]
 
 
@@ -63,9 +63,9 @@ def spread(names, start, end):
 
 def place(ports, width):
     south = [b for name, _, w in ports if name in SOUTH for b in bits(name, w)]
-    north = [b for name, _, w in ports if name not in SOUTH and name not in CLOCKS for b in bits(name, w)]
+    north = [b for name, _, w in ports if name not in SOUTH and name not in CENTRE for b in bits(name, w)]
     centre = round((width / 2 - 7.2) / TRACK) * TRACK
-    where = {name: ("N", centre + 4.8 * i) for i, name in enumerate(CLOCKS)}
+    where = {name: ("N", centre + 4.8 * i) for i, name in enumerate(CENTRE)}
 
     # links in order from west to east, each link's data and marker bits together
     link_order = []
@@ -173,7 +173,7 @@ def liberty(ports, corner):
 
     def pin(bit, name, direction):
         body = [f'    pin("{bit}") {{', f"      direction : {direction};"]
-        if name in CLOCKS[:3]:
+        if name.startswith("clk_"):
             body += ["      clock : true;", "      capacitance : 0.5000;"]
         elif direction == "input":
             body.append("      capacitance : 0.0050;")

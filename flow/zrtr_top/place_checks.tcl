@@ -51,11 +51,11 @@ if {[llength $strays]} {
   utl::error FLW 945 "[llength $strays] cells lie beside the partitions, such as [lrange $strays 0 4]"
 }
 
-# pop loop: partition candidate through the global merge back to the partition's pop pin
+# pop loop, from a partition's candidate through the global merge back to a pop pin; the
+# top's share runs from the candidate pin to the pop pin, against the 4.4429 ns that the
+# partition's constraints leave it
 set loop [find_timing_paths -path_delay max -corner slow -through [get_pins u_link*/cand_packet*] \
   -to [get_pins u_link*/cand_pop*] -group_path_count 1]
-# the top's share runs from the candidate pin to the pop pin, against the 4.4429 ns that
-# the partition's constraints leave it
 set points [get_property [lindex $loop 0] points]
 set launch [get_property [lindex $points 0] arrival]
 set arrival [get_property [lindex $points end] arrival]
