@@ -1,0 +1,25 @@
+Runs
+====
+
+Each row is one flow run that reached the stage named. Setup figures are at the slow corner with 5% derates and the
+specification's uncertainty, ideal clocks before the tree. Hold was not judged before the tree. The record of a run
+that decided something is linked in the last column.
+
+=======  ========  =========  ======================  ==========  =============  ========  ====  ==========  ===============
+Run      Commit    Level      Stage                   WNS (ns)    TNS (ns)       Hold      Ovf   DRC         Record
+=======  ========  =========  ======================  ==========  =============  ========  ====  ==========  ===============
+L1       ddb66d4   partition  detailed placement      -5.442      -881.26        not run   n/a   not run     periods
+L2       7add31c   partition  synthesis, depth 2-4    n/a         n/a            n/a       n/a   n/a         sizing
+L3       3fb38f0   partition  detailed placement      +0.018      0              not run   n/a   not run     link_place
+T1       6c065ec   top        detailed placement      -0.247      -0.568         not run   n/a   not run     top_place
+=======  ========  =========  ======================  ==========  =============  ========  ====  ==========  ===============
+
+Areas: L1 717,455 um2 synthesized (the four SRAMs 385,067 um2 of it); L3 285,652 um2 of standard cells placed, 54.0%
+starting and 59.0% placed utilization; T1 211,179 um2 of the top's own cells at synthesis.
+
+.. toctree::
+
+   periods
+   sizing
+   link_place
+   top_place
