@@ -54,7 +54,7 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/zrtr_model.py",
-  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist", "zrtr_link"],
   "platform": "ihp-sg13g2",
   "flow": {"config": "flow/zrtr_top/config.mk", "sdc": ["constraints/zrtr_top.func.sdc"]},
   "goal": {"figure": "bench_stream_rate_min", "claimed": null},
