@@ -157,14 +157,17 @@ The decoder leaves reset hunting. While hunting it ignores every byte until it h
 then waits for a command. Idle bytes between packets are allowed. A non-idle byte in the command position that is not
 a known command, or a packet whose CRC byte does not match, is dropped, increments ``config_errors``, and sends the
 decoder back to hunting; the unknown command does so at once and the CRC mismatch after byte 5. Five idle bytes in a
-row can only follow the end of a packet, because a packet never holds more than four, so a sender that puts five idle
-bytes after a reset or a lost reply is always in step again.
+row can only follow the end of a packet, because a packet never holds more than four zero bytes after its command.
+After a configuration reset the decoder therefore takes the first command that follows five idle bytes. After a lost
+reply the sender must send nine idle bytes before its next command: a corrupted byte can start a false packet that
+absorbs four of them, and the decoder then needs five more.
 
 A valid packet whose byte 5 is presented in bin ``j`` executes at the bin edge that ends bin ``j+1``. A write loads
 the register there, and applies to uplink words presented from bin ``j+1`` on. A read changes nothing. Both return
 in a reply the value that the register held just before that edge. Writes to read-only or unused addresses change
 nothing and still reply. If the reply queue is full at that edge, the packet is not executed and ``config_errors`` is
-incremented, but the decoder stays in step.
+incremented, but the decoder stays in step. With one downlink byte per bin at most two replies enter the queue in a
+frame, so this cannot happen in operation, and the reply slots of streams 2 and 3 stay zero.
 
 A reply is 32 bits: the command byte in bits 31:24, the address in 23:16 and the previous value in 15:0. Replies wait in
 a four-entry queue. Each frame's headers carry the oldest waiting replies, at most four, in streams 0, 1, 2 and 3 in
@@ -217,7 +220,8 @@ During a datapath reset no uplink word is sampled or counted, every queued packe
 A word sampled in the last 24 core cycles before the internal reset asserts may or may not be counted, and packets
 accepted before it that have not left are lost as the tail of their link and stream.
 During a configuration reset no downlink byte is sampled, no frame is sent (``frame_data`` and ``frame_start`` are 0)
-and the registers return to their reset values.
+and the registers return to their reset values. Replies that were waiting are lost, so a sender must take a frame
+numbered 0 as the loss of every reply outstanding.
 
 A domain leaves reset at its release edge ``E``: the first bin edge that comes at least two core edges after the first
 core edge at which every pin that resets it is sampled high. After a datapath release the first word sampled is the one

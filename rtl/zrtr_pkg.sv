@@ -63,32 +63,27 @@ package zrtr_pkg;
     crc8_byte = state;
   endfunction
 
-  // crc-16, polynomial 0x1021, 64 bits, bit 63 first
-  function automatic logic [15:0] crc16_word(input logic [15:0] crc, input logic [63:0] data);
+  // crc-16, polynomial 0x1021, the upper bits of data, bit 63 first
+  function automatic logic [15:0] crc16_bits(input logic [15:0] crc, input logic [63:0] data, input int bits);
     logic [15:0] state;
     state = crc;
-    for (int i = 63; i >= 0; i--) begin
+    for (int i = 63; i >= 64 - bits; i--) begin
       if (state[15] ^ data[i]) begin
         state = {state[14:0], 1'b0} ^ 16'h1021;
       end else begin
         state = {state[14:0], 1'b0};
       end
     end
-    crc16_word = state;
+    crc16_bits = state;
   endfunction
 
-  // crc-16 over bits 63:16 of the trailer
+  function automatic logic [15:0] crc16_word(input logic [15:0] crc, input logic [63:0] data);
+    crc16_word = crc16_bits(crc, data, 64);
+  endfunction
+
+  // bits 63:16 of the trailer
   function automatic logic [15:0] crc16_trailer(input logic [15:0] crc, input logic [47:0] data);
-    logic [15:0] state;
-    state = crc;
-    for (int i = 47; i >= 0; i--) begin
-      if (state[15] ^ data[i]) begin
-        state = {state[14:0], 1'b0} ^ 16'h1021;
-      end else begin
-        state = {state[14:0], 1'b0};
-      end
-    end
-    crc16_trailer = state;
+    crc16_trailer = crc16_bits(crc, {data, 16'd0}, 48);
   endfunction
 
 endpackage
