@@ -70,3 +70,20 @@ S5     Clearing a counter over a whole bin erases      serious   The reply value
        events that reach neither the reply nor the              cleared at one link edge, and the counter is    mid-traffic, reply plus new count equals the
        new count.                                               loaded with that edge's own event.              events)
 =====  ==============================================  ========  ==============================================  ==============================================
+
+Model checking
+--------------
+
+=====  ==============================================  ========  ==============================================  ==============================================
+Ref    Failing case                                    Severity  Fix                                             Cover
+=====  ==============================================  ========  ==============================================  ==============================================
+M1     An idle byte received as 8'h57 while in step    serious   A sender sends nine idle bytes after a lost     Murphi configuration model (variant with five
+       starts a false packet that absorbs four idle             reply: four that a false packet can absorb and  fails); testbench run ``config`` case C1 and C2
+       bytes; five more idle bytes then leave the               five for the hunt.                              (planned)
+       decoder hunting, and the next read is lost.
+M2     With one downlink byte per bin at most two      minor     The interface states it; the full-queue rule    Murphi configuration model (covers a full queue
+       replies enter in a frame, so the full reply              stays as a guard that no test can reach.        only with faster bytes)
+       queue can't be reached.
+M3     A merge that compares bins, not ages, pops a    serious   Ages against one ``now`` in every merge, as     Murphi pipeline model (variant with a short age
+       younger packet when ages reach the bin range.            in R1.                                          range fails); testbench run ``window``
+=====  ==============================================  ========  ==============================================  ==============================================
