@@ -96,6 +96,10 @@ clock passes the high phase of ``clk_core`` that follows, and rises with the edg
 ``clk_bin`` 12.5% (``-edges {1 2 9}``). All three clocks pass through one cell type at one place, so they track the
 root across corners. ``scan_enable`` opens all three gates through their test enable.
 
+The specification's periods are rounded (7.1429, 14.2858 and 28.5715 ns), and 28.5715 is not four times 7.1429. The
+constraints therefore give ``clk_core`` 7.142875 ns, a quarter of 28.5715, so that the three periods are exact
+multiples and a timer finds their common period. No period is longer than the specification's.
+
 Paths across a ratio are ordinary synchronous paths, timed at one core period from the nearer edge. No path between
 functional clocks carries an exception. A value that crosses from ``clk_link`` or ``clk_bin`` into ``clk_core`` is
 held for the whole slower period, and one that crosses the other way is sampled on the next edge of the slower clock.
@@ -215,6 +219,10 @@ old as packet ``j`` exactly when ``b_i > k`` and ``b_j <= k``, or both lie on th
 ``b_i <= b_j``, where ``b`` is the stored bin field. This was checked against every combination of the three 8-bit
 values.
 
+The loop's 7.14 ns are shared out as follows: inside the partition 1.2 ns from the clock to ``cand_packet`` and 2.3 ns
+from ``cand_pop`` to its registers, which leaves the top 3.64 ns for two wires of up to 1.3 mm and the compare, less
+the uncertainty.
+
 The top compares, for each stream, the four partitions' candidates by age against its own bin counter, the lower
 partition on a tie, raises ``cand_pop`` to the winner when the formatter has a slot in that cycle, and registers the
 winner. The loop, from a partition's candidate register through the top's compare and back to the same register, is
@@ -262,27 +270,32 @@ edge, and the counter is loaded there with that edge's own event.
 Floorplan
 ---------
 
-The die is about 3,480 by 1,600 um, twice as wide as tall. The four partitions stand in a row along the south edge with
-40 um channels, each about 830 by 1,290 um. A strip about 15 um tall under them holds the top's uplink input buffers.
-The top's logic fills the band along the north edge. The exact outline follows from 54% starting utilization in the
-partitions, measured as standard-cell area over the core area left after the macros and their halos.
+The partition's outline follows from 54% starting utilization, measured as standard-cell area (scan flip-flops
+included, synthesis buffers left out) over the core area left after the SRAMs and their 10 um halos. At
+``PREFETCH_DEPTH`` 2 that is 261,658 um2 of cells in an outline of 830 by 1,103.76 um. The width is set by the SRAM
+(702.83 um) and the east channel, and the height by the utilization; at depth 4 it would be 1,360.8 um.
+
+The die is 3,480 by 1,600 um, 2.18 times as wide as tall. The four partitions stand in a row along the south edge,
+all in R0, with channels of at most 40 um and a strip of three rows (11.34 um) under them for the top's uplink input
+buffers. The top's logic fills the 476 um band along the north edge; the die keeps the planned height, so the band has
+room for the pop-loop wiring and the clock centre.
 
 Inside a partition the four SRAMs (702.83 by 136.97 um, pins on one long edge, Metal1 to Metal4 blocked) are placed
 flush west in two back-to-back pairs, with an east channel of about 120 um that carries everything that passes the SRAM
 rows on Metal2 and Metal4. About 200 signals cross each row: the write data of the links above it or the read data of
 those below (about 35 bits each), prefetch credits, the bin counter, the window settings and the counter events.
 
-=================================  ======  ==========================================================================
-Region (south to north)            Height  Contents
-=================================  ======  ==========================================================================
-front-end band                     190 um  port registers, descramblers, classify and write stages of all four links,
-                                           queue control of SRAM 0
-SRAM 0 (R0) and SRAM 1 (MX)        274 um  SRAM 0's pins face the front-end band
-interface band                     80 um   queue control and read-data registers of SRAMs 1 and 2
-SRAM 2 (R0) and SRAM 3 (MX)        274 um  SRAM 2's pins face the interface band
-merge band                         400 um  queue control and read-data registers of SRAM 3, prefetch buffers, stream
-                                           merges, candidate registers and the north pins
-=================================  ======  ==========================================================================
+=================================  ========  ==========================================================================
+Region (south to north)            Height    Contents
+=================================  ========  ==========================================================================
+front-end band                     190 um    port registers, descramblers, classify and write stages of all four links,
+                                             queue control of SRAM 0
+SRAM 0 (R0) and SRAM 1 (MX)        274 um    SRAM 0's pins face the front-end band
+interface band                     80 um     queue control and read-data registers of SRAMs 1 and 2
+SRAM 2 (R0) and SRAM 3 (MX)        274 um    SRAM 2's pins face the interface band
+merge band                         278 um    queue control and read-data registers of SRAM 3, prefetch buffers, stream
+                                             merges, candidate registers and the north pins
+=================================  ========  ==========================================================================
 
 The top's configuration decoder, counters and reset controller sit at the west end of the top band near their pins.
 The clock centre, bin counter, global merge and crossbar sit in the middle, between partitions 1 and 2, with the four
