@@ -4,7 +4,7 @@ export PYTHONDONTWRITEBYTECODE := 1
 THREADS ?= 4
 SIGNOFF_OUT := build/signoff
 
-.PHONY: check bench bench-link mutants early floorplan-check cases clean picture
+.PHONY: check bench bench-link mutants early floorplan-check cases clean picture scan-shift-link xreset
 
 include $(sort $(wildcard mk/*.mk))
 
@@ -35,3 +35,12 @@ picture:
 	@mkdir -p build/pictures $(dir $(PICTURE))
 	ODB=$(PICTURE_ODB) BOXES=build/pictures/boxes.txt openroad -no_init -exit scripts/layout_boxes.tcl > build/pictures/boxes.log
 	klayout -zz -r scripts/layout_picture.py -rd boxes=build/pictures/boxes.txt -rd png=$(PICTURE) -rd width=$(PICTURE_WIDTH)
+
+# the project's own checks on built databases
+LINK_FINAL_ODB ?= build/zrtr_link/results/ihp-sg13g2/zrtr_link/base/6_final.odb
+
+scan-shift-link:
+	python3 scripts/scan_shift/run.py $(LINK_FINAL_ODB) build/scan_shift/zrtr_link
+
+xreset:
+	scripts/xreset/run.sh build/xreset
