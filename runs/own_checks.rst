@@ -34,3 +34,19 @@ chain and finds where each output repeats its input. The chains together must ho
                                           SCAN SHIFT FAIL zrtr_link: 4 chains, 1182 of 2364 scan flip-flops
 
 The top's chains have not been stitched yet, so the top has not been run.
+
+Floorplan and scan settings
+---------------------------
+
+``scripts/check_floorplan.py`` holds the partition's placed database and its flow settings to the floorplan targets:
+54% starting utilization, SRAM halos, pin sides, SRAM orientations and routing layers, and the chains once stitched.
+CI runs it on every landing (``make floorplan-check``).
+
+.. code-block:: text
+
+   placed partition (3fb38f0):                    PASS floorplan and scan targets
+   a copy of the flow settings with
+   MAX_ROUTING_LAYER = TopMetal1:                  FAIL routing layers (exit 1)
+   a copy of the placed database with SRAM 1
+   turned to R0:                                  7 failures (exit 1)
+   a missing database:                            exit 1
