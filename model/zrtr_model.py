@@ -17,6 +17,10 @@ COMMAND_WRITE = 0x57
 COMMAND_READ = 0x52
 HUNT_IDLES = 5
 REPLY_QUEUE = 4
+# one downlink byte per bin brings at most two replies into a frame, so streams 2 and 3 never carry one
+REPLY_SLOTS_USED = 2
+# ages at the merges are compared modulo the 10-bit bin
+AGE_RANGE = 1024
 
 REG_ID = 0x00
 REG_LINK_ENABLE = 0x01
@@ -424,6 +428,7 @@ class RunResult:
             if (t - release) % FRAME_CYCLES == 2 and t > release:
                 headers.add(t)
                 waiting = [r for r in queue if r.header is None and r.edge < t]
+                assert len(waiting) <= REPLY_SLOTS_USED, "%d replies wait for the header at %d" % (len(waiting), t)
                 for slot, reply in enumerate(waiting[:REPLY_QUEUE]):
                     reply.header = t
                     reply.slot = slot
@@ -681,5 +686,5 @@ class RunResult:
         flags = (1 if self.run.rate_figure else 0) | (2 if self.run.latency_figure else 0)
         measure = self.measure or (0, 0)
         meta = [len(self.control), len(self.uplink), len(self.records), len(self.replies), len(self.constraints),
-                flags, measure[0], measure[1], self.run.seed]
+                flags, measure[0], measure[1], self.run.seed, AGE_RANGE]
         dump("meta.hex", ["%08x" % value for value in meta])

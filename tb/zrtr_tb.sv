@@ -78,6 +78,7 @@ module zrtr_tb;
   logic [63:0] self_test[19];
   int line_count, uplink_count, record_count, reply_count, constraint_count;
   int measure_start, measure_end;
+  int age_range;
   bit rate_figure, latency_figure;
 
   // errors
@@ -117,11 +118,18 @@ module zrtr_tb;
   int record_line[MAX_RECORDS];
   int record_epoch[MAX_RECORDS];
   int record_leave[MAX_RECORDS];
+  int record_bin[MAX_RECORDS];
   int index_of[logic [31:0]];
   int last_left[LINKS][STREAMS];
   int next_record = 0;
   int datapath_epoch = 0;
   int latency_max = 0;
+
+  // Bins are counted without wrapping across the whole run, so that an age of
+  // 1024 bins or more shows, which the 10-bit bin counter would hide.
+  logic [9:0] current_bin = '0;
+  int bins_elapsed = 0;
+  int age_max = 0;
 
   // replies
   int next_reply = 0;
@@ -135,6 +143,7 @@ module zrtr_tb;
   logic [255:0] words[16];
   int word_line[16];
   int word_epoch[16];
+  int word_bins[16];
   logic [11:0] frame_number = '0;
   logic [255:0] last_frame_data;
   logic last_frame_start;
@@ -177,7 +186,11 @@ module zrtr_tb;
       if (word[45:44] != 2'b00) fail($sformatf("stream %0d header bits 45:44 are %b", s, word[45:44]));
       if (word[43:32] != frame_number)
         fail($sformatf("stream %0d frame number %0d, expected %0d", s, word[43:32], frame_number));
-      if (slot_reply[s] < 0) begin
+      if (s >= 2) begin
+        if (word[31:0] != '0) fail($sformatf("stream %0d reply slot %h, but streams 2 and 3 carry no reply", s,
+                                             word[31:0]));
+        if (slot_reply[s] >= 0) fail($sformatf("case expects reply %0d in stream %0d", slot_reply[s], s));
+      end else if (slot_reply[s] < 0) begin
         if (word[31:0] != '0) fail($sformatf("stream %0d reply slot %h where no reply is due", s, word[31:0]));
       end else begin
         int r;
@@ -204,6 +217,7 @@ module zrtr_tb;
 
   function automatic void take_packet(logic [31:0] data, int stream, int w);
     int i;
+    int age;
     if (!index_of.exists(data)) begin
       fail($sformatf("stream %0d carries %h, which was never offered", stream, data));
       return;
@@ -228,6 +242,10 @@ module zrtr_tb;
     else last_left[record_link[i]][stream] = i;
     record_leave[i] = word_line[w];
     packets_left++;
+    age = word_bins[w] - record_bin[i];
+    if (age > age_max) age_max = age;
+    if (age >= age_range)
+      fail($sformatf("packet %h from link %0d leaves %0d bins after its bin", data, record_link[i], age));
     if (word_line[w] - record_line[i] > latency_max) latency_max = word_line[w] - record_line[i];
   endfunction
 
@@ -282,6 +300,7 @@ module zrtr_tb;
       words[0] = frame_data;
       word_line[0] = line;
       word_epoch[0] = datapath_epoch;
+      word_bins[0] = bins_elapsed;
       check_header(line);
     end else if (frame_active && link_edge) begin
       int w;
@@ -289,6 +308,7 @@ module zrtr_tb;
       words[w] = frame_data;
       word_line[w] = line;
       word_epoch[w] = datapath_epoch;
+      word_bins[w] = bins_elapsed;
       if (line_control[16]) begin
         for (int s = 0; s < STREAMS; s++)
           if (frame_data[64*s+:64] != '0 && w < 15)
@@ -307,6 +327,10 @@ module zrtr_tb;
     c = control[line];
     current_line = line;
     if (c[21]) datapath_epoch++;
+    if (c[17] && c[19] && c[12:11] == 2'd0) begin
+      current_bin = c[13] ? 10'd0 : current_bin + 10'd1;
+      bins_elapsed++;
+    end
     if (!c[17]) begin
       frame_active = 1'b0;
       reset_configuration_view();
@@ -337,6 +361,7 @@ module zrtr_tb;
             record_link[next_record] = link;
             record_line[next_record] = line;
             record_epoch[next_record] = datapath_epoch;
+            record_bin[next_record] = bins_elapsed - int'(8'(current_bin[7:0] - record_data[next_record][31:24]));
             next_record++;
           end
         end
@@ -508,6 +533,7 @@ module zrtr_tb;
       $finish;
     end
     $fclose(file);
+    for (int i = 0; i < 16; i++) meta[i] = '0;
     $readmemh({folder, "/meta.hex"}, meta);
     line_count = int'(meta[0]);
     uplink_count = int'(meta[1]);
@@ -518,8 +544,10 @@ module zrtr_tb;
     latency_figure = meta[5][1];
     measure_start = int'(meta[6]);
     measure_end = int'(meta[7]);
+    age_range = int'(meta[9]);
     if (line_count > MAX_LINES || uplink_count > MAX_UPLINK || record_count > MAX_RECORDS ||
-        reply_count > MAX_REPLIES || constraint_count > MAX_CONSTRAINTS || int'(meta[8]) != seed) begin
+        reply_count > MAX_REPLIES || constraint_count > MAX_CONSTRAINTS || int'(meta[8]) != seed ||
+        age_range <= 0) begin
       $display("BENCH FAIL case %s does not fit the bench", folder);
       $finish;
     end
@@ -548,6 +576,7 @@ module zrtr_tb;
       record_line[i] = -1;
       record_leave[i] = -1;
       record_epoch[i] = -1;
+      record_bin[i] = 0;
       if (index_of.exists(record_data[i])) begin
         $display("BENCH FAIL record %0d repeats %h", i, record_data[i]);
         $finish;
@@ -610,6 +639,7 @@ module zrtr_tb;
     $display("%0d lines, %0d frames, %0d words offered, %0d packets out, %0d full drops, %0d replies, %0d sums, %0d backlog pairs",
              line_count, frames_checked, next_record, packets_left, full_drops_seen, replies_checked, sums_checked,
              order_pairs_checked);
+    $display("oldest packet out: %0d bins after its bin, against a range of %0d", age_max, age_range);
     $display("%0d errors", errors);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);
