@@ -79,7 +79,7 @@ Ref    Failing case                                    Severity  Fix            
 =====  ==============================================  ========  ==============================================  ==============================================
 M1     An idle byte received as 8'h57 while in step    serious   A sender sends nine idle bytes after a lost     Murphi configuration model (variant with five
        starts a false packet that absorbs four idle             reply: four that a false packet can absorb and  fails); testbench run ``config`` case C1 and C2
-       bytes; five more idle bytes then leave the               five for the hunt.                              (planned)
+       bytes; five more idle bytes then leave the               five for the hunt.                              (eight idle bytes ignored, nine executed)
        decoder hunting, and the next read is lost.
 M2     With one downlink byte per bin at most two      minor     The interface states it; the full-queue rule    Murphi configuration model (covers a full queue
        replies enter in a frame, so the full reply              stays as a guard that no test can reach.        only with faster bytes)
