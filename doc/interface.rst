@@ -208,8 +208,8 @@ releases its internal resets only on bin edges. A pin must be held low for at le
 =================  =================================================  ==============================================
 Pin asserted       Reset                                              Keeps running
 =================  =================================================  ==============================================
-``rst_core_n``     datapath: uplinks, queues, prefetch, merges, frame  time bin, configuration, counters, frames
-                   packing
+``rst_core_n``     datapath: uplinks, queues, prefetch, merges,       time bin, configuration, counters, frames
+                   frame packing
 ``rst_link_n``     datapath, as above                                 as above
 ``rst_bin_n``      datapath, time bin, configuration, reply queue,    clocks
                    counters, frame sequencer
