@@ -4,7 +4,7 @@ export PYTHONDONTWRITEBYTECODE := 1
 THREADS ?= 4
 SIGNOFF_OUT := build/signoff
 
-.PHONY: check bench bench-link mutants early floorplan-check cases clean picture scan-shift-link xreset
+.PHONY: check bench bench-link mutants early floorplan-check cases clean picture scan-shift-link xreset flat-timing
 
 include $(sort $(wildcard mk/*.mk))
 
@@ -44,3 +44,15 @@ scan-shift-link:
 
 xreset:
 	scripts/xreset/run.sh build/xreset
+
+# flat timing of the top with its four partitions, from both levels' final netlists and parasitics
+TOP_FINAL := build/zrtr_top/results/ihp-sg13g2/zrtr_top/base
+LINK_FINAL := build/zrtr_link/results/ihp-sg13g2/zrtr_link/base
+
+flat-timing:
+	@mkdir -p build/flat
+	for corner in slow fast; do for mode in func shift; do \
+	  CORNER=$$corner MODE=$$mode TOP_V=$(TOP_FINAL)/6_final.v LINK_V=$(LINK_FINAL)/6_final.v \
+	  TOP_SPEF=$(TOP_FINAL)/6_final.spef LINK_SPEF=$(LINK_FINAL)/6_final.spef \
+	  sta -no_init -exit scripts/flat_timing.tcl > build/flat/$$corner.$$mode.txt || exit 1; \
+	  grep -A1 "^worst slack" build/flat/$$corner.$$mode.txt; done; done
