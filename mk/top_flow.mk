@@ -16,14 +16,22 @@ TOP_SDC := constraints/zrtr_top.func.sdc
 TOP_SYNTH_INPUTS := $(TOP_CONFIG) $(TOP_RTL) $(TOP_SDC) $(TOP_VIEW_FILES) flow/common/strict_sdc.tcl
 TOP_FLOORPLAN_INPUTS := $(TOP_CONFIG) flow/zrtr_top/floorplan.tcl flow/zrtr_top/rows.tcl flow/zrtr_top/pdn.tcl flow/zrtr_top/checks.tcl flow/common/tracks.tcl \
   flow/common/fastroute.tcl flow/common/scan_swap.tcl flow/common/checks.tcl flow/common/supply_checks.tcl
-TOP_PLACE_INPUTS := $(TOP_CONFIG) flow/zrtr_top/port_buffers.tcl flow/zrtr_top/place_checks.tcl \
-  flow/zrtr_top/checks.tcl flow/common/repair_setup.tcl flow/common/checks.tcl
+TOP_CTS_INPUTS := $(TOP_CONFIG) flow/zrtr_top/post_cts.tcl flow/zrtr_top/checks.tcl flow/common/checks.tcl $(TOP_SDC)
+TOP_GRT_INPUTS := $(TOP_CONFIG)
+TOP_ROUTE_INPUTS := $(TOP_CONFIG)
+TOP_PLACE_INPUTS := $(TOP_CONFIG) flow/zrtr_top/global_place.tcl flow/zrtr_top/port_buffers.tcl flow/zrtr_top/place_groups.tcl \
+  flow/zrtr_top/place_checks.tcl \
+  flow/zrtr_top/checks.tcl flow/zrtr_top/repair_setup.tcl flow/common/checks.tcl
 
-.PHONY: top-synth top-floorplan top-place link-abstract link-stub TOP_FORCE
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final link-abstract link-stub TOP_FORCE
 
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_place.odb
+top-cts: $(TOP_RESULTS)/4_cts.odb
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+top-route: $(TOP_RESULTS)/5_route.odb
+top-final: $(TOP_RESULTS)/6_final.gds
 
 # as in the partition's flow, a stamp changes only with the content of its stage's inputs
 $(TOP_STAMPS)/%: TOP_FORCE
@@ -44,28 +52,42 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_STAMPS)/place
 	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp \
 	  do-3_place do-3_place.sdc
 
-# partition abstract from its placed database, one corner a session so that each view
-# keeps its own clock-to-output; the SDC loses its driving cells, which the timing model
-# would otherwise count into every arc
-LINK_PLACED := build/zrtr_link/results/ihp-sg13g2/zrtr_link/base/3_place
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/cts
+	$(TOP_ORFS) do-4_1_cts do-4_cts
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/grt
+	$(TOP_ORFS) do-5_1_grt
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/route
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb
+	$(TOP_ORFS) do-finish do-gds
+
+# partition abstract from its placed database, or from its tree (LINK_STAGE=4_cts) so that
+# the views carry the partition's own clock latency for the top's tree; one corner a
+# session so that each view keeps its own clock-to-output. The SDC loses its driving
+# cells, which the timing model would otherwise count into every arc.
+LINK_STAGE ?= 3_place
+LINK_SOURCE := build/zrtr_link/results/ihp-sg13g2/zrtr_link/base/$(LINK_STAGE)
 ABSTRACT_WORK := build/zrtr_link_views/work
 ABSTRACT_RESULTS := $(ABSTRACT_WORK)/results/ihp-sg13g2/zrtr_link/base
 ABSTRACT_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/zrtr_link/config.mk \
-  WORK_HOME=$(ABSTRACT_WORK) FLOW_VARIANT=base NUM_CORES=4 ABSTRACT_SOURCE=3_place
+  WORK_HOME=$(ABSTRACT_WORK) FLOW_VARIANT=base NUM_CORES=4 ABSTRACT_SOURCE=$(LINK_STAGE)
 
 link-abstract: build/zrtr_link_views/zrtr_link.lef
 
 build/zrtr_link_views/stamp: TOP_FORCE
-	@test -f $(LINK_PLACED).odb || { echo "$(LINK_PLACED).odb is missing: place the partition first (make link-place)"; exit 1; }
+	@test -f $(LINK_SOURCE).odb || { echo "$(LINK_SOURCE).odb is missing: run the partition's flow that far first"; exit 1; }
 	@mkdir -p $(@D)
-	@md5sum $(LINK_PLACED).odb $(LINK_PLACED).sdc mk/top_flow.mk > $@.new
+	@md5sum $(LINK_SOURCE).odb $(LINK_SOURCE).sdc mk/top_flow.mk > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 build/zrtr_link_views/zrtr_link.lef: build/zrtr_link_views/stamp
 	rm -rf $(ABSTRACT_WORK)
 	mkdir -p $(ABSTRACT_RESULTS)
-	cp $(LINK_PLACED).odb $(ABSTRACT_RESULTS)/3_place.odb
-	grep -v '^set_driving_cell' $(LINK_PLACED).sdc > $(ABSTRACT_RESULTS)/3_place.sdc
+	cp $(LINK_SOURCE).odb $(ABSTRACT_RESULTS)/$(LINK_STAGE).odb
+	grep -v '^set_driving_cell' $(LINK_SOURCE).sdc > $(ABSTRACT_RESULTS)/$(LINK_STAGE).sdc
 	for corner in fast typ slow; do \
 	  $(ABSTRACT_ORFS) CORNERS=$$corner do-generate_abstract || exit 1; \
 	  cp $(ABSTRACT_RESULTS)/zrtr_link_$$corner.lib build/zrtr_link_views/; \

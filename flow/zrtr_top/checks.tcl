@@ -37,3 +37,26 @@ proc check_top_constrained {} {
   }
   puts "check_setup: clean"
 }
+
+# worst and total slack by capturing clock, setup and hold, at both corners
+proc report_clock_slack {report} {
+  set stream [open $report a]
+  foreach corner {slow fast} {
+    foreach delay {max min} {
+      foreach clock [lsort [lmap one [all_clocks] { get_name $one }]] {
+        set paths [find_timing_paths -path_delay $delay -corner $corner -to [get_clocks $clock] \
+          -group_path_count 1000000 -endpoint_path_count 1]
+        if {![llength $paths]} continue
+        set slacks [lmap path $paths { get_property $path slack }]
+        set worst [tcl::mathfunc::min {*}$slacks]
+        set total [tcl::mathop::+ 0 {*}[lmap slack $slacks { expr {min(0, $slack)} }]]
+        set failing [llength [lmap slack $slacks { if {$slack < 0} { set slack } else continue }]]
+        set line [format "%-4s %-5s %-9s WNS %7.3f ns  TNS %9.3f ns  %5d endpoints, %d failing" $corner \
+          [dict get {max setup min hold} $delay] $clock $worst $total [llength $slacks] $failing]
+        puts $line
+        puts $stream $line
+      }
+    }
+  }
+  close $stream
+}

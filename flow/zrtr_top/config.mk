@@ -45,7 +45,18 @@ export POST_PDN_TCL = flow/common/supply_checks.tcl
 
 # placement, with ideal clocks
 export PLACE_DENSITY = 0.6
-export POST_GLOBAL_PLACE_TCL = flow/zrtr_top/port_buffers.tcl
-export POST_RESIZE_TCL = flow/common/repair_setup.tcl
+export POST_GLOBAL_PLACE_TCL = flow/zrtr_top/global_place.tcl
+export POST_RESIZE_TCL = flow/zrtr_top/repair_setup.tcl
+# the repeaters on the pop loop's long wires are placed by script; buffer removal would
+# take them out again and leave each wire on the partition's weak pin driver
+export SKIP_BUFFER_REMOVAL = 1
 export POST_DETAIL_PLACE_TCL = flow/zrtr_top/place_checks.tcl
 export TNS_END_PERCENT = 100
+
+# clock tree: the post-tree hook balances each partition's three clock pins, pads the root
+# and repairs; CTS_ARGS repeats the stock flags, since it replaces them
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 150 -sink_clustering_size 8 \
+  -no_insertion_delay
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/zrtr_top/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.05

@@ -14,12 +14,13 @@ if {[llength $links] != 4} {
 }
 
 # one row along the south edge, R0, above the strip of uplink buffers; the pitch is kept
-# on the Metal2 track grid so that every partition pin lies on a track of the top
+# on the Metal2 track grid so that every partition pin lies on a track of the top, and
+# rounded down so that no channel is wider than LINK_CHANNEL
 set master [[lindex $links 0] getMaster]
 set width [$master getWidth]
 set height [$master getHeight]
 set channel [expr {round($::env(LINK_CHANNEL) * $dbu)}]
-set pitch [expr {(($width + $channel + $track - 1) / $track) * $track}]
+set pitch [expr {(($width + $channel) / $track) * $track}]
 set span [expr {3 * $pitch + $width}]
 set x [expr {round(([$die xMin] + [$die xMax] - $span) / 2.0 / $track) * $track}]
 set y [expr {[$core yMin] + $::env(LINK_STRIP_ROWS) * $row_height}]

@@ -52,7 +52,7 @@ if {[llength $strays]} {
 }
 
 # pop loop, from a partition's candidate through the global merge back to a pop pin; the
-# top's share runs from the candidate pin to the pop pin, against the 4.4429 ns that the
+# top's share runs from the candidate pin to the pop pin, against what the
 # partition's constraints leave it
 set loop [find_timing_paths -path_delay max -corner slow -through [get_pins u_link*/cand_packet*] \
   -to [get_pins u_link*/cand_pop*] -group_path_count 1]

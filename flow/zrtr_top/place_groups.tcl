@@ -1,0 +1,218 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set links [lmap name [lsort -dictionary [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { $inst getName } else continue
+}]] { $block findInst $name }]
+set band_bottom [tcl::mathfunc::max {*}[lmap inst $links { [$inst getBBox] yMax }]]
+set band_top [$core yMax]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set ::registers {}
+foreach cell [all_registers -cells] { dict set ::registers [sta::sta_to_db_inst $cell] [get_full_name $cell] }
+
+proc cell_area {insts} {
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  return $area
+}
+
+# Spread a group over a box in the order of its global placement, each cell at the share
+# of the group's area that precedes it along x and along y, so that the group keeps its
+# own arrangement at the box's density. The legalizer then removes the overlaps.
+proc spread_into {insts x_min y_min x_max y_max} {
+  set total [cell_area $insts]
+  foreach axis {0 1} low [list $x_min $y_min] high [list $x_max $y_max] {
+    set order [lsort -integer -index 1 [lmap inst $insts { list $inst [lindex [$inst getLocation] $axis] }]]
+    set before 0.0
+    foreach item $order {
+      set inst [lindex $item 0]
+      set share [expr {$before / $total}]
+      dict set target $inst $axis [expr {round($low + $share * ($high - $low))}]
+      set before [expr {$before + [cell_area [list $inst]]}]
+    }
+  }
+  foreach inst $insts {
+    $inst setLocation [dict get $target $inst 0] [dict get $target $inst 1]
+  }
+}
+
+# combinational cells that drive the given input pins, back to registers and partitions
+proc fanin_cone {iterms} {
+  set cone {}
+  set pending $iterms
+  while {[llength $pending]} {
+    set next {}
+    foreach iterm $pending {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set source [$driver getInst]
+        if {[[$source getMaster] isBlock] || [dict exists $::registers $source] || [dict exists $cone $source]} continue
+        dict set cone $source 1
+        foreach input [$source getITerms] {
+          if {[$input isInputSignal]} { lappend next $input }
+        }
+      }
+    }
+    set pending $next
+  }
+  return [dict keys $cone]
+}
+
+# the part of a group's fan-in cone whose every load lies in the group
+proc exclusive_fanin {seeds} {
+  set group {}
+  foreach inst $seeds { dict set group $inst 1 }
+  set inputs {}
+  foreach inst $seeds {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} { lappend inputs $iterm }
+    }
+  }
+  set cone {}
+  foreach inst [fanin_cone $inputs] { dict set cone $inst 1 }
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [dict keys $cone] {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set outside [llength [$net getBTerms]]
+        foreach load [$net getITerms] {
+          if {$load eq $iterm} continue
+          set load_inst [$load getInst]
+          if {![dict exists $cone $load_inst] && ![dict exists $group $load_inst]} { set outside 1; break }
+        }
+        if {$outside} {
+          dict unset cone $inst
+          set changed 1
+          break
+        }
+      }
+    }
+  }
+  return [dict keys $cone]
+}
+
+# global merges: each stream's comparators and pop drivers at the middle of its candidate
+# pins over all four partitions. With every partition in R0 at one pitch, that point lies
+# half the span from partition 0 to partition 3 from each outer partition, whatever the
+# pins' place along the partition's edge.
+set merge_density 0.6
+set merge_height [expr {16 * $row_height}]
+set merges {}
+for {set stream 0} {$stream < 4} {incr stream} {
+  set pins {}
+  foreach inst $links {
+    foreach bit {24 25 26 27 28 29 30 31} {
+      lappend pins [$inst findITerm "cand_packet\[[expr {32 * $stream + $bit}]\]"]
+    }
+    lappend pins [$inst findITerm "cand_valid\[$stream\]"] [$inst findITerm "cand_pop\[$stream\]"]
+  }
+  set xs [lmap iterm $pins { set box [$iterm getBBox]; expr {([$box xMin] + [$box xMax]) / 2} }]
+  set centre [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set insts [fanin_cone [lmap inst $links { $inst findITerm "cand_pop\[$stream\]" }]]
+  foreach cell [get_cells "g_stream\[$stream\].u_merge.reference*"] { lappend insts [sta::sta_to_db_inst $cell] }
+  set width [expr {round([cell_area $insts] / $merge_density / $merge_height)}]
+  lappend merges [list $stream $centre $width $insts]
+}
+
+# merges whose boxes would overlap are stacked, from west to east
+set levels {}
+foreach merge [lsort -integer -index 1 $merges] {
+  lassign $merge stream centre width insts
+  set x_min [expr {$centre - $width / 2}]
+  set x_max [expr {$centre + $width / 2}]
+  set level 0
+  while {[llength [lmap box [dict get [dict merge [dict create $level {}] $levels] $level] {
+    if {[lindex $box 0] < $x_max && [lindex $box 1] > $x_min} { set box } else continue
+  }]]} { incr level }
+  dict lappend levels $level [list $x_min $x_max]
+  set y_min [expr {$band_bottom + (2 + $level * 17) * $row_height}]
+  spread_into $insts $x_min $y_min $x_max [expr {$y_min + $merge_height}]
+  puts [format "merge %d: %d cells at x %.1f um, level %d, %.1f by %.1f um" $stream [llength $insts] \
+    [expr {$centre / double($dbu)}] $level [expr {$width / double($dbu)}] [expr {$merge_height / double($dbu)}]]
+  dict set merge_centres $stream [list $centre [expr {$y_min + $merge_height / 2}]]
+}
+
+# Repeaters on the loop's wires between the partitions and the merges, placed along the
+# way at most repeater_span apart. The partitions drive their candidate pins weakly, so
+# the first repeater of each sits at the pin, and the last one of each pop sits at its pin.
+# The flow's repair would leave the whole wire on the pin and buffer only its far end.
+set repeater_span [expr {1000 * $dbu}]
+# insert_buffer keeps the net's name on the load side, so the chain is built from the driver
+proc repeat {net_name from to count first last prefix} {
+  for {set i $first} {$i < $last} {incr i} {
+    set x [expr {[lindex $from 0] + ([lindex $to 0] - [lindex $from 0]) * $i / double($count)}]
+    set y [expr {[lindex $from 1] + ([lindex $to 1] - [lindex $from 1]) * $i / double($count)}]
+    insert_buffer -net $net_name -buffer_cell sg13g2_buf_8 -location [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]] \
+      -buffer_name "${prefix}_$i" -net_name "${prefix}_net_$i"
+  }
+}
+
+set repeaters 0
+foreach inst $links {
+  for {set stream 0} {$stream < 4} {incr stream} {
+    set merge [dict get $merge_centres $stream]
+    set iterms [list [$inst findITerm "cand_valid\[$stream\]"]]
+    foreach bit {24 25 26 27 28 29 30 31} { lappend iterms [$inst findITerm "cand_packet\[[expr {32 * $stream + $bit}]\]"] }
+    lappend iterms [$inst findITerm "cand_pop\[$stream\]"]
+    foreach iterm $iterms {
+      set box [$iterm getBBox]
+      set pin [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMax]]
+      set span [expr {abs([lindex $pin 0] - [lindex $merge 0]) + abs([lindex $pin 1] - [lindex $merge 1])}]
+      set count [expr {max(1, int(ceil($span / double($repeater_span))))}]
+      set name [string map {[ _ ] {}} "[$inst getName]_[[$iterm getMTerm] getName]"]
+      if {[$iterm isOutputSignal]} {
+        repeat [[$iterm getNet] getName] $pin $merge $count 0 $count "cand_repeater_$name"
+      } else {
+        repeat [[$iterm getNet] getName] $merge $pin $count 1 [expr {$count + 1}] "pop_repeater_$name"
+      }
+      incr repeaters $count
+    }
+  }
+}
+puts "loop repeaters: $repeaters"
+
+# clock root beside the clk_core pin, and the three gates side by side at the clock centre,
+# the middle of the band between partitions 1 and 2
+set pin_box [[$block findBTerm clk_core] getBBox]
+set mux [$block findInst u_clock_mux.u_cell]
+set row_y [expr {[$core yMin] + (([$pin_box yMin] - [$core yMin]) / $row_height) * $row_height}]
+$mux setLocation [$core xMin] $row_y
+$mux setPlacementStatus FIRM
+
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set gates [lmap name {u_gate_link.u_cell u_gate_core.u_cell u_gate_bin.u_cell} { $block findInst $name }]
+set gate_width [[[lindex $gates 0] getMaster] getWidth]
+set x [expr {([[[lindex $links 1] getBBox] xMax] + [[[lindex $links 2] getBBox] xMin]) / 2 - 3 * $gate_width / 2}]
+set x [expr {($x / $site_width) * $site_width}]
+set y [expr {[$core yMin] + ((($band_bottom + $band_top) / 2 - [$core yMin]) / $row_height) * $row_height}]
+foreach gate $gates {
+  $gate setLocation $x $y
+  $gate setPlacementStatus FIRM
+  set x [expr {$x + $gate_width}]
+}
+puts [format "clock gates from %.2f %.2f um" [expr {($x - 3 * $gate_width) / double($dbu)}] [expr {$y / double($dbu)}]]
+
+# configuration, counters and reset control at the west end of the band, near their pins
+set west_density 0.5
+set seeds {}
+dict for {inst name} $::registers {
+  if {[string match u_config.* $name] || [string match u_status_counters.* $name] || [string match u_reset_control.* $name]} {
+    lappend seeds $inst
+  }
+}
+set insts [concat $seeds [exclusive_fanin $seeds]]
+set height [expr {$band_top - $band_bottom - 4 * $row_height}]
+set width [expr {round([cell_area $insts] / $west_density / $height)}]
+set x_min [expr {[$core xMin] + 4 * $row_height}]
+spread_into $insts $x_min [expr {$band_bottom + 2 * $row_height}] [expr {$x_min + $width}] [expr {$band_top - 2 * $row_height}]
+puts [format "west group: %d registers and %d other cells in %.1f um of the band" [llength $seeds] \
+  [expr {[llength $insts] - [llength $seeds]}] [expr {$width / double($dbu)}]]
