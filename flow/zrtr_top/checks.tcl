@@ -23,8 +23,11 @@ proc check_top_constrained {} {
         }]
         if {![llength $reached]} continue
       } elseif {[string match "*unconstrained endpoints*" [lindex $finding 0]]} {
-        if {![llength [find_timing_paths -to [sta::find_pin $name] -unconstrained]] &&
-            ![llength [find_timing_paths -to [get_ports -quiet $name] -unconstrained]]} continue
+        set end [get_ports -quiet $name]
+        if {$pin ne "NULL"} {
+          set end $pin
+        }
+        if {[llength $end] && ![llength [find_timing_paths -to $end -unconstrained]]} continue
       }
       set name
     }]

@@ -8,10 +8,11 @@ is built as four placements of one hardened link partition (`zrtr_link`) under a
 
 ![Top level after placement: four partitions along the south edge, the top's logic in the north band](doc/images/zrtr_top_place.png)
 
-The picture is drawn by `make picture` from the placed top of run T1 (instance boxes only).
+The picture is drawn by `make picture` from the placed top of run T1 (instance boxes only); runs are recorded in `runs/`.
 
-**Status: not signed off.** Both levels are synthesized and placed at full size on their designed floorplans. Clock
-trees, routing, GDS and the full sign-off runs are open; see `signoff/pending`.
+**Status: not signed off.** Both levels are synthesized and placed at full size on their designed floorplans, and
+placed setup is met at the slow corner at both levels. The top's clock tree does not yet meet its insertion window
+(run T3), and routing, GDS and the full sign-off runs are open; see `signoff/pending`.
 
 ## Targets and results
 
@@ -22,21 +23,23 @@ trees, routing, GDS and the full sign-off runs are open; see `signoff/pending`.
 | Partition size | about 15,000 cells | 14,549 logic cells (15,943 with buffers) at `PREFETCH_DEPTH` 2 | 7add31c, run L2 |
 | Top size, own logic | about 13,000 cells | 14,750 cells | 6c065ec, run T1 |
 | Partition utilization at start | 54% | 54.0% (59.0% placed) | 3fb38f0, run L3 |
-| Channels between partitions | at most 40 um | 40.24 um | 6c065ec, run T1 |
+| Channels between partitions | at most 40 um | 39.76 um by the floorplan script (40.24 um in runs T1 and T2) | b4056c4 |
 | Outline | about twice as wide as tall | 3,480 by 1,600 um (2.18) | 6c065ec, run T1 |
 | Partition setup, slow corner, placed | met | +0.018 ns (clk_core), ideal clocks | 3fb38f0, run L3 |
-| Top setup, slow corner, placed | met | -0.247 ns (clk_core, pop loop), ideal clocks | 6c065ec, run T1 |
-| Hold, fast corner | met | not yet judged | |
-| Insertion delay | 4.2 to 5.1 ns | no clock tree yet | |
-| Skew within and across ratios | at most 0.7 ns | no clock tree yet | |
+| Top setup, slow corner, placed | met | +0.008 ns (clk_link), pop loop +0.230 ns, ideal clocks | b4056c4, run T2 |
+| Hold, fast corner | met | +0.127 ns at the top's placement, ideal clocks; not judged after a tree | b4056c4, run T2 |
+| Insertion delay | 4.2 to 5.1 ns | 3.11 to 6.34 ns, missed (stock tree builder) | b4056c4, run T3 |
+| Skew within and across ratios | at most 0.7 ns | top registers lead partition registers by 2.1 to 2.3 ns, missed | b4056c4, run T3 |
 | Static IR drop | 2.0% partition, 1.0% top | not yet run | |
 | DRC, LVS | clean | not yet run | |
-| Four-state reset | no unknown control output | pass, 613 cycles | 726506d, `scripts/xreset/run.sh` |
+| Four-state reset | no unknown control output | pass, 613 cycles | 726506d, `make xreset` |
+| Scan shift, partition | every chain shifts | 4 chains of 591, all 2,364 flip-flops | runs/own_checks |
 | Testbench coverage | 90% lines and branches | pass | 7add31c, `make bench` |
 | Mutants | 26 of 30 and 14 of 20 | pass, 2 survivors | 7add31c, `make bench` |
 
-The 40.24 um channel is 0.24 um over the specification's 40 um; it keeps the partitions' pins on the top's Metal2
-tracks. The top's own logic is 13% over its 13,000-cell estimate, mostly the 64 status counters.
+The top's own logic is 13% over its 13,000-cell estimate, mostly the 64 status counters, with `PREFETCH_DEPTH`
+(which sizes only the partitions) at 2. The partitions are 1,104 um tall, not the planned 1,290 um, because their
+outline follows 54% utilization at that depth; the die keeps its planned 3,480 by 1,600 um.
 
 ## Using the repository
 
