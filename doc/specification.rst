@@ -108,7 +108,11 @@ Clock budget
 ~~~~~~~~~~~~
 
 The insertion delay from the ``clk_core`` port to every flip-flop and SRAM clock pin must lie between 4.2 and 5.1 ns at
-the slow corner. The top pads its tree at the root so that the mean lands near 4.65 ns, which leaves 0.45 ns each side.
+the slow corner. The top pads its tree at the root so that the mean lands near 4.65 ns, which leaves 0.45 ns each side. The
+partitions' own trees take 1.6 to 1.8 ns from their pins, so the top must reach the partition pins at about 2.4 to
+2.9 ns while its own registers sit near 4.65 ns. The stock tree builder's trunk from the west-edge pin reaches the
+partitions at 3.1 to 4.5 ns (run T3), so the top's trunk is built by hand: each gate feeds the partition pins on a
+branch of their own, and the top's registers on a branch delayed to match the partitions' internal latency.
 Skew within each clock, and between ``clk_core`` and each divided clock at the flip-flops that talk across a ratio, is
 at most 0.7 ns. An SRAM clock pin may lead its read-data flip-flops by at most 0.3 ns.
 
@@ -221,7 +225,9 @@ values.
 
 The loop's 7.14 ns are shared out as follows: inside the partition 1.2 ns from the clock to ``cand_packet`` and 2.3 ns
 from ``cand_pop`` to its registers, which leaves the top 3.64 ns for two wires of up to 1.3 mm and the compare, less
-the uncertainty.
+the uncertainty. As placed, the partition uses 2.9 ns and the top 3.8 ns (run T2), so the top's share should grow
+when the partition's constraints are next revised. Each stream's merge is placed at the midpoint of that stream's
+candidate pins across the four partitions, and the candidate and pop wires carry repeaters at most 1 mm apart.
 
 The top compares, for each stream, the four partitions' candidates by age against its own bin counter, the lower
 partition on a tie, raises ``cand_pop`` to the winner when the formatter has a slot in that cycle, and registers the
