@@ -14,6 +14,8 @@ L3       3fb38f0   partition  detailed placement      +0.018      0             
 T1       6c065ec   top        detailed placement      -0.247      -0.568         not run   n/a   not run     top_place
 T2       b4056c4   top        detailed placement      +0.008      0              +0.127    n/a   not run     top_place_closure
 T3       b4056c4   top        clock tree              -6.193      -1803.7        -1.109    n/a   not run     top_cts
+   top_place_make
+T4       883e152   top        detailed placement      +0.128      0              not run   n/a   not run     top_place_make
 =======  ========  =========  ======================  ==========  =============  ========  ====  ==========  ===============
 
 Areas: L1 717,455 um2 synthesized (the four SRAMs 385,067 um2 of it); L3 285,652 um2 of standard cells placed, 54.0%
@@ -27,5 +29,6 @@ starting and 59.0% placed utilization; T1 211,179 um2 of the top's own cells at 
    top_place
    top_place_closure
    top_cts
+   top_place_make
    own_checks
 

@@ -8,7 +8,7 @@ is built as four placements of one hardened link partition (`zrtr_link`) under a
 
 ![Top level after placement: four partitions along the south edge, the top's logic in the north band](doc/images/zrtr_top_place.png)
 
-The picture is drawn by `make picture` from the placed top of run T1 (instance boxes only); runs are recorded in `runs/`.
+The picture is drawn by `make picture` from the placed top of run T4 (instance boxes only); runs are recorded in `runs/`.
 
 **Status: not signed off.** Both levels are synthesized and placed at full size on their designed floorplans, and
 placed setup is met at the slow corner at both levels. The top's clock tree does not yet meet its insertion window
@@ -23,10 +23,10 @@ placed setup is met at the slow corner at both levels. The top's clock tree does
 | Partition size | about 15,000 cells | 14,549 logic cells (15,943 with buffers) at `PREFETCH_DEPTH` 2 | 7add31c, run L2 |
 | Top size, own logic | about 13,000 cells | 14,750 cells | 6c065ec, run T1 |
 | Partition utilization at start | 54% | 54.0% (59.0% placed) | 3fb38f0, run L3 |
-| Channels between partitions | at most 40 um | 39.76 um by the floorplan script (40.24 um in runs T1 and T2) | b4056c4 |
-| Outline | about twice as wide as tall | 3,480 by 1,600 um (2.18) | 6c065ec, run T1 |
+| Channels between partitions | at most 40 um | 39.76 um | 883e152, run T4 |
+| Outline | about twice as wide as tall | 3,480 by 1,600 um (2.18) | 883e152, run T4 |
 | Partition setup, slow corner, placed | met | +0.018 ns (clk_core), ideal clocks | 3fb38f0, run L3 |
-| Top setup, slow corner, placed | met | +0.008 ns (clk_link), pop loop +0.230 ns, ideal clocks | b4056c4, run T2 |
+| Top setup, slow corner, placed | met | +0.128 ns (clk_core, the pop loop), ideal clocks | 883e152, run T4 |
 | Hold, fast corner | met | +0.127 ns at the top's placement, ideal clocks; not judged after a tree | b4056c4, run T2 |
 | Insertion delay | 4.2 to 5.1 ns | 3.11 to 6.34 ns, missed (stock tree builder) | b4056c4, run T3 |
 | Skew within and across ratios | at most 0.7 ns | top registers lead partition registers by 2.1 to 2.3 ns, missed | b4056c4, run T3 |
