@@ -74,11 +74,10 @@ set_input_delay {*}$bin -min 0 [get_ports {time_bin* window_min* window_max* lin
 set_output_delay {*}$link -max 9.2858 [get_ports stat_event*]
 set_output_delay {*}$link -min 0 [get_ports stat_event*]
 
-# scan ports carry a delay against clk_core, so that they are constrained
-set_input_delay {*}$core 0 [get_ports scan_in*]
-set_output_delay {*}$core 0 [get_ports scan_out*]
-# scan_enable is held low here, so the chains' scan inputs are deselected at every
-# flip-flop, which the timer can't see through the flip-flop's own mux
-set_false_path -from [get_ports scan_in*]
-# scan_out follows the last flip-flop of each chain and carries no function in this mode
-set_false_path -to [get_ports scan_out*]
+# scan ports: the chains stay stitched in this mode, so their ports are timed against
+# clk_core like any other; the top gives its scan ports 3.6 ns in and 3.2 ns out, and 1 ns
+# more is left for its input buffer and wire to the partition pin
+set_input_delay {*}$core -max 4.6 [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_output_delay {*}$core -max 4.2 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]

@@ -2,9 +2,11 @@
 create_clock -name clk_scan -period 40 [get_ports {clk_core clk_link clk_bin}]
 
 set_clock_uncertainty -setup 1.2 [get_clocks clk_scan]
-# the three pins are reached over separate branches in the top, so hold carries the same
-# 0.15 ns as between the functional clocks
-set_clock_uncertainty -hold 0.2 [get_clocks clk_scan]
+# hold carries no share for the separate branches to the three pins: a shift path from
+# one tree to another passes a lockup latch, which holds its data for half a scan cycle,
+# and the other paths between trees end at functional inputs, which the functional mode
+# checks at the same edges with the extra 0.15 ns
+set_clock_uncertainty -hold 0.05 [get_clocks clk_scan]
 
 # derates
 set_timing_derate -early -cell_delay 0.95

@@ -12,15 +12,23 @@ LINK_SDC := constraints/zrtr_link.func.sdc
 LINK_SYNTH_INPUTS := $(LINK_CONFIG) $(LINK_RTL) $(LINK_SDC) flow/common/strict_sdc.tcl
 LINK_FLOORPLAN_INPUTS := $(LINK_CONFIG) flow/zrtr_link/floorplan.tcl flow/zrtr_link/pdn.tcl \
   flow/common/tracks.tcl flow/common/fastroute.tcl flow/common/scan_swap.tcl flow/common/checks.tcl flow/common/supply_checks.tcl
-LINK_PLACE_INPUTS := $(LINK_CONFIG) flow/zrtr_link/pins.tcl flow/common/repair_setup.tcl \
+LINK_PLACE_INPUTS := $(LINK_CONFIG) flow/zrtr_link/pins.tcl flow/zrtr_link/global_place.tcl flow/zrtr_link/scan_stitch.tcl flow/common/repair_setup.tcl \
   flow/common/place_checks.tcl flow/common/checks.tcl
+LINK_CTS_INPUTS := $(LINK_CONFIG) $(LINK_SDC) flow/zrtr_link/cts_detach.tcl flow/zrtr_link/post_cts.tcl flow/common/post_cts.tcl
+LINK_GRT_INPUTS := $(LINK_CONFIG) flow/common/fastroute.tcl
+LINK_ROUTE_INPUTS := $(LINK_CONFIG)
+LINK_FINISH_INPUTS := $(LINK_CONFIG)
 
-.PHONY: link-synth link-floorplan link-gpl link-place FORCE
+.PHONY: link-synth link-floorplan link-gpl link-place link-cts link-grt link-route link-final FORCE
 
 link-synth: $(LINK_RESULTS)/1_synth.odb
 link-floorplan: $(LINK_RESULTS)/2_floorplan.odb
 link-gpl: $(LINK_RESULTS)/3_3_place_gp.odb
 link-place: $(LINK_RESULTS)/3_place.odb
+link-cts: $(LINK_RESULTS)/4_cts.odb
+link-grt: $(LINK_RESULTS)/5_1_grt.odb
+link-route: $(LINK_RESULTS)/5_route.odb
+link-final: $(LINK_RESULTS)/6_final.gds
 
 # a stamp is rewritten only when the content of its stage's inputs changes, so editing
 # without a change, or touching a file, redoes nothing
@@ -41,10 +49,43 @@ $(LINK_RESULTS)/3_3_place_gp.odb: $(LINK_RESULTS)/2_floorplan.odb $(LINK_STAMPS)
 $(LINK_RESULTS)/3_place.odb: $(LINK_RESULTS)/3_3_place_gp.odb
 	$(LINK_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
+$(LINK_RESULTS)/4_cts.odb: $(LINK_RESULTS)/3_place.odb $(LINK_STAMPS)/cts
+	$(LINK_ORFS) do-4_1_cts do-4_cts
+
+$(LINK_RESULTS)/5_1_grt.odb: $(LINK_RESULTS)/4_cts.odb $(LINK_STAMPS)/grt
+	$(LINK_ORFS) do-5_1_grt
+
+$(LINK_RESULTS)/5_route.odb: $(LINK_RESULTS)/5_1_grt.odb $(LINK_STAMPS)/route
+	$(LINK_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(LINK_RESULTS)/6_final.gds: $(LINK_RESULTS)/5_route.odb $(LINK_STAMPS)/finish
+	$(LINK_ORFS) do-finish do-gds
+
+# pictures of the congestion after global routing and of the final layout
+LINK_PICTURES := $(LINK_WORK)/pictures
+LINK_PICTURE = PICTURE=$(1) PICTURE_ODB=$(2) PICTURE_PNG=$(3) QT_QPA_PLATFORM=offscreen \
+  openroad -no_splash -gui -threads 4 flow/zrtr_link/pictures.tcl > $(3:.png=.log) 2>&1
+
+.PHONY: link-pictures
+
+link-pictures: $(LINK_PICTURES)/zrtr_link_congestion.png $(LINK_PICTURES)/zrtr_link_layout.png
+
+$(LINK_PICTURES)/zrtr_link_congestion.png: $(LINK_RESULTS)/5_1_grt.odb flow/zrtr_link/pictures.tcl
+	@mkdir -p $(@D)
+	$(call LINK_PICTURE,congestion,$<,$@)
+
+$(LINK_PICTURES)/zrtr_link_layout.png: $(LINK_RESULTS)/6_final.gds flow/zrtr_link/pictures.tcl
+	@mkdir -p $(@D)
+	$(call LINK_PICTURE,layout,$(LINK_RESULTS)/6_final.odb,$@)
+
 # checks on the placed database; a global placement overlaps the halos until legalized
 LINK_CHECK_ODB ?= $(LINK_RESULTS)/3_place.odb
 
-.PHONY: floorplan-check early early-link early-top link-times
+.PHONY: floorplan-check early early-link early-top link-times link-clocks
+
+# clock budget on the final database with the flow's extracted parasitics
+link-clocks: $(LINK_RESULTS)/6_final.gds
+	python3 scripts/clock_report.py --odb $(LINK_RESULTS)/6_final.odb --spef $(LINK_RESULTS)/6_final.spef
 
 floorplan-check: $(LINK_CHECK_ODB)
 	python3 scripts/check_floorplan.py $(LINK_CHECK_ODB) --config $(LINK_CONFIG)

@@ -4,6 +4,7 @@ import re
 import subprocess
 import sys
 import tempfile
+from collections import defaultdict
 from pathlib import Path
 
 SRAM = "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -24,6 +25,10 @@ GRID_LAYERS = {"Metal1", "Metal5", "TopMetal1"}
 CHAINS = 4
 PLAIN_FLOPS = re.compile(r"sg13g2_(dfrbp|dfrbpq|dfbbp)_\d")
 SCAN_FLOPS = re.compile(r"sg13g2_sdf\w+_\d")
+PASS_THROUGH = re.compile(r"sg13g2_(buf|inv|dlygate\w+)_\d+")
+LOCKUP = "sg13g2_dllrq_1"
+TREES = ["clk_core", "clk_link", "clk_bin"]
+SYNC_FIRST = re.compile(r"reset_(core|link)\$")
 
 DUMP = r"""
 read_db {odb}
@@ -47,21 +52,11 @@ foreach inst [$block getInsts] {
   puts $out "$kind [$inst getName] [$master getName] [$inst getOrient] [$inst getPlacementStatus] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL"} continue
-    set pin [[$iterm getMTerm] getName]
-    if {[string match sg13g2_sdf* [$master getName]] && $pin eq "SCD"} {
-      puts $out "scan_input [$inst getName] [$net getName]"
-    } elseif {[regexp {^sg13g2_(buf|inv|dll|dlh)} [$master getName]] && $pin in {A D}} {
-      puts $out "through [$inst getName] [$net getName]"
-    }
+    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+    puts $out "conn [$inst getName] [$master getName] [[$iterm getMTerm] getName] [$net getName] [$iterm isOutputSignal]"
   }
 }
 foreach net [$block getNets] {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      puts $out "driver [$net getName] [[$iterm getInst] getName]"
-    }
-  }
   foreach swire [$net getSWires] {
     foreach wire [$swire getWires] {
       if {![$wire isVia]} { puts $out "strap [$net getName] [[$wire getTechLayer] getName] [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]" }
@@ -118,6 +113,113 @@ def union_area(boxes):
 
 def overlaps(one, other):
     return one[0] < other[2] and other[0] < one[2] and one[1] < other[3] and other[1] < one[3]
+
+
+def judge_chains(conns, ports, scan, judge):
+    masters, drivers, loads, inputs = {}, {}, defaultdict(list), defaultdict(dict)
+    for inst, master, pin, net, output in conns:
+        masters[inst] = master
+        if output == "1":
+            drivers[net] = (inst, pin)
+        else:
+            loads[net].append((inst, pin))
+            inputs[inst][pin] = net
+    outputs, driven = {}, defaultdict(list)
+    for net, (inst, pin) in drivers.items():
+        outputs[(inst, pin)] = net
+        driven[inst].append(net)
+    port_nets = defaultdict(set)
+    for name, kind, net in ports:
+        port_nets[net].add(name)
+
+    def passes(inst):
+        return PASS_THROUGH.fullmatch(masters[inst]) and "A" in inputs[inst]
+
+    def root(net):
+        seen = set()
+        while net in drivers and net not in seen:
+            seen.add(net)
+            inst, _ = drivers[net]
+            if not passes(inst):
+                return f"{net} (from {masters[inst]})"
+            net = inputs[inst]["A"]
+        return min(port_nets.get(net, {net}))
+
+    def successors(net):
+        found, queue, seen = [], [net], set()
+        while queue:
+            net = queue.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            found += [("port", name) for name in port_nets.get(net, ()) if name.startswith("scan_out")]
+            for inst, pin in loads.get(net, ()):
+                if pin == "SCD" and inst in scan:
+                    found.append(("flop", inst))
+                elif pin == "D" and masters[inst] == LOCKUP:
+                    found.append(("lockup", inst))
+                elif pin == "A" and passes(inst):
+                    queue += driven[inst]
+        return found
+
+    chains, faults = [], []
+    for k in range(CHAINS):
+        port = f"scan_in[{k}]"
+        net = next((net for net, names in port_nets.items() if port in names), None)
+        chain, visited, end = [], set(), None
+        while net is not None:
+            following = successors(net)
+            if len(following) != 1:
+                faults.append(f"{port}: {len(following)} successors after {len(chain)} elements")
+                break
+            kind, element = following[0]
+            if kind == "port":
+                end = element
+                break
+            if element in visited:
+                faults.append(f"{port}: loops back to {element}")
+                break
+            visited.add(element)
+            clock = root(inputs[element]["CLK" if kind == "flop" else "GATE_N"])
+            chain.append((kind, element, clock))
+            net = outputs.get((element, "Q"))
+        if end != f"scan_out[{k}]":
+            faults.append(f"{port} ends at {end or 'no port'}")
+        chains.append(chain)
+
+    flops = [[element for kind, element, _ in chain if kind == "flop"] for chain in chains]
+    lengths = [len(chain) for chain in flops]
+    on_chain = [flop for chain in flops for flop in chain]
+    spread = max(lengths) - min(lengths)
+    judge("chains", not faults and len(on_chain) == len(set(on_chain)) == len(scan) and spread <= max(2, 0.02 * max(lengths)),
+          f"scan_in to scan_out in {len(chains)} chains of {lengths} flip-flops, {len(scan) - len(set(on_chain))} left out {faults[:3]}")
+
+    # the clock may change only across a lockup latch that the launching tree opens,
+    # and the trees follow in the order of TREES
+    wrong = []
+    for k, chain in enumerate(chains):
+        clock, lockup = None, None
+        for kind, element, tree in chain:
+            if kind == "lockup":
+                if lockup or tree != clock:
+                    wrong.append(f"chain {k}: {element} on {tree} after {clock}")
+                lockup = element
+                continue
+            if tree not in TREES:
+                wrong.append(f"chain {k}: {element} clocked from {tree}")
+            elif clock is not None and tree != clock:
+                if not lockup:
+                    wrong.append(f"chain {k}: {clock} to {tree} at {element} without a lockup")
+                elif TREES.index(tree) < TREES.index(clock):
+                    wrong.append(f"chain {k}: {tree} after {clock}")
+            elif lockup:
+                wrong.append(f"chain {k}: {lockup} within {tree}")
+            clock, lockup = tree, None
+    lockups = sum(kind == "lockup" for chain in chains for kind, _, _ in chain)
+    judge("chain clocks", not wrong, f"{lockups} lockup latches, {len(wrong)} faults {wrong[:3]}")
+
+    tails = [chain[-1][1] for chain in flops if chain and SYNC_FIRST.match(chain[-1])]
+    judge("chain ends", not tails, f"{len(tails)} chains end on a synchronizer's first stage {tails}")
 
 
 def main():
@@ -223,30 +325,11 @@ def main():
     plain = [name for name, master, _, _ in cells if PLAIN_FLOPS.fullmatch(master)]
     scan = {name for name, master, _, _ in cells if SCAN_FLOPS.fullmatch(master)}
     judge("scan flip-flops", scan and not plain, f"{len(scan)} scan flip-flops, {len(plain)} plain ones {plain[:3]}")
-    stitched = {row[1]: row[2] for row in facts if row[0] == "scan_input"}
-    if not stitched:
-        print(f"note chains: not stitched yet, so their order is not judged")
+    conns = [row[1:] for row in facts if row[0] == "conn"]
+    if not any(pin == "SCD" for _, master, pin, _, _ in conns if SCAN_FLOPS.fullmatch(master)):
+        print("note chains: not stitched yet, so their order is not judged")
     else:
-        drivers = {row[1]: row[2] for row in facts if row[0] == "driver"}
-        through = {row[1]: row[2] for row in facts if row[0] == "through"}
-        follows = {}
-        for flop, net in stitched.items():
-            source = drivers.get(net)
-            while source in through and source not in scan:
-                source = drivers.get(through.pop(source))
-            follows[flop] = source if source in scan else net
-        heads = [flop for flop, source in follows.items() if source not in scan]
-        chains = []
-        nexts = {source: flop for flop, source in follows.items() if source in scan}
-        for head in heads:
-            chain, at = [head], head
-            while at in nexts and len(chain) <= len(scan):
-                at = nexts[at]
-                chain.append(at)
-            chains.append(chain)
-        on_chain = [flop for chain in chains for flop in chain]
-        judge("chains", len(chains) == CHAINS and len(on_chain) == len(set(on_chain)) == len(scan),
-              f"{len(chains)} chains of {sorted(map(len, chains))} flip-flops, {len(scan) - len(set(on_chain))} left out")
+        judge_chains(conns, [row[1:4] for row in facts if row[0] == "pin"], scan, judge)
 
     if failures:
         print(f"FAIL {len(failures)} of the floorplan and scan targets: {', '.join(failures)}")

@@ -10,6 +10,17 @@ gds = "build/zrtr_link/results/ihp-sg13g2/zrtr_link/base/6_final.gds"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to the next, reset tied inactive"
+
+[[inserted]]
+hold = { scan_enable = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after global placement, and scan_out is tied low in the RTL"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/zrtr_link.func.sdc"]
@@ -63,3 +74,14 @@ input_ns = [0.0, 20.0]
 name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 20.0]
+
+# scan ports in func mode, from the top's func-mode scan budgets less 1 ns for its buffer and wire
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 4.6]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 4.2]

@@ -11,6 +11,7 @@ export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 export ADDITIONAL_TYP_LIBS = $(ADDITIONAL_LIBS)
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
 export CORNERS = slow fast
 
 # synthesis
@@ -46,15 +47,23 @@ export PDN_TCL = flow/zrtr_link/pdn.tcl
 export POST_PDN_TCL = flow/common/supply_checks.tcl
 
 # placement
-export PLACE_DENSITY = 0.62
+# The soft blockages over the east channel take 61,000 um2 from the global placer, which
+# leaves the rest 69% full before the tree, so the target density sits above that.
+export PLACE_DENSITY = 0.72
 export PRE_IO_PLACEMENT_TCL = flow/zrtr_link/pins.tcl
+export POST_GLOBAL_PLACE_TCL = flow/zrtr_link/global_place.tcl
 export POST_RESIZE_TCL = flow/common/repair_setup.tcl
 export POST_DETAIL_PLACE_TCL = flow/common/place_checks.tcl
 export TNS_END_PERCENT = 100
 
-# clock tree, for the stages after placement
+# clock tree
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL = flow/zrtr_link/cts_detach.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = flow/common/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.03
+export POST_CTS_TCL = flow/zrtr_link/post_cts.tcl
+export SETUP_SLACK_MARGIN = 0.1
+export HOLD_SLACK_MARGIN = 0.05
+
+# routing and finishing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -19,6 +19,11 @@ set front_band [expr {round(190 * $dbu)}]
 set interface_band [expr {round(80 * $dbu)}]
 set pair_0 [expr {[$core yMin] + $front_band}]
 set pair_1 [expr {$pair_0 + 2 * $height + $interface_band}]
+
+# the SRAM pins are 0.26 um deep: the upper pair keeps the lower pair's phase to the
+# Metal3 tracks, so that a track runs along every pin edge (80.12 um band, not 80)
+set track [expr {round(0.42 * $dbu)}]
+set pair_1 [expr {$pair_1 + (($pair_0 - $pair_1) % $track + $track) % $track}]
 foreach inst $srams y [list $pair_0 [expr {$pair_0 + $height}] $pair_1 [expr {$pair_1 + $height}]] orient {R0 MX R0 MX} {
   $inst setOrient $orient
   $inst setLocation [$core xMin] $y
@@ -29,6 +34,17 @@ foreach inst $srams y [list $pair_0 [expr {$pair_0 + $height}] $pair_1 [expr {$p
 # halos: no rows within MACRO_PLACE_HALO of an SRAM, which also keeps the pin edge open
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
+
+# east channel beside each SRAM pair: a soft blockage keeps the global placer's logic in
+# the bands, because left open the channel filled to 65% with queue logic and its Metal2
+# and Metal4 no longer held the 300 or so nets that cross each pair; it is taken away
+# after global placement
+set halo_um [lindex $::env(MACRO_PLACE_HALO) 0]
+foreach {lower upper} [list [lindex $srams 0] [lindex $srams 1] [lindex $srams 2] [lindex $srams 3]] {
+  set east [expr {max([[$lower getBBox] xMax], [[$upper getBBox] xMax]) + round($halo_um * $dbu)}]
+  set blockage [odb::dbBlockage_create $block $east [[$lower getBBox] yMin] [$core xMax] [[$upper getBBox] yMax]]
+  $blockage setSoft
+}
 
 # clocks and reset side by side in the middle of the north edge, where the top's tree
 # comes down from the clock centre
