@@ -5,18 +5,18 @@ Each row is one flow run that reached the stage named. Setup figures are at the 
 specification's uncertainty, ideal clocks before the tree. Hold was not judged before the tree. The record of a run
 that decided something is linked in the last column.
 
-=======  ========  =========  ======================  ==========  =============  ========  ====  ==========  ===============
-Run      Commit    Level      Stage                   WNS (ns)    TNS (ns)       Hold      Ovf   DRC         Record
-=======  ========  =========  ======================  ==========  =============  ========  ====  ==========  ===============
-L1       ddb66d4   partition  detailed placement      -5.442      -881.26        not run   n/a   not run     periods
-L2       7add31c   partition  synthesis, depth 2-4    n/a         n/a            n/a       n/a   n/a         sizing
-L3       3fb38f0   partition  detailed placement      +0.018      0              not run   n/a   not run     link_place
-T1       6c065ec   top        detailed placement      -0.247      -0.568         not run   n/a   not run     top_place
-T2       b4056c4   top        detailed placement      +0.008      0              +0.127    n/a   not run     top_place_closure
-T3       b4056c4   top        clock tree              -6.193      -1803.7        -1.109    n/a   not run     top_cts
-   top_place_make
-T4       883e152   top        detailed placement      +0.128      0              not run   n/a   not run     top_place_make
-=======  ========  =========  ======================  ==========  =============  ========  ====  ==========  ===============
+=======  ========  =========  ======================  ==========  =============  ========  ======  ==========  =================
+Run      Commit    Level      Stage                   WNS (ns)    TNS (ns)       Hold      Ovf     DRC         Record
+=======  ========  =========  ======================  ==========  =============  ========  ======  ==========  =================
+L1       ddb66d4   partition  detailed placement      -5.442      -881.26        not run   n/a     not run     periods
+L2       7add31c   partition  synthesis, depth 2-4    n/a         n/a            n/a       n/a     n/a         sizing
+L3       3fb38f0   partition  detailed placement      +0.018      0              not run   n/a     not run     link_place
+L4       8ffd95f   partition  global route (failed)   -1.750      -199.90        not run   18385   not run     link_route
+T1       6c065ec   top        detailed placement      -0.247      -0.568         not run   n/a     not run     top_place
+T2       b4056c4   top        detailed placement      +0.008      0              +0.127    n/a     not run     top_place_closure
+T3       b4056c4   top        clock tree              -6.193      -1803.7        -1.109    n/a     not run     top_cts
+T4       883e152   top        detailed placement      +0.128      0              not run   n/a     not run     top_place_make
+=======  ========  =========  ======================  ==========  =============  ========  ======  ==========  =================
 
 Areas: L1 717,455 um2 synthesized (the four SRAMs 385,067 um2 of it); L3 285,652 um2 of standard cells placed, 54.0%
 starting and 59.0% placed utilization; T1 211,179 um2 of the top's own cells at synthesis.
@@ -26,6 +26,7 @@ starting and 59.0% placed utilization; T1 211,179 um2 of the top's own cells at 
    periods
    sizing
    link_place
+   link_route
    top_place
    top_place_closure
    top_cts

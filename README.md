@@ -11,8 +11,9 @@ is built as four placements of one hardened link partition (`zrtr_link`) under a
 The picture is drawn by `make picture` from the placed top of run T4 (instance boxes only); runs are recorded in `runs/`.
 
 **Status: not signed off.** Both levels are synthesized and placed at full size on their designed floorplans, and
-placed setup is met at the slow corner at both levels. The top's clock tree does not yet meet its insertion window
-(run T3), and routing, GDS and the full sign-off runs are open; see `signoff/pending`.
+placed setup is met at the slow corner at both levels. The partition's global route overflows across its SRAM rows
+(run L4), the top's clock tree does not yet meet its insertion window (run T3), and routing, GDS and the full sign-off
+runs are open; see `signoff/pending`.
 
 ## Targets and results
 
@@ -27,6 +28,7 @@ placed setup is met at the slow corner at both levels. The top's clock tree does
 | Outline | about twice as wide as tall | 3,480 by 1,600 um (2.18) | 883e152, run T4 |
 | Partition setup, slow corner, placed | met | +0.018 ns (clk_core), ideal clocks | 3fb38f0, run L3 |
 | Top setup, slow corner, placed | met | +0.128 ns (clk_core, the pop loop), ideal clocks | 883e152, run T4 |
+| Partition global route | no overflow | 18,385 overflow, vertical, across the SRAM rows | run L4 |
 | Hold, fast corner | met | +0.127 ns at the top's placement, ideal clocks; not judged after a tree | b4056c4, run T2 |
 | Insertion delay | 4.2 to 5.1 ns | 3.11 to 6.34 ns, missed (stock tree builder) | b4056c4, run T3 |
 | Skew within and across ratios | at most 0.7 ns | top registers lead partition registers by 2.1 to 2.3 ns, missed | b4056c4, run T3 |
