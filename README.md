@@ -28,7 +28,7 @@ runs are open; see `signoff/pending`.
 | Outline | about twice as wide as tall | 3,480 by 1,600 um (2.18) | 883e152, run T4 |
 | Partition setup, slow corner, placed | met | +0.018 ns (clk_core), ideal clocks | 3fb38f0, run L3 |
 | Top setup, slow corner, placed | met | +0.128 ns (clk_core, the pop loop), ideal clocks | 883e152, run T4 |
-| Partition global route | no overflow | 18,385 overflow, vertical, across the SRAM rows | run L4 |
+| Partition global route | no overflow | 18,385 overflow, vertical, across the SRAM rows | 8ffd95f, run L4 |
 | Hold, fast corner | met | +0.127 ns at the top's placement, ideal clocks; not judged after a tree | b4056c4, run T2 |
 | Insertion delay | 4.2 to 5.1 ns | 3.11 to 6.34 ns, missed (stock tree builder) | b4056c4, run T3 |
 | Skew within and across ratios | at most 0.7 ns | top registers lead partition registers by 2.1 to 2.3 ns, missed | b4056c4, run T3 |
@@ -36,8 +36,8 @@ runs are open; see `signoff/pending`.
 | DRC, LVS | clean | not yet run | |
 | Four-state reset | no unknown control output | pass, 613 cycles | 726506d, `make xreset` |
 | Scan shift, partition | every chain shifts | 4 chains of 591, all 2,364 flip-flops | runs/own_checks |
-| Testbench coverage | 90% lines and branches | pass | 7add31c, `make bench` |
-| Mutants | 26 of 30 and 14 of 20 | pass, 2 survivors | 7add31c, `make bench` |
+| Testbench coverage | 90% lines and branches | 100% lines, 100% branches | 5c2f1b7, `make bench` |
+| Mutants | 26 of 30 and 14 of 20 | 96.7% and 95%, 2 survivors | 5c2f1b7, `make bench` |
 
 The top's own logic is 13% over its 13,000-cell estimate, mostly the 64 status counters, with `PREFETCH_DEPTH`
 (which sizes only the partitions) at 2. The partitions are 1,104 um tall, not the planned 1,290 um, because their
@@ -50,7 +50,7 @@ The test command, which CI runs through `.ci/run`, is
     make check
 
 It runs the testbench, coverage and mutants through `signoff`, the partition's flow through detailed placement, the
-floorplan check, and the early sign-off of both levels (about 20 minutes on 8 cores). Other targets:
+floorplan check, and the early sign-off of both levels (7 to 8 minutes on 8 cores from a clean clone). Other targets:
 
 | Target | Result |
 |---|---|
