@@ -4,7 +4,7 @@ export PYTHONDONTWRITEBYTECODE := 1
 THREADS ?= 4
 SIGNOFF_OUT := build/signoff
 
-.PHONY: check bench bench-link mutants early floorplan-check cases clean picture scan-shift-link xreset flat-timing
+.PHONY: check bench bench-link mutants early floorplan-check cases clean picture scan-shift-link xreset flat-timing signoff
 
 include $(sort $(wildcard mk/*.mk))
 
@@ -56,3 +56,11 @@ flat-timing:
 	  TOP_SPEF=$(TOP_FINAL)/6_final.spef LINK_SPEF=$(LINK_FINAL)/6_final.spef \
 	  sta -no_init -exit scripts/flat_timing.tcl > build/flat/$$corner.$$mode.txt || exit 1; \
 	  grep -A1 "^worst slack" build/flat/$$corner.$$mode.txt; done; done
+
+# every level from its sources to GDS, the sign-off of both, then the project's own checks
+signoff: $(LINK_RESULTS)/6_final.gds
+	$(MAKE) link-abstract LINK_STAGE=6_final
+	$(MAKE) top-final
+	signoff run signoff/zrtr_link.toml -j $(THREADS) --out $(SIGNOFF_OUT)/zrtr_link
+	signoff run signoff/zrtr_top.toml -j $(THREADS) --out $(SIGNOFF_OUT)/zrtr_top
+	$(MAKE) floorplan-check scan-shift-link scan-shift-top xreset flat-timing clock-report-link clock-report-top outline-report

@@ -11,11 +11,11 @@ LINK_RTL := designs/zrtr_link.json $(shell python3 -c 'import json, sys; print("
 LINK_SDC := constraints/zrtr_link.func.sdc
 LINK_SYNTH_INPUTS := $(LINK_CONFIG) $(LINK_RTL) $(LINK_SDC) flow/common/strict_sdc.tcl
 LINK_FLOORPLAN_INPUTS := $(LINK_CONFIG) flow/zrtr_link/floorplan.tcl flow/zrtr_link/pdn.tcl \
-  flow/common/tracks.tcl flow/common/fastroute.tcl flow/common/scan_swap.tcl flow/common/checks.tcl flow/common/supply_checks.tcl
-LINK_PLACE_INPUTS := $(LINK_CONFIG) flow/zrtr_link/pins.tcl flow/zrtr_link/global_place.tcl flow/zrtr_link/scan_stitch.tcl flow/common/repair_setup.tcl \
+  flow/common/tracks.tcl flow/common/fastroute.tcl flow/zrtr_link/fastroute.tcl flow/common/scan_swap.tcl flow/common/checks.tcl flow/common/supply_checks.tcl
+LINK_PLACE_INPUTS := $(LINK_CONFIG) flow/zrtr_link/pins.tcl flow/zrtr_link/global_place.tcl flow/common/scan_stitch.tcl flow/common/repair_setup.tcl \
   flow/common/place_checks.tcl flow/common/checks.tcl
 LINK_CTS_INPUTS := $(LINK_CONFIG) $(LINK_SDC) flow/zrtr_link/cts_detach.tcl flow/zrtr_link/post_cts.tcl flow/common/post_cts.tcl
-LINK_GRT_INPUTS := $(LINK_CONFIG) flow/common/fastroute.tcl
+LINK_GRT_INPUTS := $(LINK_CONFIG) flow/common/fastroute.tcl flow/zrtr_link/fastroute.tcl
 LINK_ROUTE_INPUTS := $(LINK_CONFIG)
 LINK_FINISH_INPUTS := $(LINK_CONFIG)
 
@@ -81,11 +81,7 @@ $(LINK_PICTURES)/zrtr_link_layout.png: $(LINK_RESULTS)/6_final.gds flow/zrtr_lin
 # checks on the placed database; a global placement overlaps the halos until legalized
 LINK_CHECK_ODB ?= $(LINK_RESULTS)/3_place.odb
 
-.PHONY: floorplan-check early early-link early-top link-times link-clocks
-
-# clock budget on the final database with the flow's extracted parasitics
-link-clocks: $(LINK_RESULTS)/6_final.gds
-	python3 scripts/clock_report.py --odb $(LINK_RESULTS)/6_final.odb --spef $(LINK_RESULTS)/6_final.spef
+.PHONY: floorplan-check early early-link early-top link-times
 
 floorplan-check: $(LINK_CHECK_ODB)
 	python3 scripts/check_floorplan.py $(LINK_CHECK_ODB) --config $(LINK_CONFIG)

@@ -16,10 +16,12 @@ TOP_SDC := constraints/zrtr_top.func.sdc
 TOP_SYNTH_INPUTS := $(TOP_CONFIG) $(TOP_RTL) $(TOP_SDC) $(TOP_VIEW_FILES) flow/common/strict_sdc.tcl
 TOP_FLOORPLAN_INPUTS := $(TOP_CONFIG) flow/zrtr_top/floorplan.tcl flow/zrtr_top/rows.tcl flow/zrtr_top/pdn.tcl flow/zrtr_top/checks.tcl flow/common/tracks.tcl \
   flow/common/fastroute.tcl flow/common/scan_swap.tcl flow/common/checks.tcl flow/common/supply_checks.tcl
-TOP_CTS_INPUTS := $(TOP_CONFIG) flow/zrtr_top/post_cts.tcl flow/zrtr_top/checks.tcl flow/common/checks.tcl $(TOP_SDC)
+TOP_CTS_INPUTS := $(TOP_CONFIG) flow/zrtr_top/cts_trunk.tcl flow/zrtr_top/post_cts.tcl flow/zrtr_top/corner_timing.tcl $(TOP_SDC) \
+  constraints/zrtr_top.shift.sdc
 TOP_GRT_INPUTS := $(TOP_CONFIG)
 TOP_ROUTE_INPUTS := $(TOP_CONFIG)
 TOP_PLACE_INPUTS := $(TOP_CONFIG) flow/zrtr_top/global_place.tcl flow/zrtr_top/port_buffers.tcl flow/zrtr_top/place_groups.tcl \
+  flow/common/scan_stitch.tcl \
   flow/zrtr_top/place_checks.tcl \
   flow/zrtr_top/checks.tcl flow/zrtr_top/repair_setup.tcl flow/common/checks.tcl
 
@@ -63,6 +65,13 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/route
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb
 	$(TOP_ORFS) do-finish do-gds
+
+# shift through the top's own chains; the partitions' chains are left to their own run
+TOP_SCAN_ODB ?= $(TOP_RESULTS)/6_final.odb
+
+.PHONY: scan-shift-top
+scan-shift-top:
+	python3 scripts/scan_shift/run.py $(TOP_SCAN_ODB) build/scan_shift/zrtr_top
 
 # partition abstract from its placed database, or from its tree (LINK_STAGE=4_cts) so that
 # the views carry the partition's own clock latency for the top's tree; one corner a

@@ -16,6 +16,17 @@ lef = "build/zrtr_link_views/zrtr_link.lef"
 gds = "build/zrtr_link/results/ihp-sg13g2/zrtr_link/base/6_final.gds"
 lib = { slow = "build/zrtr_link_views/zrtr_link_slow.lib", typical = "build/zrtr_link_views/zrtr_link_typ.lib", fast = "build/zrtr_link_views/zrtr_link_fast.lib" }
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain of the top passes from one clock tree to the next, reset tied inactive"
+
+[[inserted]]
+hold = { scan_enable = 0 }
+ports = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]", "scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]"]
+stage = "layout"
+reason = "the top's own scan chains are stitched after global placement, and scan_out[3:0] is tied low in the RTL"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/zrtr_top.func.sdc"]

@@ -41,14 +41,14 @@ export MACRO_PLACE_HALO = 10 10
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export MAKE_TRACKS = flow/common/tracks.tcl
-export FASTROUTE_TCL = flow/common/fastroute.tcl
+export FASTROUTE_TCL = flow/zrtr_link/fastroute.tcl
 export POST_FLOORPLAN_TCL = flow/zrtr_link/floorplan.tcl
 export PDN_TCL = flow/zrtr_link/pdn.tcl
 export POST_PDN_TCL = flow/common/supply_checks.tcl
 
 # placement
-# The soft blockages over the east channel take 61,000 um2 from the global placer, which
-# leaves the rest 69% full before the tree, so the target density sits above that.
+# The blockages over the east channel take 61,000 um2 from the rows, which leaves the
+# rest 69% full before the tree, so the target density sits above that.
 export PLACE_DENSITY = 0.72
 export PRE_IO_PLACEMENT_TCL = flow/zrtr_link/pins.tcl
 export POST_GLOBAL_PLACE_TCL = flow/zrtr_link/global_place.tcl

@@ -35,15 +35,13 @@ foreach inst $srams y [list $pair_0 [expr {$pair_0 + $height}] $pair_1 [expr {$p
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 
-# east channel beside each SRAM pair: a soft blockage keeps the global placer's logic in
-# the bands, because left open the channel filled to 65% with queue logic and its Metal2
-# and Metal4 no longer held the 300 or so nets that cross each pair; it is taken away
-# after global placement
+# East channel beside each SRAM pair: no cells, so that its Metal2 and Metal4 carry only
+# the nets that cross the pair. Left open after global placement, it filled again with
+# repair and tree buffers.
 set halo_um [lindex $::env(MACRO_PLACE_HALO) 0]
 foreach {lower upper} [list [lindex $srams 0] [lindex $srams 1] [lindex $srams 2] [lindex $srams 3]] {
   set east [expr {max([[$lower getBBox] xMax], [[$upper getBBox] xMax]) + round($halo_um * $dbu)}]
-  set blockage [odb::dbBlockage_create $block $east [[$lower getBBox] yMin] [$core xMax] [[$upper getBBox] yMax]]
-  $blockage setSoft
+  odb::dbBlockage_create $block $east [[$lower getBBox] yMin] [$core xMax] [[$upper getBBox] yMax]
 }
 
 # clocks and reset side by side in the middle of the north edge, where the top's tree

@@ -1,7 +1,4 @@
-# the channel's soft blockages have kept the logic in the bands; they go now, so that
-# legalization, the clock tree and the repairs can still use the channel
-foreach blockage [[ord::get_db_block] getBlockages] {
-  if {[$blockage isSoft]} { odb::dbBlockage_destroy $blockage }
-}
-
-source flow/zrtr_link/scan_stitch.tcl
+set ::scan_trees {clk_core clk_core clk_link clk_link clk_bin clk_bin}
+set ::scan_upward {clk_link}
+set ::scan_first_stage {^reset_(core|link)}
+source flow/common/scan_stitch.tcl

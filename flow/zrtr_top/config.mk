@@ -53,10 +53,13 @@ export SKIP_BUFFER_REMOVAL = 1
 export POST_DETAIL_PLACE_TCL = flow/zrtr_top/place_checks.tcl
 export TNS_END_PERCENT = 100
 
-# clock tree: the post-tree hook balances each partition's three clock pins, pads the root
-# and repairs; CTS_ARGS repeats the stock flags, since it replaces them
+# clock tree: the trunk, the partitions' branches and a tap for each clock's own registers
+# are built by hand ahead of the tree builder, which then adds only the trees below the
+# taps; the post-tree hook pads the root and the taps, and repairs. CTS_ARGS repeats the
+# stock flags, since it replaces them.
+export PRE_CTS_TCL = flow/zrtr_top/cts_trunk.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 150 -sink_clustering_size 8 \
-  -no_insertion_delay
+  -clk_nets {clk_core_tap_net clk_link_tap_net clk_bin_tap_net}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/zrtr_top/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05

@@ -1,6 +1,3 @@
-# The tree is built without the partitions' latency (CTS_ARGS -no_insertion_delay): with it,
-# the builder padded the root in front of each gate by several nanoseconds to balance the
-# gated trees against one another.
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set links [lmap name [lsort -dictionary [lmap inst [$block getInsts] {
@@ -8,7 +5,7 @@ set links [lmap name [lsort -dictionary [lmap inst [$block getInsts] {
 }]] { $block findInst $name }]
 set gates {clk_core u_gate_core.u_cell clk_link u_gate_link.u_cell clk_bin u_gate_bin.u_cell}
 
-# the partition's own insertion delay, from its slow view
+# the partition's own insertion delay, earliest and latest flip-flop, from its slow view
 set ::link_latency {}
 foreach lib_file $::env(ADDITIONAL_SLOW_LIBS) {
   if {![string match *zrtr_link_slow.lib $lib_file]} continue
@@ -16,11 +13,18 @@ foreach lib_file $::env(ADDITIONAL_SLOW_LIBS) {
   set text [read $stream]
   close $stream
   foreach clock [dict keys $gates] {
-    if {![regexp "pin\\(\"$clock\"\\).*?max_clock_tree_path;.*?values\\(\"(\[0-9.\]+)\"\\)" $text -> value]} {
-      utl::error FLW 961 "no clock tree latency for $clock in $lib_file"
+    set range {}
+    foreach kind {min max} {
+      if {![regexp "pin\\(\"$clock\"\\).*?${kind}_clock_tree_path;.*?values\\(\"(\[0-9.\]+)\"\\)" $text -> value]} {
+        utl::error FLW 961 "no $kind clock tree latency for $clock in $lib_file"
+      }
+      lappend range $value
     }
-    dict set ::link_latency $clock $value
+    dict set ::link_latency $clock $range
   }
+}
+if {[dict size $::link_latency] != 3} {
+  utl::error FLW 966 "no slow view of zrtr_link among the slow libraries"
 }
 
 proc update_arrivals {} {
@@ -36,25 +40,33 @@ proc arrival {pin} {
 
 proc link_pin {inst clock} { return [sta::find_pin "[$inst getName]/$clock"] }
 
-# flip-flops by clock, the partitions' flip-flops by their pins plus their own latency
+proc register_clock {pin} {
+  set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
+  return [expr {"clk_bin" in $clocks ? "clk_bin" : ("clk_link" in $clocks ? "clk_link" : "clk_core")}]
+}
+
+# Insertion delay by clock, nominal: the late arrival less its 5% derate. A partition
+# counts its earliest and its latest flip-flop, its pin plus the view's two latencies,
+# which are written without derate.
+set ::late_derate 1.05
 proc insertion_by_clock {links} {
   set delays {}
-  foreach register [all_registers -clock_pins] {
+  foreach register [all_registers -edge_triggered -clock_pins] {
     set inst [[sta::sta_to_db_pin $register] getInst]
     if {$inst in $links || [string match sg13g2_slgcp* [[$inst getMaster] getName]]} continue
-    set clocks [lmap clock [get_property $register clocks] { get_name $clock }]
-    set clock [expr {"clk_bin" in $clocks ? "clk_bin" : ("clk_link" in $clocks ? "clk_link" : "clk_core")}]
-    dict lappend delays "$clock registers" [arrival $register]
+    dict lappend delays "[register_clock $register] registers" [expr {[arrival $register] / $::late_derate}]
   }
   foreach inst $links {
-    dict for {clock latency} $::link_latency {
-      dict lappend delays "$clock partitions" [expr {[arrival [link_pin $inst $clock]] + $latency}]
+    dict for {clock range} $::link_latency {
+      set pin [expr {[arrival [link_pin $inst $clock]] / $::late_derate}]
+      foreach latency $range { dict lappend delays "$clock partitions" [expr {$pin + $latency}] }
     }
   }
   return $delays
 }
 
 proc mean {values} { return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}] }
+proc middle {values} { return [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}] }
 
 proc report_insertion {links label} {
   update_arrivals
@@ -65,12 +77,12 @@ proc report_insertion {links label} {
     lappend all {*}$values
   }
   foreach inst $links {
-    puts [format "  %s pins: %s" [$inst getName] [join [lmap clock [dict keys $::link_latency] {
-      format "%s %.3f" $clock [arrival [link_pin $inst $clock]]
-    }] ", "]]
+    set pins [lmap clock [dict keys $::link_latency] { arrival [link_pin $inst $clock] }]
+    puts [format "  %s pins: %s, spread %.3f ns" [$inst getName] [join [lmap clock [dict keys $::link_latency] pin $pins {
+      format "%s %.3f" $clock $pin
+    }] ", "] [expr {[tcl::mathfunc::max {*}$pins] - [tcl::mathfunc::min {*}$pins]}]]
   }
   puts [format "clock tree %s: all clock pins %.3f to %.3f ns" $label [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all]]
-  return $all
 }
 
 proc delay_pin {iterm cell name} {
@@ -82,55 +94,61 @@ proc delay_pin {iterm cell name} {
 
 report_insertion $links "as built"
 
-# each partition's three pins within 0.03 ns of its latest one
+# each partition's three pins within 0.06 ns of its latest one, by a buffer at the
+# earliest pin at a time; a buffer adds about 0.09 ns, so smaller gaps are left alone
 set added 0
 foreach inst $links {
-  foreach clock [dict keys $::link_latency] {
-    set pin [link_pin $inst $clock]
-    while {1} {
-      update_arrivals
-      set latest [tcl::mathfunc::max {*}[lmap other [dict keys $::link_latency] { arrival [link_pin $inst $other] }]]
-      if {$latest - [arrival $pin] <= 0.03} break
-      delay_pin [sta::sta_to_db_pin $pin] sg13g2_buf_2 "clock_balance_[$inst getName]_${clock}_$added"
-      incr added
-      if {$added > 100} { utl::error FLW 962 "the partitions' clock pins do not balance" }
-    }
+  for {set step 0} {1} {incr step} {
+    update_arrivals
+    set arrivals {}
+    foreach clock [dict keys $::link_latency] { lappend arrivals [list $clock [arrival [link_pin $inst $clock]]] }
+    set arrivals [lsort -real -index 1 $arrivals]
+    if {[lindex $arrivals end 1] - [lindex $arrivals 0 1] <= 0.06} break
+    if {$step == 6} { utl::error FLW 962 "the clock pins of [$inst getName] do not balance" }
+    set clock [lindex $arrivals 0 0]
+    delay_pin [sta::sta_to_db_pin [link_pin $inst $clock]] sg13g2_buf_2 "clock_balance_[$inst getName]_${clock}_$added"
+    incr added
   }
 }
 puts "clock tree: $added buffers balance the partitions' clock pins"
 
-# The tree is one per gate, with the partitions' pins among the flip-flops' clusters, so
-# no single net delays the top's registers against the partitions. Report the lag that
-# the partitions' own latency leaves, for each clock.
-update_arrivals
-set delays [insertion_by_clock $links]
-foreach clock [dict keys $gates] {
-  puts [format "clock tree: %s registers lead the partitions' flip-flops by %.3f ns on average" $clock \
-    [expr {[mean [dict get $delays "$clock partitions"]] - [mean [dict get $delays "$clock registers"]]}]]
+# Padding in coarse then fine steps, each placed beside the cell it drives, until the
+# middle of the measured spread reaches the target. The partitions set the root's
+# padding, and each tap's padding brings its clock's own registers to the same target.
+set target_delay 4.65
+proc pad {load_pin group location prefix} {
+  upvar 1 links links target_delay target_delay
+  set added 0
+  foreach cell {sg13g2_dlygate4sd3_1 sg13g2_buf_2} step {0.6 0.1} share {1.0 0.5} {
+    while {1} {
+      update_arrivals
+      set delays [insertion_by_clock $links]
+      set values {}
+      foreach key [dict keys $delays $group] { lappend values {*}[dict get $delays $key] }
+      if {$target_delay - [middle $values] < $step * $share} break
+      set net [[sta::sta_to_db_pin [get_pins $load_pin]] getNet]
+      insert_buffer -net [$net getName] -load_pins [list $load_pin] -buffer_cell $cell -location $location \
+        -buffer_name "${prefix}_$added" -net_name "${prefix}_${added}_net"
+      incr added
+      if {$added > 40} { utl::error FLW 965 "the padding on $load_pin does not converge" }
+    }
+  }
+  return $added
 }
 
-# padding at the root, after the mux, until the middle of all insertion delays is near 4.65 ns
-set target_delay 4.65
-set mux [$block findInst u_clock_mux.u_cell]
-set root_net [[$mux findITerm X] getNet]
-lassign [$mux getLocation] mux_x mux_y
-set pads 0
-foreach cell {sg13g2_dlygate4sd3_1 sg13g2_buf_2} step {0.6 0.1} share {1.0 0.5} {
-  while {1} {
-    update_arrivals
-    set all {}
-    dict for {group values} [insertion_by_clock $links] { lappend all {*}$values }
-    set middle [expr {([tcl::mathfunc::min {*}$all] + [tcl::mathfunc::max {*}$all]) / 2}]
-    if {$target_delay - $middle < $step * $share} break
-    set name "clock_root_pad_$pads"
-    insert_buffer -net [$root_net getName] -buffer_cell $cell \
-      -location [list [ord::dbu_to_microns [expr {$mux_x + 10000 + 4000 * $pads}]] [ord::dbu_to_microns $mux_y]] \
-      -buffer_name $name -net_name "${name}_net"
-    incr pads
-    if {$pads > 40} { utl::error FLW 965 "the root padding does not converge" }
-  }
-}
+set trunk [[ord::get_db_block] findInst clock_trunk_1]
+lassign [$trunk getLocation] x y
+set pads [pad clock_trunk_1/A "* partitions" \
+  [list [ord::dbu_to_microns [expr {$x + 4000}]] [ord::dbu_to_microns $y]] clock_root_pad]
 puts "clock tree: $pads pads at the root"
+
+foreach clock [dict keys $gates] {
+  set tap [$block findInst "${clock}_tap"]
+  lassign [$tap getLocation] x y
+  set pads [pad "${clock}_tap/A" "$clock registers" \
+    [list [ord::dbu_to_microns [expr {$x - 12000}]] [ord::dbu_to_microns $y]] "${clock}_tap_pad"]
+  puts "clock tree: $pads pads ahead of ${clock}_tap"
+}
 detailed_placement
 report_insertion $links "padded"
 
@@ -144,9 +162,102 @@ detailed_placement
 check_placement
 report_insertion $links "after repair"
 
-source flow/zrtr_top/checks.tcl
+# Hold at each corner and mode alone. With both corners in one session a divided clock
+# takes the slow corner's latency up to its gate at the fast corner too, so the repair
+# above chases hold misses that are not there and gives up on the real ones. Each miss
+# that the single corners show gets a delay cell at its endpoint.
+proc corner_timing {} {
+  set base $::env(RESULTS_DIR)/4_1_cts_corner
+  write_db $base.odb
+  set jobs {}
+  foreach corner {slow fast} {
+    foreach mode {func shift} {
+      set sdc [string map [list .func. .$mode.] $::env(FLOW_SDC)]
+      file delete $base.$corner.$mode.rpt $base.$corner.$mode.hold
+      lappend jobs "(env CORNER=$corner MODE=$mode CORNER_SDC=$sdc CORNER_DB=$base.odb CORNER_OUT=$base.$corner.$mode \
+        openroad -no_init -exit flow/zrtr_top/corner_timing.tcl > $base.$corner.$mode.log 2>&1) &"
+    }
+  }
+  exec sh -c "[join $jobs { }] wait"
+  set lines {}
+  set misses {}
+  foreach corner {slow fast} {
+    foreach mode {func shift} {
+      if {![file exists $base.$corner.$mode.hold] || ![file exists $base.$corner.$mode.rpt]} {
+        utl::error FLW 967 "the $corner $mode timing session failed, see $base.$corner.$mode.log"
+      }
+      set stream [open $base.$corner.$mode.rpt]
+      lappend lines {*}[split [string trim [read $stream]] "\n"]
+      close $stream
+      set stream [open $base.$corner.$mode.hold]
+      foreach line [split [string trim [read $stream]] "\n"] {
+        if {$line eq ""} continue
+        set slack [lindex $line end]
+        set endpoint [string range $line 0 [expr {[string last " " $line] - 1}]]
+        if {![dict exists $misses $endpoint] || $slack < [dict get $misses $endpoint]} { dict set misses $endpoint $slack }
+      }
+      close $stream
+    }
+  }
+  file delete $base.odb
+  return [list $lines $misses]
+}
+
+lassign [corner_timing] lines misses
+set delays 0
+dict for {endpoint slack} $misses {
+  set pin [sta::find_pin $endpoint]
+  if {$pin eq "NULL"} {
+    puts "hold: $endpoint misses by [format %.3f $slack] ns and is a port, left as it is"
+    continue
+  }
+  foreach step [expr {$slack < -0.2 ? {0 1} : {0}}] {
+    delay_pin [sta::sta_to_db_pin $pin] sg13g2_dlygate4sd3_1 "hold_delay_$delays"
+    incr delays
+  }
+}
+puts "hold: [dict size $misses] endpoints under the margin at a single corner, $delays delay cells"
+if {$delays} {
+  detailed_placement
+  check_placement
+  lassign [corner_timing] lines misses
+}
 set report $::env(REPORTS_DIR)/4_cts_timing.rpt
-close [open $report w]
-report_clock_slack $report
-report_checks -path_delay max -corner slow -group_path_count 3 -fields {fanout cap slew} -digits 3 >> $report
-report_checks -path_delay min -corner fast -group_path_count 3 -fields {fanout cap slew} -digits 3 >> $report
+set stream [open $report w]
+foreach line $lines {
+  puts $line
+  puts $stream $line
+}
+dict for {endpoint slack} $misses { puts $stream "hold under the margin: $endpoint $slack" }
+close $stream
+
+# skew at the flip-flops that talk across a ratio, on each clock pair's worst path to
+# every endpoint; a partition counts by its pin plus its own latency
+proc clock_pin_arrival {pin clock} {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL"} { return {} }
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    return [expr {[arrival [link_pin $inst $clock]] + [lindex [dict get $::link_latency $clock] 1]}]
+  }
+  if {[$inst findITerm CLK] eq "NULL"} { return {} }
+  return [arrival [sta::find_pin "[$inst getName]/CLK"]]
+}
+update_arrivals
+foreach {from to} {clk_core clk_link clk_link clk_core clk_core clk_bin clk_bin clk_core clk_link clk_bin clk_bin clk_link} {
+  set skews {}
+  foreach path [find_timing_paths -path_delay max -corner slow -from [get_clocks $from] -to [get_clocks $to] \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    set launch [clock_pin_arrival [get_property $path startpoint] $from]
+    set capture [clock_pin_arrival [get_property $path endpoint] $to]
+    if {$launch eq "" || $capture eq ""} continue
+    lappend skews [expr {$capture - $launch}]
+  }
+  if {[llength $skews]} {
+    puts [format "clock skew %s to %s: %d paths, capture minus launch %.3f to %.3f ns" $from $to [llength $skews] \
+      [tcl::mathfunc::min {*}$skews] [tcl::mathfunc::max {*}$skews]]
+  }
+}
+
+# the pop loop and the other clk_core paths, which no divided clock's latency touches
+report_checks -path_delay max -corner slow -path_group clk_core -group_path_count 3 -fields {fanout cap slew} -digits 3 >> $report

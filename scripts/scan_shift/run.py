@@ -3,6 +3,7 @@
 
 usage: scripts/scan_shift/run.py DATABASE.odb OUT_FOLDER
 The delay of each chain must be its flip-flop count, and the chains together must hold every scan flip-flop once.
+A hardened partition stands as a stub whose outputs are low; the chains that end in one are left to its own run.
 """
 import pathlib
 import random
@@ -28,11 +29,31 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     kit = pathlib.Path(subprocess.check_output(["sh", "-c", "echo $PDK_ROOT"], text=True).strip()) / "ihp-sg13g2/libs.ref"
 
-    # netlist without physical-only cells
-    (out / "netlist.tcl").write_text(
-        f"read_db {database}\n"
-        f"write_verilog -remove_cells {{sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 sg13g2_decap_4 sg13g2_decap_8 sg13g2_antennanp}} {out}/netlist.v\n")
-    run(["openroad", "-no_init", "-exit", str(out / "netlist.tcl")], out / "netlist.log")
+    # netlist, hardened partitions' pins and the scan outputs that they drive
+    run(["env", f"DATABASE={database}", f"OUT={out}", "openroad", "-no_init", "-exit",
+         str(pathlib.Path(__file__).parent / "netlist.tcl")], out / "netlist.log")
+
+    # a stub for each hardened partition, its outputs low
+    pins = {}
+    macro_chains = set()
+    for line in (out / "macros.txt").read_text().splitlines():
+        fields = line.split()
+        if fields[0] == "pin":
+            name, index = re.fullmatch(r"([^\[]+)(?:\[(\d+)\])?", fields[2]).groups()
+            direction = "output" if fields[3] == "OUTPUT" else "input"
+            width = pins.setdefault(fields[1], {}).get(name, (direction, 0))[1]
+            pins[fields[1]][name] = (direction, max(width, int(index) + 1 if index else 0))
+        elif fields[2] == "macro":
+            macro_chains.add(int(re.fullmatch(r"scan_out\[(\d+)\]", fields[1]).group(1)))
+    stubs = []
+    for master, ports in pins.items():
+        stubs.append(f"module {master} (" + ", ".join(ports) + ");")
+        for name, (direction, width) in ports.items():
+            stubs.append(f"  {direction} {f'[{width - 1}:0] ' if width else ''}{name};")
+            if direction == "output":
+                stubs.append(f"  assign {name} = '0;")
+        stubs.append("endmodule")
+    (out / "stubs.v").write_text("\n".join(stubs) + "\n")
 
     # cell models from the typical Liberty, and the clock gate, which has no function there
     run(["yosys", "-q", "-p", f"read_liberty -ignore_miss_func {kit}/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib; "
@@ -98,7 +119,7 @@ def main():
     sram = kit / "sg13g2_sram/verilog"
     run(["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-j", "4", "--top-module", "scan_shift_tb",
          "+define+FUNCTIONAL", "-Mdir", str(out / "obj"), str(out / "scan_shift_tb.sv"), str(out / "netlist.v"), str(out / "cells.v"),
-         str(out / "gate.v"), str(sram / "RM_IHPSG13_2P_256x32_c2_bm_bist.v"), str(sram / "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v")],
+         str(out / "gate.v"), str(out / "stubs.v"), str(sram / "RM_IHPSG13_2P_256x32_c2_bm_bist.v"), str(sram / "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v")],
         out / "build.log")
     run([str(out / "obj" / "Vscan_shift_tb")], out / "sim.log")
     seen = [int(line, 16) for line in (out / "sim.log").read_text().split() if re.fullmatch(r"[0-9a-fA-F]+", line)][:SHIFT_CYCLES]
@@ -107,6 +128,8 @@ def main():
     failures = 0
     total = 0
     for chain in range(chains):
+        if chain in macro_chains:
+            continue
         sent = [(value >> chain) & 1 for value in pattern]
         got = [(value >> chain) & 1 for value in seen]
         delays = [delay for delay in range(0, SHIFT_CYCLES - MATCH_BITS)
@@ -121,7 +144,12 @@ def main():
     if total != scan_flops:
         print(f"FAIL: the chains hold {total} flip-flops, the netlist has {scan_flops} scan flip-flops")
         failures += 1
-    print(f"{'SCAN SHIFT PASS' if failures == 0 else 'SCAN SHIFT FAIL'} {top}: {chains} chains, {total} of {scan_flops} scan flip-flops")
+    checked = chains - len(macro_chains)
+    if checked == 0:
+        print("FAIL: every chain ends in a partition")
+        failures += 1
+    left = f", {len(macro_chains)} chains of partitions left to their own run" if macro_chains else ""
+    print(f"{'SCAN SHIFT PASS' if failures == 0 else 'SCAN SHIFT FAIL'} {top}: {checked} chains, {total} of {scan_flops} scan flip-flops{left}")
     return 1 if failures else 0
 
 

@@ -1,26 +1,30 @@
+# The level sets ::scan_trees (each tree's name and its clock net, in chain order),
+# ::scan_upward (the trees whose serpentine runs south to north) and ::scan_first_stage
+# (a pattern for the instance names of the synchronizers' first stages).
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set chains 4
-set trees {clk_core clk_link clk_bin}
 set stripe [expr {round(40 * $dbu)}]
+set trees [dict keys $::scan_trees]
 
-# scan flip-flops by the clock pin that drives them; before the tree each clock pin
-# is one net
+# scan flip-flops by the clock net that drives them; before the tree each clock is one net
 foreach tree $trees { set members($tree) {} }
+set tree_of_net {}
+dict for {tree net_name} $::scan_trees { dict set tree_of_net $net_name $tree }
 foreach inst [$block getInsts] {
   if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
   set net [[$inst findITerm CLK] getNet]
-  set tree [expr {$net eq "NULL" ? "-" : [$net getName]}]
-  if {$tree ni $trees} {
-    utl::error FLW 941 "[$inst getName] is clocked from $tree, not straight from a clock pin"
+  set net_name [expr {$net eq "NULL" ? "-" : [$net getName]}]
+  if {![dict exists $tree_of_net $net_name]} {
+    utl::error FLW 941 "[$inst getName] is clocked from $net_name, not straight from a clock tree's root"
   }
   lassign [$inst getLocation] x y
-  lappend members($tree) [list $inst $x $y]
+  lappend members([dict get $tree_of_net $net_name]) [list $inst $x $y]
 }
 
-# serpentine order in 40 um stripes, south to north on clk_link and north to south on
-# the others, so that each tree's segment starts where the previous one ended
+# serpentine order in 40 um stripes, so that each tree's segment starts where the
+# previous one ended
 proc serpentine {flops stripe upward} {
   set rows {}
   foreach flop $flops { dict lappend rows [expr {[lindex $flop 2] / $stripe}] $flop }
@@ -35,7 +39,7 @@ proc serpentine {flops stripe upward} {
 
 set sequence {}
 foreach tree $trees {
-  foreach flop [serpentine $members($tree) $stripe [expr {$tree eq "clk_link"}]] {
+  foreach flop [serpentine $members($tree) $stripe [expr {$tree in $::scan_upward}]] {
     lappend sequence [list {*}$flop $tree]
   }
 }
@@ -49,13 +53,17 @@ for {set k 0} {$k < $chains} {incr k} {
   set start $end
 }
 
-# a chain must not end on the first stage of a reset synchronizer, whose output the
-# crossing check allows to feed only the next stage
+# A chain must not end on the first stage of a reset synchronizer, whose output the
+# crossing check allows to feed only the next stage. The latest flip-flop of the chain
+# that is no first stage moves to the end.
 for {set k 0} {$k < $chains} {incr k} {
-  set last [lindex $chain($k) end]
-  if {[regexp {^reset_(core|link)} [[lindex $last 0] getName]]} {
-    set chain($k) [lreplace $chain($k) end-1 end $last [lindex $chain($k) end-1]]
+  for {set i [expr {[llength $chain($k)] - 1}]} {$i >= 0} {incr i -1} {
+    if {![regexp $::scan_first_stage [[lindex $chain($k) $i 0] getName]]} break
   }
+  if {$i < 0} {
+    utl::error FLW 947 "scan chain $k holds only synchronizer first stages"
+  }
+  set chain($k) [concat [lreplace $chain($k) $i $i] [list [lindex $chain($k) $i]]]
 }
 
 set buffer [$db findMaster sg13g2_buf_2]
@@ -84,11 +92,16 @@ proc pin_location {bterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# shift enable behind a port buffer
+# shift enable behind a buffer of its own, after the port's buffer where the port has one
 set enable_port [$block findBTerm scan_enable]
+set enable_source [$enable_port getNet]
+set port_loads [$enable_source getITerms]
+if {[llength $port_loads] == 1 && [string match sg13g2_buf_* [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
+  set enable_source [[[[lindex $port_loads 0] getInst] findITerm X] getNet]
+}
 set enable_net [odb::dbNet_create $block scan_enable_buffered]
 set enable_buffer [new_cell [$db findMaster sg13g2_buf_8] scan_enable_buf {*}[pin_location $enable_port]]
-[$enable_buffer findITerm A] connect [$enable_port getNet]
+[$enable_buffer findITerm A] connect $enable_source
 [$enable_buffer findITerm X] connect $enable_net
 set enable_loads {}
 
@@ -118,7 +131,7 @@ for {set k 0} {$k < $chains} {incr k} {
       set tie_net [odb::dbNet_create $block "${name}_reset_n"]
       [$high findITerm L_HI] connect $tie_net
       [$lockup findITerm RESET_B] connect $tie_net
-      [$lockup findITerm GATE_N] connect [$block findNet $tree]
+      [$lockup findITerm GATE_N] connect [$block findNet [dict get $::scan_trees $tree]]
       [$lockup findITerm D] connect $previous
       set previous [odb::dbNet_create $block "${name}_q"]
       [$lockup findITerm Q] connect $previous
@@ -148,8 +161,9 @@ for {set k 0} {$k < $chains} {incr k} {
 
   set counts {}
   foreach flop $chain($k) { dict incr counts [lindex $flop 3] }
-  puts [format "scan chain %d: %d flip-flops (%s), %d lockup latches, %.0f um" $k [llength $chain($k)] \
-    [join [lmap {name count} $counts { list $name $count }] ", "] $lockups [expr {double($length) / $dbu}]]
+  puts [format "scan chain %d: %d flip-flops (%s), %d lockup latches, %.0f um, ends on %s" $k [llength $chain($k)] \
+    [join [lmap {name count} $counts { list $name $count }] ", "] $lockups [expr {double($length) / $dbu}] \
+    [[lindex $chain($k) end 0] getName]]
 }
 
 # the enable's fanout tree, eight loads a buffer in chain order; case analysis holds
@@ -163,7 +177,7 @@ while {[llength $enable_loads] > 8} {
     set y [expr {round([tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / double([llength $group]))}]
     set name "scan_enable_tree_${level}_[expr {$i / 8}]"
     set cell [new_cell [$db findMaster [expr {$level ? "sg13g2_buf_8" : "sg13g2_buf_4"}]] $name $x $y]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block "${name}_net"]
     [$cell findITerm X] connect $net
     foreach load $group { [lindex $load 0] connect $net }
     lappend drivers [list [$cell findITerm A] $x $y]
