@@ -111,8 +111,12 @@ The insertion delay from the ``clk_core`` port to every flip-flop and SRAM clock
 the slow corner. The top pads its tree at the root so that the mean lands near 4.65 ns, which leaves 0.45 ns each side. The
 partitions' own trees take 1.6 to 1.8 ns from their pins, so the top must reach the partition pins at about 2.4 to
 2.9 ns while its own registers sit near 4.65 ns. The stock tree builder's trunk from the west-edge pin reaches the
-partitions at 3.1 to 4.5 ns (run T3), so the top's trunk is built by hand: each gate feeds the partition pins on a
-branch of their own, and the top's registers on a branch delayed to match the partitions' internal latency.
+partitions at 3.1 to 4.5 ns (run T3), so the top's trunk is built by hand. Repeaters carry the root from the mux to
+the three gates at the clock centre. Each gate drives an H-tree of its own to the four partitions' pins and one tap
+beside it, below which the tree builder makes the top's register tree. After the tree, the root is padded until the
+partitions' flip-flops are centred on 4.65 ns, each tap until its registers are, and each partition's three pins are
+balanced. A partition's flip-flops count as its pin's arrival plus the earliest and latest latency of its view, and all
+insertion delays are nominal, the late arrival less its 5% derate.
 Skew within each clock, and between ``clk_core`` and each divided clock at the flip-flops that talk across a ratio, is
 at most 0.7 ns. An SRAM clock pin may lead its read-data flip-flops by at most 0.3 ns.
 
@@ -287,9 +291,12 @@ buffers. The top's logic fills the 476 um band along the north edge; the die kee
 room for the pop-loop wiring and the clock centre.
 
 Inside a partition the four SRAMs (702.83 by 136.97 um, pins on one long edge, Metal1 to Metal4 blocked) are placed
-flush west in two back-to-back pairs, with an east channel of about 120 um that carries everything that passes the SRAM
-rows on Metal2 and Metal4. About 200 signals cross each row: the write data of the links above it or the read data of
-those below (about 35 bits each), prefetch credits, the bin counter, the window settings and the counter events.
+flush west in two back-to-back pairs, with an east channel of about 111 um that carries everything that passes the SRAM
+rows on Metal2 and Metal4. A placement blockage keeps cells out of the channel beside each pair. The plan counted about
+200 signals across each row: the write data of the links above it or the read data of those below (about 35 bits
+each), prefetch credits, the bin counter, the window settings and the counter events. The placed netlist has 410 and
+361 (run L8), and 315 and 393 even with every cell in the band of its function, which is about what the channel
+carries, so the floorplan does not yet route (see the run records).
 
 =================================  ========  ==========================================================================
 Region (south to north)            Height    Contents

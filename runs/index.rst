@@ -2,7 +2,9 @@ Runs
 ====
 
 Each row is one flow run that reached the stage named. Setup figures are at the slow corner with 5% derates and the
-specification's uncertainty, ideal clocks before the tree. Hold was not judged before the tree. The record of a run
+specification's uncertainty, ideal clocks before the tree. Hold was not judged before the tree; after it, the figure is
+the worst of both corners. Overflow is the global route's total, for L5 to L7 from a trial global route of the placed
+database. Runs marked ``none`` used scripts that were not committed; their records describe them. The record of a run
 that decided something is linked in the last column.
 
 =======  ========  =========  ======================  ==========  =============  ========  ======  ==========  =================
@@ -11,12 +13,20 @@ Run      Commit    Level      Stage                   WNS (ns)    TNS (ns)      
 L1       ddb66d4   partition  detailed placement      -5.442      -881.26        not run   n/a     not run     periods
 L2       7add31c   partition  synthesis, depth 2-4    n/a         n/a            n/a       n/a     n/a         sizing
 L3       3fb38f0   partition  detailed placement      +0.018      0              not run   n/a     not run     link_place
-L4       8ffd95f   partition  global route (failed)   -1.750      -199.90        not run   18385   not run     link_route
+L4       8ffd95f   partition  global route (failed)   -1.750 [1]  -199.90        not run   18385   not run     link_route
 T1       6c065ec   top        detailed placement      -0.247      -0.568         not run   n/a     not run     top_place
 T2       b4056c4   top        detailed placement      +0.008      0              +0.127    n/a     not run     top_place_closure
 T3       b4056c4   top        clock tree              -6.193      -1803.7        -1.109    n/a     not run     top_cts
 T4       883e152   top        detailed placement      +0.128      0              not run   n/a     not run     top_place_make
+L5       8ffd95f   partition  clock tree              -0.041      -0.1           +0.050    11773   not run     link_congestion
+L6       none      partition  detailed placement      -10.780     -3291.01       not run   484041  not run     link_congestion
+L7       none      partition  detailed placement      -2.780      -68.83         not run   17572   not run     link_congestion
+L8       c6ca698   partition  global route (failed)   -0.245      -1.2           +0.050    16764   not run     link_congestion
+T5       none      top        clock tree              -0.328      -0.328         +0.079    n/a     not run     top_trunk
+T6       c6ca698   top        clock tree              +0.006      0              +0.050    n/a     not run     top_trunk
 =======  ========  =========  ======================  ==========  =============  ========  ======  ==========  =================
+
+[1] before the post-tree repair; the same flow rebuilt (L5) ended that repair at -0.041 ns.
 
 Areas: L1 717,455 um2 synthesized (the four SRAMs 385,067 um2 of it); L3 285,652 um2 of standard cells placed, 54.0%
 starting and 59.0% placed utilization; T1 211,179 um2 of the top's own cells at synthesis.
@@ -31,5 +41,7 @@ starting and 59.0% placed utilization; T1 211,179 um2 of the top's own cells at 
    top_place_closure
    top_cts
    top_place_make
+   link_congestion
+   top_trunk
    own_checks
 

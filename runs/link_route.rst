@@ -23,3 +23,8 @@ further, and the rework of the partition's floorplan and layer settings was unde
 
 The run was made at 21:15 to 21:29 with the partition's flow while it was being reworked; commit 8ffd95f holds the
 flow as it stood after the run, which was not run again to global route.
+
+Correction: ``4_cts_final.rpt`` is written before the post-tree hook repairs setup, since the stock repair after the
+tree is skipped. The same flow rebuilt as run L5 ended its post-tree repair at setup WNS -0.041 ns and hold +0.050 ns
+(``4_1_cts.log``), so the -1.75 ns above is the tree before repair, not its result.
+

@@ -10,10 +10,11 @@ is built as four placements of one hardened link partition (`zrtr_link`) under a
 
 The picture is drawn by `make picture` from the placed top of run T4 (instance boxes only); runs are recorded in `runs/`.
 
-**Status: not signed off.** Both levels are synthesized and placed at full size on their designed floorplans, and
-placed setup is met at the slow corner at both levels. The partition's global route overflows across its SRAM rows
-(run L4), the top's clock tree does not yet meet its insertion window (run T3), and routing, GDS and the full sign-off
-runs are open; see `signoff/pending`.
+**Status: not signed off.** Both levels are synthesized, placed and given their clock trees at full size on their
+designed floorplans. At the top's tree every clock target is met, and setup and hold are met at both corners in both
+modes with estimated parasitics (run T6). The partition's global route still overflows across its SRAM rows after three
+attempts (runs L6 to L8), so neither level is routed, and GDS, views from a routed partition and the full sign-off are
+open; see `signoff/pending`.
 
 ## Targets and results
 
@@ -28,20 +29,29 @@ runs are open; see `signoff/pending`.
 | Outline | about twice as wide as tall | 3,480 by 1,600 um (2.18) | 883e152, run T4 |
 | Partition setup, slow corner, placed | met | +0.018 ns (clk_core), ideal clocks | 3fb38f0, run L3 |
 | Top setup, slow corner, placed | met | +0.128 ns (clk_core, the pop loop), ideal clocks | 883e152, run T4 |
-| Partition global route | no overflow | 18,385 overflow, vertical, across the SRAM rows | 8ffd95f, run L4 |
-| Hold, fast corner | met | +0.127 ns at the top's placement, ideal clocks; not judged after a tree | b4056c4, run T2 |
-| Insertion delay | 4.2 to 5.1 ns | 3.11 to 6.34 ns, missed (stock tree builder) | b4056c4, run T3 |
-| Skew within and across ratios | at most 0.7 ns | top registers lead partition registers by 2.1 to 2.3 ns, missed | b4056c4, run T3 |
-| Static IR drop | 2.0% partition, 1.0% top | not yet run | |
-| DRC, LVS | clean | not yet run | |
+| Partition global route | no overflow | 16,764 after the tree (11,644 at placement), vertical, over the SRAM rows; missed after three attempts | c6ca698, runs L6 to L8 |
+| Partition setup and hold after its tree | met | setup -0.245 ns, hold +0.050 ns (both corners in one session, estimated parasitics) | c6ca698, run L8 |
+| Top setup and hold after the tree | met | setup +0.006 ns (slow), hold +0.050 ns (fast), each corner and mode alone, estimated parasitics | c6ca698, run T6 |
+| Insertion delay | 4.2 to 5.1 ns | 4.316 to 4.945 ns (clk_core), 4.415 to 4.924 (clk_link), 4.535 to 4.933 (clk_bin), flat, nominal | c6ca698, run T6 |
+| Skew within each clock | at most 0.7 ns | 0.630, 0.509 and 0.398 ns | c6ca698, run T6 |
+| Skew per ratio | at most 0.7 ns | core/link 0.521, core/bin 0.446, link/bin 0.397 ns | c6ca698, run T6 |
+| SRAM clock lead | at most 0.3 ns | 0.216 ns | c6ca698, run T6 |
+| Partition clock pins of one instance | within 0.1 ns | 0.048 to 0.056 ns | c6ca698, run T6 |
+| Static IR drop | 2.0% partition, 1.0% top | not run: no routed level | |
+| DRC, LVS | clean | not run: no routed level | |
 | Four-state reset | no unknown control output | pass, 613 cycles | 726506d, `make xreset` |
 | Scan shift, partition | every chain shifts | 4 chains of 591, all 2,364 flip-flops | runs/own_checks |
+| Scan shift, top | every chain shifts | 4 chains of 496, all 1,984 of the top's flip-flops | run T5, runs/own_checks |
 | Testbench coverage | 90% lines and branches | 100% lines, 100% branches | 5c2f1b7, `make bench` |
 | Mutants | 26 of 30 and 14 of 20 | 96.7% and 95%, 2 survivors | 5c2f1b7, `make bench` |
 
 The top's own logic is 13% over its 13,000-cell estimate, mostly the 64 status counters, with `PREFETCH_DEPTH`
 (which sizes only the partitions) at 2. The partitions are 1,104 um tall, not the planned 1,290 um, because their
 outline follows 54% utilization at that depth; the die keeps its planned 3,480 by 1,600 um.
+
+The clock figures of run T6 are measured flat by `scripts/clock_report.py` with the partition's tree database of run L5
+inside and parasitics estimated from placement, and rest on that partition's views. They will move once the partition is
+routed.
 
 ## Using the repository
 
@@ -58,6 +68,9 @@ floorplan check, and the early sign-off of both levels (7 to 8 minutes on 8 core
 | `make link-synth`, `link-floorplan`, `link-place` | partition flow stages, in `build/zrtr_link` |
 | `make link-abstract` | the partition's LEF and one Liberty per corner, in `build/zrtr_link_views` |
 | `make top-synth`, `top-floorplan`, `top-place` | top flow stages, in `build/zrtr_top` |
+| `make top-cts`, `top-grt`, `top-route`, `top-final` | later top stages |
+| `make clock-report-link`, `clock-report-top`, `outline-report`, `flat-timing`, `scan-shift-link`, `scan-shift-top`, `xreset` | the project's own checks on built databases |
+| `make signoff` | every level to GDS, `signoff run` of both, then the project's own checks; it stops at the partition's global route today |
 | `make model` | the Murphi models (outside CI) |
 | `make picture` | the layout picture above |
 
