@@ -33,12 +33,14 @@ chain and finds where each output repeats its input. The chains together must ho
    heads of chains 0 and 1 swapped:       chain 0: FAIL, output does not repeat the input at any delay
                                           SCAN SHIFT FAIL zrtr_link: 4 chains, 1182 of 2364 scan flip-flops
 
-The top's four chains were run on the tree database of run T5 (``make scan-shift-top``), with each partition a stub whose
+The partition's chains were run again on the tree database of run L8, and
+the top's four chains on the tree database of run T6 (``make scan-shift-top``), with each partition a stub whose
 outputs are held low; the partitions' own chains are checked in the partition's run.
 
 .. code-block:: text
 
-   top after the tree (run T5):           SCAN SHIFT PASS zrtr_top: 4 chains, 1984 of 1984 scan flip-flops,
+   partition after the tree (run L8):     SCAN SHIFT PASS zrtr_link: 4 chains, 2364 of 2364 scan flip-flops
+   top after the tree (run T6):           SCAN SHIFT PASS zrtr_top: 4 chains, 1984 of 1984 scan flip-flops,
                                           16 chains of partitions left to their own run
    chain 1 rewired in a copy:             SCAN SHIFT FAIL (exit 1)
 

@@ -48,16 +48,16 @@ partitions' earliest ``clk_core`` and ``clk_link`` flip-flops sat at 3.938 and 4
 Timing after the tree's repair, each corner and mode in a session of its own (``4_cts_corners.rpt``, estimated
 parasitics):
 
-=====  ======  ====================  ===============  ===============  ===============
-Mode   Corner  Check                 ``clk_core``     ``clk_link``     ``clk_bin``
-=====  ======  ====================  ===============  ===============  ===============
-func   slow    setup WNS (ns)        -0.328           +0.749           +1.015
-func   slow    hold WNS (ns)         +0.359           +0.423           +0.513
-func   fast    setup WNS (ns)        +2.525           +2.038           +2.031
-func   fast    hold WNS (ns)         +0.079           +0.087           +0.119
-shift  slow    setup / hold (ns)     +16.423 / +0.359 (``clk_scan``)
-shift  fast    setup / hold (ns)     +17.696 / +0.079 (``clk_scan``)
-=====  ======  ====================  ===============  ===============  ===============
+=====  ======  ====================  ================  ================  ================
+Mode   Corner  Check                 ``clk_core``      ``clk_link``      ``clk_bin``
+=====  ======  ====================  ================  ================  ================
+func   slow    setup WNS (ns)        -0.328            +0.749            +1.015
+func   slow    hold WNS (ns)         +0.359            +0.423            +0.513
+func   fast    setup WNS (ns)        +2.525            +2.038            +2.031
+func   fast    hold WNS (ns)         +0.079            +0.087            +0.119
+shift  slow    setup / hold (ns)     +16.423 / +0.359  (``clk_scan``)
+shift  fast    setup / hold (ns)     +17.696 / +0.079  (``clk_scan``)
+=====  ======  ====================  ================  ================  ================
 
 One endpoint misses, on the pop loop (``u_link0/cand_packet[89]`` to ``u_link0/cand_pop[2]``): a ``sg13g2_nand3_1``
 drives 0.074 pF to a repair buffer 330 um away. With both corners loaded in one session, the flow's own repair read
@@ -100,16 +100,16 @@ The project's clock report, flat with run L5's partition inside and parasitics e
 
 Timing after repair, one corner and mode a session (``4_cts_timing.rpt``): every check is met.
 
-=====  ======  ====================  ===============  ===============  ===============
-Mode   Corner  Check                 ``clk_core``     ``clk_link``     ``clk_bin``
-=====  ======  ====================  ===============  ===============  ===============
-func   slow    setup WNS (ns)        +0.006           +0.678           +0.987
-func   slow    hold WNS (ns)         +0.359           +0.423           +0.436
-func   fast    setup WNS (ns)        +2.525           +2.004           +2.019
-func   fast    hold WNS (ns)         +0.079           +0.050           +0.091
-shift  slow    setup / hold (ns)     +16.336 / +0.359 (``clk_scan``)
-shift  fast    setup / hold (ns)     +17.663 / +0.079 (``clk_scan``)
-=====  ======  ====================  ===============  ===============  ===============
+=====  ======  ====================  ================  ================  ================
+Mode   Corner  Check                 ``clk_core``      ``clk_link``      ``clk_bin``
+=====  ======  ====================  ================  ================  ================
+func   slow    setup WNS (ns)        +0.006            +0.678            +0.987
+func   slow    hold WNS (ns)         +0.359            +0.423            +0.436
+func   fast    setup WNS (ns)        +2.525            +2.004            +2.019
+func   fast    hold WNS (ns)         +0.079            +0.050            +0.091
+shift  slow    setup / hold (ns)     +16.336 / +0.359  (``clk_scan``)
+shift  fast    setup / hold (ns)     +17.663 / +0.079  (``clk_scan``)
+=====  ======  ====================  ================  ================  ================
 
 These figures rest on the partition's views and netlist from its tree (run L5), with estimated parasitics on both
 levels. They will move once the partition is routed and its views are written again.

@@ -29,7 +29,7 @@ open; see `signoff/pending`.
 | Outline | about twice as wide as tall | 3,480 by 1,600 um (2.18) | 883e152, run T4 |
 | Partition setup, slow corner, placed | met | +0.018 ns (clk_core), ideal clocks | 3fb38f0, run L3 |
 | Top setup, slow corner, placed | met | +0.128 ns (clk_core, the pop loop), ideal clocks | 883e152, run T4 |
-| Partition global route | no overflow | 16,764 after the tree (11,644 at placement), vertical, over the SRAM rows; missed after three attempts | c6ca698, runs L6 to L8 |
+| Partition global route | no overflow | 16,764 after the tree (11,644 at placement), vertical, over the SRAM rows; missed after three attempts, best variant 4,198 at placement (not committed) | c6ca698, runs L6 to L8 |
 | Partition setup and hold after its tree | met | setup -0.245 ns, hold +0.050 ns (both corners in one session, estimated parasitics) | c6ca698, run L8 |
 | Top setup and hold after the tree | met | setup +0.006 ns (slow), hold +0.050 ns (fast), each corner and mode alone, estimated parasitics | c6ca698, run T6 |
 | Insertion delay | 4.2 to 5.1 ns | 4.316 to 4.945 ns (clk_core), 4.415 to 4.924 (clk_link), 4.535 to 4.933 (clk_bin), flat, nominal | c6ca698, run T6 |
@@ -41,7 +41,7 @@ open; see `signoff/pending`.
 | DRC, LVS | clean | not run: no routed level | |
 | Four-state reset | no unknown control output | pass, 613 cycles | 726506d, `make xreset` |
 | Scan shift, partition | every chain shifts | 4 chains of 591, all 2,364 flip-flops | runs/own_checks |
-| Scan shift, top | every chain shifts | 4 chains of 496, all 1,984 of the top's flip-flops | run T5, runs/own_checks |
+| Scan shift, top | every chain shifts | 4 chains of 496, all 1,984 of the top's flip-flops | c6ca698, run T6, runs/own_checks |
 | Testbench coverage | 90% lines and branches | 100% lines, 100% branches | 5c2f1b7, `make bench` |
 | Mutants | 26 of 30 and 14 of 20 | 96.7% and 95%, 2 survivors | 5c2f1b7, `make bench` |
 
