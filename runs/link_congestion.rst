@@ -24,10 +24,14 @@ but its own supply pins, 4.42 um wide, fill them, so no vertical track passes an
    Total           412164        201627           48.92%            14 / 13 / 11773
 
 410 nets cross the lower pair and 361 the upper, where the specification estimated about 200. Many are nets of
-synthesized logic whose cells the placer split between two bands. With every cell assigned to the band of its
-function (registers by module, the rest by the majority of their neighbours), 315 and 393 nets would still cross. That
-is about the vertical capacity of a cell-free channel: 111 um at a 0.48 um pitch is 231 tracks a layer, or about 370 on
-Metal2 and Metal4 after adjustments of 0.3 and 0.1. So neither placement nor layer settings alone can bring the overflow to zero in this floorplan.
+synthesized logic whose cells the placer split between two bands. With every cell assigned to the band of its function
+(registers by module, the rest by the majority of their neighbours), 315 and 393 nets would still cross. That is about
+the vertical capacity of a cell-free channel: 111 um at a 0.48 um pitch is 231 tracks a layer, or about 370 on Metal2
+and Metal4 after adjustments of 0.3 and 0.1. So neither placement nor layer settings alone can bring the overflow to
+zero in this floorplan. By driver, the lower pair would be crossed by 105 outputs of front-end registers (the write data
+of SRAMs 1 to 3), 163 nets of synthesized logic, 27 configuration and bin signals and 16 queue and prefetch register
+outputs; the upper pair by 270 nets of synthesized logic, 42 front-end outputs (the write data of SRAM 3), 50 queue and
+prefetch register outputs and 27 configuration and bin signals. Kinds with fewer than four nets are not counted here.
 
 Attempts
 --------
