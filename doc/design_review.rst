@@ -33,11 +33,12 @@ R5     One domain's reset asserted asynchronously      serious   Internal resets
        counter whose increment falls inside its                  data.                                           run ``reset_cycles`` (resets in every core
        setting time.                                                                                             cycle of a bin)
 R6     A 77 um east channel has about 225 routable     serious   Pointers and schedulers sit beside their own    partition global route with no overflow and
-       tracks and the plan sent about 438 wires past             SRAM, so about 200 wires cross a row. The       its congestion report; run L4 overflows
-       each SRAM row.                                            channel is 120 um.                              (18,385), so the finding is still open
+       tracks and the plan sent about 438 wires past             SRAM, so about 200 wires cross a row. The       its congestion report; runs L4 to L8
+       each SRAM row.                                            channel is 120 um.                              overflow (best 11,644 committed), so the
+                                                                                                                 finding is still open
 R7     An SRAM clock 0.5 ns early falls below the      serious   An SRAM clock may lead its read-data flops by   the project's insertion and skew report, which
-       4.2 ns insertion floor.                                   at most 0.3 ns and stays inside the window.     includes every SRAM clock pin (planned with the
-                                                                                                                 first clock tree)
+       4.2 ns insertion floor.                                   at most 0.3 ns and stays inside the window.     includes every SRAM clock pin: lead 0.216 ns
+                                                                                                                 at run T6's tree, estimated parasitics
 R8     Equal-bin packets of two links interleave       serious   Order is promised only within one link and      every testbench run checks per-link order and
        (a0 a1 a2 a3 b0 a4 a5), so a tie order                    stream. The tie rule applies only among         exactly-once delivery, and no order between
        between links can't be kept.                              candidates present in one cycle.                links
