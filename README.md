@@ -60,7 +60,7 @@ The test command, which CI runs through `.ci/run`, is
     make check
 
 It runs the testbench, coverage and mutants through `signoff`, the partition's flow through detailed placement, the
-floorplan check, and the early sign-off of both levels (7 to 8 minutes on 8 cores from a clean clone). Other targets:
+floorplan check, and the early sign-off of both levels (10 to 11 minutes on 8 cores from a clean clone). Other targets:
 
 | Target | Result |
 |---|---|
