@@ -102,24 +102,27 @@ the channels between them, the top's aspect ratio and the starting and final uti
 
 .. code-block:: text
 
-   top (run T5) with the partition of run L5:  die 3480 by 1600 um, 2.17 to 1; channels 39.76, 39.76, 39.76 um;
+   top (run T6) with the partition of run L5:  die 3480 by 1600 um, 2.17 to 1; channels 39.76, 39.76, 39.76 um;
                                                starting utilization 261658 um2 over 484386 um2 free, 54.0%;
-                                               partition as built 67.2%; PASS outline targets
+                                               partition at its tree 67.2%; top's own cells 18.0% of its core
+                                               outside the partitions; PASS outline targets
    u_link3 moved 10 um east in a copy:          FAIL channels: 39.76 39.76 49.76 um (at most 40), exit 1
 
 Flat timing
 -----------
 
 ``scripts/flat_timing.tcl`` reads the top's and the partition's netlists in one sta session, with each instance's
-parasitics, per corner and mode. No level is routed, so it has run only on the tree databases of runs T5 and L5 with
-parasitics estimated from placement, to try the mechanics; the figures are not sign-off figures.
+parasitics, per corner and mode. No level is routed, so it has run only on the tree databases of runs T5, T6 and L5
+with parasitics estimated from placement, to try the mechanics; the figures are not sign-off figures.
 
 .. code-block:: text
 
-   slow func   worst slack max -0.499 ns   worst slack min 0.020 ns
-   slow shift  worst slack max 16.365 ns   worst slack min 0.020 ns
-   fast func   worst slack max  1.880 ns   worst slack min 0.033 ns
-   fast shift  worst slack max 17.652 ns   worst slack min 0.033 ns
-   a missing final netlist:                FAIL flat timing: no netlist at ... (exit 1)
+   T5 with L5, slow func    worst slack max -0.499 ns (the pop loop of u_link0)   worst slack min 0.020 ns
+   T6 with L5, slow func    worst slack max -0.289 ns                             worst slack min 0.020 ns
+   T6 with L5, slow shift   worst slack max 16.278 ns                             worst slack min 0.020 ns
+   T6 with L5, fast func    worst slack max  1.819 ns                             worst slack min 0.033 ns
+   T6 with L5, fast shift   worst slack max 17.619 ns                             worst slack min 0.033 ns
+   a missing final netlist: FAIL flat timing: no netlist at ... (exit 1)
 
-The setup miss at the slow corner is the pop loop of ``u_link0``.
+In run T6 the worst setup path lies inside ``u_link2``, from ``now[9]`` on ``clk_bin`` to a candidate register of
+``g_merge[0]`` on ``clk_core``. Its cause has not been analysed yet.

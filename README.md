@@ -8,7 +8,7 @@ is built as four placements of one hardened link partition (`zrtr_link`) under a
 
 ![Top level after placement: four partitions along the south edge, the top's logic in the north band](doc/images/zrtr_top_place.png)
 
-The picture is drawn by `make picture` from the placed top of run T4 (instance boxes only); runs are recorded in `runs/`.
+The picture is drawn by `make picture` from the placed top of run T4 at commit 883e152 (instance boxes only); runs are recorded in `runs/`.
 
 **Status: not signed off.** Both levels are synthesized, placed and given their clock trees at full size on their
 designed floorplans. At the top's tree every clock target is met, and setup and hold are met at both corners in both
@@ -24,9 +24,9 @@ open; see `signoff/pending`.
 | Uncontended latency | at most 24 core cycles | 18 | 7add31c, testbench run `latency` |
 | Partition size | about 15,000 cells | 14,549 logic cells (15,943 with buffers) at `PREFETCH_DEPTH` 2 | 7add31c, run L2 |
 | Top size, own logic | about 13,000 cells | 14,750 cells | 6c065ec, run T1 |
-| Partition utilization at start | 54% | 54.0% (59.0% placed) | 3fb38f0, run L3 |
-| Channels between partitions | at most 40 um | 39.76 um | 883e152, run T4 |
-| Outline | about twice as wide as tall | 3,480 by 1,600 um (2.18) | 883e152, run T4 |
+| Partition utilization at start | 54% | 54.0% (67.2% at the tree) | 3fb38f0, run L3; tree of run L5 |
+| Channels between partitions | at most 40 um | 39.76 um, no cells in them, outline report | c6ca698, run T6 |
+| Outline | about twice as wide as tall | 3,480 by 1,600 um (2.17 to 1), outline report | c6ca698, run T6 |
 | Partition setup, slow corner, placed | met | +0.018 ns (clk_core), ideal clocks | 3fb38f0, run L3 |
 | Top setup, slow corner, placed | met | +0.128 ns (clk_core, the pop loop), ideal clocks | 883e152, run T4 |
 | Partition global route | no overflow | 16,764 after the tree (11,644 at placement), vertical, over the SRAM rows; missed after three attempts, best variant 4,198 at placement (not committed) | c6ca698, runs L6 to L8 |
@@ -37,10 +37,11 @@ open; see `signoff/pending`.
 | Skew per ratio | at most 0.7 ns | core/link 0.521, core/bin 0.446, link/bin 0.397 ns | c6ca698, run T6 |
 | SRAM clock lead | at most 0.3 ns | 0.216 ns | c6ca698, run T6 |
 | Partition clock pins of one instance | within 0.1 ns | 0.048 to 0.056 ns | c6ca698, run T6 |
-| Static IR drop | 2.0% partition, 1.0% top | not run: no routed level | |
-| DRC, LVS | clean | not run: no routed level | |
+| Flat timing across the hierarchy | met | slow func setup -0.289 ns (inside `u_link2`, `now[9]` on clk_bin to a candidate register on clk_core), hold +0.020 ns; estimated parasitics | c6ca698, runs T6 and L5 |
+| Static IR drop | 2.0% partition, 1.0% top | not run: no routed level | none |
+| DRC, LVS | clean | not run: no routed level | none |
 | Four-state reset | no unknown control output | pass, 613 cycles | 726506d, `make xreset` |
-| Scan shift, partition | every chain shifts | 4 chains of 591, all 2,364 flip-flops | runs/own_checks |
+| Scan shift, partition | every chain shifts | 4 chains of 591, all 2,364 flip-flops | c6ca698, run L8, runs/own_checks |
 | Scan shift, top | every chain shifts | 4 chains of 496, all 1,984 of the top's flip-flops | c6ca698, run T6, runs/own_checks |
 | Testbench coverage | 90% lines and branches | 100% lines, 100% branches | 5c2f1b7, `make bench` |
 | Mutants | 26 of 30 and 14 of 20 | 96.7% and 95%, 2 survivors | 5c2f1b7, `make bench` |
