@@ -34,8 +34,8 @@ R5     One domain's reset asserted asynchronously      serious   Internal resets
        setting time.                                                                                             cycle of a bin)
 R6     A 77 um east channel has about 225 routable     serious   Pointers and schedulers sit beside their own    partition global route with no overflow and
        tracks and the plan sent about 438 wires past             SRAM, so about 200 wires cross a row. The       its congestion report; runs L4 to L8
-       each SRAM row.                                            channel is 120 um.                              overflow (best 11,644 committed), so the
-                                                                                                                 finding is still open
+       each SRAM row.                                            channel is 120 um; revised in the floorplan     overflowed (best 11,644), run L11 routes
+                                                                 review below.                                   globally with none
 R7     An SRAM clock 0.5 ns early falls below the      serious   An SRAM clock may lead its read-data flops by   the project's insertion and skew report, which
        4.2 ns insertion floor.                                   at most 0.3 ns and stays inside the window.     includes every SRAM clock pin: lead 0.216 ns
                                                                                                                  at run T6's tree, estimated parasitics
@@ -88,3 +88,36 @@ M2     With one downlink byte per bin at most two      minor     The interface s
 M3     A merge that compares bins, not ages, pops a    serious   Ages against one ``now`` in every merge, as     Murphi pipeline model (variant with a short age
        younger packet when ages reach the bin range.             in R1.                                          range fails); testbench run ``window``
 =====  ==============================================  ========  ==============================================  ==============================================
+
+Floorplan review
+----------------
+
+The partition's floorplan was revised after runs L4 to L8 failed to route: the SRAM pairs centred with a channel on
+each side, the channels without rows, a 130 um front-end band, and an outline of 830 by 1,111.32 um for 54% starting
+utilization. The revision was reviewed against the requirements and the specification before any run of it.
+
+=====  ==============================================  ========  ==============================================  ==============================================
+Ref    Failing case                                    Severity  Fix                                             Cover
+=====  ==============================================  ========  ==============================================  ==============================================
+F1     The channels have no rows, so the 54% over the  serious   None to the outline: 54% is the                 outline report and floorplan check (54.0%);
+       free core is 62.0% over the rows that can                 specification's measure, over the core left     the bands' own figures are in the congestion
+       take cells (65.2%, 48.5% and 63.2% by band),              after the SRAMs and their halos. The bands'     record; global route of run L11 with no
+       and 71 to 74% once the tree and repair add 15             fill is reported beside it.                     overflow after the tree
+       to 20%.
+F2     Counted from the placed netlist, 315 to 481     serious   Measured rather than counted: with the bands    run L11, global route with no overflow
+       nets cross a pair, about the tracks of two                sized by their cell area the placed partition
+       50 um lanes after derating.                               routes with no overflow.
+F3     Rows that straddle a pair's edge keep 8         moderate  Every row that reaches into a channel is        floorplan check (channel rows, channel cells);
+       pieces inside the channels, and the floorplan             removed.                                        run L10 and later
+       check's channel-rows item fails on them.
+F4     Metal2 0.2 and Metal4 0 apply to the whole      moderate  Kept: the bands' own vertical wiring passed at  run L11 global route, and the detailed
+       partition, not only the channels.                         global route with these settings, and the       route's violation count
+                                                                 detailed route judges them.
+F5     The specification gives one channel width;      minor     Both widths given; the read-data registers of   specification, Floorplan
+       the script makes 50.48 um west and 50.85 um               SRAM 0 named in the front-end band.
+       east.
+F6     The top's settings describe a 870.24 um pitch   minor     Comment corrected to the 869.76 um pitch and    outline report (channels 39.76 um)
+       and 40.24 um channels; the flow places at                 39.76 um channels that the script makes.
+       869.76 um, 39.76 um channels.
+=====  ==============================================  ========  ==============================================  ==============================================
+

@@ -120,6 +120,12 @@ insertion delays are nominal, the late arrival less its 5% derate.
 Skew within each clock, and between ``clk_core`` and each divided clock at the flip-flops that talk across a ratio, is
 at most 0.7 ns. An SRAM clock pin may lead its read-data flip-flops by at most 0.3 ns.
 
+Inside a partition each clock reaches each band through a tap of its own, and the tree builder adds only the trees
+below the taps, so no tree net passes an SRAM pair. A buffer below each clock pin feeds the merge band's tap and a
+trunk that runs straight down the east channel, with a buffer at each end of each pair, to the interface and
+front-end taps. After the tree, buffers ahead of the earlier taps bring every band's mean latency up to the latest
+band's, and buffers at the ``clk_link`` and ``clk_bin`` pins bring those clocks up to ``clk_core``.
+
 A partition is hardened with its three clocks starting at its pins, but in the top they reach those pins over
 separate branches. Every path between two of a partition's clocks is therefore closed with an extra 0.15 ns of
 uncertainty, setup and hold, on top of the specification's. It covers a difference of up to 0.1 ns between the
@@ -206,8 +212,8 @@ SRAM keeps a credit count for each stream: the free entries of the buffer less t
 it reads one packet for the stream whose queue is not empty and whose credit is highest and above zero, the lower
 stream on a tie. The count is kept as its complement, the entries held plus the reads in flight, which clears to
 zero. The
-read data is registered along the SRAM pins, travels up the east channel and is written into the buffer one cycle
-later. A pop is registered in the merge band and returns down the channel as a credit one cycle later. A popped entry
+read data is registered along the SRAM pins, travels up the channels and is written into the buffer one cycle
+later. A pop is registered in the merge band and returns down the channels as a credit one cycle later. A popped entry
 is therefore refilled after four cycles: credit at +1, read at +2, read data at +3, entry at +4. With two entries one
 link keeps up half a packet per core cycle on one stream, so a stream needs at least two links with packets to be
 saturated, and the sixteen links of a loaded stream give far more than the 7/8 that the frames take.
@@ -282,31 +288,37 @@ Floorplan
 
 The partition's outline follows from 54% starting utilization, measured as standard-cell area (scan flip-flops
 included, synthesis buffers left out) over the core area left after the SRAMs and their 10 um halos. At
-``PREFETCH_DEPTH`` 2 that is 261,658 um2 of cells in an outline of 830 by 1,103.76 um. The width is set by the SRAM
-(702.83 um) and the east channel, and the height by the utilization; at depth 4 it would be 1,360.8 um.
+``PREFETCH_DEPTH`` 2 that is 261,658 um2 of cells in an outline of 830 by 1,111.32 um. The width is set by the SRAM
+(702.83 um) and the two channels beside it, and the height by the utilization; at depth 4 it would be about 1,370 um.
 
 The die is 3,480 by 1,600 um, 2.18 times as wide as tall. The four partitions stand in a row along the south edge,
 all in R0, with channels of at most 40 um and a strip of three rows (11.34 um) under them for the top's uplink input
-buffers. The top's logic fills the 476 um band along the north edge; the die keeps the planned height, so the band has
-room for the pop-loop wiring and the clock centre.
+buffers. The top's logic fills the band of about 468 um along the north edge; the die keeps the planned height, so the
+band has room for the pop-loop wiring and the clock centre.
 
-Inside a partition the four SRAMs (702.83 by 136.97 um, pins on one long edge, Metal1 to Metal4 blocked) are placed
-flush west in two back-to-back pairs, with an east channel of about 111 um that carries everything that passes the SRAM
-rows on Metal2 and Metal4. A placement blockage keeps cells out of the channel beside each pair. The plan counted about
-200 signals across each row: the write data of the links above it or the read data of those below (about 35 bits
-each), prefetch credits, the bin counter, the window settings and the counter events. The placed netlist has 410 and
-361 (run L8), and 315 and 393 even with every cell in the band of its function, which is about what the channel
-carries, so the floorplan does not yet route (see the run records).
+Inside a partition the four SRAMs (702.83 by 136.97 um, pins on one long edge, Metal1 to Metal4 blocked) are placed in
+two back-to-back pairs, centred across the core, with a channel between each pair's halo and the core edge on either
+side (50.48 um west and 50.85 um east, since the pairs stand on the 0.48 um track grid). The channels carry everything that passes the SRAM rows on Metal2 and Metal4. They have neither rows
+nor cells, so their Metal2 and Metal4 tracks serve only those nets, and the global router derates Metal2 by 0.2 and
+Metal4 not at all. With the pairs flush west and one east channel of 111 um, the nets that pass a pair were routed
+over the SRAMs, where no vertical track is free, because the router keeps a net near its bounding box and the channel
+lay up to 700 um away (run L8). A channel at each end halves that distance and the traffic at each band's mouth.
+
+The bands' heights follow the cell area of what they hold, so that the front-end and merge bands are about equally
+full (63,700, 23,800 and 173,900 um2 in the front-end, interface and merge bands at the floorplan). With a 190 um
+front-end band the merge band was 79% full, and the placer spilled prefetch cells below the upper pair, whose outputs
+then crossed it. The plan counted about 200 signals across each pair: the write data of the links above it or the read
+data of those below (about 35 bits each), prefetch credits, the bin counter, the window settings and the counter events.
 
 =================================  ========  ==========================================================================
 Region (south to north)            Height    Contents
 =================================  ========  ==========================================================================
-front-end band                     190 um    port registers, descramblers, classify and write stages of all four links,
-                                             queue control of SRAM 0
+front-end band                     130 um    port registers, descramblers, classify and write stages of all four links,
+                                             queue control and read-data registers of SRAM 0
 SRAM 0 (R0) and SRAM 1 (MX)        274 um    SRAM 0's pins face the front-end band
 interface band                     80 um     queue control and read-data registers of SRAMs 1 and 2
 SRAM 2 (R0) and SRAM 3 (MX)        274 um    SRAM 2's pins face the interface band
-merge band                         278 um    queue control and read-data registers of SRAM 3, prefetch buffers, stream
+merge band                         346 um    queue control and read-data registers of SRAM 3, prefetch buffers, stream
                                              merges, candidate registers and the north pins
 =================================  ========  ==========================================================================
 

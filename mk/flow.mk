@@ -4,8 +4,9 @@ LINK_WORK := build/zrtr_link
 LINK_RESULTS := $(LINK_WORK)/results/ihp-sg13g2/zrtr_link/base
 LINK_STAMPS := $(LINK_WORK)/stamps
 LINK_CONFIG := flow/zrtr_link/config.mk
+LINK_CORES ?= 4
 LINK_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(LINK_CONFIG) \
-  WORK_HOME=$(LINK_WORK) FLOW_VARIANT=base NUM_CORES=4
+  WORK_HOME=$(LINK_WORK) FLOW_VARIANT=base NUM_CORES=$(LINK_CORES)
 
 LINK_RTL := designs/zrtr_link.json $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/zrtr_link.json)
 LINK_SDC := constraints/zrtr_link.func.sdc
@@ -14,8 +15,8 @@ LINK_FLOORPLAN_INPUTS := $(LINK_CONFIG) flow/zrtr_link/floorplan.tcl flow/zrtr_l
   flow/common/tracks.tcl flow/common/fastroute.tcl flow/zrtr_link/fastroute.tcl flow/common/scan_swap.tcl flow/common/checks.tcl flow/common/supply_checks.tcl
 LINK_PLACE_INPUTS := $(LINK_CONFIG) flow/zrtr_link/pins.tcl flow/zrtr_link/global_place.tcl flow/common/scan_stitch.tcl flow/common/repair_setup.tcl \
   flow/common/place_checks.tcl flow/common/checks.tcl
-LINK_CTS_INPUTS := $(LINK_CONFIG) $(LINK_SDC) flow/zrtr_link/cts_detach.tcl flow/zrtr_link/post_cts.tcl flow/common/post_cts.tcl
-LINK_GRT_INPUTS := $(LINK_CONFIG) flow/common/fastroute.tcl flow/zrtr_link/fastroute.tcl
+LINK_CTS_INPUTS := $(LINK_CONFIG) $(LINK_SDC) flow/zrtr_link/cts_detach.tcl flow/zrtr_link/cts_taps.tcl flow/zrtr_link/post_cts.tcl flow/common/post_cts.tcl
+LINK_GRT_INPUTS := $(LINK_CONFIG) flow/common/fastroute.tcl flow/zrtr_link/fastroute.tcl flow/zrtr_link/global_route.tcl
 LINK_ROUTE_INPUTS := $(LINK_CONFIG)
 LINK_FINISH_INPUTS := $(LINK_CONFIG)
 

@@ -18,8 +18,8 @@ TOP_FLOORPLAN_INPUTS := $(TOP_CONFIG) flow/zrtr_top/floorplan.tcl flow/zrtr_top/
   flow/common/fastroute.tcl flow/common/scan_swap.tcl flow/common/checks.tcl flow/common/supply_checks.tcl
 TOP_CTS_INPUTS := $(TOP_CONFIG) flow/zrtr_top/cts_trunk.tcl flow/zrtr_top/post_cts.tcl flow/zrtr_top/corner_timing.tcl $(TOP_SDC) \
   constraints/zrtr_top.shift.sdc
-TOP_GRT_INPUTS := $(TOP_CONFIG)
-TOP_ROUTE_INPUTS := $(TOP_CONFIG)
+TOP_GRT_INPUTS := $(TOP_CONFIG) flow/zrtr_top/antenna_diodes.tcl
+TOP_ROUTE_INPUTS := $(TOP_CONFIG) flow/common/fill_before_route.tcl
 TOP_PLACE_INPUTS := $(TOP_CONFIG) flow/zrtr_top/global_place.tcl flow/zrtr_top/port_buffers.tcl flow/zrtr_top/place_groups.tcl \
   flow/common/scan_stitch.tcl \
   flow/zrtr_top/place_checks.tcl \
@@ -73,11 +73,14 @@ TOP_SCAN_ODB ?= $(TOP_RESULTS)/6_final.odb
 scan-shift-top:
 	python3 scripts/scan_shift/run.py $(TOP_SCAN_ODB) build/scan_shift/zrtr_top
 
-# partition abstract from its placed database, or from its tree (LINK_STAGE=4_cts) so that
+# partition abstract from its final, tree or placed database (LINK_STAGE), so that
 # the views carry the partition's own clock latency for the top's tree; one corner a
 # session so that each view keeps its own clock-to-output. The SDC loses its driving
 # cells, which the timing model would otherwise count into every arc.
-LINK_STAGE ?= 3_place
+# The latest of the partition's final, tree and placed databases, so that the top's views
+# follow the partition whichever make target asks for them.
+LINK_BUILT := build/zrtr_link/results/ihp-sg13g2/zrtr_link/base
+LINK_STAGE ?= $(basename $(notdir $(firstword $(wildcard $(LINK_BUILT)/6_final.odb $(LINK_BUILT)/4_cts.odb) $(LINK_BUILT)/3_place.odb)))
 LINK_SOURCE := build/zrtr_link/results/ihp-sg13g2/zrtr_link/base/$(LINK_STAGE)
 ABSTRACT_WORK := build/zrtr_link_views/work
 ABSTRACT_RESULTS := $(ABSTRACT_WORK)/results/ihp-sg13g2/zrtr_link/base

@@ -24,6 +24,8 @@ L7       none      partition  detailed placement      -2.780      -68.83        
 L8       c6ca698   partition  global route (failed)   -0.245      -1.2           +0.050    16764   not run     link_congestion
 T5       none      top        clock tree              -0.328      -0.328         +0.079    n/a     not run     top_trunk
 T6       c6ca698   top        clock tree              +0.006      0              +0.050    n/a     not run     top_trunk
+L9       none      partition  global route (failed)   +0.097      0              +0.050    1850    not run     link_congestion
+L10      none      partition  global route (failed)   +0.100      0              +0.051    1566    not run     link_congestion
 =======  ========  =========  ======================  ==========  =============  ========  ======  ==========  =================
 
 [1] before the post-tree repair; the same flow rebuilt (L5) ended that repair at -0.041 ns.

@@ -1,5 +1,5 @@
-L5 to L8: partition congestion across the SRAM rows
-===================================================
+L5 to L11: partition congestion across the SRAM rows
+====================================================
 
 The partition's global route overflows over its SRAM pairs (run L4). Each attempt below was judged by a global route of
 the placed database with the partition's layer settings and 30 congestion iterations (``global_route
@@ -32,6 +32,8 @@ zero in this floorplan. By driver, the lower pair would be crossed by 105 output
 of SRAMs 1 to 3), 163 nets of synthesized logic, 27 configuration and bin signals and 16 queue and prefetch register
 outputs; the upper pair by 270 nets of synthesized logic, 42 front-end outputs (the write data of SRAM 3), 50 queue and
 prefetch register outputs and 27 configuration and bin signals. Kinds with fewer than four nets are not counted here.
+That conclusion did not hold. The merge band was too small for its cells, so the count by neighbours put merge-band
+logic below the upper pair, and the floorplan of runs L9 to L11 routes with no overflow (last section).
 
 Attempts
 --------
@@ -72,18 +74,65 @@ SRAM pairs centred, a channel of 63 um each side     -0.74        10,646      47
 centred, no rows under the channels                  -0.74        8,663       474 / 458
 centred, no rows, Metal2 adjustment 0.2, Metal4 0    0.00         4,198       455 / 481
 the same, Metal2 adjustment 0 (no derating at all)   0.00         2,032       455 / 481
+130 um front-end band, pairs flush west              -0.036       4,481       221 / 327
+the same, every cell moved into its band before      -0.323       4,997       223 / 336
+the global placer (no initial placement)
+130 um band, flush west, a buffer at the channel     n/a          3,887       221 / 327
+mouth for each crossing net
+130 um band, pairs centred, no rows under the        +0.093       0           n/a
+channels, Metal2 0.2 and Metal4 0
 ===================================================  ===========  ==========  ===========
 
-Even with no derating on Metal2 and Metal4 the best of them keeps 2,032 units of overflow, so no global-route setting
-closes it with this netlist and outline. The timing at placement also moved by 0.74 ns between two variants that
+With the 190 um front-end band, even no derating on Metal2 and Metal4 kept 2,032 units of overflow, so no global-route
+setting closed it in that floorplan. The last four rows, made after the band areas were measured (next section), use
+the same netlist and outline with a 130 um front-end band. The timing at placement also moved by 0.74 ns between two variants that
 differ only in the layer adjustments that the placer reads, so it is no stable margin. SRAM columns turned upright
 failed legalization, and a placement region for the prefetch cells alone stopped the global placer (GPL-0301, 115.8%),
 because it keeps every other cell out of the region.
 
-What follows
-------------
+L9 to L11: bands sized by area, centred pairs and a tree in taps
+-----------------------------------------------------------------
 
-The three attempts missed, and the item stays open in the sign-off list with the best figure, 11,644 at placement
-(run L8). Detailed routing was not started. The best figure seen is 4,198 at placement, with the pairs centred and no rows
-under the channels (not committed). Closing the rest takes fewer signals across the pairs, which is a change of the
-data path, or channels wider than the 54% starting utilization leaves room for.
+The crossing counts above hid the cause. The cell area that each band must hold, with registers assigned by module and
+the rest by the majority of their neighbours, was 63,742 um2 in the front-end band, 23,816 in the interface band and
+173,887 in the merge band. With a 190 um front-end band the merge band was 79.3% full against 43.2% in the front-end
+band, so the placer pushed prefetch cells below the upper pair, and their outputs then crossed it (85 nets of
+prefetch to merge logic across the upper pair). A 130 um front-end band leaves both near 65%. With that change alone
+and the pairs still flush west, the placed overflow fell from 11,644 to 4,481 (a copy of the flow). What was left lay
+over the SRAMs and at the interface band's east end, whose horizontal tracks (about 250 at a cut) had to take every net
+that entered it from the one channel (268 measured at x = 700 um). Centring the pairs gives each band a mouth at both
+ends, and the same copy then placed with no overflow at all (placed WNS +0.093 ns).
+
+.. code-block:: text
+
+   cell area by band at the floorplan        front end   interface   merge
+   190 um front-end band (run L8)            43.2%       48.8%       79.3%
+   130 um front-end band (runs L9 to L11)    65.2%       48.4%       64.6%
+
+Two things then still overflowed after the tree. Run L9 kept the tree's non-default rule, and its upper nets, at
+double width and spacing, crossed the pairs (1,850). Run L10 took the rule off (``-apply_ndr none``) and still had
+1,566, all but 189 of it vertical over the SRAMs. The guides showed eight tree nets routed straight over the pairs.
+The global router finds the clock nets through the timer (``GRT-0019 Found 572 clock nets``) and routes the upper
+ones in a pass of their own, which did not detour: routed as signal nets, the same database had 146 of overflow, at
+the interface band's ends. Run L11 therefore builds the tree in taps: each clock has a tap in each band, the tree
+builder works only below the taps (``-clk_nets``), and the trunk from the pins to the interface and front-end taps runs
+straight down the east channel with a buffer at each end of each pair. After the tree, 3 to 10 buffers ahead of the
+earlier taps bring each band's mean latency within 0.02 ns of the latest. For the global route, Metal3 keeps 80% of its
+tracks and Metal5 85% (``PRE_GLOBAL_ROUTE_TCL``), which took the database that still had 146 to none.
+
+=====  ====================================================  ================  ===================================
+Run    Change                                                After the tree    Global route
+=====  ====================================================  ================  ===================================
+L9     130 um front-end band, pairs centred, channels        setup +0.097 ns,  1,850 (Metal2 881, Metal3 57,
+       without rows, Metal2 0.2 and Metal4 0 (not            hold +0.050 ns    Metal4 773, Metal5 139)
+       committed)
+L10    outline 830 by 1,111.32 um for 54.0%, rows that       setup +0.100 ns,  1,566 (Metal2 669, Metal3 38,
+       reach into a channel removed, tree without its        hold +0.051 ns    Metal4 708, Metal5 151)
+       non-default rule (not committed)
+L11    tree in taps, trunk down the east channel, Metal3     setup -0.061 ns,  0; after the router's repair setup
+       0.2 and Metal5 0.15 at global route                   hold +0.050 ns    -0.220 ns, hold +0.055 ns
+=====  ====================================================  ================  ===================================
+
+Setup after the tree is the post-tree repair's own figure, slow and fast corner in one session with estimated
+parasitics; after the global route it is the flow's repair on global-route parasitics. Runs L9 and L10 were made with
+the working tree between commits; their changes are all in L11's commit.

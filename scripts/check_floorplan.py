@@ -11,10 +11,11 @@ SRAM = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 UTILIZATION = 54.0
 UTILIZATION_ROOM = 1.0
 WIDTH = 830.0
-FRONT_BAND = 190.0
+FRONT_BAND = 130.0
 INTERFACE_BAND = 80.0
 BAND_ROOM = 5.0
-CHANNEL_MIN = 110.0
+CHANNEL_MIN = 60.0
+CENTRE_ROOM = 0.5
 HALO_MIN = 5.0
 ORIENTATIONS = ["R0", "MX", "R0", "MX"]
 SOUTH_PORTS = re.compile(r"up_(data|marker)\[")
@@ -280,14 +281,24 @@ def main():
         orients = [macro[2] for macro in srams]
         judge("orientations", orients == ORIENTATIONS, f"{' '.join(orients)} by index (want {' '.join(ORIENTATIONS)})")
         boxes = [macro[4] for macro in srams]
-        judge("flush west", all(abs(box[0] - core[0]) < 0.01 for box in boxes), f"west edges at {sorted({round(box[0], 2) for box in boxes})}, core at {core[0]:.2f}")
+        west_gap = min(box[0] for box in boxes) - core[0]
+        east_gap = core[2] - max(box[2] for box in boxes)
+        judge("columns", all(abs(box[0] - boxes[0][0]) < 0.01 for box in boxes), f"west edges at {sorted({round(box[0], 2) for box in boxes})}")
+        judge("centred", abs(west_gap - east_gap) <= CENTRE_ROOM, f"{west_gap:.2f} um west, {east_gap:.2f} um east (within {CENTRE_ROOM:g})")
         paired = abs(boxes[1][1] - boxes[0][3]) < 0.01 and abs(boxes[3][1] - boxes[2][3]) < 0.01
         judge("back-to-back pairs", paired, f"SRAM 1 on SRAM 0 and SRAM 3 on SRAM 2")
         front, interface = boxes[0][1] - core[1], boxes[2][1] - boxes[1][3]
         judge("bands", abs(front - FRONT_BAND) <= BAND_ROOM and abs(interface - INTERFACE_BAND) <= BAND_ROOM,
               f"front-end {front:.1f} um, interface {interface:.1f} um, merge {core[3] - boxes[3][3]:.1f} um")
-        channel = core[2] - max(box[2] for box in boxes)
-        judge("east channel", channel >= CHANNEL_MIN, f"{channel:.1f} um (at least {CHANNEL_MIN:g})")
+        judge("channels", min(west_gap, east_gap) >= CHANNEL_MIN, f"{west_gap:.1f} and {east_gap:.1f} um (at least {CHANNEL_MIN:g})")
+        lanes = []
+        for lower, upper in ((boxes[0], boxes[1]), (boxes[2], boxes[3])):
+            lanes.append([core[0], lower[1], lower[0] - halo[0], upper[3]])
+            lanes.append([lower[2] + halo[0], lower[1], core[2], upper[3]])
+        in_lanes = [name for name, _, _, box in cells if any(overlaps(box, lane) for lane in lanes)]
+        judge("channel cells", not in_lanes, f"{len(in_lanes)} cells in the channels beside the pairs {in_lanes[:3]}")
+        lane_rows = [row for row in rows if any(overlaps(row, lane) for lane in lanes)]
+        judge("channel rows", not lane_rows, f"{len(lane_rows)} rows in the channels")
         judge("status", all(macro[3] in ("FIRM", "LOCKED") for macro in srams), " ".join(macro[3] for macro in srams))
 
     # halos

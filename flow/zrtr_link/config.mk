@@ -31,12 +31,12 @@ export PLATFORM_TCL = flow/common/strict_sdc.tcl
 # The outline gives 54% starting utilization, standard-cell area over the core left after
 # the SRAMs and their halos. The starting netlist (scan flip-flops swapped in, synthesis
 # buffers removed) has 261,658 um2 of cells, which needs 261,658 / 0.54 = 484,552 um2 of
-# free core. The SRAMs with their 10 um halos take 2 x 712.83 x 293.94 = 419,060 um2, so
-# the core is 903,612 um2. The SRAM width, the east channel and the margins fix the core
-# width at 824.16 um, which gives a core height of 1,096.4 um, or 290 rows of 3.78 um
-# (1,096.2 um, 54.0%), in a die of 830 by 1,103.76 um.
-export DIE_AREA = 0 0 830 1103.76
-export CORE_AREA = 2.88 3.78 827.04 1099.98
+# free core. The two SRAM pairs with their 10 um halos take 2 x 722.83 x 293.94 =
+# 424,937 um2, so the core is 909,489 um2. The SRAM width, the channels and the margins fix
+# the core width at 824.16 um, which gives a core height of 1,103.5 um, or 292 rows of
+# 3.78 um (1,103.76 um, 54.0%), in a die of 830 by 1,111.32 um.
+export DIE_AREA = 0 0 830 1111.32
+export CORE_AREA = 2.88 3.78 827.04 1107.54
 export MACRO_PLACE_HALO = 10 10
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
@@ -47,8 +47,8 @@ export PDN_TCL = flow/zrtr_link/pdn.tcl
 export POST_PDN_TCL = flow/common/supply_checks.tcl
 
 # placement
-# The blockages over the east channel take 61,000 um2 from the rows, which leaves the
-# rest 69% full before the tree, so the target density sits above that.
+# The channels beside the SRAM pairs hold no rows, which leaves the bands about 63% full
+# before the tree, so the target density sits above that.
 export PLACE_DENSITY = 0.72
 export PRE_IO_PLACEMENT_TCL = flow/zrtr_link/pins.tcl
 export POST_GLOBAL_PLACE_TCL = flow/zrtr_link/global_place.tcl
@@ -57,8 +57,12 @@ export POST_DETAIL_PLACE_TCL = flow/common/place_checks.tcl
 export TNS_END_PERCENT = 100
 
 # clock tree
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# CTS_ARGS replaces the stock flags, so they are repeated. The tree's non-default rule
+# doubled the width and spacing of its upper nets, and those that pass an SRAM pair were
+# then routed over it, where no vertical track is free (1,850 of overflow after the tree,
+# 123 with the rule taken off).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 \
+  -sink_clustering_size 8 -apply_ndr none
 export PRE_CTS_TCL = flow/zrtr_link/cts_detach.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/zrtr_link/post_cts.tcl
@@ -66,4 +70,5 @@ export SETUP_SLACK_MARGIN = 0.1
 export HOLD_SLACK_MARGIN = 0.05
 
 # routing and finishing
+export PRE_GLOBAL_ROUTE_TCL = flow/zrtr_link/global_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

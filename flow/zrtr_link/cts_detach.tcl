@@ -14,3 +14,4 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "clock tree: [llength $::sram_clock_pins] SRAM clock pins held off the tree"
+source flow/zrtr_link/cts_taps.tcl

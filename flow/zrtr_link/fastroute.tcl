@@ -1,5 +1,6 @@
 source flow/common/fastroute.tcl
 
-# Metal4 serves almost only the nets that pass the SRAM rows in the east channel, which
-# holds no cells, so it keeps more of its tracks
-set_global_routing_layer_adjustment Metal4 0.1
+# Metal2 and Metal4 carry the nets that pass the SRAM pairs in the channels, which hold
+# neither cells nor rails, so they keep more of their tracks
+set_global_routing_layer_adjustment Metal2 0.2
+set_global_routing_layer_adjustment Metal4 0

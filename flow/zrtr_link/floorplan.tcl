@@ -11,11 +11,14 @@ if {[llength $srams] != 4} {
   utl::error FLW 931 "expected four SRAMs, found [llength $srams]"
 }
 
-# flush west in two back-to-back pairs, pins on the long edge that faces a band:
-# front-end band 190 um, SRAM 0 R0 and SRAM 1 MX, interface band 80 um, SRAM 2 R0 and
-# SRAM 3 MX, and the merge band above
+# two back-to-back pairs, pins on the long edge that faces a band: front-end band 130 um,
+# SRAM 0 R0 and SRAM 1 MX, interface band 80 um, SRAM 2 R0 and SRAM 3 MX, and the merge
+# band above. The band heights follow each band's cell area (front end 63,700 um2,
+# interface 23,800, merge 173,900), which leaves the front-end and merge bands equally
+# full; with a 190 um front-end band the merge band was 79% full and spilled its
+# prefetch cells below the upper pair.
 set height [[[lindex $srams 0] getMaster] getHeight]
-set front_band [expr {round(190 * $dbu)}]
+set front_band [expr {round(130 * $dbu)}]
 set interface_band [expr {round(80 * $dbu)}]
 set pair_0 [expr {[$core yMin] + $front_band}]
 set pair_1 [expr {$pair_0 + 2 * $height + $interface_band}]
@@ -24,24 +27,44 @@ set pair_1 [expr {$pair_0 + 2 * $height + $interface_band}]
 # Metal3 tracks, so that a track runs along every pin edge (80.12 um band, not 80)
 set track [expr {round(0.42 * $dbu)}]
 set pair_1 [expr {$pair_1 + (($pair_0 - $pair_1) % $track + $track) % $track}]
+# pairs centred across the core on the Metal2 and Metal4 track grid, with a channel on each
+# side, so that the nets that pass a pair enter the bands from both ends
+set width [[[lindex $srams 0] getMaster] getWidth]
+set track_x [expr {round(0.48 * $dbu)}]
+set x [expr {[$core xMin] + ([$core dx] - $width) / 2 / $track_x * $track_x}]
 foreach inst $srams y [list $pair_0 [expr {$pair_0 + $height}] $pair_1 [expr {$pair_1 + $height}]] orient {R0 MX R0 MX} {
   $inst setOrient $orient
-  $inst setLocation [$core xMin] $y
+  $inst setLocation $x $y
   $inst setPlacementStatus FIRM
-  puts "[$inst getName] $orient at [expr {[$core xMin] / double($dbu)}] [expr {$y / double($dbu)}]"
+  puts "[$inst getName] $orient at [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]"
 }
 
 # halos: no rows within MACRO_PLACE_HALO of an SRAM, which also keeps the pin edge open
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 
-# East channel beside each SRAM pair: no cells, so that its Metal2 and Metal4 carry only
-# the nets that cross the pair. Left open after global placement, it filled again with
-# repair and tree buffers.
+# channels beside each SRAM pair: no cells, so that their Metal2 and Metal4 carry only the
+# nets that cross the pair
 set halo_um [lindex $::env(MACRO_PLACE_HALO) 0]
 foreach {lower upper} [list [lindex $srams 0] [lindex $srams 1] [lindex $srams 2] [lindex $srams 3]] {
-  set east [expr {max([[$lower getBBox] xMax], [[$upper getBBox] xMax]) + round($halo_um * $dbu)}]
+  set west [expr {[[$lower getBBox] xMin] - round($halo_um * $dbu)}]
+  set east [expr {[[$lower getBBox] xMax] + round($halo_um * $dbu)}]
+  odb::dbBlockage_create $block [$core xMin] [[$lower getBBox] yMin] $west [[$upper getBBox] yMax]
   odb::dbBlockage_create $block $east [[$lower getBBox] yMin] [$core xMax] [[$upper getBBox] yMax]
+}
+
+# no rows under the channels, whose rails would only bring supply vias that take Metal2 and
+# Metal4 tracks from the nets passing the pairs. The pairs' edges are off the row grid, so
+# a row that reaches into a channel goes too.
+set channels [lmap blockage [$block getBlockages] { $blockage getBBox }]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach channel $channels {
+    if {[$box xMin] >= [$channel xMin] && [$box xMax] <= [$channel xMax] && [$box yMin] < [$channel yMax] && [$box yMax] > [$channel yMin]} {
+      odb::dbRow_destroy $row
+      break
+    }
+  }
 }
 
 # clocks and reset side by side in the middle of the north edge, where the top's tree
@@ -55,20 +78,23 @@ foreach name {clk_core clk_link clk_bin rst_n} {
 
 source flow/common/scan_swap.tcl
 
-# starting utilization: standard-cell area over the rows left after the macros and halos
+# starting utilization: standard-cell area over the core left after the SRAM pairs and halos
 set cell_area 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock]} { set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight]}] }
 }
-set row_area 0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
+set free_area [expr {double([$core dx]) * [$core dy]}]
+foreach {lower upper} $srams {
+  set x_min [expr {max([$core xMin], [[$lower getBBox] xMin] - round($halo_x * $dbu))}]
+  set x_max [expr {min([$core xMax], [[$lower getBBox] xMax] + round($halo_x * $dbu))}]
+  set y_min [expr {max([$core yMin], [[$lower getBBox] yMin] - round($halo_y * $dbu))}]
+  set y_max [expr {min([$core yMax], [[$upper getBBox] yMax] + round($halo_y * $dbu))}]
+  set free_area [expr {$free_area - double($x_max - $x_min) * ($y_max - $y_min)}]
 }
 odb::dbDoubleProperty_create $block starting_cell_area [expr {$cell_area / double($dbu * $dbu)}]
-puts [format "utilization: %.0f um2 of cells over %.0f um2 of rows, %.1f%%" \
-  [expr {$cell_area / double($dbu * $dbu)}] [expr {$row_area / $dbu / $dbu}] [expr {100.0 * $cell_area / $row_area}]]
+puts [format "utilization: %.0f um2 of cells over %.0f um2 of free core, %.1f%%" \
+  [expr {$cell_area / double($dbu * $dbu)}] [expr {$free_area / $dbu / $dbu}] [expr {100.0 * $cell_area / $free_area}]]
 
 source flow/common/checks.tcl
 check_macros

@@ -79,6 +79,61 @@ proc mean_latency {flops} {
 
 set block [ord::get_db_block]
 
+# the tap that a tree net descends from
+proc tap_of {net} {
+  while {[set driver [net_driver $net]] ne "NULL"} {
+    if {[regexp {^clk_(core|link|bin)_tap_[a-z]+$} [$driver getName]]} { return [$driver getName] }
+    if {![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} break
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# The taps of a clock are reached through different numbers of trunk buffers, and the
+# trees below them differ in depth, so buffers ahead of the earlier taps bring each
+# band's mean latency up to the latest band's.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    lappend band_members([tap_of [[$inst findITerm CLK] getNet]]) $inst
+  }
+}
+foreach clock {clk_core clk_link clk_bin} {
+  set taps [lsort [lmap tap [array names band_members] { if {[string match ${clock}_tap_* $tap]} { set tap } else continue }]]
+  if {![llength $taps]} {
+    set chain {}
+    set net [[[lindex [lindex [array get band_members] 1] 0] findITerm CLK] getNet]
+    while {[set driver [net_driver $net]] ne "NULL"} {
+      lappend chain "[$driver getName] ([[$driver getMaster] getName])"
+      set net [[$driver findITerm A] getNet]
+    }
+    utl::error FLW 962 "$clock: no flip-flop reaches a tap; one climbs [join $chain { <- }]"
+  }
+  set means {}
+  foreach tap $taps { dict set means $tap [mean_latency $band_members($tap)] }
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  foreach tap $taps {
+    set inst [$block findInst $tap]
+    set location [lmap value [$inst getLocation] { expr {$value / double([$block getDbUnitsPerMicron])} }]
+    set mean [dict get $means $tap]
+    set count 0
+    # one buffer gives the step, and the rest follow at once
+    set wanted 1
+    while {$latest - $mean > 0.03 && $wanted > 0 && $count < 24} {
+      set before $mean
+      for {set i 0} {$i < $wanted} {incr i} {
+        insert_buffer -load_pins [list "$tap/A"] -buffer_cell sg13g2_buf_2 -location $location \
+          -buffer_name "${tap}_delay_$count" -net_name "${tap}_delay_${count}_net"
+        incr count
+      }
+      set mean [mean_latency $band_members($tap)]
+      set step [expr {($mean - $before) / $wanted}]
+      set wanted [expr {$step > 0.005 ? int(round(($latest - $mean) / $step)) : 0}]
+    }
+    puts [format "clock tree: %d buffers ahead of %s, mean latency %.3f ns against %.3f" $count $tap $mean $latest]
+  }
+}
+
 # the tree builder balances each clock on its own, and the clk_bin tree, with 30
 # flip-flops, came out 0.9 ns shorter than clk_core's; buffers at the clk_link and
 # clk_bin pins bring their mean latency up to clk_core's, since the partition's paths

@@ -26,10 +26,11 @@ export FLOW_SDC = $(SDC_FILE)
 export PLATFORM_TCL = flow/common/strict_sdc.tcl
 
 # floorplan
-# The die follows the row of partitions: four of 830 um at a pitch of 870.24 um (40.24 um
-# channels, on the Metal2 track grid) span 3,440.72 um, which leaves 19.6 um each side of
-# a 3,480 um die. Three rows under the partitions hold the uplink input buffers, and the
-# top's logic fills the rows between the partitions and the north edge.
+# The die follows the row of partitions: four of 830 um at a pitch of 869.76 um (39.76 um
+# channels, on the Metal2 track grid and no wider than LINK_CHANNEL) span 3,439.28 um,
+# which leaves about 20 um each side of a 3,480 um die. Three rows under the partitions hold
+# the uplink input buffers, and the top's logic fills the rows between the partitions and
+# the north edge.
 export DIE_AREA = 0 0 3480 1600
 export CORE_AREA = 2.88 3.78 3477.12 1595.16
 export LINK_CHANNEL = 40
@@ -63,3 +64,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_b
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/zrtr_top/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
+
+# routing and finishing
+export PRE_GLOBAL_ROUTE_TCL = flow/zrtr_top/antenna_diodes.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export PRE_DETAIL_ROUTE_TCL = flow/common/fill_before_route.tcl

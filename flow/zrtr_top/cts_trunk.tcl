@@ -31,7 +31,12 @@ proc on_grid {x y} {
 proc clock_cell {master name x y input} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block $master $name]
-  $inst setLocation {*}[on_grid $x $y]
+  lassign [on_grid $x $y] x y
+  # the row's own orientation, for the cells that stay fixed
+  foreach row [$block getRows] {
+    if {[[$row getBBox] yMin] == $y} { $inst setOrient [$row getOrient]; break }
+  }
+  $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   set output [odb::dbNet_create $block "${name}_net"]
   $output setSigType CLOCK

@@ -185,6 +185,14 @@ puts "loop repeaters: $repeaters"
 set pin_box [[$block findBTerm clk_core] getBBox]
 set mux [$block findInst u_clock_mux.u_cell]
 set row_y [expr {[$core yMin] + (([$pin_box yMin] - [$core yMin]) / $row_height) * $row_height}]
+# the rows alternate, so a fixed cell takes its row's orientation to meet the rails
+proc row_orient {y} {
+  foreach row [[ord::get_db_block] getRows] {
+    if {[[$row getBBox] yMin] == $y} { return [$row getOrient] }
+  }
+  utl::error FLW 943 "no row at y [expr {$y / double([[ord::get_db_block] getDbUnitsPerMicron])}] um"
+}
+$mux setOrient [row_orient $row_y]
 $mux setLocation [$core xMin] $row_y
 $mux setPlacementStatus FIRM
 
@@ -195,17 +203,22 @@ set x [expr {([[[lindex $links 1] getBBox] xMax] + [[[lindex $links 2] getBBox] 
 set x [expr {($x / $site_width) * $site_width}]
 set y [expr {[$core yMin] + ((($band_bottom + $band_top) / 2 - [$core yMin]) / $row_height) * $row_height}]
 foreach gate $gates {
+  $gate setOrient [row_orient $y]
   $gate setLocation $x $y
   $gate setPlacementStatus FIRM
   set x [expr {$x + $gate_width}]
 }
 puts [format "clock gates from %.2f %.2f um" [expr {($x - 3 * $gate_width) / double($dbu)}] [expr {$y / double($dbu)}]]
 
-# configuration, counters and reset control at the west end of the band, near their pins
+# Configuration, counters, replies and reset control at the west end of the band, near
+# their pins. The reply queue belongs to the group because its entries load the counters'
+# read multiplexer, which would otherwise be placed near the queue and take each count bit
+# across the band.
 set west_density 0.5
 set seeds {}
 dict for {inst name} $::registers {
-  if {[string match u_config.* $name] || [string match u_status_counters.* $name] || [string match u_reset_control.* $name]} {
+  if {[string match u_config.* $name] || [string match u_status_counters.* $name] || [string match u_reset_control.* $name] ||
+      [string match u_reply_queue.* $name]} {
     lappend seeds $inst
   }
 }
