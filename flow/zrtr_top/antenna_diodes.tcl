@@ -9,7 +9,7 @@ proc place_diode {net x y} {
   set core [$block getCoreArea]
   set site [[lindex [$block getRows] 0] getSite]
   set diode [[ord::get_db] findMaster sg13g2_antennanp]
-  set name "antenna_diode_[$block getInstCount]"
+  set name "antenna_diode_[incr ::antenna_diodes]"
   set inst [odb::dbInst_create $block $diode $name]
   set x [expr {[$core xMin] + (($x - [$core xMin]) / [$site getWidth]) * [$site getWidth]}]
   set y [expr {[$core yMin] + (($y - [$core yMin]) / [$site getHeight]) * [$site getHeight]}]
@@ -18,6 +18,7 @@ proc place_diode {net x y} {
   [$inst findITerm A] connect $net
 }
 
+set ::antenna_diodes 0
 set inputs 0
 set loads 0
 foreach link [$block getInsts] {

@@ -10,6 +10,8 @@ export ADDITIONAL_LEFS = $(LINK_VIEWS)/zrtr_link.lef $(SRAM_DIR)/lef/$(SRAM).lef
 export ADDITIONAL_LIBS = $(LINK_VIEWS)/zrtr_link_typ.lib $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 export ADDITIONAL_TYP_LIBS = $(ADDITIONAL_LIBS)
 export ADDITIONAL_SLOW_LIBS = $(LINK_VIEWS)/zrtr_link_slow.lib $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+# the partition's own layout, SRAMs included, for the GDS merge
+export ADDITIONAL_GDS = build/zrtr_link/results/ihp-sg13g2/zrtr_link/base/6_final.gds
 export ADDITIONAL_FAST_LIBS = $(LINK_VIEWS)/zrtr_link_fast.lib $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
 export CORNERS = slow fast
 
@@ -67,5 +69,9 @@ export HOLD_SLACK_MARGIN = 0.05
 
 # routing and finishing
 export PRE_GLOBAL_ROUTE_TCL = flow/zrtr_top/antenna_diodes.tcl
+# The stock repair after the global route loads both corners in one session, where the
+# divided clocks take the slow corner's latency at the fast one too, and it chased hold
+# misses of -1.2 ns at the downlink inputs that each corner alone does not have (+0.057
+# ns at the fast corner after the tree). Timing is judged and repaired one corner at a time.
+export SKIP_INCREMENTAL_REPAIR = 1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
-export PRE_DETAIL_ROUTE_TCL = flow/common/fill_before_route.tcl
