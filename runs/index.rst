@@ -26,9 +26,13 @@ T5       none      top        clock tree              -0.328      -0.328        
 T6       c6ca698   top        clock tree              +0.006      0              +0.050    n/a     not run     top_trunk
 L9       none      partition  global route (failed)   +0.097      0              +0.050    1850    not run     link_congestion
 L10      none      partition  global route (failed)   +0.100      0              +0.051    1566    not run     link_congestion
+L11      11482ed   partition  GDS, sign-off           -1.419      -35.25         +0.016    0       clean       final_pass
+T7       11482ed   top        GDS, sign-off           -1.264      -196.9         see [2]   0       see [2]     final_pass
 =======  ========  =========  ======================  ==========  =============  ========  ======  ==========  =================
 
 [1] before the post-tree repair; the same flow rebuilt (L5) ended that repair at -0.041 ns.
+
+[2] in the top's sign-off report, listed in ``final_pass``.
 
 Areas: L1 717,455 um2 synthesized (the four SRAMs 385,067 um2 of it); L3 285,652 um2 of standard cells placed, 54.0%
 starting and 59.0% placed utilization; T1 211,179 um2 of the top's own cells at synthesis.
@@ -46,4 +50,5 @@ starting and 59.0% placed utilization; T1 211,179 um2 of the top's own cells at 
    link_congestion
    top_trunk
    own_checks
+   final_pass
 
