@@ -13,7 +13,7 @@ LINK_SDC := constraints/zrtr_link.func.sdc
 LINK_SYNTH_INPUTS := $(LINK_CONFIG) $(LINK_RTL) $(LINK_SDC) flow/common/strict_sdc.tcl
 LINK_FLOORPLAN_INPUTS := $(LINK_CONFIG) flow/zrtr_link/floorplan.tcl flow/zrtr_link/pdn.tcl \
   flow/common/tracks.tcl flow/common/fastroute.tcl flow/zrtr_link/fastroute.tcl flow/common/scan_swap.tcl flow/common/checks.tcl flow/common/supply_checks.tcl
-LINK_PLACE_INPUTS := $(LINK_CONFIG) flow/zrtr_link/pins.tcl flow/zrtr_link/global_place.tcl flow/common/scan_stitch.tcl flow/common/repair_setup.tcl \
+LINK_PLACE_INPUTS := $(LINK_CONFIG) flow/zrtr_link/pins.tcl flow/zrtr_link/global_place.tcl flow/zrtr_link/bin_fanout.tcl flow/common/scan_stitch.tcl flow/common/repair_setup.tcl \
   flow/common/place_checks.tcl flow/common/checks.tcl
 LINK_CTS_INPUTS := $(LINK_CONFIG) $(LINK_SDC) flow/zrtr_link/cts_detach.tcl flow/zrtr_link/cts_taps.tcl flow/zrtr_link/post_cts.tcl flow/common/post_cts.tcl
 LINK_GRT_INPUTS := $(LINK_CONFIG) flow/common/fastroute.tcl flow/zrtr_link/fastroute.tcl flow/zrtr_link/global_route.tcl

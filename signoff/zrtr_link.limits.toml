@@ -33,3 +33,8 @@ name = "clk_scan"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# outline at the specification's 54% starting utilization: 830 um wide, about 1,115 um tall
+[[goal]]
+figure = "die_area_um2"
+max = 926000

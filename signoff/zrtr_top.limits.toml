@@ -91,3 +91,8 @@ min = 875
 [[goal]]
 figure = "bench_uncontended_latency_max"
 max = 24
+
+# outline of 3,480 by 1,600 um: the partition row with its channels on the south edge, about 2 to 1
+[[goal]]
+figure = "die_area_um2"
+max = 5568000

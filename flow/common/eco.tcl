@@ -266,7 +266,10 @@ if {[lsearch $eco_steps setup] >= 0 || [lsearch $eco_steps hold] >= 0} {
   set before [eco_snapshot]
   set reroute [concat $reroute [eco_remove_idle_buffers]]
   if {[lsearch $eco_steps setup] >= 0} {
-    repair_design -verbose
+    set margins {}
+    if {[info exists ::env(SLEW_MARGIN)]} { lappend margins -slew_margin $::env(SLEW_MARGIN) }
+    if {[info exists ::env(CAP_MARGIN)]} { lappend margins -cap_margin $::env(CAP_MARGIN) }
+    repair_design -verbose {*}$margins
     eco_fix_electrical
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
   }
@@ -326,9 +329,11 @@ if {[lsearch $eco_steps route] >= 0} {
   global_route -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt -verbose
   set drt_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/6_eco_maze.log -verbose 1]
   detailed_route {*}$drt_args
-  for {set round 1} {$round <= 3} {incr round} {
+  # Three rounds at a margin of 10 left three nets of run L14 at ratios of 231 to 396
+  # (at most 200): later rounds take a wider margin.
+  for {set round 1} {$round <= 5} {incr round} {
     if {![check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antenna_$round.log]} break
-    repair_antennas -ratio_margin 10
+    repair_antennas -ratio_margin [expr {$round <= 2 ? 10 : 30}]
     detailed_route {*}$drt_args
   }
   check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antenna.log

@@ -33,12 +33,12 @@ export LAYER_PARASITICS_FILE = flow/common/layer_rc.tcl
 # The outline gives 54% starting utilization, standard-cell area over the core left after
 # the SRAMs and their halos. The starting netlist (scan flip-flops swapped in, synthesis
 # buffers removed) has 261,658 um2 of cells, which needs 261,658 / 0.54 = 484,552 um2 of
-# free core. The two SRAM pairs with their 10 um halos take 2 x 722.83 x 293.94 =
-# 424,937 um2, so the core is 909,489 um2. The SRAM width, the channels and the margins fix
-# the core width at 824.16 um, which gives a core height of 1,103.5 um, or 292 rows of
-# 3.78 um (1,103.76 um, 54.0%), in a die of 830 by 1,111.32 um.
-export DIE_AREA = 0 0 830 1111.32
-export CORE_AREA = 2.88 3.78 827.04 1107.54
+# free core. The two SRAM pairs, 2.1 um apart within a pair, take 424,937 um2 with their
+# 10 um halos and 3,036 um2 of gap. The SRAM width, the channels and the margins fix the
+# core width at 824.16 um, which gives 293 rows of 3.78 um (1,107.54 um, 484,817 um2 free,
+# 53.97%), in a die of 830 by 1,115.1 um.
+export DIE_AREA = 0 0 830 1115.1
+export CORE_AREA = 2.88 3.78 827.04 1111.32
 export MACRO_PLACE_HALO = 10 10
 # between the two SRAMs of a pair, for the wells and Metal2 of their shared edge (floorplan.tcl)
 export SRAM_PAIR_GAP = 2.1
@@ -56,7 +56,7 @@ export POST_PDN_TCL = flow/common/supply_checks.tcl
 export PLACE_DENSITY = 0.72
 export PRE_IO_PLACEMENT_TCL = flow/zrtr_link/pins.tcl
 export POST_GLOBAL_PLACE_TCL = flow/zrtr_link/global_place.tcl
-export POST_RESIZE_TCL = flow/common/repair_setup.tcl
+export POST_RESIZE_TCL = flow/zrtr_link/bin_fanout.tcl
 export POST_DETAIL_PLACE_TCL = flow/common/place_checks.tcl
 export TNS_END_PERCENT = 100
 

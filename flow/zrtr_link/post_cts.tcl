@@ -5,7 +5,7 @@
 # the write port's 0.4 ns hold time, which hold buffers in the front-end band would
 # otherwise have to make up
 set_propagated_clock [all_clocks]
-set lead_windows {B_CLK {0.03 0.25} A_CLK {0.3 0.6}}
+set lead_windows {B_CLK {0.0 0.18} A_CLK {0.3 0.6}}
 set fanout_limit 8
 
 proc sram_targets {sram patterns direction} {

@@ -57,6 +57,11 @@ export POST_PDN_TCL = flow/common/supply_checks.tcl
 export PLACE_DENSITY = 0.6
 export POST_GLOBAL_PLACE_TCL = flow/zrtr_top/global_place.tcl
 export POST_RESIZE_TCL = flow/zrtr_top/repair_setup.tcl
+# Margins on the liberty's 2.5 ns slew and the capacitance limits: the configuration
+# nets run 2 to 3 mm to the four partitions, and with none the routed top came out with 19
+# pins over the slew limit and 43 over capacitance (run T10). They also serve the ECO.
+export SLEW_MARGIN = 40
+export CAP_MARGIN = 30
 # the repeaters on the pop loop's long wires are placed by script; buffer removal would
 # take them out again and leave each wire on the partition's weak pin driver
 export SKIP_BUFFER_REMOVAL = 1
@@ -66,10 +71,12 @@ export TNS_END_PERCENT = 100
 # clock tree: the trunk, the partitions' branches and a tap for each clock's own registers
 # are built by hand ahead of the tree builder, which then adds only the trees below the
 # taps; the post-tree hook pads the root and the taps, and repairs. CTS_ARGS repeats the
-# stock flags, since it replaces them.
+# stock flags, since it replaces them. Clusters are held to 150 um: the clk_bin registers
+# are few and far apart, and one leaf of run T10 spanned 1,542 um (183.7 ps of clock slew
+# at the typical corner).
 export PRE_CTS_TCL = flow/zrtr_top/cts_trunk.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 150 -sink_clustering_size 8 \
-  -clk_nets {clk_core_tap_net clk_link_tap_net clk_bin_tap_net}
+  -sink_clustering_max_diameter 150 -clk_nets {clk_core_tap_net clk_link_tap_net clk_bin_tap_net}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/zrtr_top/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05

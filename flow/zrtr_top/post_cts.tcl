@@ -115,7 +115,9 @@ puts "clock tree: $added buffers balance the partitions' clock pins"
 # Padding in coarse then fine steps, each placed beside the cell it drives, until the
 # middle of the measured spread reaches the target. The partitions set the root's
 # padding, and each tap's padding brings its clock's own registers to the same target.
-set target_delay 4.65
+# The target sits 0.1 ns above the window's middle, since the routed tree of run T10 put
+# clk_core's earliest register 0.052 ns under the 4.2 ns floor with a target of 4.65.
+set target_delay 4.75
 proc pad {load_pin group location prefix} {
   upvar 1 links links target_delay target_delay
   set added 0
