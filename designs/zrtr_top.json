@@ -49,7 +49,8 @@
       "+test=reset_order +seed=8",
       "+test=reset_long +seed=9",
       "+test=reset_random +seed=10",
-      "+test=reset_random +seed=11"
+      "+test=reset_random +seed=11",
+      "+test=scan +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

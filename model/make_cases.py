@@ -577,9 +577,74 @@ def reset_random(seed):
     return run
 
 
+def scan():
+    run, rng = new_run("scan", 12)
+
+    # traffic in functional mode first, so that the descrambler history is valid when every pin falls
+    segment = run.segment(POWER_UP, MAX_BODY)
+    send = Sender(run, segment, rng)
+    send.random_traffic(16, 320, load=0.2, ages=(0, 200))
+    segment.length = 448
+
+    # Every pin falls, test_mode rises while the clocks stand still, and the pins rise again 30 scan edges later.
+    # That count puts the first header two edges after the bin edge that stands in for the release.
+    preamble = [(0, 0, 0)] * 36 + [(1, 1, 1)]
+    segment = run.segment(preamble, MAX_BODY, preamble_test=[False] * 6 + [True] * 31)
+    segment.test_until = 240
+    send = Sender(run, segment, rng)
+
+    # a word on every link in every link cycle from the release, the first two only filling the history
+    for t in range(0, 40, 2):
+        for link in range(LINKS):
+            send.packet(t, link, rng.randrange(0, 200))
+    send.random_traffic(40, 400, load=0.15, ages=(0, 200))
+
+    # a read executed in test mode, the counters back in functional mode
+    down = Downlink(segment)
+    down.idle(5)
+    down.read(REG_TIME_BIN)
+    down.at_least(480)
+    down.read_counters()
+    segment.length = down.end()
+    return run
+
+
+def merge():
+    run, rng = new_run("merge", 13)
+    segment = run.segment(POWER_UP, MAX_BODY)
+    send = Sender(run, segment, rng)
+
+    # Each burst tests every stream in a partition of its own. Its packets are presented at t = 20 modulo 32 and
+    # reach the prefetch buffers in the four core cycles of a frame without pops, so the link that sends two packets
+    # holds both when its first one leaves. Its second packet is then weighed against the heads of the other three
+    # links. In even bursts it is fresh and must wait for their 100-bin packets, and in odd bursts it is 150 bins old
+    # and must leave ahead of them. The bursts run from bin 453 to past the wrap of the bin counter.
+    segment.fresh_margin = -1
+    for burst, start in enumerate(range(1812, 4600, 64)):
+        for stream in range(STREAMS):
+            tested = (stream + burst) % 4
+            links = [4 * tested + (burst // 8 + stream + k) % 4 for k in range(4)]
+            send.packet(start, links[0], 200, stream)
+            if burst % 2 == 0:
+                send.packet(start + 2, links[0], 0, stream)
+                segment.fresh.append((start + 2, links[0], 0xF << 4 * tested))
+                for link in links[1:]:
+                    send.packet(start, link, 100, stream)
+            else:
+                send.packet(start + 2, links[0], 150, stream)
+                for link in links[1:]:
+                    send.packet(start + 2, link, 100, stream)
+                    segment.fresh.append((start + 2, link, 1 << links[0]))
+    down = Downlink(segment)
+    down.at_least(4800)
+    down.read_counters()
+    segment.length = down.end()
+    return run
+
+
 RUNS = [
     workload, latency, window, config, uplink, full, reset_pins, reset_order, reset_long,
-    lambda: reset_random(10), lambda: reset_random(11),
+    lambda: reset_random(10), lambda: reset_random(11), scan, merge,
 ]
 
 

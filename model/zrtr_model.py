@@ -191,20 +191,31 @@ class Registers:
 
 
 class Segment:
-    """An anchored stretch of a run: preamble lines with every pin low, then body lines from release edge E (t = 0)."""
+    """An anchored stretch of a run: preamble lines with every pin low, then body lines from release edge E (t = 0).
 
-    def __init__(self, preamble, length, preamble_down=None):
+    A preamble may raise test_mode while every pin is low. Test mode then holds the internal resets inactive, so the
+    datapath is out of reset before its clocks restart, and the bin edge two core edges after the pins are first
+    sampled high stands in for E. The body leaves test mode at line test_until.
+    """
+
+    def __init__(self, preamble, length, preamble_down=None, preamble_test=None):
         assert preamble, "a segment starts from a reset of all three pins"
         assert preamble[-1][2] == 1, "the configuration side must be released in the preamble"
         assert length % 4 == 0
         self.preamble = list(preamble)
         self.preamble_down = list(preamble_down) if preamble_down else [0] * len(preamble)
+        self.preamble_test = list(preamble_test) if preamble_test else [False] * len(preamble)
+        self.test_start = self.preamble_test[-1]
+        self.test_until = 0
         self.length = length
         self.pin_changes = {}
         self.down = {}
         self.words = {}
         self.reseeds = {}
         self.fresh = []
+        # a fresh packet is checked against the packets offered more than this many core cycles before it, and a
+        # margin of -1 takes in the packets offered at its own edge
+        self.fresh_margin = 16
         self.measure = None
         self.overload = set()
         self._timeline = None
@@ -267,6 +278,13 @@ class Timeline:
         def sampled_pin(t):
             return final if t <= 0 else pins[t - 1]
 
+        if segment.test_start:
+            assert all(t >= segment.test_until for t in segment.pin_changes), "pins change in test mode"
+        else:
+            assert segment.test_until == 0, "test mode is entered only in a preamble"
+        # in test mode the port registers sample from E+2, one link cycle before a release at E
+        self.datapath_lead = 2 if segment.test_start else 0
+
         self.sync = []
         for t in range(n):
             self.sync.append(tuple(sampled_pin(t - 2)[i] & sampled_pin(t - 1)[i] & sampled_pin(t)[i] for i in range(3)))
@@ -295,9 +313,9 @@ class Timeline:
         self.dp_asserts = [t for t in range(1, n) if self.dp_reset[t] and not self.dp_reset[t - 1]]
 
     def datapath_reset(self, t):
-        if t < 0:
+        if t < -self.datapath_lead:
             return True
-        return self.dp_reset[min(t, len(self.dp_reset) - 1)]
+        return self.dp_reset[min(max(t, 0), len(self.dp_reset) - 1)]
 
     def word_sampled(self, t):
         """a word presented from t is sampled at t+2 and must not meet a reset edge on the way"""
@@ -329,8 +347,8 @@ class Run:
         self._payload_offset = (seed * 0x3C6EF3) & 0xFFFFFF
         self.used = set()
 
-    def segment(self, preamble, length, preamble_down=None):
-        segment = Segment(preamble, length, preamble_down)
+    def segment(self, preamble, length, preamble_down=None, preamble_test=None):
+        segment = Segment(preamble, length, preamble_down, preamble_test)
         self.segments.append(segment)
         return segment
 
@@ -374,6 +392,8 @@ class RunResult:
             word = pins[0] | pins[1] << 1 | pins[2] << 2 | (segment.preamble_down[i] & 0xFF) << 3
             if i == 0:
                 word |= 1 << 21
+            if segment.preamble_test[i]:
+                word |= 1 << 25
             self.control.append(word)
         body = len(self.control)
 
@@ -480,7 +500,7 @@ class RunResult:
             fresh = record_at[(t, link)]
             limit = first_record
             for (tw, _), index in sorted(record_at.items()):
-                if tw < t - 16:
+                if tw < t - segment.fresh_margin:
                     limit = max(limit, index + 1)
             self.constraints.append((fresh, mask, limit))
 
@@ -508,7 +528,9 @@ class RunResult:
             word = pins[0] | pins[1] << 1 | pins[2] << 2
             word |= (segment.down.get(t // 4, DOWN_IDLE) & 0xFF) << 3
             word |= (t % 4) << 11
-            if not line.cfg_reset[t] and t % 4 == 0 and line.bin_number[t] == 0:
+            # bin 0 of a start in test mode begins before E, so E is not its first core cycle
+            bin_zero = not line.cfg_reset[t] and t % 4 == 0 and line.bin_number[t] == 0
+            if bin_zero and not (t == 0 and segment.test_start):
                 word |= 1 << 13
             if t in headers or t - 1 in headers:
                 word |= 1 << 14
@@ -531,6 +553,8 @@ class RunResult:
                 word |= 1 << 23
             if segment.measure and segment.measure[0] <= t < segment.measure[1]:
                 word |= 1 << 24
+            if t < segment.test_until:
+                word |= 1 << 25
             self.control.append(word)
         if segment.measure:
             self.measure = (body + segment.measure[0], body + segment.measure[1])

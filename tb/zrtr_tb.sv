@@ -9,7 +9,7 @@ module zrtr_tb;
   localparam int MAX_UPLINK = 2048;
   localparam int MAX_RECORDS = 16384;
   localparam int MAX_REPLIES = 256;
-  localparam int MAX_CONSTRAINTS = 64;
+  localparam int MAX_CONSTRAINTS = 512;
   localparam int MAX_REPORTS = 25;
 
   localparam int MUST_LEAVE = 0;
@@ -57,13 +57,33 @@ module zrtr_tb;
   // clocks
   real period_ns = 7.1429;
   bit clocks_on = 1'b0;
+  bit core_running = 1'b1;
+  logic root_clock;
 
   always #20 clk_scan = ~clk_scan;
 
   initial begin
     wait (clocks_on);
-    forever #(period_ns / 2.0) clk_core = ~clk_core;
+    forever begin
+      #(period_ns / 2.0);
+      if (core_running) clk_core = ~clk_core;
+    end
   end
+
+  // the bench follows the clock that the root mux selects
+  assign root_clock = test_mode ? clk_scan : clk_core;
+
+  // Switch only while both clocks are low, so that the root sees no extra edge. clk_core stays low in test mode.
+  task automatic set_test_mode(bit on);
+    if (on) begin
+      core_running = 1'b0;
+      if (clk_scan) @(negedge clk_scan);
+      test_mode = 1'b1;
+    end else begin
+      test_mode = 1'b0;
+      core_running = 1'b1;
+    end
+  endtask
 
   // case files
   string test_name;
@@ -79,6 +99,7 @@ module zrtr_tb;
   int line_count, uplink_count, record_count, reply_count, constraint_count;
   int measure_start, measure_end;
   int age_range;
+  int test_lines = 0;
   bit rate_figure, latency_figure;
 
   // errors
@@ -384,12 +405,12 @@ module zrtr_tb;
   bit frames_off = 1'b0;
   int release_edge = -1;
 
-  always @(posedge clk_core) begin
+  always @(posedge root_clock) begin
     edge_index <= edge_index + 1;
     pins_at_edge[(edge_index + 1) % 4] <= {rst_bin_n, rst_link_n, rst_core_n};
   end
 
-  always @(negedge clk_core) begin
+  always @(negedge root_clock) begin
     logic [2:0] pins, previous;
     pins = pins_at_edge[edge_index % 4];
     previous = pins_at_edge[(edge_index + 3) % 4];
@@ -405,6 +426,12 @@ module zrtr_tb;
         bin_low_edges = 0;
       end
       if (bin_low_edges >= 6) frames_off = 1'b1;
+
+      // test mode holds the internal resets inactive, so frames run whatever the pins do
+      if (test_mode) begin
+        frames_off = 1'b0;
+        if (pins[2] && release_edge < 0) release_edge = edge_index;
+      end
       if (bin_high_edge >= 0 && edge_index >= bin_high_edge + 2 && release_edge < 0 && core_phase == 2'd0) begin
         release_edge = edge_index;
         if (!core_bin_zero) fail("core_bin_zero low after the release edge of rst_bin_n");
@@ -414,6 +441,11 @@ module zrtr_tb;
         if (release_edge >= 0 && edge_index >= release_edge + 1) frames_off = 1'b0;
       end
     end
+  end
+
+  // in test mode every output moves on a rising edge of clk_scan
+  always @(core_phase, core_bin_zero, frame_start, frame_data) begin
+    if (test_mode && clk_scan !== 1'b1) fail("outputs change while clk_scan is low in test mode");
   end
 
   // end of run
@@ -593,31 +625,34 @@ module zrtr_tb;
              record_count, reply_count, period_ns);
     clocks_on = 1'b1;
 
-    // watchdog
+    // watchdog, with a scan period for every line in test mode
+    for (int line = 0; line < line_count; line++) test_lines += int'(control[line][25]);
     fork
       begin
-        #((line_count + 4000) * period_ns);
+        #((line_count + 4000) * period_ns + test_lines * 40.0);
         $display("BENCH FAIL watchdog at line %0d", current_line);
         $finish;
       end
     join_none
 
     for (int line = 0; line < line_count; line++) begin
-      @(negedge clk_core);
+      @(negedge root_clock);
+      // in test mode the body starts one edge after the pins are first sampled high
       if (control[line][18]) begin
         waited = 0;
-        while (!(bin_high_edge >= 0 && edge_index >= bin_high_edge + 2 && core_phase == 2'd0)) begin
+        while (!(bin_high_edge >= 0 && edge_index >= bin_high_edge + (test_mode ? 1 : 2) && core_phase == 2'd0)) begin
           waited++;
           if (waited > 40) begin
             fail("no release edge after rst_bin_n rises");
             break;
           end
-          @(negedge clk_core);
+          @(negedge root_clock);
         end
       end
       play_line(line);
+      if (control[line][25] != test_mode) set_test_mode(control[line][25]);
     end
-    @(negedge clk_core);
+    @(negedge root_clock);
     final_checks();
 
     if (rate_figure) begin
