@@ -64,3 +64,4 @@ signoff: $(LINK_ECO)/6_final.gds
 	signoff run signoff/zrtr_link.toml -j $(THREADS) --out $(SIGNOFF_OUT)/zrtr_link
 	signoff run signoff/zrtr_top.toml -j $(THREADS) --out $(SIGNOFF_OUT)/zrtr_top
 	$(MAKE) floorplan-check scan-shift-link scan-shift-top xreset flat-timing clock-report-link clock-report-top outline-report
+	$(MAKE) views handoff-reports

@@ -1,67 +1,313 @@
 Integration notes
 =================
 
-Zebulonite-RTR is delivered as one hard block, ``zrtr_top``, that contains four placements of the hardened link
-partition ``zrtr_link``. The chip carries one. This page lists what the chip top must provide and what it receives.
+Zebulonite-RTR is delivered as one hard macro, ``zrtr_top``, of 3,480 by 1,600 um. It contains four placements of
+the hardened link partition ``zrtr_link`` along its south edge and the sixteen SRAMs inside them, and the chip carries
+one instance. Its ports and registers are defined in the interface page.
 
-Hand-off views
---------------
+Outline and pins
+----------------
 
-=====================  ==============================================================================
-View                   Source
-=====================  ==============================================================================
-GDS                    ``make top-gds`` and ``make link-gds``, both levels streamed from their final databases
-LEF                    abstract of ``zrtr_top``, and of ``zrtr_link`` as used inside it
-Liberty                one file per corner (slow, typical, fast), each written in a session of its own
-netlist                final Verilog of both levels
-SPEF                   extracted at the slow and fast corners
-SDC                    ``constraints/zrtr_top.func.sdc`` and ``constraints/zrtr_top.shift.sdc``
-timing and skew        the sign-off timing reports and the per-ratio skew report of ``scripts/clock_report.py``
-=====================  ==============================================================================
+The abstract obstructs every layer from Metal1 to TopMetal2 over the whole outline, so the chip routes nothing over
+the block and meets each signal pin at the edge. The figures below were read from run T10's final database. The pin
+places are fixed by the top's floorplan script.
 
-Clock
------
+=================================  =====  =====  =======  =========  ===========  =====================================
+Ports                              Dir    Width  Edge     Layer      Pin (um)     Place (um)
+=================================  =====  =====  =======  =========  ===========  =====================================
+``up_data``                        in     512    south    Metal2     0.2 x 0.72   x 33.12 to 3,408.48, each under the
+                                                                                  partition pin it feeds
+``up_marker``                      in     32     south    Metal2     0.2 x 0.72   x 217.44 to 3,420.00, likewise
+``core_phase[0]``, ``[1]``         out    2      north    Metal2     0.2 x 0.72   x 1,486.56 and 1,488.48
+``core_bin_zero``                  out    1      north    Metal2     0.2 x 0.72   x 1,490.40
+``frame_data[127:0]``              out    128    north    Metal2     0.2 x 0.72   x 1,494.24 to 1,738.08, streams 0 and 1
+``frame_start``                    out    1      north    Metal2     0.2 x 0.72   x 1,740.00
+``frame_data[255:128]``            out    128    north    Metal2     0.2 x 0.72   x 1,741.92 to 1,985.76, streams 2 and 3
+``down_data[7:0]``                 in     8      west     Metal3     0.72 x 0.2   y 1,453.62 (bit 7) to 1,430.10 (bit 0)
+``rst_bin_n``                      in     1      west     Metal3     0.72 x 0.2   y 1,426.74
+``rst_link_n``                     in     1      west     Metal3     0.72 x 0.2   y 1,423.38
+``rst_core_n``                     in     1      west     Metal3     0.72 x 0.2   y 1,420.02
+``clk_core``                       in     1      west     Metal3     0.72 x 0.2   y 1,416.66
+``clk_scan``                       in     1      west     Metal3     0.72 x 0.2   y 1,413.30
+``test_mode``, ``scan_enable``     in     2      west     Metal3     0.72 x 0.2   y 1,409.94 and 1,406.58
+``scan_in``, ``scan_out``          in,    20,    west     Metal3     0.72 x 0.2   y 1,403.22 (``scan_in[0]``) to
+                                   out    20                                      1,272.18 (``scan_out[19]``),
+                                                                                  alternating
+``VDD``, ``VSS``                   inout         west,    TopMetal2  3.0 wide     full-width straps, see Power
+                                                 east
+=================================  =====  =====  =======  =========  ===========  =====================================
 
-``clk_core`` enters on the west edge. The block's own tree brings it to every flip-flop and SRAM clock pin between 4.2
-and 5.1 ns after the port at the slow corner, the window to which the neighbours' trees are balanced. The divided
-clocks are made inside the block and leave it only as data: ``core_phase`` gives the phase of the last core edge, so a
-neighbour knows where link and bin cycles begin, and ``core_bin_zero`` marks the first core cycle of bin 0.
+North-edge pins stand 1.92 um apart (four Metal2 tracks) and west-edge pins 3.36 um apart.
 
-``clk_scan`` is used only in shift mode and is asynchronous to ``clk_core``.
+Clocks
+------
+
+``clk_core`` (140 MHz, 7.1429 ns) is the only functional clock pin. Inside the block it passes the root mux, which
+selects ``clk_scan`` while ``test_mode`` is high, and three clock gates at the clock centre, which make ``clk_link``
+(every second core cycle) and ``clk_bin`` (every fourth). The divided clocks never leave the block. ``clk_scan`` is
+used only in shift mode and has no timing relation to ``clk_core``.
+
+The block's tree is built to bring ``clk_core`` to every flip-flop and SRAM clock pin, in the partitions too,
+between 4.2 and 5.1 ns after the ``clk_core`` pin at the slow corner, and is padded so that the mean lies near
+4.65 ns. The chip's tree must treat the block as one sink with that latency, so that the block's registers and its
+neighbours' see the same edge. The skew within each clock and across each ratio is held to 0.7 ns, and an SRAM
+clock pin may lead its read-data flip-flops by at most 0.3 ns. Arrivals are nominal, midway between the early and
+late derated arrival.
+
+Figures marked *to be filled* come from the final run's ``zrtr_top_skew.txt``. Run T10's figures were measured with
+run L14's partition inside it.
+
+=========================  ===================  ====================  =================
+Figure                     Limit (ns)           Run T10 (ns)          Final run (ns)
+=========================  ===================  ====================  =================
+``clk_core`` insertion     4.2 to 5.1           4.148 to 4.715        *to be filled*
+``clk_link`` insertion     4.2 to 5.1           4.309 to 4.801        *to be filled*
+``clk_bin`` insertion      4.2 to 5.1           4.307 to 4.807        *to be filled*
+skew ``clk_core``          0.7                  0.567                 *to be filled*
+skew ``clk_link``          0.7                  0.493                 *to be filled*
+skew ``clk_bin``           0.7                  0.500                 *to be filled*
+skew core/link             0.7                  0.305                 *to be filled*
+skew core/bin              0.7                  0.148                 *to be filled*
+skew link/bin              0.7                  0.208                 *to be filled*
+SRAM clock lead            0.3                  0.325                 *to be filled*
+=========================  ===================  ====================  =================
 
 Port timing
 -----------
 
 Every functional port is timed against ``clk_core``, from the mean arrival of ``clk_core`` at the block's registers.
+An input budget is the time after that edge by which the chip must have the data at the pin, and its minimum of 0
+means the data may not change before the edge. An output budget is the part of the cycle left to the chip after the
+data leaves the pin, up to the next edge. The block's constraints assume that every input is driven by an
+``sg13g2_buf_2`` and that every output sees 20 fF.
 
-===========================================  ====  =============  ===================================================
-Ports                                        Edge  Budget         Neighbour's side
-===========================================  ====  =============  ===================================================
-``up_data``, ``up_marker``                   S     2.9 ns input   change only at link edges, hold for two core cycles
-``down_data``                                W     3.6 ns input   change only at bin edges, hold for the whole bin
-``frame_data``, ``frame_start``              N     3.2 ns output  sample at any core edge; words change at link edges
-``core_phase``, ``core_bin_zero``            N     3.2 ns output  sample at every core edge
-``scan_in``, ``scan_out``                    W     10 ns          against ``clk_scan``, shift mode only
-===========================================  ====  =============  ===================================================
+====================================  =====  ================  ============  ==========================================
+Ports                                 Dir    Max, min (ns)     Clock         Chip's side
+====================================  =====  ================  ============  ==========================================
+``up_data``, ``up_marker``            in     2.9, 0            ``clk_core``  change only at link edges, hold for two
+                                                                             core cycles
+``down_data``                         in     3.6, 0            ``clk_core``  change only at bin edges, hold for the bin
+``frame_data``, ``frame_start``       out    3.2, 0            ``clk_core``  sample at any core edge, words change at
+                                                                             link edges
+``core_phase``, ``core_bin_zero``     out    3.2, 0            ``clk_core``  sample at every core edge
+``scan_in``, ``scan_out``, shift      in,    10, 0             ``clk_scan``  tester
+                                      out
+``scan_in``, ``scan_out``, func       in,    3.6, 0 and        ``clk_core``  held still by the tester, cut by false
+                                      out    3.2, 0                          paths
+reset pins                            in     7.1429 to the                   asynchronous, no relation to the clock
+                                             synchronizers
+====================================  =====  ================  ============  ==========================================
+
+Worst slack at the port groups, setup at the slow corner and hold at the fast one. Run T10 was timed on run L13's
+partition views.
+
+====================================  ======================  ======================
+Ports                                 Run T10 setup, hold     Final run setup, hold
+====================================  ======================  ======================
+``up_data``, ``up_marker``            1.030, 0.399            *to be filled*
+``down_data``                         0.842, 0.168            *to be filled*
+``frame_data``, ``frame_start``       1.592, 0.289            *to be filled*
+``core_phase``                        1.156, 0.723            *to be filled*
+``core_bin_zero``                     2.894, 0.221            *to be filled*
+``scan_in``, shift                    25.840, 0.110           *to be filled*
+``scan_out``, shift                   24.202, 0.238           *to be filled*
+====================================  ======================  ======================
+
+Phase outputs and the front ends
+--------------------------------
+
+The divided clocks are visible only as data. ``core_phase`` holds the phase of the last core edge, which counts 0 to
+3. A bin edge is a core edge of phase 0 and a link edge one of phase 0 or 2. A front end that registers
+``core_phase`` at a core edge holds the phase of the edge before, so the edge at which it registered 3 is a bin edge,
+and those at which it registered 1 or 3 are link edges. While all three resets are asserted ``core_phase`` stays 0.
+
+The uplink front ends present each word from a link edge and hold it until the next link edge, where it is sampled.
+A word belongs to the bin in which its link edge lies, and the packet's 8-bit time bin is counted against that bin.
+The front ends keep bin counts of their own for the packets' time bins. Each must reset its count together with
+``rst_bin_n`` and should load it from ``core_bin_zero``, which is high in the first core cycle of every bin numbered 0 and while the
+configuration side is in reset. A front end that starts its count from the reset pin instead can be one bin off,
+because the block releases its own count only at a bin edge after the pin's synchronizer.
+
+The frame outputs change only at link edges. ``frame_start`` is high while the header word is presented, and all
+four streams start their frames together.
+
+Downlink
+--------
+
+The configuration source sends one byte per bin on ``down_data``. A byte is presented from a bin edge, held for the
+whole bin and sampled at the next bin edge. The idle byte is 8'h00. A packet is five bytes in consecutive bins
+(command, address, data high, data low, CRC-8), and idle bytes may stand between packets.
+
+After a configuration reset the decoder hunts, and takes the first command that follows five idle bytes in a row. A
+bad CRC or an unknown command sends it back to hunting. After a lost reply the source must send nine idle bytes
+before its next command, because a corrupted byte can start a false packet that absorbs four of them. A frame
+numbered 0 tells the source that every outstanding reply was lost. The packet format, the CRC and the registers are
+given in the interface page.
 
 Resets
 ------
 
-The three reset pins are asynchronous and active low, and each must stay low for at least 4 core cycles while
-``clk_core`` runs. At power-up all three must be asserted together. The front ends must reset their bin count together
-with ``rst_bin_n`` and should load it from ``core_bin_zero``, because the block releases its own count only at a bin
-edge after its synchronizer, which can be one bin later than a front end that samples the pin itself.
+The three reset pins are asynchronous and active low. Each enters a two-flip-flop synchronizer on ``clk_core`` that
+it clears directly, and the block asserts and releases its internal resets only at bin edges. The chip needs no
+timing relation between a reset pin and the clock.
+
+=================  =================================================  ==============================================
+Pin asserted       Resets                                             Keeps running
+=================  =================================================  ==============================================
+``rst_core_n``     datapath: uplinks, queues, prefetch, merges,       time bin, configuration, counters, frames
+                   frame packing
+``rst_link_n``     datapath, as above                                 as above
+``rst_bin_n``      datapath, time bin, configuration, reply queue,    clocks
+                   counters, frame sequencer
+all three          all of the above, ``core_phase`` held at 0         ``clk_core``
+=================  =================================================  ==============================================
+
+A pin must be held low for at least 4 core cycles while ``clk_core`` runs, which keeps its synchronizer's output low
+over a bin edge. At power-up all three pins must be asserted together. During a configuration reset ``frame_data``
+and ``frame_start`` are 0.
 
 Test
 ----
 
-In shift mode ``test_mode`` and ``scan_enable`` are high and every flip-flop is clocked by ``clk_scan``. The internal
-resets are held inactive, so the reset pins need not be driven during shift. The twenty chains are listed in the
-interface page.
+In functional mode ``test_mode`` and ``scan_enable`` are low. In shift mode both are high. The root mux then passes
+``clk_scan`` and every clock gate is open, so every flip-flop is clocked by ``clk_scan`` in every cycle, and
+``scan_in[i]`` shifts to ``scan_out[i]`` through chain ``i``. The reset pins must be held high while the chains
+shift, because each clears its synchronizer's flip-flops directly and those flip-flops are in the chains. The shift
+constraints assume them high.
+
+==============  =================  ================  ==================================================
+Chains          Lie in             Flip-flops each   Lockup latches
+==============  =================  ================  ==================================================
+0 to 3          the top            496               one in chain 0 and one in chain 3
+4k+4 to 4k+7    partition ``k``    591               one in chain 4k+6 and one in chain 4k+7
+==============  =================  ================  ==================================================
+
+The lengths were measured by ``make scan-shift-top`` and ``make scan-shift-link`` on runs T10 and L14, and the
+lockup latches (``scan_lockup_*``, ``sg13g2_dllrq_1``) read from their netlists. A chain is ordered by clock tree and
+has a lockup latch where it passes from one tree to the next. The latch is open while the launching tree's clock is
+low. Loading every chain takes 591 shift cycles at ``clk_scan``'s 40 ns period. Only shift is constrained. Capture
+with ``test_mode`` high and ``scan_enable`` low is not timed by the block's constraints.
 
 Power
 -----
 
-The block takes its supply on TopMetal2. Its static IR drop is held within 1.0% of the supply in the top's grid and
-2.0% inside each partition. The two drops add, and together they use the specification's 3% per rail, measured from
-the block's supply pins.
+The block takes its supply on TopMetal2 straps that run the full width of the outline and end on the west and east
+edges. They are its ``VDD`` and ``VSS`` pins.
+
+=====  ======  =========  =========  ==========  ================================
+Net    Straps  Width      Pitch      First       Centre lines (run T10)
+=====  ======  =========  =========  ==========  ================================
+VSS    25      3.0 um     64 um      y 5.28      y 5.28 + 64k um, k = 0 to 24
+VDD    25      3.0 um     64 um      y 10.28     y 10.28 + 64k um, k = 0 to 24
+=====  ======  =========  =========  ==========  ================================
+
+Inside the block, Metal1 rails meet TopMetal1 straps, which meet the TopMetal2 straps. Each partition's grid reaches
+its TopMetal1 supply pins, which the TopMetal2 straps cross. TopMetal2 is the kit's top metal and the abstract
+obstructs it over the outline, so the chip's grid meets the straps at their ends.
+
+The specification's static IR drop of 3% per rail is used up inside the block: 2.0% in each partition and 1.0% in
+the top's grid. The block's analysis feeds each net over the whole length of its TopMetal2 straps, so the drop along
+the straps themselves and everything up to their ends belongs to the chip's analysis. Run L14's partition measured
+0.087% (1.05 mV), and run T10's top 0.78% on VSS (9.3 mV) and 0.44% on VDD.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of both levels into ``build/views/zrtr_top`` and ``build/views/zrtr_link`` from each
+level's final database, the result of its ECO stage. The partition's set is delivered for hierarchical LVS and for
+flat timing. The chip top needs only the top's set.
+
+=====================  ==========================================  =============================================
+View                   Files                                       Made from
+=====================  ==========================================  =============================================
+layout                 ``zrtr_top.gds``                            the flow's final GDS, copied
+abstract               ``zrtr_top.lef``                            ``write_abstract_lef`` on the final database
+timing model           ``zrtr_top_slow.lib``, ``_typ.lib``,        ``write_timing_model``, one corner a session
+                       ``_fast.lib``
+netlist                ``zrtr_top.v``                              ``write_verilog``, without fill and decap cells
+netlist with supplies  ``zrtr_top.pg.v``                           ``write_verilog -include_pwr_gnd``, every cell
+parasitics             ``zrtr_top_slow.spef``, ``_typ.spef``,      the final extraction, capacitance scaled by
+                       ``_fast.spef``                              the ``*C_UNIT`` header
+constraints            ``zrtr_top.func.sdc``,                      the modes of ``constraints/``, with every
+                       ``zrtr_top.shift.sdc``                      budget's reference register written out
+manifest               ``build/views/MD5SUMS``                     checksums of the views of both levels
+=====================  ==========================================  =============================================
+
+The partition's folder holds the same files under ``zrtr_link``, except that its abstract and timing models are
+copies of the views that the top was built on (``make link-abstract``).
+
+=========  ======================================  =====================================================  =========
+Corner     Cell library                            SRAM library                                           C_UNIT
+=========  ======================================  =====================================================  =========
+slow       ``sg13g2_stdcell_slow_1p08V_125C``      ``RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C``    1.12
+typical    ``sg13g2_stdcell_typ_1p20V_25C``        ``RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C``      1
+fast       ``sg13g2_stdcell_fast_1p32V_m40C``      ``RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C``    0.88
+=========  ======================================  =====================================================  =========
+
+The parasitics are scaled only through their ``*C_UNIT`` header, so a reader that ignores the header times every
+corner at typical capacitance.
+
+The functional constraints are the flow's final SDC, the form against which the final database was repaired. The
+shift constraints are ``constraints/zrtr_top.shift.sdc`` read on the final database with its clock tree propagated,
+as the flow's tree stage reads it, and written back. Both name the register whose clock arrival serves as each port
+budget's reference (``-reference_pin``), so they are plain SDC that needs none of the project's scripts.
+
+The timing models cover the functional mode. They are written without derates, which the chip's constraints apply.
+Every arc refers to ``clk_core``. The registers on the divided clocks are modelled as ``clk_core`` registers, whose
+edges coincide with theirs, because the model writer makes arcs only to clocks that start at a port. The chip's timer
+then checks each port at the next core edge, as the block's own constraints do. The ``min_clock_tree_path`` and
+``max_clock_tree_path`` of ``clk_core`` hold the full latency to the earliest and latest sink, the partitions' own
+latency included.
+
+``make views`` fails if a tool reports an error while writing a view, if a constraint file names an object that the
+netlist does not have (each SDC is read back into OpenSTA on its netlist with the cell, SRAM and partition Liberty),
+or if the checksums in the partition views' stamp are not those of the partition's final database. The last check
+keeps a top that was built on older partition views from being handed off with a newer partition.
+
+============================  ============================================================  =======================
+Variable                      Meaning                                                       Default
+============================  ============================================================  =======================
+``VIEWS_TOP_RESULTS``         folder of the top's ``6_final.odb``, ``.gds``, ``.sdc``,      the top's ECO results
+                              ``.spef``
+``VIEWS_LINK_RESULTS``        the same for the partition                                    the partition's ECO
+                                                                                            results
+``VIEWS_LINK_VIEWS``          the partition views that the top was built on                 ``build/zrtr_link_views``
+``VIEWS_DIR``                 output folder                                                 ``build/views``
+``VIEWS_THREADS``             threads of each tool session                                  3
+============================  ============================================================  =======================
+
+``make handoff-reports`` times both levels from the same views and writes into ``build/views/reports``:
+
+====================================  =====================================================================
+Report                                Contents
+====================================  =====================================================================
+``zrtr_top_timing.txt``               worst setup and hold slack, total negative slack and failing endpoints
+                                      by mode, corner and capturing clock
+``zrtr_top.MODE.CORNER.paths.txt``    the worst setup and hold path of each clock group
+``zrtr_top_ports.txt``                each port group's budget, the delays that the constraints set, and its
+                                      worst setup and hold slack
+``zrtr_top_skew.txt``                 insertion delay, skew within each clock and per ratio, SRAM clock lead
+                                      (``make clock-report-top``)
+``zrtr_top_clock_targets.txt``        the clock report's verdict on each target
+``zrtr_top_pins.txt``                 every port group's edge, layer, pin size and span, and the supply straps
+====================================  =====================================================================
+
+The partition's timing and port reports carry the same names with ``zrtr_link``. The top is timed with the
+partitions by their Liberty views, and misses are reported without stopping the target.
+
+Open items
+----------
+
+The block is not signed off, and every open item is listed in ``signoff/pending``. Those that reach the chip are:
+
+* The top of run T10 was built on run L13's partition views while its GDS holds run L14's partition, whose pins
+  moved. Its LVS fails at the partition edges, and ``make views`` on these databases stops at the partition views'
+  checksums. The top must be rebuilt on the final partition's views.
+* Setup is missed at the slow corner in both levels, by -0.406 ns in the partition (run L14) and by -1.056 ns in the
+  top, whose recovery also misses by -0.158 ns (run T10).
+* The earliest ``clk_core`` sink of run T10 lies 0.052 ns under the 4.2 ns floor, and SRAM 0 of each partition leads
+  its read-data flip-flops by 0.325 ns.
+* The top has slew and capacitance violations on the configuration's long nets and a clock slew of 183.7 ps at the
+  typical corner (run T10), and four Metal2 minimum-area markers just above the partitions.
+* The partition has three nets over the Metal2 antenna ratio (run L14).
+* Capture in test mode has no constraints, and the timing models cover the functional mode only.

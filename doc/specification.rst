@@ -288,12 +288,13 @@ Floorplan
 
 The partition's outline follows from 54% starting utilization, measured as standard-cell area (scan flip-flops
 included, synthesis buffers left out) over the core area left after the SRAMs and their 10 um halos. At
-``PREFETCH_DEPTH`` 2 that is 261,658 um2 of cells in an outline of 830 by 1,111.32 um. The width is set by the SRAM
-(702.83 um) and the two channels beside it, and the height by the utilization; at depth 4 it would be about 1,370 um.
+``PREFETCH_DEPTH`` 2 that is 261,658 um2 of cells in an outline of 830 by 1,115.1 um (53.97%, with the two SRAMs of
+a pair 2.1 um apart). The width is set by the SRAM (702.83 um) and the two channels beside it, and the height by the
+utilization; at depth 4 it would be about 1,370 um.
 
 The die is 3,480 by 1,600 um, 2.18 times as wide as tall. The four partitions stand in a row along the south edge,
 all in R0, with channels of at most 40 um and a strip of three rows (11.34 um) under them for the top's uplink input
-buffers. The top's logic fills the band of about 468 um along the north edge; the die keeps the planned height, so the
+buffers. The top's logic fills the band of about 469 um along the north edge; the die keeps the planned height, so the
 band has room for the pop-loop wiring and the clock centre.
 
 Inside a partition the four SRAMs (702.83 by 136.97 um, pins on one long edge, Metal1 to Metal4 blocked) are placed in

@@ -64,7 +64,17 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/grt
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/route
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb
+# The top's GDS merges the partition's final GDS, so the views that the top was built on
+# must come from that same database: with run L13's views and run L14's GDS, the pins had
+# moved and LVS failed at the partition's edge (run T10).
+.PHONY: check-link-views
+check-link-views:
+	@test -f build/zrtr_link_views/stamp || { echo "no partition views: run make link-abstract"; exit 1; }
+	@final=$$(md5sum < build/zrtr_link/results/ihp-sg13g2/zrtr_link/eco/6_final.odb | cut -d' ' -f1); \
+	  grep -q "^$$final " build/zrtr_link_views/stamp || \
+	  { echo "the partition's views were not made from its final database (eco/6_final.odb): run make link-abstract and the top again"; exit 1; }
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb | check-link-views
 	$(TOP_ORFS) do-finish do-gds
 
 # shift through the top's own chains; the partitions' chains are left to their own run

@@ -16,5 +16,5 @@ $(TOP_ECO)/6_1_fill.odb: $(TOP_RESULTS)/6_final.gds $(TOP_STAMPS)/eco
 	ECO_MAKE="$(TOP_ECO_ORFS)" flow/common/eco_rounds.sh $(TOP_RESULTS) $(TOP_ECO) $(TOP_ECO_ROUNDS) \
 	  "CORNERS=slow ECO_STEPS=setup" "CORNERS=fast ECO_STEPS=hold" "CORNERS=slow ECO_STEPS=route"
 
-$(TOP_ECO)/6_final.gds: $(TOP_ECO)/6_1_fill.odb
+$(TOP_ECO)/6_final.gds: $(TOP_ECO)/6_1_fill.odb | check-link-views
 	$(TOP_ECO_ORFS) do-6_report do-gds

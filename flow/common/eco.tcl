@@ -149,6 +149,7 @@ proc eco_remove_idle_buffers {} {
         if {[$iterm isInputSignal]} { set input [$iterm getNet] }
       }
       if {$output eq "" || $output eq "NULL" || [llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0} continue
+      if {[$output isDoNotTouch] || ($input ne "" && $input ne "NULL" && [$input isDoNotTouch])} continue
       puts "ECO: removing [$inst getName], whose output drives nothing"
       if {$input ne "" && $input ne "NULL"} { lappend fed [$input getName] }
       odb::dbInst_destroy $inst
@@ -234,6 +235,11 @@ proc eco_fix_electrical {} {
       set iterm [$inst findITerm $port]
       if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} continue
       if {[lsearch -exact $done [$net getName]] >= 0} continue
+      # designed distributions (the bin counter, the reset trees) are held from repair
+      if {[$net isDoNotTouch]} {
+        puts "ECO: [$net getName] is held from repair, left over a limit at $pin"
+        continue
+      }
       lappend done [$net getName]
       set driver ""
       foreach it [$net getITerms] { if {[$it isOutputSignal]} { set driver $it } }

@@ -15,7 +15,11 @@ proc place_diode {net x y} {
   set y [expr {[$core yMin] + (($y - [$core yMin]) / [$site getHeight]) * [$site getHeight]}]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
+  # the reset trees' nets are held from repair, which would refuse the diode too
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$inst findITerm A] connect $net
+  $net setDoNotTouch $held
 }
 
 set ::antenna_diodes 0
