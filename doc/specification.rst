@@ -319,9 +319,20 @@ front-end band                     130 um    port registers, descramblers, class
 SRAM 0 (R0) and SRAM 1 (MX)        274 um    SRAM 0's pins face the front-end band
 interface band                     80 um     queue control and read-data registers of SRAMs 1 and 2
 SRAM 2 (R0) and SRAM 3 (MX)        274 um    SRAM 2's pins face the interface band
-merge band                         346 um    queue control and read-data registers of SRAM 3, prefetch buffers, stream
+merge band                         350 um    queue control and read-data registers of SRAM 3, prefetch buffers, stream
                                              merges, candidate registers and the north pins
 =================================  ========  ==========================================================================
+
+A soft placement blockage covers the mouth of the east channel above the upper pair (30 um over the SRAM's corner and
+the channel, 40 um up), where the channel's nets and the clock trunk meet the merge band. With the rows there 77% full
+the detailed router did not converge (run L15, first route).
+
+Two nets with many loads are distributed by script rather than by the repair's buffering. Each bit of the partition's
+bin counter drives one buffer at the centre of its loads in the merge band, where the age keys of the stream merges
+take one core period, and one beside the register for the long run to the front ends, which have a full link period.
+The top's two internal resets, ``dp_rst_n`` and ``cfg_rst_n``, each get a tree built by location (groups of at most
+12 sinks within 250 um on a ``buf_4``, then ``buf_8`` and ``buf_16`` levels of at most 8, one buffer at the gate), so
+that their release reaches every register within one ``clk_core`` period.
 
 The top's configuration decoder, counters and reset controller sit at the west end of the top band near their pins.
 The clock centre, bin counter, global merge and crossbar sit in the middle, between partitions 1 and 2, with the four

@@ -18,6 +18,7 @@ FLOP = re.compile(r"sg13g2_s?df\w+")
 SKEW_LIMIT = 0.7
 LEAD_LIMIT = 0.3
 INSERTION_WINDOW = (4.2, 5.1)
+PIN_SPREAD_LIMIT = 0.1
 THREADS = "4"
 
 EXPORT = r"""
@@ -63,6 +64,17 @@ foreach pin [all_registers -clock_pins] {
   set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
   emit sink [get_property $cell ref_name] [get_full_name $cell] [get_property $pin lib_pin_name] [join $clocks ,] \
     [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]
+}
+
+# each partition's three clock pins, at the first cell inside, since a hierarchical pin
+# carries no arrival
+foreach instance {{partitions}} {
+  foreach clock {clk_core clk_link clk_bin} {
+    foreach pin [get_pins -of_objects [get_nets $instance/$clock]] {
+      if {[get_property $pin direction] ne "input"} continue
+      emit pin $instance $clock [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]
+    }
+  }
 }
 
 # flip-flops fed by the SRAMs' read data
@@ -315,6 +327,36 @@ def judge(args, rows):
             print(f"note insertion {clock} from the partition pin: {figure}, mean {statistics.mean(timed.values()):.3f}")
         verdict(f"skew {clock}", timed[last] - timed[first] <= SKEW_LIMIT,
                 f"{timed[last] - timed[first]:.3f} ns, {'/'.join(first)} to {'/'.join(last)} (at most {SKEW_LIMIT:g})")
+
+    # The partition was closed with its three clock pins arriving together, within the
+    # 0.1 ns that its extra inter-clock uncertainty allows for.
+    if args.level == "top":
+        pins = defaultdict(dict)
+        for row in rows:
+            if row[0] == "pin":
+                _, instance, clock, early, late = row
+                try:
+                    time = (float(early) + float(late)) / 2
+                except ValueError:
+                    continue
+                if time == time:
+                    pins[instance][clock] = min(time, pins[instance].get(clock, time))
+        report += ["", "Partition clock pins (ns)", "",
+                   f"{'instance':9} " + " ".join(f"{clock:>9}" for clock in CLOCKS) + f" {'spread':>7}"]
+        spreads = {}
+        for instance in PARTITIONS:
+            times = pins.get(instance, {})
+            if len(times) < len(CLOCKS):
+                report.append(f"{instance:9} no arrival at {', '.join(sorted(set(CLOCKS) - set(times)))}")
+                continue
+            spreads[instance] = max(times.values()) - min(times.values())
+            report.append(f"{instance:9} " + " ".join(f"{times[clock]:9.3f}" for clock in CLOCKS) + f" {spreads[instance]:7.3f}")
+        if len(spreads) < len(PARTITIONS):
+            verdict("partition clock pins", False, f"{len(spreads)} of {len(PARTITIONS)} instances have arrivals at all three pins")
+        else:
+            instance = max(spreads, key=spreads.get)
+            verdict("partition clock pins", spreads[instance] <= PIN_SPREAD_LIMIT,
+                    f"{spreads[instance]:.3f} ns between the three pins of {instance} (at most {PIN_SPREAD_LIMIT:g})")
 
     # skew across each ratio, between each launching and capturing flip-flop of a data path
     talks = defaultdict(set)

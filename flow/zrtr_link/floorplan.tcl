@@ -74,6 +74,15 @@ foreach row [$block getRows] {
   }
 }
 
+# The east channel carries the clock trunk and meets the merge band just above the upper
+# pair, where the placer packed the rows to 77%: run L15's detailed route kept all of its
+# last 91 violations in that corner (x 740 to 820 um, y 760 to 800 um) and stalled. A soft
+# blockage over the channel's mouth keeps the placer's cells out of it.
+set upper [lindex $srams 3]
+set mouth [odb::dbBlockage_create $block [expr {[[$upper getBBox] xMax] - round(30 * $dbu)}] [[$upper getBBox] yMax] \
+  [$core xMax] [expr {[[$upper getBBox] yMax] + round(($halo_y + 30) * $dbu)}]]
+$mouth setSoft
+
 # clocks and reset side by side in the middle of the north edge, where the top's tree
 # comes down from the clock centre
 set x [expr {round((([$die xMin] + [$die xMax]) / 2.0 / $dbu - 7.2) / 0.48) * 0.48}]

@@ -52,3 +52,10 @@ foreach link [$block getInsts] {
 detailed_placement
 global_connect
 puts "antenna diodes: $inputs beside partition inputs, $loads beside the gates that partition outputs drive"
+
+# The reset trees were held through placement and the tree. The resizer's pin swapping
+# does not honour a held net (ODB-0372), so they are released ahead of the later repairs
+# and stand as built.
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} { $net setDoNotTouch 0 }
+}

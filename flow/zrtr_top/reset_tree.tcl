@@ -6,7 +6,9 @@
 # tree here is built by location: the sinks are split in halves along the longer side
 # until each group has at most 12 sinks within 250 um, a buf_4 at each group's centre
 # drives it, and the group buffers are joined the same way by buf_8 and then buf_16
-# levels, at most 8 to a buffer, up to the reset gate. Repair leaves the trees alone.
+# levels, at most 8 to a buffer, up to a single buffer at the reset gate. With the
+# buf_16 level on the gate, run T11x's global route put 2.77 ns of slew on their inputs.
+# Repair leaves the trees alone.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -78,8 +80,8 @@ foreach reset {dp_rst_n cfg_rst_n} {
   set sinks [llength $items]
   set count 0
   set level 0
-  foreach {cell limit span} [list sg13g2_buf_4 12 [expr {250 * $dbu}] sg13g2_buf_8 8 [expr {1200 * $dbu}] \
-      sg13g2_buf_16 8 [expr {4000 * $dbu}]] {
+  foreach {cell limit span} [list sg13g2_buf_4 12 [expr {250 * $dbu}] sg13g2_buf_8 8 [expr {800 * $dbu}] \
+      sg13g2_buf_16 8 [expr {2000 * $dbu}] sg13g2_buf_16 8 [expr {8000 * $dbu}]] {
     incr level
     if {[llength $items] <= 1} break
     set next {}
