@@ -9,7 +9,7 @@ Outline and pins
 ----------------
 
 The abstract obstructs every layer from Metal1 to TopMetal2 over the whole outline, so the chip routes nothing over
-the block and meets each signal pin at the edge. The figures below were read from run T10's final database. The pin
+the block and meets each signal pin at the edge. The figures below were read from run T11's final database (``make handoff-reports``). The pin
 places are fixed by the top's floorplan script.
 
 =================================  =====  =====  =======  =========  ===========  =====================================
@@ -23,15 +23,15 @@ Ports                              Dir    Width  Edge     Layer      Pin (um)   
 ``frame_data[127:0]``              out    128    north    Metal2     0.2 x 0.72   x 1,494.24 to 1,738.08, streams 0 and 1
 ``frame_start``                    out    1      north    Metal2     0.2 x 0.72   x 1,740.00
 ``frame_data[255:128]``            out    128    north    Metal2     0.2 x 0.72   x 1,741.92 to 1,985.76, streams 2 and 3
-``down_data[7:0]``                 in     8      west     Metal3     0.72 x 0.2   y 1,453.62 (bit 7) to 1,430.10 (bit 0)
-``rst_bin_n``                      in     1      west     Metal3     0.72 x 0.2   y 1,426.74
-``rst_link_n``                     in     1      west     Metal3     0.72 x 0.2   y 1,423.38
-``rst_core_n``                     in     1      west     Metal3     0.72 x 0.2   y 1,420.02
-``clk_core``                       in     1      west     Metal3     0.72 x 0.2   y 1,416.66
-``clk_scan``                       in     1      west     Metal3     0.72 x 0.2   y 1,413.30
-``test_mode``, ``scan_enable``     in     2      west     Metal3     0.72 x 0.2   y 1,409.94 and 1,406.58
-``scan_in``, ``scan_out``          in,    20,    west     Metal3     0.72 x 0.2   y 1,403.22 (``scan_in[0]``) to
-                                   out    20                                      1,272.18 (``scan_out[19]``),
+``down_data[7:0]``                 in     8      west     Metal3     0.72 x 0.2   y 1,455.72 (bit 7) to 1,432.20 (bit 0)
+``rst_bin_n``                      in     1      west     Metal3     0.72 x 0.2   y 1,428.84
+``rst_link_n``                     in     1      west     Metal3     0.72 x 0.2   y 1,425.48
+``rst_core_n``                     in     1      west     Metal3     0.72 x 0.2   y 1,422.12
+``clk_core``                       in     1      west     Metal3     0.72 x 0.2   y 1,418.76
+``clk_scan``                       in     1      west     Metal3     0.72 x 0.2   y 1,415.40
+``test_mode``, ``scan_enable``     in     2      west     Metal3     0.72 x 0.2   y 1,412.04 and 1,408.68
+``scan_in``, ``scan_out``          in,    20,    west     Metal3     0.72 x 0.2   y 1,405.32 (``scan_in[0]``) to
+                                   out    20                                      1,274.28 (``scan_out[19]``),
                                                                                   alternating
 ``VDD``, ``VSS``                   inout         west,    TopMetal2  3.0 wide     full-width straps, see Power
                                                  east
@@ -48,28 +48,28 @@ selects ``clk_scan`` while ``test_mode`` is high, and three clock gates at the c
 used only in shift mode and has no timing relation to ``clk_core``.
 
 The block's tree is built to bring ``clk_core`` to every flip-flop and SRAM clock pin, in the partitions too,
-between 4.2 and 5.1 ns after the ``clk_core`` pin at the slow corner, and is padded so that the mean lies near
-4.65 ns. The chip's tree must treat the block as one sink with that latency, so that the block's registers and its
+between 4.2 and 5.1 ns after the ``clk_core`` pin at the slow corner, and is padded so that the middle of the
+spread lies near 4.75 ns. The chip's tree must treat the block as one sink with that latency, so that the block's registers and its
 neighbours' see the same edge. The skew within each clock and across each ratio is held to 0.7 ns, and an SRAM
 clock pin may lead its read-data flip-flops by at most 0.3 ns. Arrivals are nominal, midway between the early and
 late derated arrival.
 
-Figures marked *to be filled* come from the final run's ``zrtr_top_skew.txt``. Run T10's figures were measured with
-run L14's partition inside it.
+The figures below are from the clock report of run T11, with run L15's partition inside it, and of run T10 before it.
 
 =========================  ===================  ====================  =================
-Figure                     Limit (ns)           Run T10 (ns)          Final run (ns)
+Figure                     Limit (ns)           Run T10 (ns)          Run T11 (ns)
 =========================  ===================  ====================  =================
-``clk_core`` insertion     4.2 to 5.1           4.148 to 4.715        *to be filled*
-``clk_link`` insertion     4.2 to 5.1           4.309 to 4.801        *to be filled*
-``clk_bin`` insertion      4.2 to 5.1           4.307 to 4.807        *to be filled*
-skew ``clk_core``          0.7                  0.567                 *to be filled*
-skew ``clk_link``          0.7                  0.493                 *to be filled*
-skew ``clk_bin``           0.7                  0.500                 *to be filled*
-skew core/link             0.7                  0.305                 *to be filled*
-skew core/bin              0.7                  0.148                 *to be filled*
-skew link/bin              0.7                  0.208                 *to be filled*
-SRAM clock lead            0.3                  0.325                 *to be filled*
+``clk_core`` insertion     4.2 to 5.1           4.148 to 4.715        4.424 to 4.837
+``clk_link`` insertion     4.2 to 5.1           4.309 to 4.801        4.482 to 4.995
+``clk_bin`` insertion      4.2 to 5.1           4.307 to 4.807        4.441 to 4.934
+skew ``clk_core``          0.7                  0.567                 0.413
+skew ``clk_link``          0.7                  0.493                 0.514
+skew ``clk_bin``           0.7                  0.500                 0.493
+skew core/link             0.7                  0.305                 0.397
+skew core/bin              0.7                  0.148                 0.196
+skew link/bin              0.7                  0.208                 0.214
+SRAM clock lead            0.3                  0.325                 0.281
+partition pins, spread     0.1                  0.045                 0.045
 =========================  ===================  ====================  =================
 
 Port timing
@@ -98,19 +98,19 @@ reset pins                            in     7.1429 to the                   asy
                                              synchronizers
 ====================================  =====  ================  ============  ==========================================
 
-Worst slack at the port groups, setup at the slow corner and hold at the fast one. Run T10 was timed on run L13's
-partition views.
+Worst slack at the port groups, setup at the slow corner and hold at the fast one, from ``make handoff-reports``.
+Run T10 was timed on run L13's partition views, run T11 on run L15's, which are its final partition's.
 
 ====================================  ======================  ======================
-Ports                                 Run T10 setup, hold     Final run setup, hold
+Ports                                 Run T10 setup, hold     Run T11 setup, hold
 ====================================  ======================  ======================
-``up_data``, ``up_marker``            1.030, 0.399            *to be filled*
-``down_data``                         0.842, 0.168            *to be filled*
-``frame_data``, ``frame_start``       1.592, 0.289            *to be filled*
-``core_phase``                        1.156, 0.723            *to be filled*
-``core_bin_zero``                     2.894, 0.221            *to be filled*
-``scan_in``, shift                    25.840, 0.110           *to be filled*
-``scan_out``, shift                   24.202, 0.238           *to be filled*
+``up_data``, ``up_marker``            1.030, 0.399            1.251, 0.235
+``down_data``                         0.842, 0.168            0.827, 0.154
+``frame_data``, ``frame_start``       1.592, 0.289            1.770, 0.328
+``core_phase``                        1.156, 0.723            2.121, 0.517
+``core_bin_zero``                     2.894, 0.221            2.816, 0.249
+``scan_in``, shift                    25.840, 0.110           26.197, 0.084
+``scan_out``, shift                   24.202, 0.238           24.441, 0.263
 ====================================  ======================  ======================
 
 Phase outputs and the front ends
@@ -182,7 +182,7 @@ Chains          Lie in             Flip-flops each   Lockup latches
 4k+4 to 4k+7    partition ``k``    591               one in chain 4k+6 and one in chain 4k+7
 ==============  =================  ================  ==================================================
 
-The lengths were measured by ``make scan-shift-top`` and ``make scan-shift-link`` on runs T10 and L14, and the
+The lengths were measured by ``make scan-shift-top`` and ``make scan-shift-link`` on runs T11 and L15, and the
 lockup latches (``scan_lockup_*``, ``sg13g2_dllrq_1``) read from their netlists. A chain is ordered by clock tree and
 has a lockup latch where it passes from one tree to the next. The latch is open while the launching tree's clock is
 low. Loading every chain takes 591 shift cycles at ``clk_scan``'s 40 ns period. Only shift is constrained. Capture
@@ -195,7 +195,7 @@ The block takes its supply on TopMetal2 straps that run the full width of the ou
 edges. They are its ``VDD`` and ``VSS`` pins.
 
 =====  ======  =========  =========  ==========  ================================
-Net    Straps  Width      Pitch      First       Centre lines (run T10)
+Net    Straps  Width      Pitch      First       Centre lines (run T11)
 =====  ======  =========  =========  ==========  ================================
 VSS    25      3.0 um     64 um      y 5.28      y 5.28 + 64k um, k = 0 to 24
 VDD    25      3.0 um     64 um      y 10.28     y 10.28 + 64k um, k = 0 to 24
@@ -207,8 +207,10 @@ obstructs it over the outline, so the chip's grid meets the straps at their ends
 
 The specification's static IR drop of 3% per rail is used up inside the block: 2.0% in each partition and 1.0% in
 the top's grid. The block's analysis feeds each net over the whole length of its TopMetal2 straps, so the drop along
-the straps themselves and everything up to their ends belongs to the chip's analysis. Run L14's partition measured
-0.087% (1.05 mV), and run T10's top 0.78% on VSS (9.3 mV) and 0.44% on VDD.
+the straps themselves and everything up to their ends belongs to the chip's analysis. ``signoff run`` measured
+0.085% (1.02 mV) in run L15's partition, and 1.10% on VDD (13.2 mV, just above partition 0's north-west corner) in
+run T11's top, over its 1.0% share. Together they stay within the 3% per rail, but the top's share is missed. Power at
+the typical corner on the workload is 28.99 mW a partition (run L15) and POWER_TOP mW for the whole block (run T11).
 
 Hand-off views
 --------------
@@ -300,14 +302,10 @@ Open items
 
 The block is not signed off, and every open item is listed in ``signoff/pending``. Those that reach the chip are:
 
-* The top of run T10 was built on run L13's partition views while its GDS holds run L14's partition, whose pins
-  moved. Its LVS fails at the partition edges, and ``make views`` on these databases stops at the partition views'
-  checksums. The top must be rebuilt on the final partition's views.
-* Setup is missed at the slow corner in both levels, by -0.406 ns in the partition (run L14) and by -1.056 ns in the
-  top, whose recovery also misses by -0.158 ns (run T10).
-* The earliest ``clk_core`` sink of run T10 lies 0.052 ns under the 4.2 ns floor, and SRAM 0 of each partition leads
-  its read-data flip-flops by 0.325 ns.
-* The top has slew and capacitance violations on the configuration's long nets and a clock slew of 183.7 ps at the
-  typical corner (run T10), and four Metal2 minimum-area markers just above the partitions.
-* The partition has three nets over the Metal2 antenna ratio (run L14).
+* Setup is missed at the slow corner in both levels, by -0.390 ns in the partition (run L15, between its link and
+  core clocks) and by -0.636 ns in the top (run T11, partition candidate outputs to the formatters). Flat timing
+  across the hierarchy misses by -0.732 ns.
+* The top's static IR drop on VDD is 1.10% against its 1.0% share (run T11).
+* Two capacitance pins over at the top and two SRAM address pins over the slew limit in the partition, and a clock
+  slew of 175.4 ps at one pin of the top's bin counter at the typical corner (runs T11 and L15).
 * Capture in test mode has no constraints, and the timing models cover the functional mode only.

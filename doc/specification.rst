@@ -127,10 +127,24 @@ front-end taps. After the tree, buffers ahead of the earlier taps bring every ba
 band's, and buffers at the ``clk_link`` and ``clk_bin`` pins bring those clocks up to ``clk_core``.
 
 A partition is hardened with its three clocks starting at its pins, but in the top they reach those pins over
-separate branches. Every path between two of a partition's clocks is therefore closed with an extra 0.15 ns of
-uncertainty, setup and hold, on top of the specification's. It covers a difference of up to 0.1 ns between the
-arrivals at the three pins of one instance, which the top's tree must hold at all four instances, and 5% variation on
-about 1 ns of separate branch.
+separate branches. Every path between two of a partition's clocks is therefore closed with an extra uncertainty, setup
+and hold, on top of the specification's. It is the sum of two parts, measured on the routed top (run T11, slow
+corner, nominal arrivals):
+
+==========================================  ============  =========================================================
+Part                                        Run T11 (ns)  Source
+==========================================  ============  =========================================================
+difference between the three pins of one    0.045         clock report, ``u_link2`` (0.013 to 0.045 over the four
+instance                                                  instances, at most 0.1 allowed to the top's tree)
+5% of both separate branches                0.128         from the end of the shared trunk (``clock_trunk_6``, 1.689)
+                                                          to the pins (2.944 and 2.989): 1.255 and 1.300 ns
+total                                       0.173
+==========================================  ============  =========================================================
+
+The partition's constraints carry 0.15 ns, derived before the top's tree was routed from a pin difference of 0.1 ns
+and about 1 ns of branch. The routed branches are longer, so the derived figure exceeds the constraint by 0.023 ns.
+Flat timing across the hierarchy, which times these paths with the real branches and the sign-off's derates, is the
+check that covers them until the partition is closed again with 0.18 ns.
 
 Resets
 ------

@@ -34,7 +34,7 @@ T8       0896dda   top        detailed route          -0.653 [5]  -40.29        
 L14      fba1780   partition  GDS, ECO, sign-off      -0.406      -4.67          +0.040    0       clean       closure_start
 T10      fba1780   top        GDS, ECO, sign-off      -1.056      -48.9          +0.092    0       4 [6]       closure_start
 E1-E4    none      partition  ECO route trials on L14 n/a         n/a            n/a       n/a     not run     eco_incremental
-L15      dde1986   partition  GDS, ECO, sign-off      -0.390      -7.55          +0.016    0       clean       closure_second
+L15      0b5a73b   partition  GDS, ECO, sign-off      -0.390      -7.55          +0.016    0       clean       closure_second
 =======  ========  =========  ======================  ==========  =============  ========  ======  ==========  =================
 
 [1] before the post-tree repair; the same flow rebuilt (L5) ended that repair at -0.041 ns.
