@@ -210,7 +210,7 @@ the top's grid. The block's analysis feeds each net over the whole length of its
 the straps themselves and everything up to their ends belongs to the chip's analysis. ``signoff run`` measured
 0.085% (1.02 mV) in run L15's partition, and 1.10% on VDD (13.2 mV, just above partition 0's north-west corner) in
 run T11's top, over its 1.0% share. Together they stay within the 3% per rail, but the top's share is missed. Power at
-the typical corner on the workload is 28.99 mW a partition (run L15) and POWER_TOP mW for the whole block (run T11).
+the typical corner on the workload is 28.99 mW a partition (run L15) and 137.98 mW for the whole block (run T11).
 
 Hand-off views
 --------------

@@ -5,8 +5,9 @@
 TOP_ECO := $(TOP_WORK)/results/ihp-sg13g2/zrtr_top/eco
 TOP_ECO_INPUTS := $(TOP_CONFIG) $(TOP_SDC) flow/common/eco.tcl flow/common/eco_rounds.sh flow/common/fastroute.tcl
 TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=eco
-# rounds as in the partition's ECO (mk/link_eco.mk)
-TOP_ECO_ROUNDS ?= 2
+# One round: runs T10 and T11 took one, since each round's full new route takes about 40
+# minutes at the top and moves the paths that its repair met (runs/eco_incremental).
+TOP_ECO_ROUNDS ?= 1
 
 .PHONY: top-eco
 

@@ -108,3 +108,65 @@ starting utilization        54.3%               54.0%
 The project's own checks on the same database pass: the clock report (skew 0.301, 0.439 and 0.148 ns within the
 clocks, 0.380, 0.131 and 0.243 ns across the ratios, SRAM lead 0.281 ns), scan shift through 4 chains of 591, and the
 floorplan and scan check.
+
+Top (T11)
+---------
+
+The top was built on run L15's final views (``make link-abstract``, one corner a session, checked by
+``check-link-views``) with four changes from run T10's reports:
+
+- Reset trees by location for ``dp_rst_n`` and ``cfg_rst_n`` (``flow/zrtr_top/reset_tree.tcl``, after the
+  placement's ``repair_design``): 284 and 1,694 sinks, 58 and 313 buffers, in place of 46 and 294 repair buffers. Run
+  T10's recovery miss (-0.158 ns through chains of ``buf_1``) is gone. A first version left eight ``buf_16`` on the
+  reset gate, and an exploratory global route of it (run T11x, partition views of run L13) put 2.77 ns of slew on
+  their inputs, so the tree now ends in one buffer at the gate.
+- Clock clusters held to 150 um (``-sink_clustering_max_diameter``). Run T10's worst leaf spanned 1,542 um; the
+  typical-corner clock slew fell from 183.7 ps at 8 pins to 175.4 ps at one.
+- Slew and capacitance margins of 40% and 30% for ``repair_design`` in the flow and the ECO: 19 slew and 43
+  capacitance pins over in run T10, two capacitance pins over in run T11.
+- The tree's padding target raised from 4.65 to 4.75 ns: ``clk_core``'s earliest sink moved from 4.148 to 4.424 ns.
+
+The top's flow was restarted once at its clock-tree stage, after the session of a stopped run removed the stage's
+log (``mv: cannot stat 4_1_cts.tmp.log``); the stage's database was complete and ``do-4_cts`` was run on it. The ECO
+ran one round (``make top-eco TOP_ECO_ROUNDS=1``, now the default): before repair -0.476 ns (TNS -8.658) at the slow
+corner with 50 electrical violators, after repair +0.002 ns and none, then the full new route and three antenna
+rounds (90 nets, then 2, then none).
+
+``signoff run signoff/zrtr_top.toml -j 8 --record`` (35 minutes) fails on IR drop and on two rows of the open list
+that now pass, and has four open rows:
+
+.. code-block:: text
+
+   OPEN  electrical   fail capacitance/func/slow_1p08V_125C: 2 pins over; worst wire14318/X 318.7 fF (at most 300)
+   OPEN  slack        fail setup/func/slow_1p08V_125C: -0.63618 ns (at least 0), u_link3/cand_packet[28] to
+                      g_stream[0].u_formatter.lower_valid$_DFFE_PN0P_/D; 55 of 4652 endpoints miss, by 7.173 ns in all
+   OPEN  clocks       fail slew/func/typ_1p20V_25C: 175.36 ps (at most 150), u_time_bin.time_bin[2]$_DFF_PN0_/CLK
+   FAIL  ir           fail drop/VDD: 1.1002 % (at most 1), 13.2 mV at antenna_diode_186 (52.08, 1134)
+   FAIL  lvs          fail pending/*: nothing fails under the pending row zrtr_top:lvs: remove the row
+   FAIL  drc          fail pending/*: nothing fails under the pending row zrtr_top:drc: remove the row
+
+==========================  ==================  ==================
+Figure                      Run T10             Run T11
+==========================  ==================  ==================
+setup, slow                 -1.056 ns (74)      -0.636 ns (55)
+recovery, slow              -0.158 ns           met
+slew / capacitance over     19 / 43 pins        0 / 2 pins
+clock slew, typical         183.7 ps (8 pins)   175.4 ps (1 pin)
+LVS                         185 pins at edge    clean
+DRC                         4 M2.d markers      clean (31 minutes)
+antenna                     none                none
+IR drop                     0.78% (VSS)         1.10% (VDD)
+clk_core insertion          4.148 to 4.715      4.424 to 4.837
+SRAM clock lead             0.325 ns            0.281 ns
+flat timing, slow func      -1.310 ns           -0.732 ns
+==========================  ==================  ==================
+
+The worst setup path is the one run T10 named: a partition candidate output to a formatter register, now through a
+``nand4_1`` on 60 fF (1.09 ns of slew) and a ``buf_1`` fanout on 142 fF that the ECO's full new route left. The
+IR drop is new: the worst point lies in the row just above partition 0's north-west corner, where the status counters
+are densest. Its cause was not analysed further in this pass.
+
+The project's own checks on runs T11 and L15 pass but for flat timing: the clock report meets every clock target,
+including the three clock pins of each instance (0.013 to 0.045 ns apart), the outline report passes (54.0%, channels
+39.76 um), scan shift passes through the top's 4 chains of 496, and ``make flat-timing`` reads -0.732 ns at the slow
+corner (hold +0.017 ns at the fast one).

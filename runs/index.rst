@@ -35,6 +35,8 @@ L14      fba1780   partition  GDS, ECO, sign-off      -0.406      -4.67         
 T10      fba1780   top        GDS, ECO, sign-off      -1.056      -48.9          +0.092    0       4 [6]       closure_start
 E1-E4    none      partition  ECO route trials on L14 n/a         n/a            n/a       n/a     not run     eco_incremental
 L15      0b5a73b   partition  GDS, ECO, sign-off      -0.390      -7.55          +0.016    0       clean       closure_second
+T11x     none      top        global route            n/a [7]     n/a            n/a       0       not run     closure_second
+T11      0b5a73b   top        GDS, ECO, sign-off      -0.636      -7.17          +0.101    0       clean       closure_second
 =======  ========  =========  ======================  ==========  =============  ========  ======  ==========  =================
 
 [1] before the post-tree repair; the same flow rebuilt (L5) ended that repair at -0.041 ns.
@@ -50,6 +52,9 @@ SRAMs of each pair.
 not run on this database.
 
 [6] ``M2.d`` just above the partitions' north edge; the top was built on run L13's views.
+
+[7] exploratory, on run L13's partition views, to try the reset trees and the clock clusters; its global route put
+2.77 ns of slew on the reset trees' last buffers, which led to one buffer at each gate.
 
 Areas: L1 717,455 um2 synthesized (the four SRAMs 385,067 um2 of it); L3 285,652 um2 of standard cells placed, 54.0%
 starting and 59.0% placed utilization; T1 211,179 um2 of the top's own cells at synthesis.
@@ -69,4 +74,6 @@ starting and 59.0% placed utilization; T1 211,179 um2 of the top's own cells at 
    own_checks
    final_pass
    closure_start
-
+   eco_incremental
+   closure_second
+   handoff

@@ -1,0 +1,54 @@
+Release 1.0
+===========
+
+Release 1.0 of Zebulonite-RTR is the commit tagged ``v1.0``. Its figures are those of partition run L15 and top run
+T11, built by the make rules of commit 0b5a73b, which the release keeps unchanged but for the top's ECO rounds (one, as
+run T11 was made), through the ECO stage and ``signoff run`` of each level. The design is
+not signed off: ``signoff run`` fails at both levels, and every open item is listed below and in ``signoff/pending``.
+
+Views
+-----
+
+``make views`` writes the hand-off into ``build/views`` from the final databases of both levels, and
+``make handoff-reports`` the timing, port-budget and clock reports into ``build/views/reports``. Nothing of it is
+committed. Short excerpts of the reports of run T11 are in ``runs/handoff``.
+
+=====================  ==========================================================================================
+Level                  Views
+=====================  ==========================================================================================
+``zrtr_top``           GDS with the partitions and SRAMs merged, LEF abstract, Liberty at the slow, typical and
+                       fast corners (one session each), Verilog netlist with and without supply pins, SPEF per
+                       corner, SDC for the functional and shift modes
+``zrtr_link``          the same set, with the LEF and Liberty exactly as the top was built on them
+=====================  ==========================================================================================
+
+Each SDC is read back into the timer on its netlist, and an object that matches nothing fails the target. The
+partition's views carry the checksum of the database that they were made from, and ``make views`` fails when it is
+not the partition's final database.
+
+Open items
+----------
+
+=========================  ==============================================================================================
+Item                       Figure (runs L15 and T11)
+=========================  ==============================================================================================
+partition setup            -0.390 ns at the slow corner, 34 endpoints, between the link and core clocks
+partition slew             0.617 ns at two SRAM address pins, against the SRAM's 0.595 ns
+top setup                  -0.636 ns at the slow corner, 55 endpoints, partition outputs to the formatters
+top capacitance            two pins at 318.7 and 316.8 fF, against 300
+top clock slew             175.4 ps at one pin at the typical corner, against 150
+top IR drop                1.10% on VDD, against the top's 1.0% share
+levels                     the top can't take the partition as signed off while the partition's run fails
+flat timing                -0.732 ns at the slow corner across the hierarchy
+inter-clock uncertainty    0.173 ns derived from the routed top, against the 0.15 ns the partition was closed with
+hold between clocks        311 delay cells hold the partition's paths between its clocks
+mutants                    one survivor at the top and two in the partition, argued in ``signoff/pending``
+=========================  ==============================================================================================
+
+Not done for this release
+-------------------------
+
+The release was not tried from a clean clone with ``make signoff``. That run takes about five hours on this machine
+(the partition's flow, its ECO and sign-off, then the top's, with DRC most of the top's sign-off), and it did not fit
+the session in which the release was made. The figures above come from the same make rules run stage by stage in one
+build folder, with the top's flow restarted once at its clock-tree stage after a log file was lost.

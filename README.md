@@ -9,17 +9,16 @@ is built as four placements of one hardened link partition (`zrtr_link`) under a
 ![Routed top: four partitions along the south edge, the top's logic in the north band](doc/images/zrtr_top_final.png)
 
 The picture is drawn by `make picture PICTURE_ODB=build/zrtr_top/results/ihp-sg13g2/zrtr_top/eco/6_final.odb PICTURE=doc/images/zrtr_top_final.png`
-from the final top of run T10 at commit fba1780 (instance boxes only); `doc/images/zrtr_link_final.png` shows the final
-partition of run L14 the same way, SRAM pairs 2.1 um apart between the bands. Runs are recorded in `runs/`.
+from the final top of run T11 (instance boxes only); `doc/images/zrtr_link_final.png` shows the final partition of
+run L15 the same way. Runs are recorded in `runs/`, and the release in `doc/release.rst`.
 
-**Status: not signed off.** Both levels go to GDS through an ECO stage and the full sign-off (partition run L14
-and top run T10, both at commit fba1780; `runs/closure_start`). The figures below are theirs. The partition's sign-off fails on two items only: setup at the slow corner
-(-0.406 ns, 28 endpoints, from the bin counter to a stream merge's candidate register) and three antenna nets; its
-DRC, LVS, routing, slew and capacitance, IR drop, power, hold and mutants pass. The top misses setup (-1.056 ns) and
-recovery, slew and capacitance on the configuration's long nets, and the clock slew at the typical corner, and its
-LVS fails at the partition's edge because it was built on the views of the run before; its DRC has four Metal2
-minimum-area markers above the partitions. RTL freeze is declared (see the specification). Every open item
-is in `signoff/pending`.
+**Status: not signed off.** Both levels go to GDS through their ECO stage and the full `signoff run` (partition run
+L15, top run T11, both from the make rules of commit 0b5a73b, the top's ECO in one round; `runs/closure_second`).
+The figures below are theirs. SIGNOFF FAIL at both levels. The partition misses setup at the slow corner by 0.390 ns
+(between its link and core clocks) and the SRAM address pins' own slew limit at two pins; its DRC, LVS, antenna,
+routing, IR drop, power, hold and mutants pass. The top misses setup by 0.636 ns (partition outputs to the
+formatters), its 1.0% IR-drop share on VDD (1.10%), two capacitance pins and the clock slew at one pin at the typical
+corner; its LVS, antenna, recovery and hold pass. DRC is clean at both levels. Every open item is in `signoff/pending`.
 
 ## Targets and results
 
@@ -28,42 +27,44 @@ on the same databases.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Stream rate, saturated | at least 875 per 1000 core cycles | 875 | fba1780, run T10, `signoff run` (testbench run `workload`) |
-| Uncontended latency | at most 24 core cycles | 18 | fba1780, run T10, `signoff run` (testbench run `latency`) |
-| Partition size | about 15,000 cells | 14,545 logic cells (15,939 with buffers) at `PREFETCH_DEPTH` 2 | fba1780, run L14, `signoff run` |
-| Top size, own logic | about 13,000 cells | 14,747 logic cells (16,520 with buffers) | fba1780, run T10, `signoff run` |
-| Partition utilization at start | 54% | 54.3% (261,658 um2 over 481,702 um2), 67.1% at the end; over since the SRAM pairs stand 2.1 um apart | fba1780, runs L14 and T10, outline report |
-| Channels between partitions | at most 40 um | 39.76 um, no cells in them | fba1780, run T10, outline report |
-| Outline | about twice as wide as tall | 3,480 by 1,600 um (2.17 to 1), partitions 830 by 1,111.32 um | fba1780, run T10, outline report |
-| Partition global route | no overflow | 0 after the tree | fba1780, run L14, flow log `5_1_grt` |
-| Top global route | no overflow | 0 after the tree | fba1780, run T10, flow log `5_1_grt` |
-| Partition setup, slow corner | met | -0.406 ns, 28 of 4,935 endpoints; typical +0.439, fast +0.643 | fba1780, run L14, `signoff run` |
-| Partition hold | met | +0.040 ns (fast corner) | fba1780, run L14, `signoff run` |
-| Top setup, slow corner | met | -1.056 ns, 74 of 4,652 endpoints (partition output to the formatters); recovery -0.158 ns | fba1780, run T10, `signoff run`, partition views of run L13 |
-| Top hold | met | +0.092 ns (fast corner) | fba1780, run T10, `signoff run` |
-| Slew and capacitance | within the library limits | partition: none over; top: 19 and 43 pins over (slow) | fba1780, runs L14 and T10, `signoff run` |
-| Clock slew | at most 150 ps (typical) | partition 78.9 ps; top 183.7 ps at 8 pins of the bin counter | fba1780, runs L14 and T10, `signoff run` |
-| Insertion delay | 4.2 to 5.1 ns | clk_core 4.148 to 4.715 ns (missed by 0.052 ns), clk_link 4.309 to 4.801, clk_bin 4.307 to 4.807 ns | fba1780, run T10 with L14, clock report |
-| Skew within each clock | at most 0.7 ns | 0.567, 0.493 and 0.500 ns | fba1780, run T10 with L14, clock report |
-| Skew per ratio | at most 0.7 ns | core/link 0.305, core/bin 0.148, link/bin 0.208 ns | fba1780, run T10 with L14, clock report |
-| SRAM clock lead | at most 0.3 ns | 0.325 ns (SRAM 0 of each partition) | fba1780, run L14, clock report |
-| Flat timing across the hierarchy | met | slow func -1.310 ns, hold +0.053 ns (fast) | fba1780, runs T10 and L14, `make flat-timing` |
-| Static IR drop | 2.0% partition, 1.0% top | partition 0.087% (1.05 mV); top passes, 0.78% (VSS, 9.3 mV) and 0.44% (VDD) in its analysis log | fba1780, runs L14 and T10, `signoff run` |
-| DRC | clean | partition clean; top 4 markers of M2.d (Metal2 minimum area) just above the partitions' north edge (y 1,127.56 um); run T7's 8,316 markers between abutted SRAMs are gone | fba1780, runs L14 and T10, `signoff run` |
-| LVS | clean | partition clean; top fails at the partition macro's edge (185 pins without Metal2 under the LEF pin: the views are run L13's, the GDS run L14's, whose pins moved with the floorplan) | fba1780, runs L14 and T10, `signoff run` |
-| Antenna | no violation | partition 3 nets (ratios 231 to 396 on Metal2); top none | fba1780, runs L14 and T10, `signoff run` |
-| Four-state reset | no unknown control output | pass, 613 cycles | fba1780, `make xreset` |
-| Scan shift | every chain shifts | partition 4 chains of 591 (2,364 flip-flops), top 4 of 496 (1,984) | fba1780, runs L14 and T10, `make scan-shift-link`, `scan-shift-top` |
-| Testbench coverage | 90% lines and branches | 100% lines, 100% branches | fba1780, runs L14 and T10, `signoff run` |
-| Mutants | 85% and 70% | top bench 96.7% and 95% (2 survivors); partition's bench 90% and 90% (five tests, 5 survivors), survivors listed in `signoff/pending` | fba1780, runs T10 and L14, `signoff run` |
+| Stream rate, saturated | at least 875 per 1000 core cycles | 875 | 0b5a73b, run T11, `signoff run` (testbench run `workload`) |
+| Uncontended latency | at most 24 core cycles | 18 | 0b5a73b, run T11, `signoff run` (testbench run `latency`) |
+| Partition size | about 15,000 cells | 14,545 logic cells (15,939 with buffers) at `PREFETCH_DEPTH` 2 | 0b5a73b, run L15, `signoff run` |
+| Top size, own logic | about 13,000 cells | 14,747 logic cells (16,520 with buffers) | 0b5a73b, run T11, `signoff run` |
+| Partition utilization at start | 54% | 54.0% (261,658 um2 over 484,817 um2), 66.4% at the end | 0b5a73b, runs L15 and T11, outline report |
+| Channels between partitions | at most 40 um | 39.76 um, no cells in them | 0b5a73b, run T11, outline report |
+| Outline | about twice as wide as tall; die-area goals | 3,480 by 1,600 um (2.17 to 1); partitions 830 by 1,115.1 um (925,533 um2, goal at most 926,000) | 0b5a73b, runs T11 and L15, outline report and `signoff run` |
+| Partition global route | no overflow | 0 | 0b5a73b, run L15, flow log `5_1_grt` |
+| Top global route | no overflow | 0 | 0b5a73b, run T11, flow log `5_1_grt` |
+| Partition setup, slow corner | met | -0.390 ns, 34 of 4,935 endpoints; typical +0.894, fast +1.306 | 0b5a73b, run L15, `signoff run` |
+| Partition hold | met | +0.016 ns (fast corner) | 0b5a73b, run L15, `signoff run` |
+| Top setup, slow corner | met | -0.636 ns, 55 of 4,652 endpoints (partition outputs to the formatters); recovery met | 0b5a73b, run T11, `signoff run` |
+| Top hold | met | +0.101 ns (fast corner) | 0b5a73b, run T11, `signoff run` |
+| Slew and capacitance | within the library limits | partition: 2 SRAM address pins over their 0.595 ns slew limit (0.617 ns); top: 2 pins over 300 fF (318.7 fF) | 0b5a73b, runs L15 and T11, `signoff run` |
+| Clock slew | at most 150 ps (typical) | partition 80.3 ps; top 175.4 ps at 1 pin of the bin counter | 0b5a73b, runs L15 and T11, `signoff run` |
+| Insertion delay | 4.2 to 5.1 ns | clk_core 4.424 to 4.837, clk_link 4.482 to 4.995, clk_bin 4.441 to 4.934 ns | 0b5a73b, run T11 with L15, clock report |
+| Skew within each clock | at most 0.7 ns | 0.413, 0.514 and 0.493 ns | 0b5a73b, run T11 with L15, clock report |
+| Skew per ratio | at most 0.7 ns | core/link 0.397, core/bin 0.196, link/bin 0.214 ns | 0b5a73b, run T11 with L15, clock report |
+| Partition clock pins | within 0.1 ns of each other | 0.013 to 0.045 ns | 0b5a73b, run T11 with L15, clock report |
+| SRAM clock lead | at most 0.3 ns | 0.281 ns | 0b5a73b, run T11 with L15, clock report |
+| Flat timing across the hierarchy | met | slow func -0.732 ns, hold +0.017 ns (fast) | 0b5a73b, runs T11 and L15, `make flat-timing` |
+| Static IR drop | 2.0% partition, 1.0% top | partition 0.085% (1.02 mV); top 1.10% on VDD (13.2 mV), over its share | 0b5a73b, runs L15 and T11, `signoff run` |
+| Power, typical corner, workload | reported | partition 28.99 mW; whole block 137.98 mW (the four partitions counted at 28.99 mW each) | 0b5a73b, runs L15 and T11, `signoff run` |
+| DRC | clean | partition clean; top clean (run T10's 4 Metal2 minimum-area markers above the partitions are gone; run T10 merged a GDS that its views did not match) | 0b5a73b, runs L15 and T11, `signoff run` |
+| LVS | clean | clean at both levels | 0b5a73b, runs L15 and T11, `signoff run` |
+| Antenna | no violation | none at either level | 0b5a73b, runs L15 and T11, `signoff run` |
+| Four-state reset | no unknown control output | pass | 0b5a73b, `make xreset` |
+| Scan shift | every chain shifts | partition 4 chains of 591 (2,364 flip-flops), top 4 of 496 (1,984) | 0b5a73b, runs L15 and T11, `make scan-shift-link`, `scan-shift-top` |
+| Testbench coverage | 90% lines and branches | 100% lines, 100% branches | 0b5a73b, runs L15 and T11, `signoff run` |
+| Mutants | 85% and 70% | top bench 100% and 95% (1 survivor, argued equivalent); partition's bench 93.3% and 100% (2 survivors) | 0b5a73b, runs T11 and L15, `signoff run` |
 
-The top's own logic (run T10) is 13% over its 13,000-cell estimate, mostly the 64 status counters, with `PREFETCH_DEPTH`
-(which sizes only the partitions) at 2. The partitions are 1,111 um tall, not the planned 1,290 um, because their
-outline follows 54% utilization at that depth; the die keeps its planned 3,480 by 1,600 um.
+The top's own logic is over its 13,000-cell estimate, mostly the 64 status counters, with `PREFETCH_DEPTH` (which
+sizes only the partitions) at 2. The partitions are 1,115 um tall, not the planned 1,290 um, because their outline
+follows 54% utilization at that depth; the die keeps its planned 3,480 by 1,600 um.
 
-The top of run T10 was built on the views of run L13's final database, while its GDS holds run L14's partition, whose
-pins moved with the SRAM pair gap; its LVS fails there, and its timing rests on run L13's views. `make signoff` on a clean checkout builds the partition through its ECO first, and the top then
-takes its final views.
+The ECO stage routes every signal net again, because the installed detailed router cannot route only the nets that
+an ECO changes (`runs/eco_incremental`), and each new route moves the paths that its repair had met by 0.3 to 0.5 ns.
+That is the cause of both levels' remaining setup misses.
 
 ## Using the repository
 
@@ -81,9 +82,10 @@ floorplan check, and the early sign-off of both levels (9 min 45 s to 9 min 51 s
 | `make link-abstract` | the partition's LEF and one Liberty per corner, in `build/zrtr_link_views` |
 | `make top-synth`, `top-floorplan`, `top-place` | top flow stages, in `build/zrtr_top` |
 | `make top-cts`, `top-grt`, `top-route`, `top-final` | later top stages |
-| `make link-eco`, `top-eco` | the ECO stage on each level's routed database: repair against its extracted layout, a new route, in two rounds; its result is the level's final database |
+| `make link-eco`, `top-eco` | the ECO stage on each level's routed database: repair against its extracted layout and a new route, in two rounds at the partition and one at the top; its result is the level's final database |
 | `make clock-report-link`, `clock-report-top`, `outline-report`, `flat-timing`, `scan-shift-link`, `scan-shift-top`, `xreset` | the project's own checks on built databases |
-| `make signoff` | every level to GDS through its ECO stage, `signoff run` of both, then the project's own checks |
+| `make views`, `handoff-reports` | the hand-off views of both levels and their reports, in `build/views` (`doc/integration.rst`) |
+| `make signoff` | every level to GDS through its ECO stage, `signoff run` of both, the project's own checks, then the views |
 | `make model` | the Murphi models (outside CI) |
 | `make picture` | the layout picture above |
 
@@ -106,5 +108,5 @@ ihp-sg13g2 platform, OpenROAD, Yosys (with `read_slang`), Verilator, Icarus Veri
 | `flow/`, `mk/` | flow configuration and hook scripts, make rules |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations, locked limits and the open items |
-| `doc/` | specification, interface, design review, integration notes |
+| `doc/` | specification, interface, design review, integration notes, release note |
 | `runs/` | run table and records |
