@@ -73,7 +73,7 @@ The test command, which CI runs through `.ci/run`, is
     make check
 
 It runs the testbench, coverage and mutants through `signoff`, the partition's flow through detailed placement, the
-floorplan check, and the early sign-off of both levels (9 min 45 s to 9 min 51 s on 8 cores from clean clones). Other targets:
+floorplan check, and the early sign-off of both levels (8 min 54 s on 8 cores from a clean clone of commit b3278fc). Other targets:
 
 | Target | Result |
 |---|---|
