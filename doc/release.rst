@@ -43,6 +43,9 @@ flat timing                -0.732 ns at the slow corner across the hierarchy
 inter-clock uncertainty    0.173 ns derived from the routed top, against the 0.15 ns the partition was closed with
 hold between clocks        311 delay cells hold the partition's paths between its clocks
 mutants                    one survivor at the top and two in the partition, argued in ``signoff/pending``
+hand-off timing            the views are timed with the flow's scaled parasitics, which read worse than the sign-off
+test-mode capture          not constrained at either level; the Liberty views cover the functional mode only
+DRC density                not checked by the sign-off's DRC nor by the project
 =========================  ==============================================================================================
 
 Not done for this release

@@ -53,17 +53,18 @@ on the same databases.
 | DRC | clean | partition clean; top clean (run T10's 4 Metal2 minimum-area markers above the partitions are gone; run T10 merged a GDS that its views did not match) | 0b5a73b, runs L15 and T11, `signoff run` |
 | LVS | clean | clean at both levels | 0b5a73b, runs L15 and T11, `signoff run` |
 | Antenna | no violation | none at either level | 0b5a73b, runs L15 and T11, `signoff run` |
-| Four-state reset | no unknown control output | pass | 0b5a73b, `make xreset` |
+| Four-state reset | no unknown control output | pass, 613 cycles (RTL simulation) | 0b5a73b, `make xreset` run beside run T11 |
 | Scan shift | every chain shifts | partition 4 chains of 591 (2,364 flip-flops), top 4 of 496 (1,984) | 0b5a73b, runs L15 and T11, `make scan-shift-link`, `scan-shift-top` |
 | Testbench coverage | 90% lines and branches | 100% lines, 100% branches | 0b5a73b, runs L15 and T11, `signoff run` |
-| Mutants | 85% and 70% | top bench 100% and 95% (1 survivor, argued equivalent); partition's bench 93.3% and 100% (2 survivors) | 0b5a73b, runs T11 and L15, `signoff run` |
+| Mutants | 85% and 70% | top bench 100% and 95% (1 survivor, argued equivalent); partition's bench 93.3% and 100% (2 survivors: one argued equivalent, one by an age bound only) | 0b5a73b, runs T11 and L15, `signoff run` |
 
 The top's own logic is over its 13,000-cell estimate, mostly the 64 status counters, with `PREFETCH_DEPTH` (which
 sizes only the partitions) at 2. The partitions are 1,115 um tall, not the planned 1,290 um, because their outline
 follows 54% utilization at that depth; the die keeps its planned 3,480 by 1,600 um.
 
 The ECO stage routes every signal net again, because the installed detailed router cannot route only the nets that
-an ECO changes (`runs/eco_incremental`), and each new route moves the paths that its repair had met by 0.3 to 0.5 ns.
+an ECO changes (`runs/eco_incremental`), and each new route moved the paths that its repair had met by 0.42 to 0.50 ns
+at the partition (run L15's two rounds) and 0.64 ns at the top (run T11).
 That is the cause of both levels' remaining setup misses.
 
 ## Using the repository
