@@ -1,21 +1,36 @@
-# ECO stage on the routed partition (variant "eco"): repair against extracted parasitics,
-# route what changed, then the flow's own final report and GDS (flow/common/eco.tcl)
+# ECO stage on the routed partition: repair against extracted parasitics in rounds that
+# route every signal net again (variant "reroute", flow/common/eco_rounds.sh), then a held
+# round (variant "eco", flow/common/eco_held.sh) that routes only the nets its repair
+# changed and keeps every other wire; the flow's own final report and GDS follow.
 
+LINK_REROUTE := $(LINK_WORK)/results/ihp-sg13g2/zrtr_link/reroute
 LINK_ECO := $(LINK_WORK)/results/ihp-sg13g2/zrtr_link/eco
 LINK_ECO_INPUTS := $(LINK_CONFIG) $(LINK_SDC) flow/common/eco.tcl flow/common/eco_rounds.sh flow/zrtr_link/global_route.tcl \
   flow/zrtr_link/fastroute.tcl flow/common/fastroute.tcl
+LINK_HELD_INPUTS := $(LINK_ECO_INPUTS) flow/common/eco_held.sh flow/common/eco_held.py flow/common/eco_held.tcl
+LINK_REROUTE_ORFS = $(LINK_ORFS) FLOW_VARIANT=reroute
 LINK_ECO_ORFS = $(LINK_ORFS) FLOW_VARIANT=eco
 # Each round repairs against the route of the last and routes again. The first round's
 # new nets are timed without wires, so its route can miss where the repair met (run L13:
-# +0.096 ns repaired, -1.331 ns routed); a second round sees them routed.
+# +0.096 ns repaired, -1.331 ns routed); a second round sees them routed. Each full new
+# route still moved the paths that its repair had met (run L15: +0.119 ns repaired,
+# -0.390 ns routed), so the last round keeps the route and changes only the repaired nets.
 LINK_ECO_ROUNDS ?= 2
+# The held rounds' repair times its own new nets by estimate (run L16's first held round:
+# +0.119 ns repaired, -1.015 ns routed, on a new size-1 fanout buffer), so each further
+# round repairs them again on their routed wires.
+LINK_HELD_ROUNDS ?= 3
 
 .PHONY: link-eco
 
 link-eco: $(LINK_ECO)/6_final.gds
 
-$(LINK_ECO)/6_1_fill.odb: $(LINK_RESULTS)/6_final.gds $(LINK_STAMPS)/eco
-	ECO_MAKE="$(LINK_ECO_ORFS)" flow/common/eco_rounds.sh $(LINK_RESULTS) $(LINK_ECO) $(LINK_ECO_ROUNDS) ECO_STEPS=setup,hold,route
+$(LINK_REROUTE)/6_final.odb: $(LINK_RESULTS)/6_final.gds $(LINK_STAMPS)/eco
+	ECO_MAKE="$(LINK_REROUTE_ORFS)" flow/common/eco_rounds.sh $(LINK_RESULTS) $(LINK_REROUTE) $(LINK_ECO_ROUNDS) ECO_STEPS=setup,hold,route
+	$(LINK_REROUTE_ORFS) do-6_report
+
+$(LINK_ECO)/6_1_fill.odb: $(LINK_REROUTE)/6_final.odb $(LINK_STAMPS)/held
+	ECO_MAKE="$(LINK_ECO_ORFS)" flow/common/eco_held.sh $(LINK_REROUTE) $(LINK_ECO) $(LINK_HELD_ROUNDS) ECO_STEPS=setup,hold
 
 $(LINK_ECO)/6_final.gds: $(LINK_ECO)/6_1_fill.odb
 	$(LINK_ECO_ORFS) do-6_report do-gds

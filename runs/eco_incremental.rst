@@ -1,4 +1,4 @@
-Incremental ECO route (E1 to E4)
+Incremental ECO route (E1 to E8)
 ================================
 
 The ECO stage routes every signal net again (19,441 at the partition), so that each round moves the paths that its
@@ -53,3 +53,40 @@ The base flow's estimates carry the extraction's corrections (cut resistances, p
 base route is meant to close with margin and the ECO to change a few nets. Two designed distributions take out the
 paths that the repair's default buffering left long: the partition's bin counter (one buffer at the centre of each
 bit's merge-side loads, run L15) and the top's two reset trees (run T11). Their effect is in the records of those runs.
+
+Trials E5 to E8: the route of the changed nets only
+---------------------------------------------------
+
+Four more trials ran on run L15's final database (``eco/6_final.odb``, the ECO's repair of setup, hold and the SRAM
+address slews changing 27 nets and 15 cells, from -0.390 to +0.119 ns), each on 8 threads. E5 to E7 used a variant of
+the route session that was not committed; E8 is the held route of ``flow/common/eco_held.py``.
+
+=====  ===================================================================  ==============================================
+Trial  What ran                                                             Result
+=====  ===================================================================  ==============================================
+E5     the 27 changed nets' wires destroyed inside ``global_route             ``DRT-1010`` on 14 nets at the SRAMs' pin rows
+       -start_incremental`` / ``-end_incremental``, ``detailed_route``;      in each try; each try's 14 were new ones, so
+       each try's ``DRT-1010`` nets destroyed too and the route tried again  the tries did not converge
+E6     as E5, with all 1,350 nets at SRAM pins destroyed                    ``DRT-1010`` at the ports (y 1,114.68 um)
+E7     as E5, with the 1,350 SRAM nets and the 332 port nets destroyed      225,115 violations after the first iteration,
+                                                                            223,242 after the third (Metal3 shorts
+                                                                            118,011, Metal2 minimum areas 51,134); stopped
+E8     held route: in a session built from the repaired database's DEF,     see below
+       every other routed net made special, its wire turned into fixed
+       shapes; only the changed nets routed, their wires copied back
+=====  ===================================================================  ==============================================
+
+E7 repeats E3's failure at the same scale: once the nets at the off-grid pins are taken out, the router's own first
+iterations do not repair the conflicts between its new wires and the kept ones that it reads back.
+
+In E8 the router never reads a kept wire, so neither ``DRT-1010`` nor the conflicts of E7 arise. Its first try routed
+the 27 changed nets alone and stopped at 23 violations, all against kept wires over the repaired cells, which it could
+not move. The held route therefore also routes the nets whose Metal1, Via1 or Metal2 wires cross a new, resized or moved
+cell (within 0.5 um), and, in up to four passes, the nets that the last pass's violations name.
+
+Two faults of the installed database API were found on the way and are handled in the script: the wire-path iterator
+returns no ``RECT`` patches (the router's minimum-area patches), and the repair session's extraction rewrites every
+wire of the database it writes, without those patches. The scratch session therefore takes the patches from the
+routed database's DEF as fixed shapes too, and the splice gives every kept net its wire from the routed database
+again, so that each kept wire is exactly the routed one. The result of the committed held route is run L16
+(``closure_third``).

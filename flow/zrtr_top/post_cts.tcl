@@ -94,6 +94,73 @@ proc delay_pin {iterm cell name} {
 
 report_insertion $links "as built"
 
+# Leaves that span the die: the tree builder gathered clk_bin's few, scattered registers
+# into leaves up to 1,500 um wide (run T11: 175.4 ps of clock slew at the typical corner
+# at u_time_bin.time_bin[2], whose leaf driver stood 880 um away; the limit is 150 ps).
+# Sinks farther than 300 um from their leaf driver are grouped by distance, and each
+# group moves to a copy of the driver at the group's centre, fed from the driver's own
+# input, so that its registers keep the leaf's depth.
+set leaf_reach [expr {300 * [$block getDbUnitsPerMicron]}]
+set split 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set in_net ""
+  set out_net ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} { set in_net [$iterm getNet] }
+    if {[$iterm isOutputSignal]} { set out_net [$iterm getNet] }
+  }
+  if {$in_net eq "" || $out_net eq "" || $in_net eq "NULL" || $out_net eq "NULL"} continue
+  # leaves only: every load a register or a dummy load, none a buffer of the tree
+  set leaf 1
+  foreach iterm [$out_net getITerms] {
+    set load [$iterm getInst]
+    if {$load ne $inst && [string match sg13g2_buf* [[$load getMaster] getName]]} { set leaf 0 }
+  }
+  if {!$leaf} continue
+  lassign [$inst getLocation] dx dy
+  set far {}
+  foreach iterm [$out_net getITerms] {
+    if {$iterm eq [$inst findITerm X] || [[[$iterm getInst] getMaster] isBlock]} continue
+    lassign [[$iterm getInst] getLocation] sx sy
+    if {abs($sx - $dx) + abs($sy - $dy) > $leaf_reach} { lappend far [list $iterm $sx $sy] }
+  }
+  while {[llength $far]} {
+    lassign [lindex $far 0] seed seed_x seed_y
+    set group {}
+    set rest {}
+    foreach sink $far {
+      lassign $sink iterm sx sy
+      if {abs($sx - $seed_x) + abs($sy - $seed_y) <= $leaf_reach} { lappend group $sink } else { lappend rest $sink }
+    }
+    set far $rest
+    set cx [expr {round([tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / double([llength $group]))}]
+    set cy [expr {round([tcl::mathop::+ {*}[lmap sink $group { lindex $sink 2 }]] / double([llength $group]))}]
+    set name "clock_leaf_split_$split"
+    set copy [odb::dbInst_create $block [$inst getMaster] $name]
+    $copy setLocation $cx $cy
+    $copy setPlacementStatus PLACED
+    set new_net [odb::dbNet_create $block ${name}_net]
+    $new_net setSigType CLOCK
+    [$copy findITerm A] connect $in_net
+    [$copy findITerm X] connect $new_net
+    [$copy findITerm VDD] connect [$block findNet VDD]
+    [$copy findITerm VSS] connect [$block findNet VSS]
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    puts [format "clock tree: %d sinks of %s moved to %s at (%.1f, %.1f) um" [llength $group] [$out_net getName] \
+      $name [ord::dbu_to_microns $cx] [ord::dbu_to_microns $cy]]
+    incr split
+  }
+}
+if {$split} {
+  detailed_placement
+  report_insertion $links "leaves split"
+}
+
 # each partition's three pins within 0.06 ns of its latest one, by a buffer at the
 # earliest pin at a time; a buffer adds about 0.09 ns, so smaller gaps are left alone
 set added 0

@@ -15,6 +15,21 @@ cut_rows -halo_width_x $halo -halo_width_y 0
 set strip_top [tcl::mathfunc::min {*}[lmap inst $links { [$inst getBBox] yMin }]]
 set band_bottom [tcl::mathfunc::max {*}[lmap inst $links { [$inst getBBox] yMax }]]
 set band [expr {([$core yMax] - $band_bottom) / double($dbu)}]
+
+# The supply grid's TopMetal1 straps stop short of the partitions, so the band's first
+# row, whose lower rail lies 2.94 um above them, got no via down to its rail and was fed
+# along Metal1 from the channels: run T11's static drop on VDD, 1.10% against the top's
+# 1.0% share, was all in that row (every other row 0.1% or less). A row whose lower edge
+# is closer to a partition than one strap via stack and its spacing (4 um) is taken out.
+set rail_keepout [expr {int(4.0 * $dbu)}]
+foreach row [$block getRows] {
+  set y [[$row getBBox] yMin]
+  if {$y >= $band_bottom && $y - $band_bottom < $rail_keepout} {
+    puts [format "row %s at y %.2f um taken out: its rail is %.2f um above the partitions" \
+      [$row getName] [expr {$y / double($dbu)}] [expr {($y - $band_bottom) / double($dbu)}]]
+    odb::dbRow_destroy $row
+  }
+}
 puts [format "top band %.2f um tall, strip %.2f um" $band [expr {($strip_top - [$core yMin]) / double($dbu)}]]
 if {$band < 150} {
   utl::error FLW 942 [format "the band above the partitions is %.1f um tall, too little for the top's logic" $band]

@@ -1,0 +1,325 @@
+# ECO route that keeps every wire it does not have to move (the ECO stage's last round).
+#
+# The installed detailed router can't route a few nets on a routed database: it stops on
+# the wires that reach the SRAMs' off-grid pins and the ports (DRT-1010), and with those
+# nets taken out too it leaves 225,115 violations that its first passes don't reduce
+# (runs E2 to E7, runs/eco_incremental). Here the router never reads a kept wire: in a
+# session of its own, built from the repaired database's DEF, each kept net becomes a
+# special net whose wire is fixed shapes, so that only the nets to route are regular.
+# Their new wires are then copied into the repaired database, whose other wires stay
+# exactly as they were.
+#
+# Steps, by ECO_HELD_STEP, in the flow's run target (RESULTS_DIR is the ECO's folder):
+#   cells   the cells that the repair added, resized or moved (6_0_routed against 6_0_eco),
+#           and the nets whose pins it swapped in cells left in place
+#   route   the scratch session: route the changed nets, the nets whose Metal1 and Metal2
+#           wires cross a changed cell, and those that the last pass's violations named
+#   splice  the routed nets' wires copied into 6_0_eco.odb, written as 6_0_spliced.odb
+# and, run by python3 alone, "violations REPORT": the nets named in a route's violations.
+import os
+import re
+import sys
+
+
+def read_lines(path):
+    if not os.path.exists(path):
+        return []
+    with open(path) as stream:
+        return [line.strip() for line in stream if line.strip()]
+
+
+def wire_shapes(odb, wire):
+    """The shapes of a wire as plain values: (via or None, layer or None, box, x, y).
+    The iterator fills one shape object in turn, so nothing of it is kept."""
+    shapes = []
+    itr = odb.dbWirePathItr()
+    itr.begin(wire)
+    path = odb.dbWirePath()
+    while itr.getNextPath(path):
+        item = odb.dbWirePathShape()
+        while itr.getNextShape(item):
+            shape = item.shape
+            box = shape.getBox()
+            if shape.isVia():
+                via = shape.getTechVia()
+                if via is None:
+                    raise SystemExit(f"ECO held route: a block via in the wire of {wire.getNet().getName()}")
+                shapes.append((via, None, (box.xMin(), box.yMin(), box.xMax(), box.yMax()),
+                               item.point.getX(), item.point.getY()))
+            else:
+                shapes.append((None, shape.getTechLayer(), (box.xMin(), box.yMin(), box.xMax(), box.yMax()), 0, 0))
+    return shapes
+
+
+def def_patches(path):
+    """The RECT patches of each net's routing in a DEF, as (layer, box) by net name: the
+    wire iterator of the installed database does not return them."""
+    patches = {}
+    rect = re.compile(r"(?:NEW|ROUTED)\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)")
+    in_nets = False
+    name = None
+    with open(path) as stream:
+        for line in stream:
+            text = line.strip()
+            if text.startswith("NETS "):
+                in_nets = True
+                continue
+            if text.startswith("END NETS"):
+                break
+            if not in_nets:
+                continue
+            if text.startswith("- "):
+                name = text.split()[1]
+            for layer, x, y, x0, y0, x1, y1 in rect.findall(text):
+                x, y = int(x), int(y)
+                patches.setdefault(name, []).append((layer, (x + int(x0), y + int(y0), x + int(x1), y + int(y1))))
+    # the DEF escapes brackets that the database's names may or may not escape
+    for name in list(patches):
+        patches.setdefault(name.replace("\\", ""), patches[name])
+    return patches
+
+
+def step_cells(res):
+    import odb
+    before = odb.dbDatabase.create()
+    odb.read_db(before, os.path.join(res, "6_0_routed.odb"))
+    after = odb.dbDatabase.create()
+    odb.read_db(after, os.path.join(res, "6_0_eco.odb"))
+    old = {inst.getName(): (inst.getMaster().getName(), inst.getLocation(), inst.getOrient())
+           for inst in before.getChip().getBlock().getInsts()}
+    changed = []
+    for inst in after.getChip().getBlock().getInsts():
+        master = inst.getMaster().getName()
+        if master.startswith("sg13g2_fill") or master.startswith("sg13g2_decap"):
+            continue
+        if old.get(inst.getName()) != (master, inst.getLocation(), inst.getOrient()):
+            changed.append(inst.getName())
+    print(f"ECO held route: {len(changed)} cells added, resized or moved")
+    with open(os.path.join(res, "6_0_eco.cells"), "w") as stream:
+        stream.write("".join(name + "\n" for name in changed))
+    # The repair also swaps the pins of cells that it leaves in place, so a net can change
+    # its pins without touching a changed cell: such nets are routed again too.
+    def pins(net):
+        return sorted([(it.getInst().getName(), it.getMTerm().getName()) for it in net.getITerms()]
+                      + [("", bterm.getName()) for bterm in net.getBTerms()])
+    old_nets = {net.getName(): pins(net) for net in before.getChip().getBlock().getNets()}
+    listed = set(read_lines(os.path.join(res, "6_0_eco.netlist")))
+    swapped = [net.getName() for net in after.getChip().getBlock().getNets()
+               if net.getSigType() not in ("POWER", "GROUND") and not net.isSpecial()
+               and net.getName() not in listed and old_nets.get(net.getName()) != pins(net)]
+    print(f"ECO held route: {len(swapped)} more nets whose pins changed in cells left in place")
+    with open(os.path.join(res, "6_0_eco.netlist"), "a") as stream:
+        stream.write("".join(name + "\n" for name in swapped))
+
+
+def step_route(res):
+    import odb
+    from openroad import Design, Tech
+    tech = Tech()
+    tech.readLef(os.environ["TECH_LEF"])
+    for lef in os.environ["SC_LEF"].split() + os.environ.get("ADDITIONAL_LEFS", "").split():
+        tech.readLef(lef)
+    design = Design(tech)
+    design.readDef(os.path.join(res, "6_0_eco.def"))
+    block = design.getBlock()
+    patches = def_patches(os.path.join(res, "6_0_routed.def"))
+    route = set(read_lines(os.path.join(res, "6_0_eco.netlist")))
+    # nets whose wires on Metal1, Via1 or Metal2 cross a changed cell (its new pins may lie
+    # under them), within 0.5 um
+    bloat = int(0.5 * block.getDbUnitsPerMicron())
+    boxes = []
+    for name in read_lines(os.path.join(res, "6_0_eco.cells")):
+        inst = block.findInst(name)
+        if inst is None:
+            raise SystemExit(f"ECO held route: no cell {name} in the DEF")
+        box = inst.getBBox()
+        boxes.append((box.xMin() - bloat, box.yMin() - bloat, box.xMax() + bloat, box.yMax() + bloat))
+    low = {"Metal1", "Via1", "Metal2"}
+
+    def crosses(wire):
+        for via, layer, (bx0, by0, bx1, by1), _, _ in wire_shapes(odb, wire):
+            if (via.getBottomLayer() if via is not None else layer).getName() not in low:
+                continue
+            for x0, y0, x1, y1 in boxes:
+                if bx0 < x1 and bx1 > x0 and by0 < y1 and by1 > y0:
+                    return True
+        return False
+
+    def signal(net):
+        return net is not None and net.getSigType() not in ("POWER", "GROUND") and not net.isSpecial()
+
+    crossing = [net.getName() for net in block.getNets()
+                if signal(net) and net.getName() not in route and net.getWire() is not None and crosses(net.getWire())]
+    named = [name for name in read_lines(os.path.join(res, "6_0_eco.release"))
+             if name not in route and name not in crossing and signal(block.findNet(name))]
+    route |= set(crossing) | set(named)
+    held = 0
+    patched = 0
+    for net in block.getNets():
+        if not signal(net):
+            continue
+        wire = net.getWire()
+        if net.getName() in route:
+            if wire is not None:
+                odb.dbWire_destroy(wire)
+            continue
+        if wire is None:
+            continue
+        swire = odb.dbSWire_create(net, "ROUTED")
+        for via, layer, (x0, y0, x1, y1), x, y in wire_shapes(odb, wire):
+            if via is not None:
+                odb.dbSBox_create(swire, via, x, y, "NONE")
+            else:
+                odb.dbSBox_create(swire, layer, x0, y0, x1, y1, "NONE")
+        for layer, (x0, y0, x1, y1) in patches.get(net.getName(), []):
+            odb.dbSBox_create(swire, block.getDataBase().getTech().findLayer(layer), x0, y0, x1, y1, "NONE")
+            patched += 1
+        odb.dbWire_destroy(wire)
+        net.setSpecial()
+        held += 1
+    total = sum(len(items) for items in patches.values())
+    print(f"ECO held route: {patched} of the routed database's {total} patches kept as fixed shapes")
+    print(f"ECO held route: {held} nets held as fixed shapes; to route: {len(route)} "
+          f"({len(crossing)} crossing a changed cell, {len(named)} named by the last pass's violations)")
+    with open(os.path.join(res, "6_0_held.netlist"), "w") as stream:
+        stream.write("".join(name + "\n" for name in sorted(route)))
+    tcl = design.evalTclString
+    # the session's own tools take the flow's thread count only when told
+    tcl(f"set_thread_count {int(os.environ.get('NUM_CORES', '1'))}")
+    tcl("source $::env(FASTROUTE_TCL)")
+    if os.environ.get("ECO_GRT_TCL"):
+        tcl("source $::env(ECO_GRT_TCL)")
+    reports = os.environ["REPORTS_DIR"]
+    tcl(f"global_route -congestion_report_file {reports}/6_held_congestion.rpt -verbose")
+    route = (f"detailed_route -output_drc {reports}/6_held_drc.rpt "
+             f"-droute_end_iter {os.environ.get('ECO_HELD_ITERATIONS', '8')} -verbose 1")
+    tcl(route)
+    # antenna rules on the new wires (the kept ones are special and not checked): diodes
+    # and a new route of the nets, as the stock flow repairs (run L16's first held route
+    # left four nets over the Metal3 ratio)
+    for round in range(1, 4):
+        if not int(tcl(f"check_antennas -report_file {reports}/6_held_antenna_{round}.log") or 0):
+            break
+        tcl("repair_antennas -ratio_margin 10")
+        tcl(route)
+    odb.write_db(design.getDb(), os.path.join(res, "6_0_held.odb"))
+
+
+def step_splice(res):
+    import odb
+    main = odb.dbDatabase.create()
+    odb.read_db(main, os.path.join(res, "6_0_eco.odb"))
+    held = odb.dbDatabase.create()
+    odb.read_db(held, os.path.join(res, "6_0_held.odb"))
+    for kind in ("getLayers", "getVias"):
+        if [item.getName() for item in getattr(main.getTech(), kind)()] != \
+           [item.getName() for item in getattr(held.getTech(), kind)()]:
+            raise SystemExit("ECO held route: the two sessions' technologies differ")
+    # diodes that the scratch session's antenna repair placed
+    masters = {}
+    for lib in main.getLibs():
+        for master in lib.getMasters():
+            masters[master.getName()] = master
+    diodes = 0
+    main_block_early = main.getChip().getBlock()
+    for inst in held.getChip().getBlock().getInsts():
+        if main_block_early.findInst(inst.getName()) is not None:
+            continue
+        master = masters.get(inst.getMaster().getName())
+        if master is None:
+            raise SystemExit(f"ECO held route: no master {inst.getMaster().getName()} for {inst.getName()}")
+        copy = odb.dbInst_create(main_block_early, master, inst.getName())
+        copy.setOrient(inst.getOrient())
+        copy.setLocation(*inst.getLocation())
+        copy.setPlacementStatus("PLACED")
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if net is None or net.getSigType() in ("POWER", "GROUND"):
+                continue
+            target = main_block_early.findNet(net.getName())
+            if target is None:
+                raise SystemExit(f"ECO held route: no net {net.getName()} for {inst.getName()}")
+            copy.findITerm(iterm.getMTerm().getName()).connect(target)
+        diodes += 1
+    print(f"ECO held route: {diodes} cells of the antenna repair placed in the repaired database")
+    routed = odb.dbDatabase.create()
+    odb.read_db(routed, os.path.join(res, "6_0_routed.odb"))
+    main_block = main.getChip().getBlock()
+    held_block = held.getChip().getBlock()
+    routed_block = routed.getChip().getBlock()
+
+    def shape_list(wire):
+        return sorted(((via if via is not None else layer).getName(), box)
+                      for via, layer, box, _, _ in wire_shapes(odb, wire))
+
+    copied = 0
+    for name in read_lines(os.path.join(res, "6_0_held.netlist")):
+        source = held_block.findNet(name)
+        target = main_block.findNet(name)
+        if source is None or target is None:
+            raise SystemExit(f"ECO held route: net {name} is missing")
+        if source.getWire() is None:
+            if len(target.getITerms()) + len(target.getBTerms()) > 1:
+                raise SystemExit(f"ECO held route: net {name} was not routed")
+            continue
+        decoder = odb.dbWireDecoder()
+        decoder.begin(source.getWire())
+        while True:
+            opcode = decoder.next()
+            if opcode == odb.dbWireDecoder.END_DECODE:
+                break
+            if opcode in (odb.dbWireDecoder.ITERM, odb.dbWireDecoder.BTERM, odb.dbWireDecoder.VIA):
+                raise SystemExit(f"ECO held route: the wire of {name} refers to an object of its own block")
+        if target.getWire() is not None:
+            odb.dbWire_destroy(target.getWire())
+        wire = odb.dbWire_create(target)
+        wire.append(source.getWire())
+        if shape_list(wire) != shape_list(source.getWire()):
+            raise SystemExit(f"ECO held route: the wire of {name} changed in the copy")
+        copied += 1
+    print(f"ECO held route: {copied} wires copied into the repaired database")
+    # The repair's extraction rewrote every wire of the repaired database and dropped the
+    # router's patches: each kept net takes its wire from the routed database again.
+    rerouted = set(read_lines(os.path.join(res, "6_0_held.netlist")))
+    restored = 0
+    for net in main_block.getNets():
+        if net.getName() in rerouted or net.getSigType() in ("POWER", "GROUND") or net.isSpecial():
+            continue
+        if net.getWire() is None:
+            continue
+        source = routed_block.findNet(net.getName())
+        if source is None or source.getWire() is None:
+            raise SystemExit(f"ECO held route: kept net {net.getName()} has no wire in the routed database")
+        pins = sorted((it.getInst().getName(), it.getMTerm().getName()) for it in net.getITerms())
+        if pins != sorted((it.getInst().getName(), it.getMTerm().getName()) for it in source.getITerms()):
+            raise SystemExit(f"ECO held route: kept net {net.getName()} changed its pins")
+        odb.dbWire_destroy(net.getWire())
+        odb.dbWire_create(net).append(source.getWire())
+        restored += 1
+    print(f"ECO held route: {restored} kept wires restored from the routed database")
+    odb.write_db(main, os.path.join(res, "6_0_spliced.odb"))
+
+
+def step_violations(report):
+    names = set()
+    count = 0
+    with open(report) as stream:
+        for line in stream:
+            if line.startswith("violation type"):
+                count += 1
+            match = re.match(r"\s*srcs:\s*(.*)", line)
+            if match:
+                names.update(token[4:] for token in match.group(1).split() if token.startswith("net:"))
+    print(count, file=sys.stderr)
+    for name in sorted(names):
+        print(name)
+
+
+if len(sys.argv) > 2 and sys.argv[1] == "violations":
+    step_violations(sys.argv[2])
+else:
+    step = os.environ.get("ECO_HELD_STEP", "")
+    steps = {"cells": step_cells, "route": step_route, "splice": step_splice}
+    if step not in steps:
+        raise SystemExit(f"ECO held route: unknown step '{step}'")
+    steps[step](os.environ["RESULTS_DIR"])
