@@ -208,9 +208,12 @@ obstructs it over the outline, so the chip's grid meets the straps at their ends
 The specification's static IR drop of 3% per rail is used up inside the block: 2.0% in each partition and 1.0% in
 the top's grid. The block's analysis feeds each net over the whole length of its TopMetal2 straps, so the drop along
 the straps themselves and everything up to their ends belongs to the chip's analysis. ``signoff run`` measured
-0.085% (1.02 mV) in run L15's partition, and 1.10% on VDD (13.2 mV, just above partition 0's north-west corner) in
-run T11's top, over its 1.0% share. Together they stay within the 3% per rail, but the top's share is missed. Power at
-the typical corner on the workload is 28.99 mW a partition (run L15) and 137.98 mW for the whole block (run T11).
+0.085% (1.02 mV) in run L15's partition (0.085%, 1.02 mV, in run L16's), and 1.10% on VDD (13.2 mV, just above
+partition 0's north-west corner) in run T11's top, over its 1.0% share. Together they stay within the 3% per rail, but
+the top's share is missed. The whole drop of run T11 was in the band's first row above the partitions, whose lower rail
+no strap reached; the top's flow takes that row out since run T12, whose sign-off has not been run. Power at the
+typical corner on the workload is 28.99 mW a partition (run L15; 29.01 mW in run L16) and 137.98 mW for the whole
+block (run T11).
 
 Hand-off views
 --------------
@@ -302,10 +305,11 @@ Open items
 
 The block is not signed off, and every open item is listed in ``signoff/pending``. Those that reach the chip are:
 
-* Setup is missed at the slow corner in both levels, by -0.390 ns in the partition (run L15, between its link and
-  core clocks) and by -0.636 ns in the top (run T11, partition candidate outputs to the formatters). Flat timing
-  across the hierarchy misses by -0.732 ns.
+* Setup is missed at the slow corner by -0.636 ns in the top (run T11, partition candidate outputs to the
+  formatters). The partition, missed by -0.390 ns in run L15, meets it in run L16 (+0.104 ns, SIGNOFF PASS), on
+  whose views the top has not been rebuilt. Flat timing across the hierarchy (runs T11 and L15) misses by -0.732 ns.
 * The top's static IR drop on VDD is 1.10% against its 1.0% share (run T11).
-* Two capacitance pins over at the top and two SRAM address pins over the slew limit in the partition, and a clock
-  slew of 175.4 ps at one pin of the top's bin counter at the typical corner (runs T11 and L15).
+* Two capacitance pins over at the top, and a clock slew of 175.4 ps at one pin of the top's bin counter at the
+  typical corner (run T11). The two SRAM address pins over the slew limit in run L15's partition are within it in
+  run L16.
 * Capture in test mode has no constraints, and the timing models cover the functional mode only.

@@ -55,3 +55,13 @@ The release was not tried from a clean clone with ``make signoff``. That run tak
 (the partition's flow, its ECO and sign-off, then the top's, with DRC most of the top's sign-off), and it did not fit
 the session in which the release was made. The figures above come from the same make rules run stage by stage in one
 build folder, with the top's flow restarted once at its clock-tree stage after a log file was lost.
+
+After release 1.0
+-----------------
+
+Commit c420de9 changes the ECO stage of both levels: after its repair it routes only the nets that the repair
+changed and keeps every other wire (``runs/closure_third``). Its partition, run L16, gives SIGNOFF PASS, which
+closes the release's partition setup and partition slew items. The top has not been rebuilt on run L16's views, so no
+release carries run L16 yet: a release after 1.0 needs the top's run on those views and its sign-off. Until then the
+top's items above stand as run T11 left them, and ``make views`` on the current build would pair run L16's partition
+with a top that was built on run L15's.

@@ -38,8 +38,8 @@ L15      0b5a73b   partition  GDS, ECO, sign-off      -0.390      -7.55         
 T11x     none      top        global route            n/a [7]     n/a            n/a       0       not run     closure_second
 T11      0b5a73b   top        GDS, ECO, sign-off      -0.636      -7.17          +0.101    0       clean       closure_second
 E5-E8    none      partition  ECO route trials on L15 n/a         n/a            n/a       n/a     not run     eco_incremental
-L16      HEAD [8]  partition  held ECO, sign-off      +0.104      0              +0.008    0       clean       closure_third
-T12      HEAD [8]  top        GDS, held ECO [9]       n/a         n/a            n/a       0       not run     closure_third
+L16      c420de9   partition  held ECO, sign-off      +0.104      0              +0.008    0       clean       closure_third
+T12      c420de9   top        GDS, held ECO [8]       n/a         n/a            n/a       0       not run     closure_third
 =======  ========  =========  ======================  ==========  =============  ========  ======  ==========  =================
 
 [1] before the post-tree repair; the same flow rebuilt (L5) ended that repair at -0.041 ns.
@@ -59,9 +59,7 @@ not run on this database.
 [7] exploratory, on run L13's partition views, to try the reset trees and the clock clusters; its global route put
 2.77 ns of slew on the reset trees' last buffers, which led to one buffer at each gate.
 
-[8] the commit that lands the run's record (its scripts are unchanged in it).
-
-[9] exploratory, on run L15's partition views; not a release run.
+[8] exploratory, on run L15's partition views; not a release run.
 
 Areas: L1 717,455 um2 synthesized (the four SRAMs 385,067 um2 of it); L3 285,652 um2 of standard cells placed, 54.0%
 starting and 59.0% placed utilization; T1 211,179 um2 of the top's own cells at synthesis.
