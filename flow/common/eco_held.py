@@ -13,9 +13,11 @@
 #   cells   the cells that the repair added, resized or moved (6_0_routed against 6_0_eco),
 #           and the nets whose pins it swapped in cells left in place
 #   route   the scratch session: route the changed nets, the nets whose Metal1 and Metal2
-#           wires cross a changed cell, and those that the last pass's violations named
+#           wires cross a changed cell, and those that the last passes' violations named or
+#           (with ECO_HELD_NEAR um given) that have a shape within that reach of one
 #   splice  the routed nets' wires copied into 6_0_eco.odb, written as 6_0_spliced.odb
-# and, run by python3 alone, "violations REPORT": the nets named in a route's violations.
+# and, run by python3 alone, "violations REPORT SPOTS": the nets named in a route's violations,
+# whose boxes are added to the file SPOTS.
 import os
 import re
 import sys
@@ -49,6 +51,31 @@ def wire_shapes(odb, wire):
             else:
                 shapes.append((None, shape.getTechLayer(), (box.xMin(), box.yMin(), box.xMax(), box.yMax()), 0, 0))
     return shapes
+
+
+class BoxIndex:
+    """Boxes in buckets of a coarse grid, for overlap queries."""
+
+    def __init__(self, boxes, step):
+        self.step = step
+        self.buckets = {}
+        for box in boxes:
+            for key in self.keys(box):
+                self.buckets.setdefault(key, []).append(box)
+
+    def keys(self, box):
+        x0, y0, x1, y1 = box
+        for i in range(x0 // self.step, x1 // self.step + 1):
+            for j in range(y0 // self.step, y1 // self.step + 1):
+                yield i, j
+
+    def hits(self, box):
+        x0, y0, x1, y1 = box
+        for key in self.keys(box):
+            for bx0, by0, bx1, by1 in self.buckets.get(key, ()):
+                if x0 < bx1 and x1 > bx0 and y0 < by1 and y1 > by0:
+                    return True
+        return False
 
 
 def def_patches(path):
@@ -135,23 +162,46 @@ def step_route(res):
         box = inst.getBBox()
         boxes.append((box.xMin() - bloat, box.yMin() - bloat, box.xMax() + bloat, box.yMax() + bloat))
     low = {"Metal1", "Via1", "Metal2"}
+    dbu = block.getDbUnitsPerMicron()
+    cells = BoxIndex(boxes, 20 * dbu)
+    # spots of the last passes' violations, ECO_HELD_NEAR um around (none when 0, the
+    # default): every net with a shape there is routed again too, so that the router can
+    # move what it ran into
+    reach = float(os.environ.get("ECO_HELD_NEAR", "0"))
+    spot_boxes = []
+    for line in read_lines(os.path.join(res, "6_0_eco.spots")) if reach > 0 else []:
+        x0, y0, x1, y1 = (float(value) for value in line.split())
+        spot_boxes.append((int((x0 - reach) * dbu), int((y0 - reach) * dbu),
+                           int((x1 + reach) * dbu), int((y1 + reach) * dbu)))
+    spots = BoxIndex(spot_boxes, 20 * dbu)
 
     def crosses(wire):
-        for via, layer, (bx0, by0, bx1, by1), _, _ in wire_shapes(odb, wire):
-            if (via.getBottomLayer() if via is not None else layer).getName() not in low:
-                continue
-            for x0, y0, x1, y1 in boxes:
-                if bx0 < x1 and bx1 > x0 and by0 < y1 and by1 > y0:
-                    return True
+        for via, layer, box, _, _ in wire_shapes(odb, wire):
+            if (via.getBottomLayer() if via is not None else layer).getName() in low and cells.hits(box):
+                return True
         return False
+
+    def near_spot(wire):
+        return any(spots.hits(box) for _, _, box, _, _ in wire_shapes(odb, wire))
 
     def signal(net):
         return net is not None and net.getSigType() not in ("POWER", "GROUND") and not net.isSpecial()
 
     crossing = [net.getName() for net in block.getNets()
                 if signal(net) and net.getName() not in route and net.getWire() is not None and crosses(net.getWire())]
-    named = [name for name in read_lines(os.path.join(res, "6_0_eco.release"))
-             if name not in route and name not in crossing and signal(block.findNet(name))]
+    # the router's reports escape brackets that the database's names may not
+    def own_name(name):
+        for candidate in (name, name.replace("\\", "")):
+            if block.findNet(candidate) is not None:
+                return candidate
+        return name
+    named = sorted({own_name(name) for name in read_lines(os.path.join(res, "6_0_eco.release"))})
+    named = [name for name in named if name not in route and name not in crossing and signal(block.findNet(name))]
+    taken = route | set(crossing) | set(named)
+    near = [net.getName() for net in block.getNets()
+            if spot_boxes and signal(net) and net.getName() not in taken and net.getWire() is not None
+            and near_spot(net.getWire())]
+    named += near
     route |= set(crossing) | set(named)
     held = 0
     patched = 0
@@ -180,7 +230,7 @@ def step_route(res):
     total = sum(len(items) for items in patches.values())
     print(f"ECO held route: {patched} of the routed database's {total} patches kept as fixed shapes")
     print(f"ECO held route: {held} nets held as fixed shapes; to route: {len(route)} "
-          f"({len(crossing)} crossing a changed cell, {len(named)} named by the last pass's violations)")
+          f"({len(crossing)} crossing a changed cell, {len(named)} named by or near the last passes' violations)")
     with open(os.path.join(res, "6_0_held.netlist"), "w") as stream:
         stream.write("".join(name + "\n" for name in sorted(route)))
     tcl = design.evalTclString
@@ -196,8 +246,13 @@ def step_route(res):
     tcl(route)
     # antenna rules on the new wires (the kept ones are special and not checked): diodes
     # and a new route of the nets, as the stock flow repairs (run L16's first held route
-    # left four nets over the Metal3 ratio)
-    for round in range(1, 4):
+    # left four nets over the Metal3 ratio). With ECO_HELD_ANTENNA_LAST = 1 only a pass
+    # without violations is checked, since the next pass routes the others again (the
+    # check took 4 minutes at the top).
+    with open(f"{reports}/6_held_drc.rpt") as stream:
+        left = sum(1 for line in stream if line.startswith("violation type"))
+    last_only = os.environ.get("ECO_HELD_ANTENNA_LAST", "0") == "1"
+    for round in range(1, 4) if left == 0 or not last_only else ():
         if not int(tcl(f"check_antennas -report_file {reports}/6_held_antenna_{round}.log") or 0):
             break
         tcl("repair_antennas -ratio_margin 10")
@@ -300,13 +355,16 @@ def step_splice(res):
     odb.write_db(main, os.path.join(res, "6_0_spliced.odb"))
 
 
-def step_violations(report):
+def step_violations(report, spots):
     names = set()
     count = 0
-    with open(report) as stream:
+    with open(report) as stream, open(spots, "a") as spot_stream:
         for line in stream:
             if line.startswith("violation type"):
                 count += 1
+            match = re.match(r"\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)", line)
+            if match:
+                spot_stream.write(" ".join(match.groups()) + "\n")
             match = re.match(r"\s*srcs:\s*(.*)", line)
             if match:
                 names.update(token[4:] for token in match.group(1).split() if token.startswith("net:"))
@@ -315,8 +373,8 @@ def step_violations(report):
         print(name)
 
 
-if len(sys.argv) > 2 and sys.argv[1] == "violations":
-    step_violations(sys.argv[2])
+if len(sys.argv) > 3 and sys.argv[1] == "violations":
+    step_violations(sys.argv[2], sys.argv[3])
 else:
     step = os.environ.get("ECO_HELD_STEP", "")
     steps = {"cells": step_cells, "route": step_route, "splice": step_splice}

@@ -4,9 +4,9 @@
 # flow/common/eco.tcl (setup or hold steps, no route), each SESSION given as make
 # variables; then it routes the nets that the repair changed with every other wire kept
 # (flow/common/eco_held.py), in up to six passes, each routing again the nets that the
-# last one's violations named. A round's repair times its own new nets by estimate, so
-# the next round repairs them again on their routed wires. ECO_MAKE is the flow's make
-# command for the ECO's variant.
+# last ones' violations named or came near. A round's repair times its own new nets by
+# estimate, so the next round repairs them again on their routed wires. ECO_MAKE is the
+# flow's make command for the ECO's variant.
 set -euo pipefail
 routed=$1
 dir=$2
@@ -41,7 +41,7 @@ for round in $(seq "$rounds"); do
     violations=$(grep -c "^violation type" "$reports/6_held_drc.rpt" || true)
     echo "ECO held route: round $round, pass $pass left $violations violations"
     [ "$violations" = 0 ] && break
-    python3 flow/common/eco_held.py violations "$reports/6_held_drc.rpt" >> "$dir/6_0_eco.release"
+    python3 flow/common/eco_held.py violations "$reports/6_held_drc.rpt" "$dir/6_0_eco.spots" >> "$dir/6_0_eco.release"
     sort -u -o "$dir/6_0_eco.release" "$dir/6_0_eco.release"
   done
   if [ "$violations" != 0 ]; then

@@ -80,6 +80,16 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_b
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/zrtr_top/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
+# ECO held route (flow/common/eco_held.py): each pass also routes again every net within
+# 1 um of the last passes' violations. Run T12's held route, which took only the nets
+# that the violations named, went from 183 to 82 violations in two passes at about 20
+# minutes a pass.
+export ECO_HELD_NEAR = 1
+# and checks antennas only on a pass without violations (4 minutes a check at the top)
+export ECO_HELD_ANTENNA_LAST = 1
+# and runs the router for 16 iterations a pass, not 8: run T12's passes still fell from
+# 79 to 61 violations over their last four iterations
+export ECO_HELD_ITERATIONS = 16
 
 # routing and finishing
 export PRE_GLOBAL_ROUTE_TCL = flow/zrtr_top/antenna_diodes.tcl
