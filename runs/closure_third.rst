@@ -93,7 +93,26 @@ has not been built on.
   (``flow/zrtr_top/post_cts.tcl``). In run T12 it split two ``clk_bin`` leaves into four (13 sinks) and moved two
   ``clk_core`` sinks; run T11's leaf of ``u_time_bin.time_bin[2]`` spanned 1,500 um.
 
-Run T12's ECO extraction read -0.711 ns before the first repair and +0.020 ns after it. Its held route of 578 nets
-(274 crossing changed cells) takes about 12 minutes a pass at the top, against 3 to 6 at the partition; its first
-try with four passes ended at 15 violations, so the held round now allows six. Its figures are in the record of the
-next top run.
+Run T12's ECO extraction read -0.711 ns before the first repair and +0.020 ns after it (139 cells added, resized or
+moved, 270 nets changed). Its held route at the top was slow to converge and slow to run:
+
+=====================================  ===============  ============================  =====================
+Held-route settings                    Nets routed      Violations after each pass    Time a pass
+=====================================  ===============  ============================  =====================
+named nets only, 8 iterations          578 to 658       183, 82 (stopped)             about 20 minutes
+named and nets within 1 um of them     578 to 1,329     183, 75 (stopped)             about 20 minutes
+=====================================  ===============  ============================  =====================
+
+A pass's time went to the router (about 7 minutes, of which its last iterations moved the count little: 79, 67, 67,
+61) and to the antenna check on the whole top (about 4 minutes, run twice a pass). The top's configuration therefore
+routes 16 iterations a pass, releases the nets within 1 um of each violation, and checks antennas only on a pass that
+ends clean (``ECO_HELD_ITERATIONS``, ``ECO_HELD_NEAR``, ``ECO_HELD_ANTENNA_LAST``; the partition keeps the defaults
+that run L16 used). Both trials were stopped when run T13 started, and no sign-off was run on run T12.
+
+Top on run L16 (T13)
+--------------------
+
+Run T13 is ``make top-eco`` (8 threads) on run L16's partition views, with the held route's top settings above: the
+views, the top's flow from synthesis, and the ECO's two held rounds. Its flow read -0.580 ns at the ECO's first
+extraction (46 slew, capacitance and fanout violators), and its first repair reached -0.034 ns (no violators); the
+fast corner needed no hold repair (+0.102 ns). The rest of the run is recorded below as far as it went.

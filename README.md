@@ -78,7 +78,7 @@ The test command, which CI runs through `.ci/run`, is
     make check
 
 It runs the testbench, coverage and mutants through `signoff`, the partition's flow through detailed placement, the
-floorplan check, and the early sign-off of both levels (8 min 54 s on 8 cores from a clean clone of commit b3278fc). Other targets:
+floorplan check, and the early sign-off of both levels (8 min 4 s on 8 cores from a clean clone of commit 85ee5c5, with a top run on 8 more threads beside it). Other targets:
 
 | Target | Result |
 |---|---|
