@@ -115,4 +115,19 @@ Top on run L16 (T13)
 Run T13 is ``make top-eco`` (8 threads) on run L16's partition views, with the held route's top settings above: the
 views, the top's flow from synthesis, and the ECO's two held rounds. Its flow read -0.580 ns at the ECO's first
 extraction (46 slew, capacitance and fanout violators), and its first repair reached -0.034 ns (no violators); the
-fast corner needed no hold repair (+0.102 ns). The rest of the run is recorded below as far as it went.
+fast corner needed no hold repair (+0.102 ns). Its first held round changed 174 cells and 336 nets (plus 46 whose
+pins were swapped), and routed 732 nets in its first pass and 1,244 in its second:
+
+=====  ==============  ==================================================================================
+Pass   Nets routed     Router's violations by iteration (16 a pass)
+=====  ==============  ==================================================================================
+1      732             ended at 93, every one on Metal2 (80 spacing, 13 shorts), 89 of them between two nets
+2      1,244           12,162, 3,931, 3,629, 601, 277, 176, 163, 146, 138, 129, 120, 119, 104, 96, 92
+=====  ==============  ==================================================================================
+
+At the top the held route does not converge as it did at the partition: each pass releases the nets at the last
+pass's violations, and about as many new ones arise where the released nets are routed again. Three settings were
+tried (named nets only; named and nearby nets at 8 iterations; the same at 16 iterations) and none came below 75.
+The partition's first round changed 15 cells; the top's changes 174, spread over the band. The run was left to go on
+after this record was written, and none of its later figures are reported here. The top's figures therefore remain
+those of run T11 (full new route, one ECO round).

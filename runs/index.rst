@@ -40,6 +40,7 @@ T11      0b5a73b   top        GDS, ECO, sign-off      -0.636      -7.17         
 E5-E8    none      partition  ECO route trials on L15 n/a         n/a            n/a       n/a     not run     eco_incremental
 L16      c420de9   partition  held ECO, sign-off      +0.104      0              +0.008    0       clean       closure_third
 T12      c420de9   top        GDS, held ECO [8]       n/a         n/a            n/a       0       not run     closure_third
+T13      85ee5c5   top        held ECO (unfinished)   -0.580 [9]  -26.61         +0.102    0       not run     closure_third
 =======  ========  =========  ======================  ==========  =============  ========  ======  ==========  =================
 
 [1] before the post-tree repair; the same flow rebuilt (L5) ended that repair at -0.041 ns.
@@ -60,6 +61,9 @@ not run on this database.
 2.77 ns of slew on the reset trees' last buffers, which led to one buffer at each gate.
 
 [8] exploratory, on run L15's partition views; not a release run.
+
+[9] read by the ECO stage's extraction before its first repair; the held route had not converged when the record was
+written.
 
 Areas: L1 717,455 um2 synthesized (the four SRAMs 385,067 um2 of it); L3 285,652 um2 of standard cells placed, 54.0%
 starting and 59.0% placed utilization; T1 211,179 um2 of the top's own cells at synthesis.

@@ -19,8 +19,9 @@ held rounds that route only the nets the repair changed and keep every other wir
 0.012 ns where each full new route had moved it by 0.3 to 0.5 ns. The top's last full run is run T11 (commit
 0b5a73b), built on the partition of run L15, and it is SIGNOFF FAIL: setup -0.636 ns (partition outputs to the
 formatters), its 1.0% IR-drop share on VDD (1.10%), two capacitance pins, the clock slew at one pin at the typical
-corner, and `levels`, since it merged run L15's partition. The top has not yet been rebuilt on run L16's views; the
-fixes for its IR drop and clock slew are in the flow (run T12, exploratory) but not yet signed off. The top's rows in
+corner, and `levels`, since it merged run L15's partition. Run T13 rebuilt the top on run L16's views, but its held
+ECO route did not converge at the top (93 and 92 violations after two passes), so no top on run L16 has been signed
+off. The fixes for the top's IR drop and clock slew are in the flow since run T12 but not yet signed off. The top's rows in
 the table below are run T11's. Every open item is in `signoff/pending`.
 
 ## Targets and results
@@ -69,7 +70,8 @@ The ECO stage of runs L13 to L15 and T10 to T11 routed every signal net again, b
 cannot route only the nets that an ECO changes on a routed database (`runs/eco_incremental`, trials E1 to E7), and
 each new route moved the paths that its repair had met by 0.3 to 0.5 ns at the partition and 0.64 ns at the top. The
 held route (trial E8, then run L16) routes the changed nets in a session where every other wire is fixed shapes and
-copies them back, and the partition's remaining setup miss closed with it.
+copies them back, and the partition's remaining setup miss closed with it. At the top, whose ECO changes about ten
+times as many cells, it has not converged yet (runs T12 and T13).
 
 ## Using the repository
 
