@@ -107,7 +107,10 @@ A pass's time went to the router (about 7 minutes, of which its last iterations 
 61) and to the antenna check on the whole top (about 4 minutes, run twice a pass). The top's configuration therefore
 routes 16 iterations a pass, releases the nets within 1 um of each violation, and checks antennas only on a pass that
 ends clean (``ECO_HELD_ITERATIONS``, ``ECO_HELD_NEAR``, ``ECO_HELD_ANTENNA_LAST``; the partition keeps the defaults
-that run L16 used). Both trials were stopped when run T13 started, and no sign-off was run on run T12.
+that run L16 used). Both trials were stopped when run T13 started, and no sign-off was run on run T12. One change of
+commit 85ee5c5 reaches the partition too: the router's reports escape brackets in net names, and such names are now
+matched to the database's, where run L16's passes skipped them. Run L16 was made by the scripts of commit c420de9; a
+rebuild at a later commit may route a few more nets in its passes and was not run.
 
 Top on run L16 (T13)
 --------------------
