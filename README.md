@@ -16,12 +16,13 @@ run L16 the same way. Runs are recorded in `runs/`, and the release in `doc/rele
 rules of commit c420de9) gives SIGNOFF PASS: setup +0.104 ns at the slow corner, hold +0.0075 ns at the fast corner,
 every slew and capacitance limit met, DRC, LVS and antenna clean (`runs/closure_third`). Its ECO stage now ends in
 held rounds that route only the nets the repair changed and keep every other wire, which moved the worst path by
-0.012 ns where each full new route had moved it by 0.3 to 0.5 ns. The top's last full run is run T11 (commit
+0.012 ns in run L16 where each full new route of runs L13 to L15 had moved it by 0.3 to 0.5 ns. The top's last full run is run T11 (commit
 0b5a73b), built on the partition of run L15, and it is SIGNOFF FAIL: setup -0.636 ns (partition outputs to the
 formatters), its 1.0% IR-drop share on VDD (1.10%), two capacitance pins, the clock slew at one pin at the typical
-corner, and `levels`, since it merged run L15's partition. Run T13 rebuilt the top on run L16's views, but its held
-ECO route did not converge at the top (93 and 92 violations after two passes), so no top on run L16 has been signed
-off. The fixes for the top's IR drop and clock slew are in the flow since run T12 but not yet signed off. The top's rows in
+corner, and `levels`, since it merged run L15's partition. Run T13 (make rules of commit 85ee5c5) rebuilt the top on run
+L16's views, but its held ECO route did not converge at the top (93 and 92 violations after two passes), so no top on
+run L16 has been signed off. The fixes for the top's IR drop and clock slew are in the flow since run T12 (commit
+c420de9) but not yet signed off. The top's rows in
 the table below are run T11's. Every open item is in `signoff/pending`.
 
 ## Targets and results
@@ -31,13 +32,13 @@ on the same databases.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Stream rate, saturated | at least 875 per 1000 core cycles | 875 | 0b5a73b, run T11, `signoff run` (testbench run `workload`) |
-| Uncontended latency | at most 24 core cycles | 18 | 0b5a73b, run T11, `signoff run` (testbench run `latency`) |
+| Stream rate, saturated | at least 875 per 1000 core cycles | 875 | 0b5a73b, run T11; c420de9, run L16; `signoff run` (testbench run `workload`) |
+| Uncontended latency | at most 24 core cycles | 18 | 0b5a73b, run T11; c420de9, run L16; `signoff run` (testbench run `latency`) |
 | Partition size | about 15,000 cells | 14,545 logic cells (15,939 with buffers) at `PREFETCH_DEPTH` 2 | c420de9, run L16, `signoff run` |
 | Top size, own logic | about 13,000 cells | 14,747 logic cells (16,520 with buffers) | 0b5a73b, run T11, `signoff run` |
-| Partition utilization at start | 54% | 54.0% (261,658 um2 over 484,817 um2), 66.4% at the end | 0b5a73b, runs L15 and T11, outline report |
+| Partition utilization at start | 54% | 54.0% (261,658 um2 over 484,817 um2), 66.5% at the end | c420de9, run L16 (starting placement that of run L15), outline report |
 | Channels between partitions | at most 40 um | 39.76 um, no cells in them | 0b5a73b, run T11, outline report |
-| Outline | about twice as wide as tall; die-area goals | 3,480 by 1,600 um (2.17 to 1); partitions 830 by 1,115.1 um (925,533 um2, goal at most 926,000) | 0b5a73b, runs T11 and L15, outline report and `signoff run` |
+| Outline | about twice as wide as tall; die-area goals | 3,480 by 1,600 um (2.17 to 1); partitions 830 by 1,115.1 um (925,533 um2, goal at most 926,000) | 0b5a73b, run T11; c420de9, run L16 (the same outline); outline report and `signoff run` |
 | Partition global route | no overflow | 0 | 0b5a73b, run L15 (the base of run L16), flow log `5_1_grt` |
 | Top global route | no overflow | 0 | 0b5a73b, run T11, flow log `5_1_grt` |
 | Partition setup, slow corner | met | +0.104 ns (run L15: -0.390); typical +0.894, fast +1.307; recovery +0.475 | c420de9, run L16, `signoff run` |
