@@ -166,8 +166,11 @@ def step_route(res):
     cells = BoxIndex(boxes, 20 * dbu)
     # spots of the last passes' violations, ECO_HELD_NEAR um around (none when 0, the
     # default): every net with a shape there is routed again too, so that the router can
-    # move what it ran into
-    reach = float(os.environ.get("ECO_HELD_NEAR", "0"))
+    # move what it ran into. The reach doubles with each pass after the second, since a
+    # spot that one reach did not clear needs more room (run T13's passes fell only from
+    # 93 to 80 and 62 violations at 1 um).
+    passes = int(os.environ.get("ECO_HELD_PASS", "1"))
+    reach = float(os.environ.get("ECO_HELD_NEAR", "0")) * 2 ** max(0, passes - 2)
     spot_boxes = []
     for line in read_lines(os.path.join(res, "6_0_eco.spots")) if reach > 0 else []:
         x0, y0, x1, y1 = (float(value) for value in line.split())
@@ -230,7 +233,7 @@ def step_route(res):
     total = sum(len(items) for items in patches.values())
     print(f"ECO held route: {patched} of the routed database's {total} patches kept as fixed shapes")
     print(f"ECO held route: {held} nets held as fixed shapes; to route: {len(route)} "
-          f"({len(crossing)} crossing a changed cell, {len(named)} named by or near the last passes' violations)")
+          f"({len(crossing)} crossing a changed cell, {len(named)} named by or within {reach:g} um of the last passes' violations)")
     with open(os.path.join(res, "6_0_held.netlist"), "w") as stream:
         stream.write("".join(name + "\n" for name in sorted(route)))
     tcl = design.evalTclString

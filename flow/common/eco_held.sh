@@ -25,13 +25,14 @@ for round in $(seq "$rounds"); do
     mv "$dir/6_1_fill.sdc" "$dir/6_0_routed.sdc"
     rm -f "$dir"/6_0_eco.* "$dir"/6_0_held.* "$dir"/6_0_spliced.odb "$dir"/6_0_routed.def
   fi
+  pass=1
   session=0
   for variables in "$@"; do
     session=$((session + 1))
     # shellcheck disable=SC2086
     $ECO_MAKE $variables run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM="6_0_held_${round}_repair_${session}"
   done
-  run() { $ECO_MAKE ECO_HELD_STEP="$1" run RUN_SCRIPT="$2" RUN_LOG_NAME_STEM="6_0_held_${round}_$3"; }
+  run() { $ECO_MAKE ECO_HELD_STEP="$1" ECO_HELD_PASS="$pass" run RUN_SCRIPT="$2" RUN_LOG_NAME_STEM="6_0_held_${round}_$3"; }
   run prep flow/common/eco_held.tcl prep
   run routed flow/common/eco_held.tcl routed
   run cells flow/common/eco_held.py cells

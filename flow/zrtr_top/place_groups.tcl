@@ -100,12 +100,12 @@ proc exclusive_fanin {seeds} {
   return [dict keys $cone]
 }
 
-# global merges: each stream's comparators and pop drivers at the middle of its candidate
-# pins over all four partitions. With every partition in R0 at one pitch, that point lies
+# global merges: each stream's comparators, pop drivers and packing registers at the
+# middle of its candidate pins over all four partitions, in a box 28 rows high. With every partition in R0 at one pitch, that point lies
 # half the span from partition 0 to partition 3 from each outer partition, whatever the
 # pins' place along the partition's edge.
 set merge_density 0.6
-set merge_height [expr {16 * $row_height}]
+set merge_height [expr {28 * $row_height}]
 set merges {}
 for {set stream 0} {$stream < 4} {incr stream} {
   set pins {}
@@ -119,26 +119,52 @@ for {set stream 0} {$stream < 4} {incr stream} {
   set centre [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
   set insts [fanin_cone [lmap inst $links { $inst findITerm "cand_pop\[$stream\]" }]]
   foreach cell [get_cells "g_stream\[$stream\].u_merge.reference*"] { lappend insts [sta::sta_to_db_inst $cell] }
+  # The formatter's packing registers and the select in front of them join the merge. Left
+  # to the global placer, they stood 300 um from it, and the winner reached them through
+  # size-1 select gates on long wires (1.9 ns of run T13's worst path).
+  set packing {}
+  dict for {inst name} $::registers {
+    if {[regexp "^g_stream\\\\?\\\[$stream\\\\?\\\]\\.u_formatter\\.(lower|upper)" $name]} { lappend packing $inst }
+  }
+  set merge_cells {}
+  foreach inst $insts { dict set merge_cells $inst 1 }
+  foreach inst [concat $packing [exclusive_fanin $packing]] {
+    if {![dict exists $merge_cells $inst]} { lappend insts $inst }
+  }
   set width [expr {round([cell_area $insts] / $merge_density / $merge_height)}]
   lappend merges [list $stream $centre $width $insts]
 }
 
-# merges whose boxes would overlap are stacked, from west to east
-set levels {}
+# Merges whose boxes would overlap stand side by side, each run of them centred on its
+# members' mean (weighted by width). Stacked instead, run T13's third merge stood 136 um
+# up the band, which both its candidate wires and its pops cross.
+set merge_runs {}
 foreach merge [lsort -integer -index 1 $merges] {
-  lassign $merge stream centre width insts
-  set x_min [expr {$centre - $width / 2}]
-  set x_max [expr {$centre + $width / 2}]
-  set level 0
-  while {[llength [lmap box [dict get [dict merge [dict create $level {}] $levels] $level] {
-    if {[lindex $box 0] < $x_max && [lindex $box 1] > $x_min} { set box } else continue
-  }]]} { incr level }
-  dict lappend levels $level [list $x_min $x_max]
-  set y_min [expr {$band_bottom + (2 + $level * 17) * $row_height}]
-  spread_into $insts $x_min $y_min $x_max [expr {$y_min + $merge_height}]
-  puts [format "merge %d: %d cells at x %.1f um, level %d, %.1f by %.1f um" $stream [llength $insts] \
-    [expr {$centre / double($dbu)}] $level [expr {$width / double($dbu)}] [expr {$merge_height / double($dbu)}]]
-  dict set merge_centres $stream [list $centre [expr {$y_min + $merge_height / 2}]]
+  lassign $merge stream centre width
+  lappend merge_runs [list $centre $width [list $merge]]
+  while {[llength $merge_runs] > 1} {
+    lassign [lindex $merge_runs end-1] west_centre west_width west_streams
+    lassign [lindex $merge_runs end] east_centre east_width east_streams
+    if {$west_centre + $west_width / 2.0 <= $east_centre - $east_width / 2.0} break
+    set width [expr {$west_width + $east_width}]
+    set centre [expr {($west_centre * $west_width + $east_centre * $east_width) / double($width)}]
+    set merge_runs [lreplace $merge_runs end-1 end [list $centre $width [concat $west_streams $east_streams]]]
+  }
+}
+set y_min [expr {$band_bottom + 2 * $row_height}]
+foreach run $merge_runs {
+  lassign $run centre width run_streams
+  set x_min [expr {round($centre - $width / 2.0)}]
+  foreach merge $run_streams {
+    lassign $merge stream ideal width insts
+    set x_max [expr {$x_min + $width}]
+    spread_into $insts $x_min $y_min $x_max [expr {$y_min + $merge_height}]
+    puts [format "merge %d: %d cells at x %.1f um (%.1f um from its pins' centre), %.1f by %.1f um" $stream \
+      [llength $insts] [expr {($x_min + $x_max) / 2.0 / $dbu}] [expr {(($x_min + $x_max) / 2.0 - $ideal) / $dbu}] \
+      [expr {$width / double($dbu)}] [expr {$merge_height / double($dbu)}]]
+    dict set merge_centres $stream [list [expr {($x_min + $x_max) / 2}] [expr {$y_min + $merge_height / 2}]]
+    set x_min $x_max
+  }
 }
 
 # Repeaters on the loop's wires between the partitions and the merges, placed along the

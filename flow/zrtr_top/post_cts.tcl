@@ -226,15 +226,18 @@ report_insertion $links "padded"
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 estimate_parasitics -placement
-repair_timing_helper
+# Setup only: hold is repaired below, one corner at a time. With both corners loaded, the
+# hold repair here chased 1,265 ns of misses on the divided clocks that neither corner has
+# alone, and its delay cells (1% of the area, up to ten in a row) broke setup from clk_bin
+# to clk_link at sign-off (run T13: -0.470 ns at the reply queue).
+repair_timing_helper -setup
 detailed_placement
 check_placement
 report_insertion $links "after repair"
 
 # Hold at each corner and mode alone. With both corners in one session a divided clock
-# takes the slow corner's latency up to its gate at the fast corner too, so the repair
-# above chases hold misses that are not there and gives up on the real ones. Each miss
-# that the single corners show gets a delay cell at its endpoint.
+# takes the slow corner's latency up to its gate at the fast corner too. Each miss that
+# the single corners show gets a delay cell at its endpoint.
 proc corner_timing {} {
   set base $::env(RESULTS_DIR)/4_1_cts_corner
   write_db $base.odb

@@ -4,7 +4,8 @@
 # to repair_design, dp_rst_n reached the merge registers through chains of size-1
 # buffers with up to 1.5 ns of slew, 0.158 ns short at the slow corner (run T10). Each
 # tree here is built by location: the sinks are split in halves along the longer side
-# until each group has at most 12 sinks within 250 um, a buf_4 at each group's centre
+# until each group has at most 8 sinks within 250 um (Liberty's fanout limit: groups
+# of 12 left 26 buffers at 9 in run T13), a buf_4 at each group's centre
 # drives it, and the group buffers are joined the same way by buf_8 and then buf_16
 # levels, at most 8 to a buffer, up to a single buffer at the reset gate. With the
 # buf_16 level on the gate, run T11x's global route put 2.77 ns of slew on their inputs.
@@ -80,7 +81,7 @@ foreach reset {dp_rst_n cfg_rst_n} {
   set sinks [llength $items]
   set count 0
   set level 0
-  foreach {cell limit span} [list sg13g2_buf_4 12 [expr {250 * $dbu}] sg13g2_buf_8 8 [expr {800 * $dbu}] \
+  foreach {cell limit span} [list sg13g2_buf_4 8 [expr {250 * $dbu}] sg13g2_buf_8 8 [expr {800 * $dbu}] \
       sg13g2_buf_16 8 [expr {2000 * $dbu}] sg13g2_buf_16 8 [expr {8000 * $dbu}]] {
     incr level
     if {[llength $items] <= 1} break
