@@ -150,7 +150,25 @@ def step_route(res):
     design.readDef(os.path.join(res, "6_0_eco.def"))
     block = design.getBlock()
     patches = def_patches(os.path.join(res, "6_0_routed.def"))
-    route = set(read_lines(os.path.join(res, "6_0_eco.netlist")))
+    passes = int(os.environ.get("ECO_HELD_PASS", "1"))
+    # With ECO_HELD_CARRY = 1, a pass after the first keeps the wires of the earlier passes
+    # as fixed shapes too, and routes only the nets named by or near the last pass's
+    # violations. Run T14's first pass left 34 violations spread over the band, and its
+    # second, which routed every changed net again, started from 17,830.
+    carry = os.environ.get("ECO_HELD_CARRY", "0") == "1"
+    if carry and os.environ.get("ECO_HELD_ANTENNA_LAST", "0") != "1":
+        raise SystemExit("ECO held route: ECO_HELD_CARRY needs ECO_HELD_ANTENNA_LAST, so that only the last pass places diodes")
+    origin = {}
+    if carry and passes > 1:
+        for line in read_lines(os.path.join(res, "6_0_held.origin")):
+            name, number = line.rsplit(" ", 1)
+            origin[name] = int(number)
+        if not origin:
+            raise SystemExit("ECO held route: no earlier pass to carry")
+    carried = carry and passes > 1
+    route = set() if carried else set(read_lines(os.path.join(res, "6_0_eco.netlist")))
+    spot_file = "6_0_eco.last_spots" if carried else "6_0_eco.spots"
+    release_file = "6_0_eco.last_release" if carried else "6_0_eco.release"
     # nets whose wires on Metal1, Via1 or Metal2 cross a changed cell (its new pins may lie
     # under them), within 0.5 um
     bloat = int(0.5 * block.getDbUnitsPerMicron())
@@ -169,14 +187,17 @@ def step_route(res):
     # move what it ran into. The reach doubles with each pass after the second, since a
     # spot that one reach did not clear needs more room (run T13's passes fell only from
     # 93 to 80 and 62 violations at 1 um).
-    passes = int(os.environ.get("ECO_HELD_PASS", "1"))
+    # A spot counts only on its own layer and the vias that land on it: releasing every net
+    # that passed over run T14's Metal2 spots took 1,003 nets of 460 um on average, and
+    # their new route began with 20,263 violations, most of them on Metal3 to Metal5.
     reach = float(os.environ.get("ECO_HELD_NEAR", "0")) * 2 ** max(0, passes - 2)
-    spot_boxes = []
-    for line in read_lines(os.path.join(res, "6_0_eco.spots")) if reach > 0 else []:
-        x0, y0, x1, y1 = (float(value) for value in line.split())
-        spot_boxes.append((int((x0 - reach) * dbu), int((y0 - reach) * dbu),
-                           int((x1 + reach) * dbu), int((y1 + reach) * dbu)))
-    spots = BoxIndex(spot_boxes, 20 * dbu)
+    spot_boxes = {}
+    for line in read_lines(os.path.join(res, spot_file)) if reach > 0 else []:
+        fields = line.split()
+        x0, y0, x1, y1 = (float(value) for value in fields[:4])
+        spot_boxes.setdefault(fields[4] if len(fields) > 4 else None, []).append(
+            (int((x0 - reach) * dbu), int((y0 - reach) * dbu), int((x1 + reach) * dbu), int((y1 + reach) * dbu)))
+    spots = {layer: BoxIndex(boxes, 20 * dbu) for layer, boxes in spot_boxes.items()}
 
     def crosses(wire):
         for via, layer, box, _, _ in wire_shapes(odb, wire):
@@ -185,12 +206,17 @@ def step_route(res):
         return False
 
     def near_spot(wire):
-        return any(spots.hits(box) for _, _, box, _, _ in wire_shapes(odb, wire))
+        for via, layer, box, _, _ in wire_shapes(odb, wire):
+            names = {via.getBottomLayer().getName(), via.getTopLayer().getName()} if via is not None else {layer.getName()}
+            for name in names | {None}:
+                if name in spots and spots[name].hits(box):
+                    return True
+        return False
 
     def signal(net):
         return net is not None and net.getSigType() not in ("POWER", "GROUND") and not net.isSpecial()
 
-    crossing = [net.getName() for net in block.getNets()
+    crossing = [] if carried else [net.getName() for net in block.getNets()
                 if signal(net) and net.getName() not in route and net.getWire() is not None and crosses(net.getWire())]
     # the router's reports escape brackets that the database's names may not
     def own_name(name):
@@ -198,16 +224,37 @@ def step_route(res):
             if block.findNet(candidate) is not None:
                 return candidate
         return name
-    named = sorted({own_name(name) for name in read_lines(os.path.join(res, "6_0_eco.release"))})
+    named = sorted({own_name(name) for name in read_lines(os.path.join(res, release_file))})
     named = [name for name in named if name not in route and name not in crossing and signal(block.findNet(name))]
     taken = route | set(crossing) | set(named)
-    near = [net.getName() for net in block.getNets()
-            if spot_boxes and signal(net) and net.getName() not in taken and net.getWire() is not None
-            and near_spot(net.getWire())]
+    earlier = {}
+
+    def earlier_pass(number):
+        if number not in earlier:
+            pass_db = odb.dbDatabase.create()
+            odb.read_db(pass_db, os.path.join(res, f"6_0_held_{number}.odb"))
+            earlier[number] = (pass_db.getChip().getBlock(), def_patches(os.path.join(res, f"6_0_held_{number}.def")))
+        return earlier[number]
+
+    # a net that an earlier pass routed lies where that pass put it
+    def present_wire(net):
+        if net.getName() in origin:
+            source = earlier_pass(origin[net.getName()])[0].findNet(net.getName())
+            return source.getWire() if source is not None else None
+        return net.getWire()
+
+    near = []
+    for net in block.getNets() if spot_boxes else []:
+        if signal(net) and net.getName() not in taken:
+            wire = present_wire(net)
+            if wire is not None and near_spot(wire):
+                near.append(net.getName())
     named += near
     route |= set(crossing) | set(named)
     held = 0
     patched = 0
+    tech_db = block.getDataBase().getTech()
+    kept_from_passes = 0
     for net in block.getNets():
         if not signal(net):
             continue
@@ -215,6 +262,24 @@ def step_route(res):
         if net.getName() in route:
             if wire is not None:
                 odb.dbWire_destroy(wire)
+            continue
+        if net.getName() in origin:
+            pass_block, pass_patches = earlier_pass(origin[net.getName()])
+            source = pass_block.findNet(net.getName())
+            if source is None or source.getWire() is None:
+                raise SystemExit(f"ECO held route: pass {origin[net.getName()]} has no wire for {net.getName()}")
+            if wire is not None:
+                odb.dbWire_destroy(wire)
+            swire = odb.dbSWire_create(net, "ROUTED")
+            for via, layer, (x0, y0, x1, y1), x, y in wire_shapes(odb, source.getWire()):
+                if via is not None:
+                    odb.dbSBox_create(swire, tech_db.findVia(via.getName()), x, y, "NONE")
+                else:
+                    odb.dbSBox_create(swire, tech_db.findLayer(layer.getName()), x0, y0, x1, y1, "NONE")
+            for layer, (x0, y0, x1, y1) in pass_patches.get(net.getName(), []):
+                odb.dbSBox_create(swire, tech_db.findLayer(layer), x0, y0, x1, y1, "NONE")
+            net.setSpecial()
+            kept_from_passes += 1
             continue
         if wire is None:
             continue
@@ -232,10 +297,17 @@ def step_route(res):
         held += 1
     total = sum(len(items) for items in patches.values())
     print(f"ECO held route: {patched} of the routed database's {total} patches kept as fixed shapes")
+    if carried:
+        print(f"ECO held route: {kept_from_passes} nets kept as routed by earlier passes")
     print(f"ECO held route: {held} nets held as fixed shapes; to route: {len(route)} "
           f"({len(crossing)} crossing a changed cell, {len(named)} named by or within {reach:g} um of the last passes' violations)")
+    if carry:
+        for name in route:
+            origin[name] = passes
+        with open(os.path.join(res, "6_0_held.origin"), "w") as stream:
+            stream.write("".join(f"{name} {number}\n" for name, number in sorted(origin.items())))
     with open(os.path.join(res, "6_0_held.netlist"), "w") as stream:
-        stream.write("".join(name + "\n" for name in sorted(route)))
+        stream.write("".join(name + "\n" for name in sorted(origin if carry else route)))
     tcl = design.evalTclString
     # the session's own tools take the flow's thread count only when told
     tcl(f"set_thread_count {int(os.environ.get('NUM_CORES', '1'))}")
@@ -261,6 +333,9 @@ def step_route(res):
         tcl("repair_antennas -ratio_margin 10")
         tcl(route)
     odb.write_db(design.getDb(), os.path.join(res, "6_0_held.odb"))
+    if carry:
+        odb.write_db(design.getDb(), os.path.join(res, f"6_0_held_{passes}.odb"))
+        tcl(f"write_def {res}/6_0_held_{passes}.def")
 
 
 def step_splice(res):
@@ -310,9 +385,25 @@ def step_splice(res):
         return sorted(((via if via is not None else layer).getName(), box)
                       for via, layer, box, _, _ in wire_shapes(odb, wire))
 
+    origin = {}
+    for line in read_lines(os.path.join(res, "6_0_held.origin")):
+        name, number = line.rsplit(" ", 1)
+        origin[name] = int(number)
+    pass_blocks = {}
+
+    def source_block(name):
+        if name not in origin:
+            return held_block
+        number = origin[name]
+        if number not in pass_blocks:
+            pass_db = odb.dbDatabase.create()
+            odb.read_db(pass_db, os.path.join(res, f"6_0_held_{number}.odb"))
+            pass_blocks[number] = pass_db.getChip().getBlock()
+        return pass_blocks[number]
+
     copied = 0
     for name in read_lines(os.path.join(res, "6_0_held.netlist")):
-        source = held_block.findNet(name)
+        source = source_block(name).findNet(name)
         target = main_block.findNet(name)
         if source is None or target is None:
             raise SystemExit(f"ECO held route: net {name} is missing")
@@ -365,9 +456,9 @@ def step_violations(report, spots):
         for line in stream:
             if line.startswith("violation type"):
                 count += 1
-            match = re.match(r"\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)", line)
+            match = re.match(r"\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)(?: on Layer (\S+))?", line)
             if match:
-                spot_stream.write(" ".join(match.groups()) + "\n")
+                spot_stream.write(" ".join(value for value in match.groups() if value) + "\n")
             match = re.match(r"\s*srcs:\s*(.*)", line)
             if match:
                 names.update(token[4:] for token in match.group(1).split() if token.startswith("net:"))

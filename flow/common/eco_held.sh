@@ -4,7 +4,8 @@
 # flow/common/eco.tcl (setup or hold steps, no route), each SESSION given as make
 # variables; then it routes the nets that the repair changed with every other wire kept
 # (flow/common/eco_held.py), in up to six passes, each routing again the nets that the
-# last ones' violations named or came near. A round's repair times its own new nets by
+# last ones' violations named or came near (with ECO_HELD_CARRY, only those, every
+# other wire of the earlier passes kept). A round's repair times its own new nets by
 # estimate, so the next round repairs them again on their routed wires. ECO_MAKE is the
 # flow's make command for the ECO's variant.
 set -euo pipefail
@@ -23,7 +24,7 @@ for round in $(seq "$rounds"); do
   if [ "$round" -gt 1 ]; then
     mv "$dir/6_1_fill.odb" "$dir/6_0_routed.odb"
     mv "$dir/6_1_fill.sdc" "$dir/6_0_routed.sdc"
-    rm -f "$dir"/6_0_eco.* "$dir"/6_0_held.* "$dir"/6_0_spliced.odb "$dir"/6_0_routed.def
+    rm -f "$dir"/6_0_eco.* "$dir"/6_0_held.* "$dir"/6_0_held_* "$dir"/6_0_spliced.odb "$dir"/6_0_routed.def
   fi
   pass=1
   session=0
@@ -42,7 +43,10 @@ for round in $(seq "$rounds"); do
     violations=$(grep -c "^violation type" "$reports/6_held_drc.rpt" || true)
     echo "ECO held route: round $round, pass $pass left $violations violations"
     [ "$violations" = 0 ] && break
-    python3 flow/common/eco_held.py violations "$reports/6_held_drc.rpt" "$dir/6_0_eco.spots" >> "$dir/6_0_eco.release"
+    rm -f "$dir/6_0_eco.last_spots"
+    python3 flow/common/eco_held.py violations "$reports/6_held_drc.rpt" "$dir/6_0_eco.last_spots" > "$dir/6_0_eco.last_release"
+    cat "$dir/6_0_eco.last_spots" >> "$dir/6_0_eco.spots"
+    cat "$dir/6_0_eco.last_release" >> "$dir/6_0_eco.release"
     sort -u -o "$dir/6_0_eco.release" "$dir/6_0_eco.release"
   done
   if [ "$violations" != 0 ]; then

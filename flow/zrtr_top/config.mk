@@ -81,10 +81,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/zrtr_top/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
 # ECO held route (flow/common/eco_held.py): each pass also routes again every net within
-# 1 um of the last passes' violations. Run T12's held route, which took only the nets
-# that the violations named, went from 183 to 82 violations in two passes at about 20
-# minutes a pass.
-export ECO_HELD_NEAR = 1
+# 4 um of the last passes' violations, twice that in each pass after the second. Run
+# T12's held route, which took only the nets that the violations named, went from 183 to
+# 82 violations in two passes at about 20 minutes a pass, and run T13's at 1 um from 93
+# to 80 and 62.
+export ECO_HELD_NEAR = 4
+# and keeps what the earlier passes routed, so that a later pass routes only the nets at
+# the last pass's violations (run T14's first pass left 34, spread over the band)
+export ECO_HELD_CARRY = 1
 # and checks antennas only on a pass without violations (4 minutes a check at the top)
 export ECO_HELD_ANTENNA_LAST = 1
 # and runs the router for 16 iterations a pass, not 8: run T12's passes still fell from
