@@ -61,7 +61,12 @@ After release 1.0
 
 Commit c420de9 changes the ECO stage of both levels: after its repair it routes only the nets that the repair
 changed and keeps every other wire (``runs/closure_third``). Its partition, run L16, gives SIGNOFF PASS, which
-closes the release's partition setup and partition slew items. The top has not been rebuilt on run L16's views, so no
-release carries run L16 yet: a release after 1.0 needs the top's run on those views and its sign-off. Until then the
-top's items above stand as run T11 left them, and ``make views`` on the current build would pair run L16's partition
-with a top that was built on run L15's.
+closes the release's partition setup and partition slew items.
+
+Run T14 (flow of commit 2ec8947, ECO of commit 04dbefb) is the top built on run L16's views (``runs/closure_fourth``).
+Its sign-off is SIGNOFF OPEN: DRC, LVS, antenna, clocks (66.3 ps of clock slew), IR drop (0.089% on VSS, 0.086% on
+VDD) and ``levels`` pass, which closes the release's top IR, clock-slew and levels items, and setup (-1.317 ns),
+recovery (-0.002 ns), 12 slew and 3 capacitance pins remain open. The held route does not converge at the top, so
+run T14's ECO routes every signal net again. No release carries runs L16 and T14: a release after 1.0 needs the top's
+setup met and a clean-clone ``make signoff``. ``make views`` on the current build pairs run L16's partition with run
+T14's top, which was built on its views (``runs/handoff``).

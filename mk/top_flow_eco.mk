@@ -18,6 +18,7 @@ TOP_ECO_SESSIONS := "CORNERS=slow ECO_STEPS=setup" "CORNERS=fast ECO_STEPS=hold"
 # second pass that kept the first pass's wires and released the nets near them ended
 # worse (87). A full new route took about 40 minutes in run T11.
 TOP_ECO_ROUTE ?= full
+TOP_ECO_ROUNDS ?= 1
 # Each held round's repair times its own new nets by estimate, so a second round would
 # repair them again on their routed wires; at the top a held pass takes about 40 minutes.
 TOP_HELD_ROUNDS ?= 1
@@ -31,7 +32,7 @@ $(TOP_ECO)/6_1_fill.odb: $(TOP_RESULTS)/6_final.gds $(TOP_STAMPS)/eco
 	ECO_MAKE="$(TOP_ECO_ORFS)" flow/common/eco_held.sh $(TOP_RESULTS) $(TOP_ECO) $(TOP_HELD_ROUNDS) $(TOP_ECO_SESSIONS)
 else
 $(TOP_ECO)/6_1_fill.odb: $(TOP_RESULTS)/6_final.gds $(TOP_STAMPS)/eco
-	ECO_MAKE="$(TOP_ECO_ORFS)" flow/common/eco_rounds.sh $(TOP_RESULTS) $(TOP_ECO) 1 $(TOP_ECO_SESSIONS) \
+	ECO_MAKE="$(TOP_ECO_ORFS)" flow/common/eco_rounds.sh $(TOP_RESULTS) $(TOP_ECO) $(TOP_ECO_ROUNDS) $(TOP_ECO_SESSIONS) \
 	  "CORNERS=slow ECO_STEPS=route"
 endif
 

@@ -136,3 +136,77 @@ the top's configuration, and the held route remains a choice of ``make top-eco T
 top's default. With the session's time in view, the top's ECO now routes every signal net again after the repair
 (``TOP_ECO_ROUTE=full``, one round, as in runs T10 and T11), which run T11 showed can move the paths that the repair
 met.
+
+Full new route (T14)
+--------------------
+
+``make top-eco TOP_CORES=8`` with ``TOP_ECO_ROUTE=full`` (commit 04dbefb): the same three repair sessions as above,
+then every one of the 20,130 routed signal nets routed again (clean after 6 router iterations, antenna repair of 15
+nets, 30 minutes). ``signoff run --only slack,clocks,electrical,ir,levels`` on the result:
+
+==========  ==========================================================================================================
+Check       Run T14, one ECO round with a full new route
+==========  ==========================================================================================================
+slack       setup -1.317 ns, ``u_frame_sequencer.slot_enable`` to ``g_stream[1].u_formatter.upper[24]``, 42 endpoints,
+            TNS -31.11 ns; recovery -0.002 ns at 5 formatter resets; hold met (+0.070 ns)
+electrical  slew 12 pins (antenna diodes, worst 3.032 ns), capacitance 3 pins (the repair's ``fanout10576`` and
+            ``fanout10581``, 391.5 and 382.0 fF)
+clocks      pass
+ir          pass
+levels      pass
+==========  ==========================================================================================================
+
+The repair had met setup at its estimate (+0.018 ns) by buffering the enables of the packing registers, whose
+decode from ``slot_enable`` fans out to 248 registers over the four merge boxes; the new buffers were timed without
+wires, and the route put 391 fF on two of them. As in runs T10 and T11, the full new route moved the paths that the
+repair had met, here by 1.3 ns.
+
+The project's own checks on this database: ``make scan-shift-top`` passes (4 chains of 496, 1,984 flip-flops);
+``make clock-report-top`` meets every insertion, skew and per-ratio target (insertion ``clk_core`` 4.324 to 4.796
+ns, ``clk_link`` 4.413 to 5.030, ``clk_bin`` 4.331 to 5.013; skew 0.473, 0.617 and 0.682 ns; per ratio 0.506, 0.306
+and 0.193 ns; SRAM lead 0.278 ns) but misses the partition clock pins: 0.101 to 0.154 ns between the three pins of
+one instance (``u_link3``: ``clk_core`` 2.916, ``clk_bin`` 3.070 ns), against 0.1 ns. The tree's hook had balanced
+them to 0.007 to 0.029 ns at its estimate, and run T11's route kept them within 0.045 ns.
+
+A second full-route round (T14x) was run by hand on run T14's final database (``flow/common/eco_rounds.sh``, the same
+sessions, 7 threads, variant ``eco2``). Its repair took -1.317 ns to +0.003 ns at its estimate (168 nets), and its
+route put setup at -1.352 ns (``u_reset_control.phase[0]`` to ``g_stream[1].u_merge.reference[7]``, 48 endpoints,
+TNS -20.50 ns) with 5 capacitance pins over. It was not kept, and the top's ECO stays at one round.
+
+Sign-off of run T14
+-------------------
+
+``signoff run signoff/zrtr_top.toml -j 7 --record`` on run T14's final database: SIGNOFF OPEN, 28 checks passed, open
+``slack`` and ``electrical`` (both on the open list); ``frozen``, ``rebuilt``, ``faults`` and ``record`` not
+applicable (the run wrote the record).
+
+==============================  ====================================================  ==================================
+Figure                          Run T14                                               Run T11
+==============================  ====================================================  ==================================
+Setup, slow corner              -1.317 ns, 42 endpoints, TNS -31.11 ns                -0.636 ns, 55 endpoints
+Recovery, slow corner           -0.002 ns, 5 endpoints                                met
+Hold                            +0.070 ns                                             +0.101 ns
+Slew, capacitance (slow)        12 slew pins (antenna diodes), 3 capacitance pins     2 capacitance pins
+Clock slew (typical)            66.3 ps                                               175.4 ps (over 150)
+Static IR drop                  VSS 0.089%, VDD 0.086%                                VDD 1.10% (over 1.0)
+Power, typical, workload        137.63 mW                                             137.98 mW
+Top's cell area                 324,928 um2                                           360,752 um2 (with the stray hold cells)
+DRC, LVS, antenna               clean                                                 clean
+``levels``                      pass (run L16's partition)                            fail (run L15's)
+==============================  ====================================================  ==================================
+
+The project's own checks on runs T14 and L16 are listed above (scan shift, clock report) and in ``runs/handoff``;
+``make flat-timing`` reads slow functional setup -1.368 ns and hold +0.113 ns (slow), +0.034 ns (fast functional) and
++0.024 ns (fast shift); ``make outline-report`` passes (top utilization 17.8% of the core outside the partitions);
+``make xreset`` passes (613 cycles, RTL unchanged).
+
+What limits the top
+-------------------
+
+The top's remaining miss is a class of its own: the ECO's repair meets setup by estimate and its route, a new route
+of every signal net, moves the paths it met (+0.018 to -1.317 ns here, +0.002 to -0.636 ns in run T11). Before the
+ECO, run T14's base route read -0.398 ns with no repair after global routing. Two directions were not tried in this
+pass: a repair at global route in sessions of one corner (the stock one is off because it mixes the corners), so that
+the detailed route starts closer and the ECO has less to do, and a designed distribution of the packing registers'
+enables (a buffer tree by location, or one ``slot_enable`` register a stream) for the path that both of run T14's
+routes put first.

@@ -41,6 +41,8 @@ E5-E8    none      partition  ECO route trials on L15 n/a         n/a           
 L16      c420de9   partition  held ECO, sign-off      +0.104      0              +0.008    0       clean       closure_third
 T12      c420de9   top        GDS, held ECO [8]       n/a         n/a            n/a       0       not run     closure_third
 T13      85ee5c5   top        held ECO (unfinished)   -0.580 [9]  -26.61         +0.102    0       not run     closure_third
+T14      04dbefb   top        GDS, ECO, sign-off      -1.317      -31.11         +0.070    0       clean       closure_fourth
+T14x     none      top        second ECO round [10]   -1.352      -20.50         +0.093    0       not run     closure_fourth
 =======  ========  =========  ======================  ==========  =============  ========  ======  ==========  =================
 
 [1] before the post-tree repair; the same flow rebuilt (L5) ended that repair at -0.041 ns.
@@ -65,6 +67,9 @@ not run on this database.
 [9] read by the ECO stage's extraction before its first repair; the held route had not converged when the record was
 written.
 
+[10] exploratory: a second full-route ECO round run by hand (``flow/common/eco_rounds.sh``, 7 threads) on run T14's
+final database, timed by ``signoff run --only slack,electrical,clocks``; not kept.
+
 Areas: L1 717,455 um2 synthesized (the four SRAMs 385,067 um2 of it); L3 285,652 um2 of standard cells placed, 54.0%
 starting and 59.0% placed utilization; T1 211,179 um2 of the top's own cells at synthesis.
 
@@ -86,3 +91,5 @@ starting and 59.0% placed utilization; T1 211,179 um2 of the top's own cells at 
    eco_incremental
    closure_second
    handoff
+   closure_third
+   closure_fourth
