@@ -58,8 +58,8 @@ others, about 0.7 ns each). The hook's own hold step, one corner a session, was 
 Reset tree fanout. ``flow/zrtr_top/reset_tree.tcl`` grouped up to 12 sinks under each ``buf_4``, over Liberty's
 fanout limit of 8.
 
-Fixes (commit 2ec8947)
-----------------------
+Fixes (commits 2ec8947 and 04dbefb)
+-----------------------------------
 
 - Each stream's packing registers (``lower``, ``upper`` and their valid bits, 62 a stream) and their exclusive fan-in
   join the stream's merge group. The groups grow from about 280 to 650-710 cells, so the box is 28 rows high instead of
@@ -78,7 +78,9 @@ Fixes (commit 2ec8947)
 Run T14
 -------
 
-``make top-eco TOP_CORES=8`` from the top's placement onwards (synthesis and floorplan as in run T13).
+``make top-eco TOP_CORES=8`` from the top's placement onwards. Synthesis and floorplan are run T13's; they were run
+again once during run T14 with no input changed but the ECO's settings, and the stage stamps were then written again
+by hand.
 
 =====================================  ==============================  ===========================================
 Stage                                  Run T13                         Run T14
@@ -133,7 +135,7 @@ vias (``ECO_HELD_CARRY``, layer-filtered spots)                            100, 
 Neither came below the first pass's 34, and run T14's own second pass (the second setting, 8 threads) was stopped at
 its first iteration. The two changes stay in ``flow/common/eco_held.py`` (``ECO_HELD_CARRY`` and spots by layer) and
 the top's configuration, and the held route remains a choice of ``make top-eco TOP_ECO_ROUTE=held``; it is not the
-top's default. With the session's time in view, the top's ECO now routes every signal net again after the repair
+top's default. With about 40 minutes a pass at the top, the top's ECO now routes every signal net again after the repair
 (``TOP_ECO_ROUTE=full``, one round, as in runs T10 and T11), which run T11 showed can move the paths that the repair
 met.
 
