@@ -11,13 +11,14 @@ TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=eco
 # slow corner too, where the partitions' uplink inputs need more hold (run T14's route
 # left 22 of them short by up to 0.287 ns at the slow corner alone).
 TOP_ECO_SESSIONS := "CORNERS=slow ECO_STEPS=setup" "CORNERS=fast ECO_STEPS=hold" "CORNERS=slow ECO_STEPS=hold"
-# TOP_ECO_ROUTE: "full" routes every signal net again after the repair, one round, as runs
-# T10 and T11 did; "held" runs the held rounds, which keep every wire they do not have to
-# move. The held route does not converge at the top yet: run T14's first pass left 34
-# Metal2 spacing violations, 23 of them between two nets that the pass itself routed, and a
-# second pass that kept the first pass's wires and released the nets near them ended
-# worse (87). A full new route took about 40 minutes in run T11.
-TOP_ECO_ROUTE ?= full
+# TOP_ECO_ROUTE: "held" runs the held rounds, which keep every wire they do not have to
+# move; "full" routes every signal net again after the repair, as runs T10, T11 and T14
+# did, which moved the paths that the repair had met by 0.6 to 1.3 ns. The held route did
+# not converge on run T14's 164 changed cells (34 violations after its first pass, 87 in a
+# second that kept the first pass's wires). Since the repair after the global route, the
+# base route meets setup at sign-off (run T15x: +0.091 ns) and leaves the ECO 22 hold
+# misses at the uplink inputs and 6 slew pins, so the held route is the default again.
+TOP_ECO_ROUTE ?= held
 TOP_ECO_ROUNDS ?= 1
 # Each held round's repair times its own new nets by estimate, so a second round would
 # repair them again on their routed wires; at the top a held pass takes about 40 minutes.

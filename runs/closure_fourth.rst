@@ -202,13 +202,54 @@ The project's own checks on runs T14 and L16 are listed above (scan shift, clock
 +0.024 ns (fast shift); ``make outline-report`` passes (top utilization 17.8% of the core outside the partitions);
 ``make xreset`` passes (613 cycles, RTL unchanged).
 
+Correlation and a repair after the global route (T15x)
+------------------------------------------------------
+
+Run T14's worst setup at the slow corner, by the stage that read it:
+
+==============================================================  ==========
+Stage and parasitics                                            Setup (ns)
+==============================================================  ==========
+placement, after the flow's repair (placement estimate)         +0.223
+tree, one corner a session (placement estimate)                 +0.209
+global route database, one corner, global-route parasitics      -0.371
+the same database, placement estimate                           -0.024
+detailed route, the ECO's extraction                            -0.398
+detailed route, sign-off                                        -0.398
+after the ECO's repair (its estimate)                           +0.018
+after the ECO's full new route, sign-off                        -1.317
+==============================================================  ==========
+
+The global route's parasitics read the routed setup within 0.03 ns, where the placement's estimate, which every
+earlier repair used, read 0.37 ns too well. The stock repair at that stage is off because its hold repair mixes the
+corners. Run T15x (exploratory, 8 threads, in a folder of its own from run T14's tree database) adds a repair of slew,
+capacitance and setup after the global route (``flow/zrtr_top/grt_repair.tcl``, ``POST_GLOBAL_ROUTE_TCL``). That
+hook could not read the route's parasitics after the flow's antenna repair at that stage had inserted jumpers
+(EST-0104), so the run left antennas to the repair after the detailed route (``SKIP_ANTENNA_REPAIR``: 135, 6, 1 and
+0 violations over its rounds). The repair started from -0.780 ns with both corners loaded, at a status counter that has
++0.59 ns at the slow corner alone, and ended at -0.323 ns by its own count (61 buffers inserted, 106 cells resized).
+The detailed route was clean. ``signoff run --only slack,electrical,clocks`` on its ``6_final``:
+
+==========  ==========================================================================================================
+Check       Run T15x, base database (no ECO)
+==========  ==========================================================================================================
+setup       +0.091 ns at the slow corner, every endpoint met (run T14's base: -0.398 ns, 21 endpoints); recovery met
+hold        -0.274 ns slow, -0.194 ns typical, -0.128 ns fast, 20 to 22 of the uplink inputs (``up_marker``,
+            ``up_data``) as in run T14
+electrical  6 slew pins on antenna diodes (worst 2.906 ns against 2.507)
+clocks      pass
+==========  ==========================================================================================================
+
+The hook and the antenna setting are in the top's flow since the commit after run T14's; they were run as T15x, and
+no ECO, GDS or full sign-off has been run on them. What run T15x leaves is the kind of change that the held route
+handled at the partition: a hold cell at each of about 22 uplink inputs, in the strip under the partitions, and a
+stronger driver for six diode nets. The top's ECO therefore defaults to the held route again (``TOP_ECO_ROUTE=held``).
+
 What limits the top
 -------------------
 
-The top's remaining miss is a class of its own: the ECO's repair meets setup by estimate and its route, a new route
-of every signal net, moves the paths it met (+0.018 to -1.317 ns here, +0.002 to -0.636 ns in run T11). Before the
-ECO, run T14's base route read -0.398 ns with no repair after global routing. Two directions were not tried in this
-pass: a repair at global route in sessions of one corner (the stock one is off because it mixes the corners), so that
-the detailed route starts closer and the ECO has less to do, and a designed distribution of the packing registers'
-enables (a buffer tree by location, or one ``slot_enable`` register a stream) for the path that both of run T14's
-routes put first.
+Run T14's remaining miss is a class of its own: the ECO's repair meets setup by estimate and its route, a new route
+of every signal net, moves the paths it met (+0.018 to -1.317 ns here, +0.002 to -0.636 ns in run T11). Run T15x
+shows the base route meeting setup once the repair runs on the global route's parasitics. The next top run needs the
+full flow from the global route with that hook, the held ECO for the uplink hold and the diode nets, and the sign-off.
+The partition clock pins (0.154 ns in run T14) have not been looked into.

@@ -43,6 +43,7 @@ T12      c420de9   top        GDS, held ECO [8]       n/a         n/a           
 T13      85ee5c5   top        held ECO (unfinished)   -0.580 [9]  -26.61         +0.102    0       not run     closure_third
 T14      04dbefb   top        GDS, ECO, sign-off      -1.317      -31.11         +0.070    0       clean       closure_fourth
 T14x     none      top        second ECO round [10]   -1.352      -20.50         +0.093    0       not run     closure_fourth
+T15x     none      top        detailed route [11]     +0.091      0              -0.274    0       not run     closure_fourth
 =======  ========  =========  ======================  ==========  =============  ========  ======  ==========  =================
 
 [1] before the post-tree repair; the same flow rebuilt (L5) ended that repair at -0.041 ns.
@@ -69,6 +70,10 @@ written.
 
 [10] exploratory: a second full-route ECO round run by hand (``flow/common/eco_rounds.sh``, 7 threads) on run T14's
 final database, timed by ``signoff run --only slack,electrical,clocks``; not kept.
+
+[11] exploratory: run T14's tree database through a global route with the repair of ``flow/zrtr_top/grt_repair.tcl``
+and a detailed route, in a folder of its own, timed by ``signoff run --only slack,electrical,clocks`` before any ECO; the
+hook was committed after the run, with comments changed only.
 
 Areas: L1 717,455 um2 synthesized (the four SRAMs 385,067 um2 of it); L3 285,652 um2 of standard cells placed, 54.0%
 starting and 59.0% placed utilization; T1 211,179 um2 of the top's own cells at synthesis.

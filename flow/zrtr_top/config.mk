@@ -97,6 +97,11 @@ export ECO_HELD_ITERATIONS = 16
 
 # routing and finishing
 export PRE_GLOBAL_ROUTE_TCL = flow/zrtr_top/antenna_diodes.tcl
+# Repair after the global route, on its parasitics. It runs after the flow's own steps,
+# whose antenna repair leaves the route's parasitics unreadable for it (EST-0104), so the
+# antennas are left to the repair after the detailed route (run T15x: 135, 6, 1, 0).
+export POST_GLOBAL_ROUTE_TCL = flow/zrtr_top/grt_repair.tcl
+export SKIP_ANTENNA_REPAIR = 1
 # The stock repair after the global route loads both corners in one session, where the
 # divided clocks take the slow corner's latency at the fast one too, and it chased hold
 # misses of -1.2 ns at the downlink inputs that each corner alone does not have (+0.057

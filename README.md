@@ -21,8 +21,11 @@ misses by 1.317 ns at the slow corner (the packing registers' enables, decoded f
 0.002 ns at five formatter resets, and 12 slew and 3 capacitance pins are over their limits. The ECO's repair met
 setup at its estimate, and its new route of every signal net moved the paths by 1.3 ns; the held route, which keeps
 the wires it does not have to move and closed the partition, did not converge at the top (`runs/closure_fourth`).
-Runs T10, T11 and T14 are three different attempts at the top's setup (-1.056, -0.636 and -1.317 ns). Every open
-item is in `signoff/pending`.
+Runs T10, T11 and T14 are three different attempts at the top's setup (-1.056, -0.636 and -1.317 ns). Since run
+T14 the top's flow also repairs on the global route's parasitics, which read run T14's routed setup within 0.03 ns:
+in run T15x (exploratory, before any ECO) the base route meets setup at sign-off (+0.091 ns) and leaves hold at 22
+uplink inputs (-0.274 ns) and 6 slew pins to the ECO, now the held route again. That flow has not been run through
+its ECO and sign-off. Every open item is in `signoff/pending`.
 
 ## Targets and results
 
@@ -90,7 +93,7 @@ floorplan check, and the early sign-off of both levels (7 min 32 s on 8 cores fr
 | `make link-abstract` | the partition's LEF and one Liberty per corner, in `build/zrtr_link_views` |
 | `make top-synth`, `top-floorplan`, `top-place` | top flow stages, in `build/zrtr_top` |
 | `make top-cts`, `top-grt`, `top-route`, `top-final` | later top stages |
-| `make link-eco`, `top-eco` | the ECO stage on each level's routed database: repair against its extracted layout, at the partition in two rounds with a new route of every signal net and then three held rounds, at the top in one round with a new route of every signal net (`TOP_ECO_ROUTE=held` for the held route); its result is the level's final database |
+| `make link-eco`, `top-eco` | the ECO stage on each level's routed database: repair against its extracted layout, at the partition in two rounds with a new route of every signal net and then three held rounds, at the top in one held round (`TOP_ECO_ROUTE=full` for a new route of every signal net, as run T14 was made); its result is the level's final database |
 | `make clock-report-link`, `clock-report-top`, `outline-report`, `flat-timing`, `scan-shift-link`, `scan-shift-top`, `xreset` | the project's own checks on built databases |
 | `make views`, `handoff-reports` | the hand-off views of both levels and their reports, in `build/views` (`doc/integration.rst`) |
 | `make signoff` | every level to GDS through its ECO stage, `signoff run` of both, the project's own checks, then the views |
