@@ -21,9 +21,9 @@ misses by 1.317 ns at the slow corner (the packing registers' enables, decoded f
 0.002 ns at five formatter resets, and 12 slew and 3 capacitance pins are over their limits. The ECO's repair met
 setup at its estimate, and its new route of every signal net moved the paths by 1.3 ns; the held route, which keeps
 the wires it does not have to move and closed the partition, did not converge at the top (`runs/closure_fourth`).
-Runs T10, T11 and T14 are three different attempts at the top's setup (-1.056, -0.636 and -1.317 ns). Since run
-T14 the top's flow also repairs on the global route's parasitics, which read run T14's routed setup within 0.03 ns:
-in run T15x (exploratory, before any ECO) the base route meets setup at sign-off (+0.091 ns) and leaves hold at 22
+Runs T10 (fba1780), T11 (0b5a73b) and T14 are three different attempts at the top's setup (-1.056, -0.636 and
+-1.317 ns). Since run T14 the top's flow also repairs on the global route's parasitics, which read run T14's routed setup within 0.03 ns:
+in run T15x (exploratory, before any ECO, made just before its hook was committed in 0789383) the base route meets setup at sign-off (+0.091 ns) and leaves hold at 22
 uplink inputs (-0.274 ns) and 6 slew pins to the ECO, now the held route again. That flow has not been run through
 its ECO and sign-off. Every open item is in `signoff/pending`.
 
@@ -45,22 +45,22 @@ on the same databases.
 | Top global route | no overflow | 0 | 2ec8947, run T14, flow log `5_1_grt` |
 | Partition setup, slow corner | met | +0.104 ns (run L15: -0.390); typical +0.894, fast +1.307; recovery +0.475 | c420de9, run L16, `signoff run` |
 | Partition hold | met | +0.0075 ns (fast corner, `scan_in[3]` to a scan input) | c420de9, run L16, `signoff run` |
-| Top setup, slow corner | met | -1.317 ns, 42 of 4,652 endpoints (`slot_enable` to the packing registers); recovery -0.002 ns at 5 endpoints; run T11: -0.636 ns | 04dbefb, run T14, `signoff run` |
+| Top setup, slow corner | met | -1.317 ns, 42 of 4,652 endpoints (`slot_enable` to the packing registers); recovery -0.002 ns at 5 endpoints; run T11 (0b5a73b): -0.636 ns | 04dbefb, run T14, `signoff run` |
 | Top hold | met | +0.070 ns | 04dbefb, run T14, `signoff run` |
 | Slew and capacitance | within the library limits | partition: none over (worst SRAM `B_ADDR[2]` 0.587 ns against 0.595, 289 fF against 300); top: 12 slew pins on antenna diodes (3.032 ns against 2.507), 3 capacitance pins (391.5 fF against 300) | c420de9, run L16; 04dbefb, run T14; `signoff run` |
 | Clock slew | at most 150 ps (typical) | partition 81.5 ps; top 66.3 ps | c420de9, run L16; 04dbefb, run T14; `signoff run` |
 | Insertion delay | 4.2 to 5.1 ns | clk_core 4.324 to 4.796, clk_link 4.413 to 5.030, clk_bin 4.331 to 5.013 ns | 04dbefb, run T14 with L16, clock report |
 | Skew within each clock | at most 0.7 ns | 0.473, 0.617 and 0.682 ns | 04dbefb, run T14 with L16, clock report |
 | Skew per ratio | at most 0.7 ns | core/link 0.506, core/bin 0.306, link/bin 0.193 ns | 04dbefb, run T14 with L16, clock report |
-| Partition clock pins | within 0.1 ns of each other | 0.101 to 0.154 ns (missed; run T11: 0.013 to 0.045) | 04dbefb, run T14 with L16, clock report |
+| Partition clock pins | within 0.1 ns of each other | 0.101 to 0.154 ns (missed; run T11 of 0b5a73b: 0.013 to 0.045) | 04dbefb, run T14 with L16, clock report |
 | SRAM clock lead | at most 0.3 ns | 0.278 ns (skew within the partition's clocks 0.297, 0.439, 0.147 ns) | c420de9, run L16, `make clock-report-link` |
 | Flat timing across the hierarchy | met | slow func -1.368 ns; hold +0.034 ns (fast func), +0.024 ns (fast shift) | 04dbefb, runs T14 and L16, `make flat-timing` |
-| Static IR drop | 2.0% partition, 1.0% top | partition 0.085% (1.02 mV); top 0.089% on VSS, 0.086% on VDD (run T11: 1.10% on VDD) | c420de9, run L16; 04dbefb, run T14; `signoff run` |
+| Static IR drop | 2.0% partition, 1.0% top | partition 0.085% (1.02 mV); top 0.089% on VSS, 0.086% on VDD (run T11 of 0b5a73b: 1.10% on VDD) | c420de9, run L16; 04dbefb, run T14; `signoff run` |
 | Power, typical corner, workload | reported | partition 29.01 mW (run L16); whole block 137.63 mW (run T14, the four partitions counted at run L16's 29.01 mW each) | c420de9, run L16; 04dbefb, run T14; `signoff run` |
 | DRC | clean | partition clean (run L16); top clean (run T14) | c420de9, run L16; 04dbefb, run T14; `signoff run` |
 | LVS | clean | clean at both levels | c420de9, run L16; 04dbefb, run T14; `signoff run` |
 | Antenna | no violation | none at either level | c420de9, run L16; 04dbefb, run T14; `signoff run` |
-| Four-state reset | no unknown control output | pass, 613 cycles (RTL simulation) | 0b5a73b, `make xreset` run beside run T11 |
+| Four-state reset | no unknown control output | pass, 613 cycles (RTL simulation) | 04dbefb, `make xreset` run beside run T14 (RTL unchanged since 0b5a73b) |
 | Scan shift | every chain shifts | partition 4 chains of 591 (2,364 flip-flops), top 4 of 496 (1,984) | c420de9, run L16, `make scan-shift-link`; 04dbefb, run T14, `make scan-shift-top` |
 | Testbench coverage | 90% lines and branches | 100% lines, 100% branches | c420de9, run L16; 04dbefb, run T14; `signoff run` |
 | Mutants | 85% and 70% | top bench 100% and 95% (1 survivor, argued equivalent); partition's bench 93.3% and 100% (2 survivors: one argued equivalent, one by an age bound only) | 04dbefb, run T14; c420de9, run L16; `signoff run` |
@@ -74,8 +74,9 @@ cannot route only the nets that an ECO changes on a routed database (`runs/eco_i
 each new route moved the paths that its repair had met by 0.3 to 0.5 ns at the partition and 0.64 ns at the top. The
 held route (trial E8, then run L16) routes the changed nets in a session where every other wire is fixed shapes and
 copies them back, and the partition's remaining setup miss closed with it. At the top, whose ECO changes about ten
-times as many cells, it has not converged (runs T12 to T14), so the top's ECO routes every signal net again, which in
-run T14 moved the paths by 1.3 ns.
+times as many cells, it has not converged (runs T12 to T14), so run T14's ECO routed every signal net again, which
+moved the paths by 1.3 ns. Since commit 0789383 the top repairs on the global route's parasitics and its ECO defaults
+to the held route again, for the few changes that run T15x's base route leaves.
 
 ## Using the repository
 
