@@ -4,21 +4,37 @@
 # and hold are repaired in sessions of one corner each.
 
 TOP_ECO := $(TOP_WORK)/results/ihp-sg13g2/zrtr_top/eco
-TOP_ECO_INPUTS := $(TOP_CONFIG) $(TOP_SDC) flow/common/eco.tcl flow/common/eco_rounds.sh flow/common/eco_held.sh \
+TOP_ECO_INPUTS := mk/top_flow_eco.mk $(TOP_CONFIG) $(TOP_SDC) flow/common/eco.tcl flow/common/eco_rounds.sh flow/common/eco_held.sh \
   flow/common/eco_held.py flow/common/eco_held.tcl flow/common/fastroute.tcl
 TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=eco
 # The repair sessions: setup at the slow corner, hold at the fast corner and then at the
 # slow corner too, where the partitions' uplink inputs need more hold (run T14's route
 # left 22 of them short by up to 0.287 ns at the slow corner alone).
-TOP_ECO_SESSIONS := "CORNERS=slow ECO_STEPS=setup" "CORNERS=fast ECO_STEPS=hold" "CORNERS=slow ECO_STEPS=hold"
+# The setup session leaves out repair_design (ECO_REPAIR_DESIGN=0 in flow/common/eco.tcl):
+# on run T15's route its margins and estimates added 83 buffers for 6 slew pins over the
+# limit, and its routed wires left the datapath reset at -0.354 ns. It repairs setup to a
+# margin of 0.1 ns, since a route along the same guides moved run T15's weakly driven
+# slot_enable paths by 0.15 ns (+0.091 to -0.063 ns) without any change on them.
+TOP_ECO_SESSIONS := "CORNERS=slow ECO_STEPS=setup ECO_REPAIR_DESIGN=0 SETUP_SLACK_MARGIN=0.1" \
+  "CORNERS=fast ECO_STEPS=hold" "CORNERS=slow ECO_STEPS=hold"
 # TOP_ECO_ROUTE: "held" runs the held rounds, which keep every wire they do not have to
-# move; "full" routes every signal net again after the repair, as runs T10, T11 and T14
-# did, which moved the paths that the repair had met by 0.6 to 1.3 ns. The held route did
-# not converge on run T14's 164 changed cells (34 violations after its first pass, 87 in a
-# second that kept the first pass's wires). Since the repair after the global route, the
-# base route meets setup at sign-off (run T15x: +0.091 ns) and leaves the ECO 22 hold
-# misses at the uplink inputs and 6 slew pins, so the held route is the default again.
-TOP_ECO_ROUTE ?= held
+# move; "full" routes every signal net again after the repair. The held route did not
+# converge at the top: run T14's 164 changed cells left 34 and then 87 violations, and
+# run T15's 150 (83 buffers of repair_design among them) 26 and then 40; with 60 hold
+# buffers and 3 resized drivers it left 1 violation in its first pass and 1, 4 and 5 in
+# the three after it (the fifth was stopped). A full route with a new global route (TOP_ECO_KEEP=none, runs
+# T10, T11 and T14) moved the paths that the repair had met by 0.6 to 1.3 ns; along the
+# base route's guides (TOP_ECO_KEEP=guides) run T14's repair moved by 0.86 ns (to -0.841
+# from +0.018, its repair_design's new nets misjudged by their estimate) and run T15's
+# hold repair by at most 0.15 ns. The top therefore routes in full along the guides. One
+# round: run T15's met setup (+0.071 ns) and hold with no pin over a limit, and a second
+# round's setup session on such a database stopped in repair_timing (segmentation fault
+# in the global router's callback on a resized cell, GRouteDbCbk::instItermsDirty).
+TOP_ECO_ROUTE ?= full
+# TOP_ECO_KEEP: what the "full" route keeps of the base route (ECO_ROUTE_KEEP in
+# flow/common/eco.tcl): "guides" routes every wire again along the base route's guides,
+# "none" makes a new global route too.
+TOP_ECO_KEEP ?= guides
 TOP_ECO_ROUNDS ?= 1
 # Each held round's repair times its own new nets by estimate, so a second round would
 # repair them again on their routed wires; at the top a held pass takes about 40 minutes.
@@ -34,7 +50,7 @@ $(TOP_ECO)/6_1_fill.odb: $(TOP_RESULTS)/6_final.gds $(TOP_STAMPS)/eco
 else
 $(TOP_ECO)/6_1_fill.odb: $(TOP_RESULTS)/6_final.gds $(TOP_STAMPS)/eco
 	ECO_MAKE="$(TOP_ECO_ORFS)" flow/common/eco_rounds.sh $(TOP_RESULTS) $(TOP_ECO) $(TOP_ECO_ROUNDS) $(TOP_ECO_SESSIONS) \
-	  "CORNERS=slow ECO_STEPS=route"
+	  "CORNERS=slow ECO_STEPS=route ECO_ROUTE_KEEP=$(TOP_ECO_KEEP)"
 endif
 
 $(TOP_ECO)/6_final.gds: $(TOP_ECO)/6_1_fill.odb | check-link-views

@@ -20,7 +20,7 @@
 # since with several corners loaded a divided clock's latency mixes them.
 #
 # ECO_STEPS: "setup", "hold" and "route", separated by commas or spaces. The timing steps write 6_0_eco.odb and
-# the list of changed nets; "route" routes every signal net and writes 6_1_fill.odb.
+# the list of changed nets; "route" routes the signal nets again (ECO_ROUTE_KEEP below) and writes 6_1_fill.odb.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
@@ -275,7 +275,17 @@ if {[lsearch $eco_steps setup] >= 0 || [lsearch $eco_steps hold] >= 0} {
     set margins {}
     if {[info exists ::env(SLEW_MARGIN)]} { lappend margins -slew_margin $::env(SLEW_MARGIN) }
     if {[info exists ::env(CAP_MARGIN)]} { lappend margins -cap_margin $::env(CAP_MARGIN) }
-    repair_design -verbose {*}$margins
+    # ECO_REPAIR_DESIGN=0 leaves out the resizer's repair_design, which buffers by the
+    # placement estimate and with the flow's margins: on run T15's route it took 57 slew, 43
+    # capacitance and 6 fanout "violations" (antenna diodes counted as loads) for 83 new
+    # buffers, one of them a size-1 buffer in the datapath reset tree that, routed, drove
+    # 0.383 pF in 1.66 ns. eco_fix_electrical then mends only what the timer reports over
+    # a limit on the extracted wires.
+    if {![info exists ::env(ECO_REPAIR_DESIGN)] || $::env(ECO_REPAIR_DESIGN)} {
+      repair_design -verbose {*}$margins
+    } else {
+      puts "ECO: repair_design left out (ECO_REPAIR_DESIGN=0)"
+    }
     eco_fix_electrical
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
   }
@@ -316,23 +326,66 @@ if {[lsearch $eco_steps route] >= 0} {
   source_env_var_if_exists ECO_GRT_TCL
   # fill is taken out for the router and the antenna repair, and put back at the end
   remove_fillers
-  # Every signal net is routed again, on the global route of this session. The router
-  # could not read back the routed database's wires: kept, they gave DRT-1010
+  # The router could not read back the routed database's wires: kept, they gave DRT-1010
   # (non-orthogonal wire) at the SRAM pins and ports, and, with those nets taken out and
   # the others' guides cleared, 209,738 violations after its first pass, most of them
-  # shorts and minimum areas of the kept wires (run L11's database). The placement, the
-  # tree and the supply grid stay.
+  # shorts and minimum areas of the kept wires (run L11's database); at the top, kept,
+  # they gave DRT-1010 on 49 nets at the partitions' pins (run T14's repaired database).
+  # The placement, the tree and the supply grid stay.
+  #
+  # ECO_ROUTE_KEEP chooses what of the routed database the new route keeps:
+  #   none    every wire and every guide is new (a new global route), as before;
+  #   guides  every wire is new, but each net that the repair left alone keeps the guides
+  #           of the base route, so that the detailed route follows the same corridors;
+  #   wires   each net that the repair left alone keeps its wire and its guides, and only
+  #           the changed nets are routed (the router reads the kept wires back).
+  # In the last two, the changed nets take their guides from a global route of this
+  # session, which runs for every net and whose other guides are then put back.
+  set keep [expr {[info exists ::env(ECO_ROUTE_KEEP)] ? $::env(ECO_ROUTE_KEEP) : "none"}]
+  if {$keep ni {none guides wires}} {
+    utl::error FLW 952 "ECO_ROUTE_KEEP is $keep: none, guides or wires"
+  }
+  set changed [dict create]
+  foreach name $reroute { dict set changed $name 1 }
+  set saved [dict create]
   set rerouted 0
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-    $net clearGuides
+    set name [$net getName]
+    if {$keep ne "none" && ![dict exists $changed $name]} {
+      set guides {}
+      foreach g [$net getGuides] {
+        set b [$g getBox]
+        lappend guides [list [$g getLayer] [$g getViaLayer] [$b xMin] [$b yMin] [$b xMax] [$b yMax] \
+          [$g isCongested] [$g isConnectedToTerm] [$g isJumper]]
+      }
+      dict set saved $name [lreverse $guides]
+      if {$keep eq "wires"} continue
+    }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr rerouted
     }
   }
-  puts "ECO: all $rerouted routed signal nets to route again"
+  puts "ECO: route keeps $keep; $rerouted routed signal nets to route again, [dict size $changed] changed"
   global_route -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt -verbose
+  if {$keep ne "none"} {
+    set restored 0
+    dict for {name guides} $saved {
+      set net [$block findNet $name]
+      $net clearGuides
+      foreach g $guides {
+        lassign $g layer via_layer x0 y0 x1 y1 congested to_term jumper
+        set box [odb::Rect]
+        $box init $x0 $y0 $x1 $y1
+        set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+        $guide setIsConnectedToTerm $to_term
+        $guide setIsJumper $jumper
+      }
+      incr restored
+    }
+    puts "ECO: base route's guides put back on $restored nets"
+  }
   set drt_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/6_eco_maze.log -verbose 1]
   detailed_route {*}$drt_args
   # Three rounds at a margin of 10 left three nets of run L14 at ratios of 231 to 396
