@@ -9,7 +9,7 @@ Outline and pins
 ----------------
 
 The abstract obstructs every layer from Metal1 to TopMetal2 over the whole outline, so the chip routes nothing over
-the block and meets each signal pin at the edge. The figures below were read from run T14's final database (``make handoff-reports``). The pin
+the block and meets each signal pin at the edge. The figures below were read from run T15's final database (``make handoff-reports``). The pin
 places are fixed by the top's floorplan script.
 
 =================================  =====  =====  =======  =========  ===========  =====================================
@@ -54,23 +54,23 @@ neighbours' see the same edge. The skew within each clock and across each ratio 
 clock pin may lead its read-data flip-flops by at most 0.3 ns. Arrivals are nominal, midway between the early and
 late derated arrival.
 
-The figures below are from the clock report of run T11, with run L15's partition inside it, and of run T14, with run
+The figures below are from the clock report of run T11, with run L15's partition inside it, and of run T15, with run
 L16's.
 
 =========================  ===================  ====================  =================
-Figure                     Limit (ns)           Run T11 (ns)          Run T14 (ns)
+Figure                     Limit (ns)           Run T11 (ns)          Run T15 (ns)
 =========================  ===================  ====================  =================
-``clk_core`` insertion     4.2 to 5.1           4.424 to 4.837        4.324 to 4.796
-``clk_link`` insertion     4.2 to 5.1           4.482 to 4.995        4.413 to 5.030
-``clk_bin`` insertion      4.2 to 5.1           4.441 to 4.934        4.331 to 5.013
-skew ``clk_core``          0.7                  0.413                 0.473
-skew ``clk_link``          0.7                  0.514                 0.617
-skew ``clk_bin``           0.7                  0.493                 0.682
-skew core/link             0.7                  0.397                 0.506
-skew core/bin              0.7                  0.196                 0.306
-skew link/bin              0.7                  0.214                 0.193
+``clk_core`` insertion     4.2 to 5.1           4.424 to 4.837        4.312 to 4.765
+``clk_link`` insertion     4.2 to 5.1           4.482 to 4.995        4.386 to 5.063
+``clk_bin`` insertion      4.2 to 5.1           4.441 to 4.934        4.328 to 5.014
+skew ``clk_core``          0.7                  0.413                 0.453
+skew ``clk_link``          0.7                  0.514                 0.677
+skew ``clk_bin``           0.7                  0.493                 0.686
+skew core/link             0.7                  0.397                 0.501
+skew core/bin              0.7                  0.196                 0.314
+skew link/bin              0.7                  0.214                 0.260
 SRAM clock lead            0.3                  0.281                 0.278
-partition pins, spread     0.1                  0.045                 0.154 (missed)
+partition pins, spread     0.1                  0.045                 0.161 (missed)
 =========================  ===================  ====================  =================
 
 Port timing
@@ -100,18 +100,18 @@ reset pins                            in     7.1429 to the                   asy
 ====================================  =====  ================  ============  ==========================================
 
 Worst slack at the port groups, setup at the slow corner and hold at the fast one, from ``make handoff-reports``.
-Run T11 was timed on run L15's partition views, run T14 on run L16's, which are each run's final partition's.
+Run T11 was timed on run L15's partition views, run T15 on run L16's, which are each run's final partition's.
 
 ====================================  ======================  ======================
-Ports                                 Run T11 setup, hold     Run T14 setup, hold
+Ports                                 Run T11 setup, hold     Run T15 setup, hold
 ====================================  ======================  ======================
-``up_data``, ``up_marker``            1.251, 0.235            1.857, 0.046
-``down_data``                         0.827, 0.154            0.593, 0.205
-``frame_data``, ``frame_start``       1.770, 0.328            2.163, 0.167
-``core_phase``                        2.121, 0.517            1.313, 0.739
-``core_bin_zero``                     2.816, 0.249            2.631, 0.293
-``scan_in``, shift                    26.197, 0.084           26.263, 0.050
-``scan_out``, shift                   24.441, 0.263           24.044, 0.233
+``up_data``, ``up_marker``            1.251, 0.235            1.854, 0.028
+``down_data``                         0.827, 0.154            0.592, 0.223
+``frame_data``, ``frame_start``       1.770, 0.328            2.025, 0.172
+``core_phase``                        2.121, 0.517            1.293, 0.703
+``core_bin_zero``                     2.816, 0.249            2.683, 0.280
+``scan_in``, shift                    26.197, 0.084           26.211, 0.068
+``scan_out``, shift                   24.441, 0.263           24.159, 0.245
 ====================================  ======================  ======================
 
 Phase outputs and the front ends
@@ -209,10 +209,10 @@ obstructs it over the outline, so the chip's grid meets the straps at their ends
 The specification's static IR drop of 3% per rail is used up inside the block: 2.0% in each partition and 1.0% in
 the top's grid. The block's analysis feeds each net over the whole length of its TopMetal2 straps, so the drop along
 the straps themselves and everything up to their ends belongs to the chip's analysis. ``signoff run`` measured
-0.085% (1.02 mV) in run L16's partition and 0.089% on VSS and 0.086% on VDD (1.06 and 1.03 mV) in run T14's top,
+0.085% (1.02 mV) in run L16's partition and 0.090% on VSS and 0.087% on VDD (1.08 and 1.04 mV) in run T15's top,
 within their shares. Run T11's top had dropped 1.10% on VDD, all in the band's first row above the partitions, whose
 lower rail no strap reached; the top's flow takes that row out since commit c420de9. Power at the typical corner on the
-workload is 29.01 mW a partition (run L16) and 137.63 mW for the whole block (run T14).
+workload is 29.01 mW a partition (run L16) and 137.57 mW for the whole block (run T15).
 
 Hand-off views
 --------------
@@ -302,14 +302,12 @@ partitions by their Liberty views, and misses are reported without stopping the 
 Open items
 ----------
 
-The block is not signed off, and every open item is listed in ``signoff/pending``. Those that reach the chip are:
+Both levels give SIGNOFF PASS (runs L16 and T15), and every open item is listed in ``signoff/pending``. Those that
+reach the chip are:
 
-* Setup is missed at the slow corner by -1.317 ns in the top, and recovery by -0.002 ns at five formatter resets
-  (run T14, the packing registers' enables decoded from ``slot_enable``; run T11 missed setup by -0.636 ns). The
-  partition meets setup in run L16 (+0.104 ns, SIGNOFF PASS). Flat timing across the hierarchy (runs T14 and L16)
-  misses setup by -1.368 ns and meets hold.
-* Twelve slew pins (antenna diodes of long nets) and three capacitance pins (new fanout buffers) are over their limits
-  at the top (run T14).
-* The three clock pins of one partition differ by up to 0.154 ns in run T14, against the 0.1 ns with which the
-  partition's extra inter-clock uncertainty was derived.
+* The three clock pins of each partition differ by 0.121 to 0.161 ns in run T15, against the 0.1 ns with which the
+  partition's extra inter-clock uncertainty was derived. Flat timing across the hierarchy (runs T15 and L16) misses
+  setup by -0.158 ns inside ``u_link3``, from a ``clk_bin`` register to a ``clk_core`` one, and meets hold.
+* The hand-off reports time the views with the flow's parasitics and read the top's setup as -0.027 ns at 6
+  endpoints, where the sign-off reads +0.071 ns; the sign-off's figures are the ones above.
 * Capture in test mode has no constraints, and the timing models cover the functional mode only.

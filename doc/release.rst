@@ -67,6 +67,14 @@ Run T14 (flow of commit 2ec8947, ECO of commit 04dbefb) is the top built on run 
 Its sign-off is SIGNOFF OPEN: DRC, LVS, antenna, clocks (66.3 ps of clock slew), IR drop (0.089% on VSS, 0.086% on
 VDD) and ``levels`` pass, which closes the release's top IR, clock-slew and levels items, and setup (-1.317 ns),
 recovery (-0.002 ns), 12 slew and 3 capacitance pins remain open. The held route does not converge at the top, so
-run T14's ECO routes every signal net again. No release carries runs L16 and T14: a release after 1.0 needs the top's
-setup met and a clean-clone ``make signoff``. ``make views`` on the current build pairs run L16's partition with run
-T14's top, which was built on its views (``runs/handoff``).
+run T14's ECO routes every signal net again. No release carries runs L16 and T14.
+
+Run T15 (make rules of commit b8e588e: the repair on the global route's parasitics of commit 0789383, and an ECO that
+leaves out ``repair_design`` and routes every signal net again along the base route's guides) is the top built on run
+L16's views (``runs/closure_fifth``). Its sign-off is SIGNOFF PASS: setup +0.071 ns, hold +0.068 ns, recovery
++2.295 ns, no pin over a slew or capacitance limit, clock slew 78.8 ps, IR drop 0.090% on VSS and 0.087% on VDD,
+power 137.57 mW, DRC, LVS, antenna and ``levels`` clean, which closes the release's top setup, recovery, slew and
+capacitance items. Still open: the partition clock pins (0.161 ns against 0.1), flat timing across the hierarchy
+(-0.158 ns) and the hand-off reports' timing on the flow's parasitics. No release carries runs L16 and T15 yet: a
+release after 1.0 needs a clean-clone ``make signoff`` whose figures match the README. ``make views`` on the current
+build pairs run L16's partition with run T15's top, which was built on its views (``runs/handoff``).

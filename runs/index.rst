@@ -44,6 +44,8 @@ T13      85ee5c5   top        held ECO (unfinished)   -0.580 [9]  -26.61        
 T14      04dbefb   top        GDS, ECO, sign-off      -1.317      -31.11         +0.070    0       clean       closure_fourth
 T14x     none      top        second ECO round [10]   -1.352      -20.50         +0.093    0       not run     closure_fourth
 T15x     none      top        detailed route [11]     +0.091      0              -0.274    0       not run     closure_fourth
+E9-E15   none      top        ECO route trials [12]   -0.063      -0.29          +0.075    0       not run     closure_fifth
+T15      b8e588e   top        GDS, ECO, sign-off      +0.071      0              +0.068    0       clean       closure_fifth
 =======  ========  =========  ======================  ==========  =============  ========  ======  ==========  =================
 
 [1] before the post-tree repair; the same flow rebuilt (L5) ended that repair at -0.041 ns.
@@ -75,6 +77,10 @@ final database, timed by ``signoff run --only slack,electrical,clocks``; not kep
 and a detailed route, in a folder of its own, timed by ``signoff run --only slack,electrical,clocks`` before any ECO; the
 hook was committed after the run, with comments changed only.
 
+[12] on run T14's repaired database and run T15's base route, in folders of their own (``wires``, ``guides``, held
+routes, with and without ``repair_design``, a second round); the figures are the best trial's (``guides`` without ``repair_design``),
+read by the ECO's extraction, not by ``signoff run``.
+
 Areas: L1 717,455 um2 synthesized (the four SRAMs 385,067 um2 of it); L3 285,652 um2 of standard cells placed, 54.0%
 starting and 59.0% placed utilization; T1 211,179 um2 of the top's own cells at synthesis.
 
@@ -98,3 +104,4 @@ starting and 59.0% placed utilization; T1 211,179 um2 of the top's own cells at 
    handoff
    closure_third
    closure_fourth
+   closure_fifth

@@ -9,23 +9,22 @@ is built as four placements of one hardened link partition (`zrtr_link`) under a
 ![Routed top: four partitions along the south edge, the top's logic in the north band](doc/images/zrtr_top_final.png)
 
 The picture is drawn by `make picture PICTURE_ODB=build/zrtr_top/results/ihp-sg13g2/zrtr_top/eco/6_final.odb PICTURE=doc/images/zrtr_top_final.png`
-from the final top of run T14 (instance boxes only); `doc/images/zrtr_link_final.png` shows the final partition of
+from the final top of run T15 (instance boxes only); `doc/images/zrtr_link_final.png` shows the final partition of
 run L16 the same way. Runs are recorded in `runs/`, and the release in `doc/release.rst`.
 
-**Status: the partition is signed off; the top and so the block are not.** The partition (`zrtr_link`, run L16, make
-rules of commit c420de9) gives SIGNOFF PASS: setup +0.104 ns at the slow corner, hold +0.0075 ns at the fast corner,
-every slew and capacitance limit met, DRC, LVS and antenna clean (`runs/closure_third`). The top's last run, T14
-(flow of commit 2ec8947, ECO of commit 04dbefb), is built on run L16's views and gives SIGNOFF OPEN: 28 checks pass,
-among them DRC, LVS, antenna, clocks, IR drop, power and `levels`, and the two that fail are on the open list. Setup
-misses by 1.317 ns at the slow corner (the packing registers' enables, decoded from `slot_enable`), recovery by
-0.002 ns at five formatter resets, and 12 slew and 3 capacitance pins are over their limits. The ECO's repair met
-setup at its estimate, and its new route of every signal net moved the paths by 1.3 ns; the held route, which keeps
-the wires it does not have to move and closed the partition, did not converge at the top (`runs/closure_fourth`).
-Runs T10 (fba1780), T11 (0b5a73b) and T14 are three different attempts at the top's setup (-1.056, -0.636 and
--1.317 ns). Since run T14 the top's flow also repairs on the global route's parasitics, which read run T14's routed setup within 0.03 ns:
-in run T15x (exploratory, before any ECO, made just before its hook was committed in 0789383) the base route meets setup at sign-off (+0.091 ns) and leaves hold at 22
-uplink inputs (-0.274 ns) and 6 slew pins to the ECO, now the held route again. That flow has not been run through
-its ECO and sign-off. Every open item is in `signoff/pending`.
+**Status: both levels give SIGNOFF PASS; three of the project's own targets are still missed, and the release trial
+has not been run.** The partition (`zrtr_link`, run L16, make rules of commit c420de9) gives SIGNOFF PASS: setup
++0.104 ns at the slow corner, hold +0.0075 ns at the fast corner, every slew and capacitance limit met, DRC, LVS and
+antenna clean (`runs/closure_third`). The top (`zrtr_top`, run T15, make rules of commit b8e588e, built on run L16's
+views) gives SIGNOFF PASS with 30 checks passed: setup +0.071 ns at the slow corner, hold +0.068 ns at the fast
+corner, recovery +2.295 ns, no pin over a slew, capacitance or fanout limit, clock slew 78.8 ps, IR drop 0.090% and
+0.087%, DRC, LVS, antenna and `levels` clean (`runs/closure_fifth`). Its flow repairs on the global route's
+parasitics, and its ECO (hold at the uplink inputs, three slew pins, one setup margin) routes every signal net again
+along the base route's guides. Still missed: the three clock pins of each partition differ by 0.121 to 0.161 ns
+against 0.1; flat timing across the hierarchy misses setup by 0.158 ns inside one partition, between the two clocks
+whose pins differ most; and the hand-off reports, on the flow's parasitics, read -0.027 ns where the sign-off reads
++0.071 ns. Runs L16 and T15 were made stage by stage in one build folder, with some stage stamps written again by
+hand, and `make signoff` has not been run from a clean clone. Every open item is in `signoff/pending`.
 
 ## Targets and results
 
@@ -34,49 +33,51 @@ on the same databases.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Stream rate, saturated | at least 875 per 1000 core cycles | 875 | 04dbefb, run T14; c420de9, run L16; `signoff run` (testbench run `workload`) |
-| Uncontended latency | at most 24 core cycles | 18 | 04dbefb, run T14; c420de9, run L16; `signoff run` (testbench run `latency`) |
+| Stream rate, saturated | at least 875 per 1000 core cycles | 875 | b8e588e, run T15; c420de9, run L16; `signoff run` (testbench run `workload`) |
+| Uncontended latency | at most 24 core cycles | 18 | b8e588e, run T15; c420de9, run L16; `signoff run` (testbench run `latency`) |
 | Partition size | about 15,000 cells | 14,545 logic cells (15,939 with buffers) at `PREFETCH_DEPTH` 2 | c420de9, run L16, `signoff run` |
-| Top size, own logic | about 13,000 cells | 14,747 logic cells (16,520 with buffers) | 04dbefb, run T14, `signoff run` |
+| Top size, own logic | about 13,000 cells | 14,747 logic cells (16,520 with buffers) | b8e588e, run T15, `signoff run` |
 | Partition utilization at start | 54% | 54.0% (261,658 um2 over 484,817 um2), 66.5% at the end | c420de9, run L16 (starting placement that of run L15), outline report |
-| Channels between partitions | at most 40 um | 39.76 um, no cells in them | 04dbefb, run T14, outline report |
-| Outline | about twice as wide as tall; die-area goals | 3,480 by 1,600 um (2.17 to 1); partitions 830 by 1,115.1 um (925,533 um2, goal at most 926,000) | 04dbefb, run T14; c420de9, run L16; outline report and `signoff run` |
+| Channels between partitions | at most 40 um | 39.76 um, no cells in them | b8e588e, run T15, outline report |
+| Outline | about twice as wide as tall; die-area goals | 3,480 by 1,600 um (2.17 to 1); partitions 830 by 1,115.1 um (925,533 um2, goal at most 926,000) | b8e588e, run T15; c420de9, run L16; outline report and `signoff run` |
 | Partition global route | no overflow | 0 | 0b5a73b, run L15 (the base of run L16), flow log `5_1_grt` |
-| Top global route | no overflow | 0 | 2ec8947, run T14, flow log `5_1_grt` |
+| Top global route | no overflow | 0 | 0789383, run T15 (flow of that commit up to its ECO), flow log `5_1_grt` |
 | Partition setup, slow corner | met | +0.104 ns (run L15: -0.390); typical +0.894, fast +1.307; recovery +0.475 | c420de9, run L16, `signoff run` |
 | Partition hold | met | +0.0075 ns (fast corner, `scan_in[3]` to a scan input) | c420de9, run L16, `signoff run` |
-| Top setup, slow corner | met | -1.317 ns, 42 of 4,652 endpoints (`slot_enable` to the packing registers); recovery -0.002 ns at 5 endpoints; run T11 (0b5a73b): -0.636 ns | 04dbefb, run T14, `signoff run` |
-| Top hold | met | +0.070 ns | 04dbefb, run T14, `signoff run` |
-| Slew and capacitance | within the library limits | partition: none over (worst SRAM `B_ADDR[2]` 0.587 ns against 0.595, 289 fF against 300); top: 12 slew pins on antenna diodes (3.032 ns against 2.507), 3 capacitance pins (391.5 fF against 300) | c420de9, run L16; 04dbefb, run T14; `signoff run` |
-| Clock slew | at most 150 ps (typical) | partition 81.5 ps; top 66.3 ps | c420de9, run L16; 04dbefb, run T14; `signoff run` |
-| Insertion delay | 4.2 to 5.1 ns | clk_core 4.324 to 4.796, clk_link 4.413 to 5.030, clk_bin 4.331 to 5.013 ns | 04dbefb, run T14 with L16, clock report |
-| Skew within each clock | at most 0.7 ns | 0.473, 0.617 and 0.682 ns | 04dbefb, run T14 with L16, clock report |
-| Skew per ratio | at most 0.7 ns | core/link 0.506, core/bin 0.306, link/bin 0.193 ns | 04dbefb, run T14 with L16, clock report |
-| Partition clock pins | within 0.1 ns of each other | 0.101 to 0.154 ns (missed; run T11 of 0b5a73b: 0.013 to 0.045) | 04dbefb, run T14 with L16, clock report |
+| Top setup, slow corner | met | +0.071 ns (`slot_enable` to a packing register); recovery +2.295 ns; typical +1.430, fast +1.866 ns; run T14 (04dbefb): -1.317 ns | b8e588e, run T15, `signoff run` |
+| Top hold | met | +0.068 ns (fast corner, `up_data[70]` into `u_link0`) | b8e588e, run T15, `signoff run` |
+| Slew and capacitance | within the library limits | partition: none over (worst SRAM `B_ADDR[2]` 0.587 ns against 0.595, 289 fF against 300); top: none over (worst slew 2.099 ns against 2.507 on an antenna diode, capacitance 250.8 fF against 300) | c420de9, run L16; b8e588e, run T15; `signoff run` |
+| Clock slew | at most 150 ps (typical) | partition 81.5 ps; top 78.8 ps | c420de9, run L16; b8e588e, run T15; `signoff run` |
+| Insertion delay | 4.2 to 5.1 ns | clk_core 4.312 to 4.765, clk_link 4.386 to 5.063, clk_bin 4.328 to 5.014 ns | b8e588e, run T15 with L16, clock report |
+| Skew within each clock | at most 0.7 ns | 0.453, 0.677 and 0.686 ns | b8e588e, run T15 with L16, clock report |
+| Skew per ratio | at most 0.7 ns | core/link 0.501, core/bin 0.314, link/bin 0.260 ns | b8e588e, run T15 with L16, clock report |
+| Partition clock pins | within 0.1 ns of each other | 0.121 to 0.161 ns (missed; run T11 of 0b5a73b: 0.013 to 0.045) | b8e588e, run T15 with L16, clock report |
 | SRAM clock lead | at most 0.3 ns | 0.278 ns (skew within the partition's clocks 0.297, 0.439, 0.147 ns) | c420de9, run L16, `make clock-report-link` |
-| Flat timing across the hierarchy | met | slow func -1.368 ns; hold +0.034 ns (fast func), +0.024 ns (fast shift) | 04dbefb, runs T14 and L16, `make flat-timing` |
-| Static IR drop | 2.0% partition, 1.0% top | partition 0.085% (1.02 mV); top 0.089% on VSS, 0.086% on VDD (run T11 of 0b5a73b: 1.10% on VDD) | c420de9, run L16; 04dbefb, run T14; `signoff run` |
-| Power, typical corner, workload | reported | partition 29.01 mW (run L16); whole block 137.63 mW (run T14, the four partitions counted at run L16's 29.01 mW each) | c420de9, run L16; 04dbefb, run T14; `signoff run` |
-| DRC | clean | partition clean (run L16); top clean (run T14) | c420de9, run L16; 04dbefb, run T14; `signoff run` |
-| LVS | clean | clean at both levels | c420de9, run L16; 04dbefb, run T14; `signoff run` |
-| Antenna | no violation | none at either level | c420de9, run L16; 04dbefb, run T14; `signoff run` |
-| Four-state reset | no unknown control output | pass, 613 cycles (RTL simulation) | 04dbefb, `make xreset` run beside run T14 (RTL unchanged since 0b5a73b) |
-| Scan shift | every chain shifts | partition 4 chains of 591 (2,364 flip-flops), top 4 of 496 (1,984) | c420de9, run L16, `make scan-shift-link`; 04dbefb, run T14, `make scan-shift-top` |
-| Testbench coverage | 90% lines and branches | 100% lines, 100% branches | c420de9, run L16; 04dbefb, run T14; `signoff run` |
-| Mutants | 85% and 70% | top bench 100% and 95% (1 survivor, argued equivalent); partition's bench 93.3% and 100% (2 survivors: one argued equivalent, one by an age bound only) | 04dbefb, run T14; c420de9, run L16; `signoff run` |
+| Flat timing across the hierarchy | met | slow func -0.158 ns (inside `u_link3`, clk_bin to clk_core); hold +0.024 ns (fast func), +0.034 ns (fast shift) | b8e588e, runs T15 and L16, `make flat-timing` |
+| Static IR drop | 2.0% partition, 1.0% top | partition 0.085% (1.02 mV); top 0.090% on VSS, 0.087% on VDD (run T11 of 0b5a73b: 1.10% on VDD) | c420de9, run L16; b8e588e, run T15; `signoff run` |
+| Power, typical corner, workload | reported | partition 29.01 mW (run L16); whole block 137.57 mW (run T15, the four partitions counted at run L16's 29.01 mW each) | c420de9, run L16; b8e588e, run T15; `signoff run` |
+| DRC | clean | partition clean (run L16); top clean (run T15) | c420de9, run L16; b8e588e, run T15; `signoff run` |
+| LVS | clean | clean at both levels | c420de9, run L16; b8e588e, run T15; `signoff run` |
+| Antenna | no violation | none at either level (the partitions' inputs are not checked at the top, see the open list) | c420de9, run L16; b8e588e, run T15; `signoff run` |
+| Four-state reset | no unknown control output | pass, 613 cycles (RTL simulation) | b8e588e, `make xreset` run beside run T15 (RTL unchanged since 0b5a73b) |
+| Scan shift | every chain shifts | partition 4 chains of 591 (2,364 flip-flops), top 4 of 496 (1,984) | c420de9, run L16, `make scan-shift-link`; b8e588e, run T15, `make scan-shift-top` |
+| Testbench coverage | 90% lines and branches | 100% lines, 100% branches | c420de9, run L16; b8e588e, run T15; `signoff run` |
+| Mutants | 85% and 70% | top bench 100% and 95% (1 survivor, argued equivalent); partition's bench 93.3% and 100% (2 survivors: one argued equivalent, one by an age bound only) | b8e588e, run T15; c420de9, run L16; `signoff run` |
 
 The top's own logic is over its 13,000-cell estimate, mostly the 64 status counters, with `PREFETCH_DEPTH` (which
 sizes only the partitions) at 2. The partitions are 1,115 um tall, not the planned 1,290 um, because their outline
 follows 54% utilization at that depth; the die keeps its planned 3,480 by 1,600 um.
 
 The ECO stage of runs L13 to L15 and T10 to T11 routed every signal net again, because the installed detailed router
-cannot route only the nets that an ECO changes on a routed database (`runs/eco_incremental`, trials E1 to E7), and
-each new route moved the paths that its repair had met by 0.3 to 0.5 ns at the partition and 0.64 ns at the top. The
-held route (trial E8, then run L16) routes the changed nets in a session where every other wire is fixed shapes and
-copies them back, and the partition's remaining setup miss closed with it. At the top, whose ECO changes about ten
-times as many cells, it has not converged (runs T12 to T14), so run T14's ECO routed every signal net again, which
-moved the paths by 1.3 ns. Since commit 0789383 the top repairs on the global route's parasitics and its ECO defaults
-to the held route again, for the few changes that run T15x's base route leaves.
+cannot route only the nets that an ECO changes on a routed database (`runs/eco_incremental`, trials E1 to E7; at the
+top trial E9), and each new route moved the paths that its repair had met by 0.3 to 0.5 ns at the partition and 0.64
+to 1.3 ns at the top. The held route (trial E8, then run L16) routes the changed nets in a session where every other
+wire is fixed shapes and copies them back, and the partition's remaining setup miss closed with it; at the top it has
+not converged (runs T12 to T15). Since commit 0789383 the top repairs on the global route's parasitics, so that its
+base route meets setup (run T15: +0.091 ns), and since commit b8e588e its ECO leaves out the resizer's
+`repair_design`, whose estimated buffers had left the datapath reset at -0.354 ns in a trial, and routes every signal
+net again along the base route's guides: run T15's setup went from +0.113 ns at the repair's estimate to +0.071 ns at
+sign-off (`runs/closure_fifth`).
 
 ## Using the repository
 
@@ -94,7 +95,7 @@ floorplan check, and the early sign-off of both levels (7 min 13 s on 8 cores fr
 | `make link-abstract` | the partition's LEF and one Liberty per corner, in `build/zrtr_link_views` |
 | `make top-synth`, `top-floorplan`, `top-place` | top flow stages, in `build/zrtr_top` |
 | `make top-cts`, `top-grt`, `top-route`, `top-final` | later top stages |
-| `make link-eco`, `top-eco` | the ECO stage on each level's routed database: repair against its extracted layout, at the partition in two rounds with a new route of every signal net and then three held rounds, at the top in one held round (`TOP_ECO_ROUTE=full` for a new route of every signal net, as run T14 was made); its result is the level's final database |
+| `make link-eco`, `top-eco` | the ECO stage on each level's routed database: repair against its extracted layout, at the partition in two rounds with a new route of every signal net and then three held rounds, at the top in one round routed again along the base route's guides (`TOP_ECO_KEEP=none` for a new global route, as run T14 was made; `TOP_ECO_ROUTE=held` for the held route); its result is the level's final database |
 | `make clock-report-link`, `clock-report-top`, `outline-report`, `flat-timing`, `scan-shift-link`, `scan-shift-top`, `xreset` | the project's own checks on built databases |
 | `make views`, `handoff-reports` | the hand-off views of both levels and their reports, in `build/views` (`doc/integration.rst`) |
 | `make signoff` | every level to GDS through its ECO stage, `signoff run` of both, the project's own checks, then the views |
