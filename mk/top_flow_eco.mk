@@ -12,10 +12,13 @@ TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=eco
 # left 22 of them short by up to 0.287 ns at the slow corner alone).
 # The setup session leaves out repair_design (ECO_REPAIR_DESIGN=0 in flow/common/eco.tcl):
 # on run T15's route its margins and estimates added 83 buffers for 6 slew pins over the
-# limit, and its routed wires left the datapath reset at -0.354 ns. It repairs setup to a
-# margin of 0.1 ns, since a route along the same guides moved run T15's weakly driven
-# slot_enable paths by 0.15 ns (+0.091 to -0.063 ns) without any change on them.
-TOP_ECO_SESSIONS := "CORNERS=slow ECO_STEPS=setup ECO_REPAIR_DESIGN=0 SETUP_SLACK_MARGIN=0.1" \
+# limit, and its routed wires left the datapath reset at -0.354 ns. It balances each
+# partition's three clock pins on the extracted wires (ECO_LINK_PINS=1): run T15's route
+# had left them 0.12 to 0.16 ns apart against 0.1. It repairs setup to a margin of 0.25 ns
+# by sizing only (ECO_SETUP_SKIP), since a route along the same guides moved the weakly
+# driven slot_enable paths by up to 0.18 ns with no change on them (run T15: +0.116 ns,
+# its trial E14: -0.063 ns, trial T16x with a margin of 0.1: -0.056 ns).
+TOP_ECO_SESSIONS := "CORNERS=slow ECO_STEPS=setup ECO_REPAIR_DESIGN=0 ECO_LINK_PINS=1 SETUP_SLACK_MARGIN=0.25 ECO_SETUP_SKIP=buffering,gate_cloning,buffer_removal" \
   "CORNERS=fast ECO_STEPS=hold" "CORNERS=slow ECO_STEPS=hold"
 # TOP_ECO_ROUTE: "held" runs the held rounds, which keep every wire they do not have to
 # move; "full" routes every signal net again after the repair. The held route did not
