@@ -9,7 +9,7 @@ Outline and pins
 ----------------
 
 The abstract obstructs every layer from Metal1 to TopMetal2 over the whole outline, so the chip routes nothing over
-the block and meets each signal pin at the edge. The figures below were read from run T15's final database (``make handoff-reports``). The pin
+the block and meets each signal pin at the edge. The figures below were read from run T16's final database (``make handoff-reports``). The pin
 places are fixed by the top's floorplan script.
 
 =================================  =====  =====  =======  =========  ===========  =====================================
@@ -54,23 +54,23 @@ neighbours' see the same edge. The skew within each clock and across each ratio 
 clock pin may lead its read-data flip-flops by at most 0.3 ns. Arrivals are nominal, midway between the early and
 late derated arrival.
 
-The figures below are from the clock report of run T11, with run L15's partition inside it, and of run T15, with run
+The figures below are from the clock report of run T11, with run L15's partition inside it, and of run T16, with run
 L16's.
 
 =========================  ===================  ====================  =================
-Figure                     Limit (ns)           Run T11 (ns)          Run T15 (ns)
+Figure                     Limit (ns)           Run T11 (ns)          Run T16 (ns)
 =========================  ===================  ====================  =================
-``clk_core`` insertion     4.2 to 5.1           4.424 to 4.837        4.312 to 4.765
-``clk_link`` insertion     4.2 to 5.1           4.482 to 4.995        4.386 to 5.063
-``clk_bin`` insertion      4.2 to 5.1           4.441 to 4.934        4.328 to 5.014
-skew ``clk_core``          0.7                  0.413                 0.453
-skew ``clk_link``          0.7                  0.514                 0.677
-skew ``clk_bin``           0.7                  0.493                 0.686
-skew core/link             0.7                  0.397                 0.501
-skew core/bin              0.7                  0.196                 0.314
-skew link/bin              0.7                  0.214                 0.260
+``clk_core`` insertion     4.2 to 5.1           4.424 to 4.837        4.303 to 4.903
+``clk_link`` insertion     4.2 to 5.1           4.482 to 4.995        4.384 to 5.074
+``clk_bin`` insertion      4.2 to 5.1           4.441 to 4.934        4.337 to 4.985
+skew ``clk_core``          0.7                  0.413                 0.600
+skew ``clk_link``          0.7                  0.514                 0.691
+skew ``clk_bin``           0.7                  0.493                 0.647
+skew core/link             0.7                  0.397                 0.387
+skew core/bin              0.7                  0.196                 0.247
+skew link/bin              0.7                  0.214                 0.262
 SRAM clock lead            0.3                  0.281                 0.278
-partition pins, spread     0.1                  0.045                 0.161 (missed)
+partition pins, spread     0.1                  0.045                 0.042
 =========================  ===================  ====================  =================
 
 Port timing
@@ -100,18 +100,18 @@ reset pins                            in     7.1429 to the                   asy
 ====================================  =====  ================  ============  ==========================================
 
 Worst slack at the port groups, setup at the slow corner and hold at the fast one, from ``make handoff-reports``.
-Run T11 was timed on run L15's partition views, run T15 on run L16's, which are each run's final partition's.
+Run T11 was timed on run L15's partition views, run T16 on run L16's, which are each run's final partition's.
 
 ====================================  ======================  ======================
-Ports                                 Run T11 setup, hold     Run T15 setup, hold
+Ports                                 Run T11 setup, hold     Run T16 setup, hold
 ====================================  ======================  ======================
-``up_data``, ``up_marker``            1.251, 0.235            1.854, 0.028
-``down_data``                         0.827, 0.154            0.592, 0.223
-``frame_data``, ``frame_start``       1.770, 0.328            2.025, 0.172
-``core_phase``                        2.121, 0.517            1.293, 0.703
-``core_bin_zero``                     2.816, 0.249            2.683, 0.280
-``scan_in``, shift                    26.197, 0.084           26.211, 0.068
-``scan_out``, shift                   24.441, 0.263           24.159, 0.245
+``up_data``, ``up_marker``            1.251, 0.235            1.898, 0.024
+``down_data``                         0.827, 0.154            0.601, 0.223
+``frame_data``, ``frame_start``       1.770, 0.328            1.998, 0.165
+``core_phase``                        2.121, 0.517            1.248, 0.703
+``core_bin_zero``                     2.816, 0.249            2.712, 0.269
+``scan_in``, shift                    26.197, 0.084           26.346, 0.023
+``scan_out``, shift                   24.441, 0.263           24.071, 0.248
 ====================================  ======================  ======================
 
 Phase outputs and the front ends
@@ -209,10 +209,10 @@ obstructs it over the outline, so the chip's grid meets the straps at their ends
 The specification's static IR drop of 3% per rail is used up inside the block: 2.0% in each partition and 1.0% in
 the top's grid. The block's analysis feeds each net over the whole length of its TopMetal2 straps, so the drop along
 the straps themselves and everything up to their ends belongs to the chip's analysis. ``signoff run`` measured
-0.085% (1.02 mV) in run L16's partition and 0.090% on VSS and 0.087% on VDD (1.08 and 1.04 mV) in run T15's top,
+0.085% (1.02 mV) in run L16's partition and 0.090% on VSS and 0.087% on VDD (1.07 and 1.04 mV) in run T16's top,
 within their shares. Run T11's top had dropped 1.10% on VDD, all in the band's first row above the partitions, whose
 lower rail no strap reached; the top's flow takes that row out since commit c420de9. Power at the typical corner on the
-workload is 29.01 mW a partition (run L16) and 137.57 mW for the whole block (run T15).
+workload is 29.01 mW a partition (run L16) and 137.57 mW for the whole block (run T16).
 
 Hand-off views
 --------------
@@ -302,12 +302,14 @@ partitions by their Liberty views, and misses are reported without stopping the 
 Open items
 ----------
 
-Both levels give SIGNOFF PASS (runs L16 and T15), and every open item is listed in ``signoff/pending``. Those that
+Both levels give SIGNOFF PASS (runs L16 and T16), and every open item is listed in ``signoff/pending``. Those that
 reach the chip are:
 
-* The three clock pins of each partition differ by 0.121 to 0.161 ns in run T15, against the 0.1 ns with which the
-  partition's extra inter-clock uncertainty was derived. Flat timing across the hierarchy (runs T15 and L16) misses
-  setup by -0.158 ns inside ``u_link3``, from a ``clk_bin`` register to a ``clk_core`` one, and meets hold.
-* The hand-off reports time the views with the flow's parasitics and read the top's setup as -0.027 ns at 6
-  endpoints, where the sign-off reads +0.071 ns; the sign-off's figures are the ones above.
+* Flat timing across the hierarchy (runs T16 and L16) misses setup by -0.129 ns on a path from one partition's
+  candidate register through the top to another partition's prefetch register, which the top's sign-off times
+  through the partition's Liberty view and meets; hold is met. The partitions' clock pins are within 0.042 ns of
+  each other in run T16, but the partition's extra inter-clock uncertainty of 0.15 ns has not been derived again from
+  it.
+* The hand-off reports time the views with the flow's parasitics and read the top's setup as -0.090 ns at one
+  endpoint, where the sign-off reads +0.107 ns; the sign-off's figures are the ones above.
 * Capture in test mode has no constraints, and the timing models cover the functional mode only.

@@ -74,7 +74,13 @@ leaves out ``repair_design`` and routes every signal net again along the base ro
 L16's views (``runs/closure_fifth``). Its sign-off is SIGNOFF PASS: setup +0.071 ns, hold +0.068 ns, recovery
 +2.295 ns, no pin over a slew or capacitance limit, clock slew 78.8 ps, IR drop 0.090% on VSS and 0.087% on VDD,
 power 137.57 mW, DRC, LVS, antenna and ``levels`` clean, which closes the release's top setup, recovery, slew and
-capacitance items. Still open: the partition clock pins (0.161 ns against 0.1), flat timing across the hierarchy
-(-0.158 ns) and the hand-off reports' timing on the flow's parasitics. No release carries runs L16 and T15 yet: a
-release after 1.0 needs a clean-clone ``make signoff`` whose figures match the README. ``make views`` on the current
-build pairs run L16's partition with run T15's top, which was built on its views (``runs/handoff``).
+capacitance items.
+
+Run T16 (make rules of commit fbeb28b: the same base as run T15, and an ECO that also balances the partitions' clock
+pins on the extracted wires and sizes setup paths to a 0.25 ns margin) gives SIGNOFF PASS too: setup +0.107 ns, hold
++0.054 ns, recovery +2.317 ns, no pin over a limit, clock slew 72.5 ps, IR drop 0.090% and 0.087%, power 137.57 mW,
+DRC, LVS, antenna and ``levels`` clean; the project's clock report meets every target (partition clock pins within
+0.042 ns). Still open: flat timing across the hierarchy (-0.129 ns) and the hand-off reports' timing on the flow's
+parasitics. No release carries runs L16 and T16 yet: a release after 1.0 needs a clean-clone ``make signoff`` whose
+figures match the README. ``make views`` on the current build pairs run L16's partition with run T16's top, which
+was built on its views (``runs/handoff``).

@@ -1,5 +1,5 @@
-Fifth closure pass (T15)
-========================
+Fifth closure pass (T15, T16)
+=============================
 
 Run T15 is the top's flow of commit 0789383 (repair on the global route's parasitics, antennas left to the repair after
 the detailed route) from the global route on, on run T14's tree database and run L16's partition views. Its base
@@ -37,7 +37,7 @@ ECO route trials
 before), ``guides`` (every wire new, along the base route's guides for each net that the repair left alone; the
 changed nets take theirs from a global route of the session) and ``wires`` (the unchanged nets keep wires and guides,
 only the changed nets are routed). The setup session also gained ``ECO_REPAIR_DESIGN=0``, which leaves out the
-resizer's ``repair_design``.
+resizer's ``repair_design``. The rows of the table below are trials E9 to E15, in order.
 
 =====================================  ==============================  ================================================
 Trial (database, repair)               Route                           Result
@@ -135,10 +135,89 @@ The project's own checks on runs T15 and L16:
   there.
 - scan shift: 4 chains, 1,984 of 1,984 flip-flops; outline report passes.
 
+Run T15 is the first top to give SIGNOFF PASS. Three of the project's own figures were still missed on it: the
+partition clock pins (0.161 ns against 0.1), the flat timing across the hierarchy (-0.158 ns, between the two clocks
+whose pins differ most) and the hand-off reports' timing on the flow's parasitics (-0.027 ns at 6 endpoints, where
+the sign-off reads +0.071 ns).
+
+The partition clock pins (T16)
+------------------------------
+
+The clock pins were traced stage by stage on run T15's database with the sign-off's parasitics (slow corner, derated
+arrivals; a scratch script, not committed). The three trunks from the clock gates to the partitions have the same
+cells and the same places, but the routed centre nets of clk_link and clk_bin, which run about 435 um each way, carry
+0.088 and 0.101 ns of wire delay where clk_core's carries 0.033 ns, and clk_core's leaves are ``sg13g2_buf_16`` where
+the others' are ``sg13g2_buf_8``: clk_core reaches each partition first. The tree's hook had balanced the pins to 0.01
+ns by the placement estimate. The global route's parasitics do not foretell the routed spread either: on run T15's
+global-route database they read 0.037 to 0.205 ns, in another order (u_link0 0.205 there, 0.144 routed; u_link2
+0.037 there, 0.179 routed).
+
+The ECO therefore balances the pins on the extracted wires (``eco_balance_link_pins`` in ``flow/common/eco.tcl``,
+``ECO_LINK_PINS=1``): while a partition's three pins differ by more than a spread, a ``sg13g2_buf_2`` goes ahead of
+the earliest (about 0.11 ns each), before the setup repair, which then sees the new latency.
+
+==========  ================================================  ===================================================
+Trial       ECO on run T15's base                             Result (ECO extraction; clock report)
+==========  ================================================  ===================================================
+T16x        spread 0.06 ns, setup margin 0.1 ns: 6 buffers    setup -0.056 ns at the packing registers of stream
+            (u_link1 three, one of them on clk_bin)           1; hold +0.108 / +0.064 ns; pins 0.078 ns at most;
+                                                              skew within clk_bin 0.731 ns (at most 0.7), since
+                                                              u_link1's clk_bin pin came later
+T16         spread 0.08 ns, setup margin 0.25 ns by sizing    setup +0.107 ns, hold +0.089 / +0.059 ns, no pin over
+            only (``-skip_buffering``, ``-skip_gate_cloning``, a limit; every clock target met, pins 0.021 to
+            ``-skip_buffer_removal``): 4 buffers, one on each  0.042 ns
+            partition's clk_core pin; 5 cells sized up (the
+            stream-1 path's ``_14747_`` and ``_20814_``
+            ``sg13g2_inv_2`` to ``inv_4`` among them), 60
+            hold buffers
+==========  ================================================  ===================================================
+
+The stream-1 packing registers show why the margin went up: their base slack was +0.113 ns; with no change on the
+path the route along the guides left them at +0.116 ns in run T15 and at -0.063 ns in trial E14, because one net,
+``rebuffer10465`` (``sg13g2_buf_1``, seven loads), was routed 22 fF longer (0.151 against 0.173 pF, 0.08 ns more in
+that stage alone, 0.18 ns over the path with the slews that follow). Sizing keeps every net, so its estimate holds
+after the route better than buffering's. Trial T16 was adopted as run T16: the make rules of commit fbeb28b are its
+ECO, its result was put in the stage's folder and the ECO's stamp written again by hand (the rules' inputs had changed
+only in the setup session's variables and comments), and ``make top-eco`` made the final report and GDS.
+
+Sign-off of run T16
+-------------------
+
+``signoff run signoff/zrtr_top.toml -j 8 --record`` on run T16's final database, with run L16's partition (23 minutes):
+``SIGNOFF PASS zrtr_top: 30 passed; not applicable: frozen, rebuilt, faults, record``.
+
+===========  ==========================================================================================================
+Check        Run T16 (run T15 in brackets)
+===========  ==========================================================================================================
+slack        setup +0.107 ns at the slow corner, ``u_time_bin.time_bin[1]`` to ``g_stream[3].u_merge.reference[7]``
+             (+0.071); hold +0.054 ns at the typical corner and +0.059 ns at the fast one, ``up_data[70]`` to
+             ``u_link0/up_data[70]`` (+0.068 fast); recovery +2.317 ns (+2.295); typical setup +1.440, fast +1.869 ns
+electrical   no pin over a limit: worst slew ``antenna_diode_1158/A`` 2.109 ns against 2.507, capacitance 253.1 fF
+             against 300, fanout 8 against 8
+clocks       clock slew 72.5 ps at the typical corner (78.8); functional port registers within 0.292 ns of their
+             clock's mean (at most 0.5)
+ir           0.090% on VSS (1.07 mV), 0.087% on VDD (1.04 mV), against 1.0%
+power        137.57 mW at the typical corner on the workload, the four partitions at run L16's figure
+drc, lvs     clean; antenna clean; ``levels`` passes (run L16's partition)
+size         cell area 325,355 um2 (325,226); 14,747 logic cells, 16,520 with buffers
+===========  ==========================================================================================================
+
+The project's own checks on runs T16 and L16:
+
+- clock report: every target met. Insertion clk_core 4.303 to 4.903 ns, clk_link 4.384 to 5.074, clk_bin 4.337 to
+  4.985 (window 4.2 to 5.1); skew within clocks 0.600, 0.691, 0.647 ns; per ratio core/link 0.387, core/bin 0.247,
+  link/bin 0.262 ns; SRAM lead 0.278 ns; partition clock pins 0.021, 0.041, 0.042 and 0.042 ns (at most 0.1).
+- flat timing: slow functional setup -0.129 ns, from ``u_link0/g_merge[1].u_merge.cand_packet[25]`` through the top to
+  ``u_link3/g_link[1].g_stream[1].u_prefetch.fill[1]``, then -0.058 and -0.047 ns; the top's sign-off times that path
+  through the partition's Liberty view and meets it. Hold met (+0.113 ns slow, +0.034 ns fast functional, +0.021 ns
+  fast shift). Run T15: -0.158 ns inside ``u_link3``.
+- scan shift: 4 chains, 1,984 of 1,984 flip-flops; outline report passes.
+- hand-off reports: the top's slow setup on the flow's parasitics reads -0.090 ns at one endpoint (``runs/handoff``).
+
 What is left at the top
 -----------------------
 
-Run T15 is the first top to give SIGNOFF PASS. Three of the project's own figures are still missed on it: the
-partition clock pins (0.161 ns against 0.1), the flat timing across the hierarchy that follows from them (-0.158 ns),
-and the hand-off reports' timing on the flow's parasitics (-0.027 ns at 6 endpoints, where the sign-off reads
-+0.071 ns). The top's held route, and a second ECO round along the guides, do not work at the top (open list).
+Run T16 gives SIGNOFF PASS and meets every target of the project's clock report. Still missed: flat timing across the
+hierarchy (-0.129 ns, on a path that the partition's view times within its budget), and the hand-off reports' timing
+on the flow's parasitics. The top's held route, and a second ECO round along the guides, do not work at the top (open
+list).

@@ -46,6 +46,8 @@ T14x     none      top        second ECO round [10]   -1.352      -20.50        
 T15x     none      top        detailed route [11]     +0.091      0              -0.274    0       not run     closure_fourth
 E9-E15   none      top        ECO route trials [12]   -0.063      -0.29          +0.075    0       not run     closure_fifth
 T15      b8e588e   top        GDS, ECO, sign-off      +0.071      0              +0.068    0       clean       closure_fifth
+T16x     none      top        ECO trial [13]          -0.056      -0.25          +0.064    0       not run     closure_fifth
+T16      fbeb28b   top        GDS, ECO, sign-off      +0.107      0              +0.054    0       clean       closure_fifth
 =======  ========  =========  ======================  ==========  =============  ========  ======  ==========  =================
 
 [1] before the post-tree repair; the same flow rebuilt (L5) ended that repair at -0.041 ns.
@@ -80,6 +82,9 @@ hook was committed after the run, with comments changed only.
 [12] on run T14's repaired database and run T15's base route, in folders of their own (``wires``, ``guides``, held
 routes, with and without ``repair_design``, a second round); the figures are the best trial's (``guides`` without ``repair_design``),
 read by the ECO's extraction, not by ``signoff run``.
+
+[13] run T15's base database through an ECO that balances the partitions' clock pins, in a folder of its own; read by
+the ECO's extraction, not by ``signoff run``.
 
 Areas: L1 717,455 um2 synthesized (the four SRAMs 385,067 um2 of it); L3 285,652 um2 of standard cells placed, 54.0%
 starting and 59.0% placed utilization; T1 211,179 um2 of the top's own cells at synthesis.

@@ -9,22 +9,23 @@ is built as four placements of one hardened link partition (`zrtr_link`) under a
 ![Routed top: four partitions along the south edge, the top's logic in the north band](doc/images/zrtr_top_final.png)
 
 The picture is drawn by `make picture PICTURE_ODB=build/zrtr_top/results/ihp-sg13g2/zrtr_top/eco/6_final.odb PICTURE=doc/images/zrtr_top_final.png`
-from the final top of run T15 (instance boxes only); `doc/images/zrtr_link_final.png` shows the final partition of
+from the final top of run T16 (instance boxes only); `doc/images/zrtr_link_final.png` shows the final partition of
 run L16 the same way. Runs are recorded in `runs/`, and the release in `doc/release.rst`.
 
-**Status: both levels give SIGNOFF PASS; three of the project's own targets are still missed, and the release trial
-has not been run.** The partition (`zrtr_link`, run L16, make rules of commit c420de9) gives SIGNOFF PASS: setup
-+0.104 ns at the slow corner, hold +0.0075 ns at the fast corner, every slew and capacitance limit met, DRC, LVS and
-antenna clean (`runs/closure_third`). The top (`zrtr_top`, run T15, make rules of commit b8e588e, built on run L16's
-views) gives SIGNOFF PASS with 30 checks passed: setup +0.071 ns at the slow corner, hold +0.068 ns at the fast
-corner, recovery +2.295 ns, no pin over a slew, capacitance or fanout limit, clock slew 78.8 ps, IR drop 0.090% and
-0.087%, DRC, LVS, antenna and `levels` clean (`runs/closure_fifth`). Its flow repairs on the global route's
-parasitics, and its ECO (hold at the uplink inputs, three slew pins, one setup margin) routes every signal net again
-along the base route's guides. Still missed: the three clock pins of each partition differ by 0.121 to 0.161 ns
-against 0.1; flat timing across the hierarchy misses setup by 0.158 ns inside one partition, between the two clocks
-whose pins differ most; and the hand-off reports, on the flow's parasitics, read -0.027 ns where the sign-off reads
-+0.071 ns. Runs L16 and T15 were made stage by stage in one build folder, with some stage stamps written again by
-hand, and `make signoff` has not been run from a clean clone. Every open item is in `signoff/pending`.
+**Status: both levels give SIGNOFF PASS; flat timing across the hierarchy is still missed, and the release trial has
+not been run.** The partition (`zrtr_link`, run L16, make rules of commit c420de9) gives SIGNOFF PASS: setup +0.104 ns
+at the slow corner, hold +0.0075 ns at the fast corner, every slew and capacitance limit met, DRC, LVS and antenna
+clean (`runs/closure_third`). The top (`zrtr_top`, run T16, make rules of commit fbeb28b, built on run L16's views)
+gives SIGNOFF PASS with 30 checks passed: setup +0.107 ns at the slow corner, hold +0.054 ns (typical corner),
+recovery +2.317 ns, no pin over a slew, capacitance or fanout limit, clock slew 72.5 ps, IR drop 0.090% and 0.087%,
+DRC, LVS, antenna and `levels` clean, and every target of the project's clock report is met
+(`runs/closure_fifth`). Its flow repairs on the global route's parasitics; its ECO mends hold at the uplink inputs and
+three slew pins, balances each partition's three clock pins on the extracted wires, sizes setup paths to a 0.25 ns
+margin, and routes every signal net again along the base route's guides. Still missed: flat timing across the
+hierarchy reads -0.129 ns on one path between two partitions through the top, which the partition's view times within
+its budget; and the hand-off reports, on the flow's parasitics, read -0.090 ns at one endpoint where the sign-off
+reads +0.107 ns. Runs L16 and T16 were made stage by stage in one build folder, with some stage stamps written again
+by hand, and `make signoff` has not been run from a clean clone. Every open item is in `signoff/pending`.
 
 ## Targets and results
 
@@ -33,36 +34,36 @@ on the same databases.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Stream rate, saturated | at least 875 per 1000 core cycles | 875 | b8e588e, run T15; c420de9, run L16; `signoff run` (testbench run `workload`) |
-| Uncontended latency | at most 24 core cycles | 18 | b8e588e, run T15; c420de9, run L16; `signoff run` (testbench run `latency`) |
+| Stream rate, saturated | at least 875 per 1000 core cycles | 875 | fbeb28b, run T16; c420de9, run L16; `signoff run` (testbench run `workload`) |
+| Uncontended latency | at most 24 core cycles | 18 | fbeb28b, run T16; c420de9, run L16; `signoff run` (testbench run `latency`) |
 | Partition size | about 15,000 cells | 14,545 logic cells (15,939 with buffers) at `PREFETCH_DEPTH` 2 | c420de9, run L16, `signoff run` |
-| Top size, own logic | about 13,000 cells | 14,747 logic cells (16,520 with buffers) | b8e588e, run T15, `signoff run` |
+| Top size, own logic | about 13,000 cells | 14,747 logic cells (16,520 with buffers) | fbeb28b, run T16, `signoff run` |
 | Partition utilization at start | 54% | 54.0% (261,658 um2 over 484,817 um2), 66.5% at the end | c420de9, run L16 (starting placement that of run L15), outline report |
-| Channels between partitions | at most 40 um | 39.76 um, no cells in them | b8e588e, run T15, outline report |
-| Outline | about twice as wide as tall; die-area goals | 3,480 by 1,600 um (2.17 to 1); partitions 830 by 1,115.1 um (925,533 um2, goal at most 926,000) | b8e588e, run T15; c420de9, run L16; outline report and `signoff run` |
+| Channels between partitions | at most 40 um | 39.76 um, no cells in them | fbeb28b, run T16, outline report |
+| Outline | about twice as wide as tall; die-area goals | 3,480 by 1,600 um (2.17 to 1); partitions 830 by 1,115.1 um (925,533 um2, goal at most 926,000) | fbeb28b, run T16; c420de9, run L16; outline report and `signoff run` |
 | Partition global route | no overflow | 0 | 0b5a73b, run L15 (the base of run L16), flow log `5_1_grt` |
-| Top global route | no overflow | 0 | 0789383, run T15 (flow of that commit up to its ECO), flow log `5_1_grt` |
+| Top global route | no overflow | 0 | 0789383, run T16 (flow of that commit up to its ECO, the base of runs T15 and T16), flow log `5_1_grt` |
 | Partition setup, slow corner | met | +0.104 ns (run L15: -0.390); typical +0.894, fast +1.307; recovery +0.475 | c420de9, run L16, `signoff run` |
 | Partition hold | met | +0.0075 ns (fast corner, `scan_in[3]` to a scan input) | c420de9, run L16, `signoff run` |
-| Top setup, slow corner | met | +0.071 ns (`slot_enable` to a packing register); recovery +2.295 ns; typical +1.430, fast +1.866 ns; run T14 (04dbefb): -1.317 ns | b8e588e, run T15, `signoff run` |
-| Top hold | met | +0.068 ns (fast corner, `up_data[70]` into `u_link0`) | b8e588e, run T15, `signoff run` |
-| Slew and capacitance | within the library limits | partition: none over (worst SRAM `B_ADDR[2]` 0.587 ns against 0.595, 289 fF against 300); top: none over (worst slew 2.099 ns against 2.507 on an antenna diode, capacitance 250.8 fF against 300) | c420de9, run L16; b8e588e, run T15; `signoff run` |
-| Clock slew | at most 150 ps (typical) | partition 81.5 ps; top 78.8 ps | c420de9, run L16; b8e588e, run T15; `signoff run` |
-| Insertion delay | 4.2 to 5.1 ns | clk_core 4.312 to 4.765, clk_link 4.386 to 5.063, clk_bin 4.328 to 5.014 ns | b8e588e, run T15 with L16, clock report |
-| Skew within each clock | at most 0.7 ns | 0.453, 0.677 and 0.686 ns | b8e588e, run T15 with L16, clock report |
-| Skew per ratio | at most 0.7 ns | core/link 0.501, core/bin 0.314, link/bin 0.260 ns | b8e588e, run T15 with L16, clock report |
-| Partition clock pins | within 0.1 ns of each other | 0.121 to 0.161 ns (missed; run T11 of 0b5a73b: 0.013 to 0.045) | b8e588e, run T15 with L16, clock report |
+| Top setup, slow corner | met | +0.107 ns (`time_bin[1]` to a merge's reference register); recovery +2.317 ns; typical +1.440, fast +1.869 ns; run T15 (b8e588e): +0.071 ns; run T14 (04dbefb): -1.317 ns | fbeb28b, run T16, `signoff run` |
+| Top hold | met | +0.054 ns (typical corner), +0.059 ns (fast), `up_data[70]` into `u_link0` | fbeb28b, run T16, `signoff run` |
+| Slew and capacitance | within the library limits | partition: none over (worst SRAM `B_ADDR[2]` 0.587 ns against 0.595, 289 fF against 300); top: none over (worst slew 2.109 ns against 2.507 on an antenna diode, capacitance 253.1 fF against 300) | c420de9, run L16; fbeb28b, run T16; `signoff run` |
+| Clock slew | at most 150 ps (typical) | partition 81.5 ps; top 72.5 ps | c420de9, run L16; fbeb28b, run T16; `signoff run` |
+| Insertion delay | 4.2 to 5.1 ns | clk_core 4.303 to 4.903, clk_link 4.384 to 5.074, clk_bin 4.337 to 4.985 ns | fbeb28b, run T16 with L16, clock report |
+| Skew within each clock | at most 0.7 ns | 0.600, 0.691 and 0.647 ns | fbeb28b, run T16 with L16, clock report |
+| Skew per ratio | at most 0.7 ns | core/link 0.387, core/bin 0.247, link/bin 0.262 ns | fbeb28b, run T16 with L16, clock report |
+| Partition clock pins | within 0.1 ns of each other | 0.021 to 0.042 ns (run T15 of b8e588e: 0.121 to 0.161, missed) | fbeb28b, run T16 with L16, clock report |
 | SRAM clock lead | at most 0.3 ns | 0.278 ns (skew within the partition's clocks 0.297, 0.439, 0.147 ns) | c420de9, run L16, `make clock-report-link` |
-| Flat timing across the hierarchy | met | slow func -0.158 ns (inside `u_link3`, clk_bin to clk_core); hold +0.024 ns (fast func), +0.034 ns (fast shift) | b8e588e, runs T15 and L16, `make flat-timing` |
-| Static IR drop | 2.0% partition, 1.0% top | partition 0.085% (1.02 mV); top 0.090% on VSS, 0.087% on VDD (run T11 of 0b5a73b: 1.10% on VDD) | c420de9, run L16; b8e588e, run T15; `signoff run` |
-| Power, typical corner, workload | reported | partition 29.01 mW (run L16); whole block 137.57 mW (run T15, the four partitions counted at run L16's 29.01 mW each) | c420de9, run L16; b8e588e, run T15; `signoff run` |
-| DRC | clean | partition clean (run L16); top clean (run T15) | c420de9, run L16; b8e588e, run T15; `signoff run` |
-| LVS | clean | clean at both levels | c420de9, run L16; b8e588e, run T15; `signoff run` |
-| Antenna | no violation | none at either level (the partitions' inputs are not checked at the top, see the open list) | c420de9, run L16; b8e588e, run T15; `signoff run` |
-| Four-state reset | no unknown control output | pass, 613 cycles (RTL simulation) | b8e588e, `make xreset` run beside run T15 (RTL unchanged since 0b5a73b) |
-| Scan shift | every chain shifts | partition 4 chains of 591 (2,364 flip-flops), top 4 of 496 (1,984) | c420de9, run L16, `make scan-shift-link`; b8e588e, run T15, `make scan-shift-top` |
-| Testbench coverage | 90% lines and branches | 100% lines, 100% branches | c420de9, run L16; b8e588e, run T15; `signoff run` |
-| Mutants | 85% and 70% | top bench 100% and 95% (1 survivor, argued equivalent); partition's bench 93.3% and 100% (2 survivors: one argued equivalent, one by an age bound only) | b8e588e, run T15; c420de9, run L16; `signoff run` |
+| Flat timing across the hierarchy | met | slow func -0.129 ns (missed; `u_link0` candidate through the top to a `u_link3` prefetch register); hold +0.034 ns (fast func), +0.021 ns (fast shift); run T15: -0.158 ns | fbeb28b, runs T16 and L16, `make flat-timing` |
+| Static IR drop | 2.0% partition, 1.0% top | partition 0.085% (1.02 mV); top 0.090% on VSS, 0.087% on VDD (run T11 of 0b5a73b: 1.10% on VDD) | c420de9, run L16; fbeb28b, run T16; `signoff run` |
+| Power, typical corner, workload | reported | partition 29.01 mW (run L16); whole block 137.57 mW (run T16, the four partitions counted at run L16's 29.01 mW each) | c420de9, run L16; fbeb28b, run T16; `signoff run` |
+| DRC | clean | partition clean (run L16); top clean (run T16) | c420de9, run L16; fbeb28b, run T16; `signoff run` |
+| LVS | clean | clean at both levels | c420de9, run L16; fbeb28b, run T16; `signoff run` |
+| Antenna | no violation | none at either level (the partitions' inputs are not checked at the top, see the open list) | c420de9, run L16; fbeb28b, run T16; `signoff run` |
+| Four-state reset | no unknown control output | pass, 613 cycles (RTL simulation) | b8e588e, `make xreset` run beside run T15 (RTL unchanged since 0b5a73b and through fbeb28b) |
+| Scan shift | every chain shifts | partition 4 chains of 591 (2,364 flip-flops), top 4 of 496 (1,984) | c420de9, run L16, `make scan-shift-link`; fbeb28b, run T16, `make scan-shift-top` |
+| Testbench coverage | 90% lines and branches | 100% lines, 100% branches | c420de9, run L16; fbeb28b, run T16; `signoff run` |
+| Mutants | 85% and 70% | top bench 100% and 95% (1 survivor, argued equivalent); partition's bench 93.3% and 100% (2 survivors: one argued equivalent, one by an age bound only) | fbeb28b, run T16; c420de9, run L16; `signoff run` |
 
 The top's own logic is over its 13,000-cell estimate, mostly the 64 status counters, with `PREFETCH_DEPTH` (which
 sizes only the partitions) at 2. The partitions are 1,115 um tall, not the planned 1,290 um, because their outline
@@ -76,8 +77,9 @@ wire is fixed shapes and copies them back, and the partition's remaining setup m
 not converged (runs T12 to T15). Since commit 0789383 the top repairs on the global route's parasitics, so that its
 base route meets setup (run T15: +0.091 ns), and since commit b8e588e its ECO leaves out the resizer's
 `repair_design`, whose estimated buffers had left the datapath reset at -0.354 ns in a trial, and routes every signal
-net again along the base route's guides: run T15's setup went from +0.113 ns at the repair's estimate to +0.071 ns at
-sign-off (`runs/closure_fifth`).
+net again along the base route's guides; since commit fbeb28b it also balances the partitions' clock pins on the
+extracted wires and repairs setup to a 0.25 ns margin by sizing only, since the route along the guides moved weakly
+driven paths by up to 0.18 ns (`runs/closure_fifth`).
 
 ## Using the repository
 
