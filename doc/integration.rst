@@ -308,8 +308,8 @@ reach the chip are:
 * Flat timing across the hierarchy (runs T16 and L16) misses setup by -0.129 ns on a path from one partition's
   candidate register through the top to another partition's prefetch register, which the top's sign-off times
   through the partition's Liberty view and meets; hold is met. The partitions' clock pins are within 0.042 ns of
-  each other in run T16, but the partition's extra inter-clock uncertainty of 0.15 ns has not been derived again from
-  it.
+  each other in run T16, and the partition's extra inter-clock uncertainty derived from run T16 is 0.176 ns, against
+  the 0.15 ns it was closed with (specification, section "Clock budget").
 * The hand-off reports time the views with the flow's parasitics and read the top's setup as -0.090 ns at one
   endpoint, where the sign-off reads +0.107 ns; the sign-off's figures are the ones above.
 * Capture in test mode has no constraints, and the timing models cover the functional mode only.

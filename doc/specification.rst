@@ -128,21 +128,28 @@ band's, and buffers at the ``clk_link`` and ``clk_bin`` pins bring those clocks 
 
 A partition is hardened with its three clocks starting at its pins, but in the top they reach those pins over
 separate branches. Every path between two of a partition's clocks is therefore closed with an extra uncertainty, setup
-and hold, on top of the specification's. It is the sum of two parts, measured on the routed top (run T11, slow
-corner, nominal arrivals):
+and hold, on top of the specification's. It is the sum of two parts, measured on the routed top (runs T11 and T16,
+slow corner, nominal arrivals):
 
-==========================================  ============  =========================================================
-Part                                        Run T11 (ns)  Source
-==========================================  ============  =========================================================
-difference between the three pins of one    0.045         clock report, ``u_link2`` (0.013 to 0.045 over the four
-instance                                                  instances, at most 0.1 allowed to the top's tree)
-5% of both separate branches                0.128         from the end of the shared trunk (``clock_trunk_6``, 1.689)
-                                                          to the pins (2.944 and 2.989): 1.255 and 1.300 ns
-total                                       0.173
-==========================================  ============  =========================================================
+==========================================  ============  ============  ===================================================
+Part                                        Run T11 (ns)  Run T16 (ns)  Source
+==========================================  ============  ============  ===================================================
+difference between the three pins of one    0.045         0.042         clock report, ``u_link2`` in run T11 (0.013 to
+instance                                                                0.045 over the four instances), ``u_link3`` in run
+                                                                        T16 (0.021 to 0.042); at most 0.1 allowed to the
+                                                                        top's tree
+5% of both separate branches                0.128         0.134         from the end of the shared trunk
+                                                                        (``clock_trunk_6``, 1.689 and 1.702) to the pins
+                                                                        (run T11: 2.944 and 2.989, branches 1.255 and
+                                                                        1.300; run T16: 3.025 and 3.067, branches 1.323
+                                                                        and 1.365)
+total                                       0.173         0.176
+==========================================  ============  ============  ===================================================
 
-The partition's constraints carry 0.15 ns, derived before the top's tree was routed from a pin difference of 0.1 ns
-and about 1 ns of branch. The routed branches are longer, so the derived figure exceeds the constraint by 0.023 ns.
+Run T16's branches were read by a scratch script on its final database with the flow's extraction, the late arrival
+less its 5% derate; its pins there read up to 0.008 ns later than in the clock report. The partition's constraints
+carry 0.15 ns, derived before the top's tree was routed from a pin difference of 0.1 ns and about 1 ns of branch. The
+routed branches are longer, so the derived figure exceeds the constraint by 0.023 ns (run T11) and 0.026 ns (run T16).
 Flat timing across the hierarchy, which times these paths with the real branches and the sign-off's derates, is the
 check that covers them until the partition is closed again with 0.18 ns.
 
