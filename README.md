@@ -88,7 +88,7 @@ The test command, which CI runs through `.ci/run`, is
     make check
 
 It runs the testbench, coverage and mutants through `signoff`, the partition's flow through detailed placement, the
-floorplan check, and the early sign-off of both levels (7 min 13 s on 8 cores from a clean clone of commit 0789383). Other targets:
+floorplan check, and the early sign-off of both levels (6 min 41 s on 8 cores from a clean clone of commit 99cb77b). Other targets:
 
 | Target | Result |
 |---|---|
