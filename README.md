@@ -23,8 +23,9 @@ DRC, LVS, antenna and `levels` clean, and every target of the project's clock re
 three slew pins, balances each partition's three clock pins on the extracted wires, sizes setup paths to a 0.25 ns
 margin, and routes every signal net again along the base route's guides. Still missed: flat timing across the
 hierarchy reads -0.129 ns on one path between two partitions through the top, which the partition's view times within
-its budget; and the hand-off reports, on the flow's parasitics, read -0.090 ns at one endpoint where the sign-off
-reads +0.107 ns. Runs L16 and T16 were made stage by stage in one build folder, with some stage stamps written again
+its budget; the partition was closed with 0.15 ns of extra uncertainty between its clocks, where run T16's routed
+branches give 0.176 ns (specification, section "Clock budget"); and the hand-off reports, on the flow's parasitics,
+read -0.090 ns at one endpoint where the sign-off reads +0.107 ns. Runs L16 and T16 were made stage by stage in one build folder, with some stage stamps written again
 by hand, and `make signoff` has not been run from a clean clone. Every open item is in `signoff/pending`.
 
 ## Targets and results
