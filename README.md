@@ -21,7 +21,7 @@ recovery +2.317 ns, no pin over a slew, capacitance or fanout limit, clock slew 
 DRC, LVS, antenna and `levels` clean, and every target of the project's clock report is met
 (`runs/closure_fifth`). Its flow repairs on the global route's parasitics; its ECO mends hold at the uplink inputs and
 three slew pins, balances each partition's three clock pins on the extracted wires, sizes setup paths to a 0.25 ns
-margin, and routes every signal net again along the base route's guides. Still missed: flat timing across the
+margin, and routes every signal net again along the base route's guides. Still missed, on runs T16 and L16: flat timing across the
 hierarchy reads -0.129 ns on one path between two partitions through the top, which the partition's view times within
 its budget; the partition was closed with 0.15 ns of extra uncertainty between its clocks, where run T16's routed
 branches give 0.176 ns (specification, section "Clock budget"); and the hand-off reports, on the flow's parasitics,
@@ -44,7 +44,7 @@ on the same databases.
 | Outline | about twice as wide as tall; die-area goals | 3,480 by 1,600 um (2.17 to 1); partitions 830 by 1,115.1 um (925,533 um2, goal at most 926,000) | fbeb28b, run T16; c420de9, run L16; outline report and `signoff run` |
 | Partition global route | no overflow | 0 | 0b5a73b, run L15 (the base of run L16), flow log `5_1_grt` |
 | Top global route | no overflow | 0 | 0789383, run T16 (flow of that commit up to its ECO, the base of runs T15 and T16), flow log `5_1_grt` |
-| Partition setup, slow corner | met | +0.104 ns (run L15: -0.390); typical +0.894, fast +1.307; recovery +0.475 | c420de9, run L16, `signoff run` |
+| Partition setup, slow corner | met | +0.104 ns (run L15 of 0b5a73b: -0.390); typical +0.894, fast +1.307; recovery +0.475 | c420de9, run L16, `signoff run` |
 | Partition hold | met | +0.0075 ns (fast corner, `scan_in[3]` to a scan input) | c420de9, run L16, `signoff run` |
 | Top setup, slow corner | met | +0.107 ns (`time_bin[1]` to a merge's reference register); recovery +2.317 ns; typical +1.440, fast +1.869 ns; run T15 (b8e588e): +0.071 ns; run T14 (04dbefb): -1.317 ns | fbeb28b, run T16, `signoff run` |
 | Top hold | met | +0.054 ns (typical corner), +0.059 ns (fast), `up_data[70]` into `u_link0` | fbeb28b, run T16, `signoff run` |
@@ -70,13 +70,13 @@ The top's own logic is over its 13,000-cell estimate, mostly the 64 status count
 sizes only the partitions) at 2. The partitions are 1,115 um tall, not the planned 1,290 um, because their outline
 follows 54% utilization at that depth; the die keeps its planned 3,480 by 1,600 um.
 
-The ECO stage of runs L13 to L15 and T10 to T11 routed every signal net again, because the installed detailed router
+The ECO stage of runs L13 to L15 and T10 to T11 (commits 8492ca5 to 0b5a73b) routed every signal net again, because the installed detailed router
 cannot route only the nets that an ECO changes on a routed database (`runs/eco_incremental`, trials E1 to E7; at the
-top trial E9), and each new route moved the paths that its repair had met by 0.3 to 0.5 ns at the partition and 0.64
-to 1.3 ns at the top. The held route (trial E8, then run L16) routes the changed nets in a session where every other
+top trial E9 on the route code of b8e588e), and each new route moved the paths that its repair had met by 0.3 to 0.5 ns
+at the partition and 0.64 to 1.3 ns at the top (run T11 of 0b5a73b, run T14 of 04dbefb). The held route (trial E8, then run L16) routes the changed nets in a session where every other
 wire is fixed shapes and copies them back, and the partition's remaining setup miss closed with it; at the top it has
-not converged (runs T12 to T15). Since commit 0789383 the top repairs on the global route's parasitics, so that its
-base route meets setup (run T15: +0.091 ns), and since commit b8e588e its ECO leaves out the resizer's
+not converged (runs T12 of c420de9 to T15 of b8e588e). Since commit 0789383 the top repairs on the global route's parasitics, so that its
+base route meets setup (+0.091 ns on the base route of runs T15 and T16), and since commit b8e588e its ECO leaves out the resizer's
 `repair_design`, whose estimated buffers had left the datapath reset at -0.354 ns in a trial, and routes every signal
 net again along the base route's guides; since commit fbeb28b it also balances the partitions' clock pins on the
 extracted wires and repairs setup to a 0.25 ns margin by sizing only, since the route along the guides moved weakly
