@@ -11,17 +11,18 @@ set_clock_uncertainty -setup 0.8572 [get_clocks clk_bin]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk_core clk_link clk_bin}]
 
 # the top reaches the three clock pins over separate branches, so every path between two
-# of them carries 0.15 ns more than the capturing clock's own uncertainty, setup and hold
+# of them carries 0.18 ns more than the capturing clock's own uncertainty, setup and hold
+# (derived from the routed top in the specification, section "Clock budget")
 foreach {from to setup} {
-  clk_core clk_link 0.5786
-  clk_core clk_bin  1.0072
-  clk_link clk_core 0.3643
-  clk_link clk_bin  1.0072
-  clk_bin  clk_core 0.3643
-  clk_bin  clk_link 0.5786
+  clk_core clk_link 0.6086
+  clk_core clk_bin  1.0372
+  clk_link clk_core 0.3943
+  clk_link clk_bin  1.0372
+  clk_bin  clk_core 0.3943
+  clk_bin  clk_link 0.6086
 } {
   set_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -setup $setup
-  set_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -hold 0.2
+  set_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -hold 0.23
 }
 
 # derates

@@ -5,7 +5,7 @@ set_clock_uncertainty -setup 1.2 [get_clocks clk_scan]
 # hold carries no share for the separate branches to the three pins: a shift path from
 # one tree to another passes a lockup latch, which holds its data for half a scan cycle,
 # and the other paths between trees end at functional inputs, which the functional mode
-# checks at the same edges with the extra 0.15 ns
+# checks at the same edges with the extra 0.18 ns
 set_clock_uncertainty -hold 0.05 [get_clocks clk_scan]
 
 # derates

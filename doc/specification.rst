@@ -148,10 +148,12 @@ total                                       0.173         0.176
 
 Run T16's branches were read by a scratch script on its final database with the flow's extraction, the late arrival
 less its 5% derate; its pins there read up to 0.008 ns later than in the clock report. The partition's constraints
-carry 0.15 ns, derived before the top's tree was routed from a pin difference of 0.1 ns and about 1 ns of branch. The
-routed branches are longer, so the derived figure exceeds the constraint by 0.023 ns (run T11) and 0.026 ns (run T16).
-Flat timing across the hierarchy, which times these paths with the real branches and the sign-off's derates, is the
-check that covers them until the partition is closed again with 0.18 ns.
+first carried 0.15 ns, derived before the top's tree was routed from a pin difference of 0.1 ns and about 1 ns of
+branch; the routed branches are longer, so the derived figure exceeded that by 0.023 ns (run T11) and 0.026 ns (run
+T16). The constraints now carry 0.18 ns, setup and hold, the derived figure rounded up. On run L17's final database
+(the flow's extraction, scaled per corner as the sign-off scales its own, read in sta; not a sign-off run) the worst paths between the partition's clocks had
+0.238 ns of setup slack (``clk_bin`` to ``clk_core``, slow corner) and 0.105 ns of hold slack (``clk_core`` to
+``clk_link``, fast corner) with 0.15 ns, so the 0.03 ns more was expected to close without a change of structure.
 
 Resets
 ------

@@ -89,8 +89,11 @@ scan-shift-top:
 # session so that each view keeps its own clock-to-output. The SDC loses its driving
 # cells, which the timing model would otherwise count into every arc. A final database
 # brings its extracted parasitics, with the capacitance scaled for each corner as in the
-# ECO (flow/common/eco.tcl). LINK_SOURCE is the latest that exists, whichever make target
-# asks for the views, or may be given.
+# ECO (flow/common/eco.tcl). The timing model is written without the SDC's derates, so
+# each view's setup and hold values then move by the derates of the sign-off SDC, in a
+# session of their own (flow/common/model_derates.tcl; without parasitics, as from a placed
+# database, wires count as ideal there). LINK_SOURCE is the latest that exists, whichever
+# make target asks for the views, or may be given.
 LINK_BUILT := build/zrtr_link/results/ihp-sg13g2/zrtr_link
 LINK_SOURCE ?= $(basename $(firstword $(wildcard $(LINK_BUILT)/eco/6_final.odb $(LINK_BUILT)/base/6_final.odb \
   $(LINK_BUILT)/base/4_cts.odb) $(LINK_BUILT)/base/3_place.odb))
@@ -99,13 +102,29 @@ ABSTRACT_WORK := build/zrtr_link_views/work
 ABSTRACT_RESULTS := $(ABSTRACT_WORK)/results/ihp-sg13g2/zrtr_link/base
 ABSTRACT_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/zrtr_link/config.mk \
   WORK_HOME=$(ABSTRACT_WORK) FLOW_VARIANT=base NUM_CORES=4 ABSTRACT_SOURCE=$(LINK_STAGE)
+ABSTRACT_PVT_slow := slow_1p08V_125C
+ABSTRACT_PVT_typ := typ_1p20V_25C
+ABSTRACT_PVT_fast := fast_1p32V_m40C
+ABSTRACT_SRAM_PVT_slow := slow_1p08V_125C
+ABSTRACT_SRAM_PVT_typ := typ_1p20V_25C
+ABSTRACT_SRAM_PVT_fast := fast_1p32V_m55C
+ABSTRACT_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(ABSTRACT_PVT_$(1)).lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$(ABSTRACT_SRAM_PVT_$(1)).lib
+ABSTRACT_DERATES = MODEL_LIB=$(ABSTRACT_RESULTS)/zrtr_link_$(1).lib MODEL_LIBS="$(call ABSTRACT_LIBS,$(1))" \
+  MODEL_ODB=$(ABSTRACT_RESULTS)/$(LINK_STAGE).odb MODEL_SDC=$(ABSTRACT_WORK)/model_derates.sdc \
+  MODEL_SPEF=$(if $(wildcard $(LINK_SOURCE).spef),$(ABSTRACT_RESULTS)/$(LINK_STAGE).spef) \
+  MODEL_DERATES_SDC=constraints/zrtr_link.func.sdc \
+  openroad -no_init -no_splash -exit -threads 4 flow/common/model_derates.tcl > $(ABSTRACT_WORK)/model_derates_$(1).log 2>&1 \
+  && ! grep -E '^(\[ERROR|Error|FAIL)' $(ABSTRACT_WORK)/model_derates_$(1).log \
+  || { tail -20 $(ABSTRACT_WORK)/model_derates_$(1).log; echo "failed: see $(ABSTRACT_WORK)/model_derates_$(1).log"; exit 1; }
 
 link-abstract: build/zrtr_link_views/zrtr_link.lef
 
 build/zrtr_link_views/stamp: TOP_FORCE
 	@test -f $(LINK_SOURCE).odb || { echo "$(LINK_SOURCE).odb is missing: run the partition's flow that far first"; exit 1; }
 	@mkdir -p $(@D)
-	@md5sum $(LINK_SOURCE).odb $(LINK_SOURCE).sdc $(wildcard $(LINK_SOURCE).spef) mk/top_flow.mk > $@.new
+	@md5sum $(LINK_SOURCE).odb $(LINK_SOURCE).sdc $(wildcard $(LINK_SOURCE).spef) mk/top_flow.mk \
+	  flow/common/model_derates.tcl constraints/zrtr_link.func.sdc > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 build/zrtr_link_views/zrtr_link.lef: build/zrtr_link_views/stamp
@@ -113,12 +132,19 @@ build/zrtr_link_views/zrtr_link.lef: build/zrtr_link_views/stamp
 	mkdir -p $(ABSTRACT_RESULTS)
 	cp $(LINK_SOURCE).odb $(ABSTRACT_RESULTS)/$(LINK_STAGE).odb
 	grep -v '^set_driving_cell' $(LINK_SOURCE).sdc > $(ABSTRACT_RESULTS)/$(LINK_STAGE).sdc
+	grep -v '^set_driving_cell\|^set_input_delay\|^set_output_delay' $(LINK_SOURCE).sdc > $(ABSTRACT_WORK)/model_derates.sdc
 	for corner in fast typ slow; do \
 	  if [ -f $(LINK_SOURCE).spef ]; then \
 	    scale=$$(case $$corner in slow) echo 1.12;; fast) echo 0.88;; *) echo 1;; esac); \
 	    sed "s/^\*C_UNIT .*/*C_UNIT $$scale PF/" $(LINK_SOURCE).spef > $(ABSTRACT_RESULTS)/$(LINK_STAGE).spef; \
 	  fi; \
 	  $(ABSTRACT_ORFS) CORNERS=$$corner do-generate_abstract || exit 1; \
+	  case $$corner in \
+	    slow) $(call ABSTRACT_DERATES,slow);; \
+	    typ) $(call ABSTRACT_DERATES,typ);; \
+	    fast) $(call ABSTRACT_DERATES,fast);; \
+	  esac; \
+	  grep '^model_check_derates' $(ABSTRACT_WORK)/model_derates_$$corner.log; \
 	  cp $(ABSTRACT_RESULTS)/zrtr_link_$$corner.lib build/zrtr_link_views/; \
 	done
 	cp $(ABSTRACT_RESULTS)/zrtr_link.lef $@

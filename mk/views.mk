@@ -57,7 +57,8 @@ $(VIEWS_STAMPS)/zrtr_top: FORCE
 	@mkdir -p $(@D) $(VIEWS_LOGS)
 	@md5sum $(addprefix $(VIEWS_TOP_RESULTS)/6_final,.odb .gds .sdc .spef) constraints/zrtr_top.shift.sdc \
 	  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_LINK_VIEWS)/zrtr_link_$(corner).lib) \
-	  scripts/views/export.tcl scripts/views/timing_model.tcl mk/views.mk > $@.new
+	  scripts/views/export.tcl scripts/views/timing_model.tcl flow/common/model_derates.tcl \
+	  constraints/zrtr_top.func.sdc mk/views.mk > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; rm -f $(VIEWS_DIR)/MD5SUMS; fi
 
 $(VIEWS_STAMPS)/zrtr_link: FORCE
@@ -113,12 +114,16 @@ $(addprefix $(VIEWS_LINK_OUT)/zrtr_link,.v .pg.v .shift.sdc) &: \
 	  $(call VIEWS_OPENROAD,scripts/views/export.tcl,$(VIEWS_LOGS)/zrtr_link.export.log)
 
 # the top's timing model, one corner a session, on the functional mode without its
-# driving cells, which the model would otherwise count into every arc
+# driving cells, which the model would otherwise count into every arc, and without its
+# port delays, which the model writer sets aside; its setup and hold values then move by
+# the derates of the sign-off SDC
 $(VIEWS_TOP_OUT)/zrtr_top_%.lib: $(VIEWS_STAMPS)/zrtr_top $(VIEWS_TOP_OUT)/zrtr_top_%.spef \
   $(VIEWS_TOP_OUT)/zrtr_top.func.sdc
-	grep -v '^set_driving_cell' $(VIEWS_TOP_OUT)/zrtr_top.func.sdc > $(VIEWS_LOGS)/zrtr_top_$*.model.sdc
+	grep -v '^set_driving_cell\|^set_input_delay\|^set_output_delay' $(VIEWS_TOP_OUT)/zrtr_top.func.sdc \
+	  > $(VIEWS_LOGS)/zrtr_top_$*.model.sdc
 	VIEWS_LIB=$@ VIEWS_LIBS="$(call VIEWS_TOP_LIBS,$*)" VIEWS_ODB=$(VIEWS_TOP_RESULTS)/6_final.odb \
 	  VIEWS_SPEF=$(VIEWS_TOP_OUT)/zrtr_top_$*.spef VIEWS_SDC=$(VIEWS_LOGS)/zrtr_top_$*.model.sdc \
+	  VIEWS_DERATES_SDC=constraints/zrtr_top.func.sdc \
 	  $(call VIEWS_OPENROAD,scripts/views/timing_model.tcl,$(VIEWS_LOGS)/zrtr_top_$*.model.log)
 
 # The partition's abstract and timing views are the ones the top was built on. Their

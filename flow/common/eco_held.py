@@ -315,23 +315,39 @@ def step_route(res):
     if os.environ.get("ECO_GRT_TCL"):
         tcl("source $::env(ECO_GRT_TCL)")
     reports = os.environ["REPORTS_DIR"]
-    tcl(f"global_route -congestion_report_file {reports}/6_held_congestion.rpt -verbose")
-    route = (f"detailed_route -output_drc {reports}/6_held_drc.rpt "
-             f"-droute_end_iter {os.environ.get('ECO_HELD_ITERATIONS', '8')} -verbose 1")
-    tcl(route)
-    # antenna rules on the new wires (the kept ones are special and not checked): diodes
-    # and a new route of the nets, as the stock flow repairs (run L16's first held route
-    # left four nets over the Metal3 ratio). With ECO_HELD_ANTENNA_LAST = 1 only a pass
-    # without violations is checked, since the next pass routes the others again (the
-    # check took 4 minutes at the top).
-    with open(f"{reports}/6_held_drc.rpt") as stream:
-        left = sum(1 for line in stream if line.startswith("violation type"))
-    last_only = os.environ.get("ECO_HELD_ANTENNA_LAST", "0") == "1"
-    for round in range(1, 4) if left == 0 or not last_only else ():
-        if not int(tcl(f"check_antennas -report_file {reports}/6_held_antenna_{round}.log") or 0):
-            break
-        tcl("repair_antennas -ratio_margin 10")
-        tcl(route)
+    drc_report = f"{reports}/6_held_drc.rpt"
+    # the pass counts the violations of its own report only: an earlier pass's is removed
+    if os.path.exists(drc_report):
+        os.remove(drc_report)
+    if not route:
+        # a repair that changed no net leaves nothing to route, and the router stops on an
+        # empty set of guides (DRT-0626) without ending the session: it is not run, and the
+        # pass's report is empty
+        print("ECO held route: no net to route; the router is not run")
+        open(drc_report, "w").close()
+    else:
+        tcl(f"global_route -congestion_report_file {reports}/6_held_congestion.rpt -verbose")
+        route_command = (f"detailed_route -output_drc {drc_report} "
+                         f"-droute_end_iter {os.environ.get('ECO_HELD_ITERATIONS', '8')} -verbose 1")
+        tcl(route_command)
+        if not os.path.exists(drc_report):
+            raise SystemExit("ECO held route: the detailed router wrote no report, see the step's log")
+        # antenna rules on the new wires (the kept ones are special and not checked): diodes
+        # and a new route of the nets, as the stock flow repairs (run L16's first held route
+        # left four nets over the Metal3 ratio). With ECO_HELD_ANTENNA_LAST = 1 only a pass
+        # without violations is checked, since the next pass routes the others again (the
+        # check took 4 minutes at the top).
+        with open(drc_report) as stream:
+            left = sum(1 for line in stream if line.startswith("violation type"))
+        last_only = os.environ.get("ECO_HELD_ANTENNA_LAST", "0") == "1"
+        for round in range(1, 4) if left == 0 or not last_only else ():
+            if not int(tcl(f"check_antennas -report_file {reports}/6_held_antenna_{round}.log") or 0):
+                break
+            tcl("repair_antennas -ratio_margin 10")
+            os.remove(drc_report)
+            tcl(route_command)
+            if not os.path.exists(drc_report):
+                raise SystemExit("ECO held route: the detailed router wrote no report, see the step's log")
     odb.write_db(design.getDb(), os.path.join(res, "6_0_held.odb"))
     if carry:
         odb.write_db(design.getDb(), os.path.join(res, f"6_0_held_{passes}.odb"))

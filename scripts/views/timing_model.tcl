@@ -55,3 +55,9 @@ foreach clock [all_clocks] {
 set stream [open $lib_file w]
 puts -nonewline $stream $text
 close $stream
+
+# The model leaves the SDC's derates out of its setup and hold values, so they move by the
+# derates of the sign-off SDC (flow/common/model_derates.tcl); the session's SDC has no
+# port delays, which the model writer sets aside in any case.
+source flow/common/model_derates.tcl
+model_check_derates $lib_file $::env(VIEWS_DERATES_SDC)
