@@ -244,6 +244,7 @@ proc eco_buffer_at {iterm net name} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
   set new_net [odb::dbNet_create $block ${name}_net]
+  if {$buffer eq "NULL" || $new_net eq "NULL"} { utl::error FLW 955 "ECO: no new buffer or net named $name" }
   set box [$iterm getBBox]
   set cell [[$iterm getInst] getBBox]
   set y [expr {[$box yMin] - [$cell yMin] < [$cell yMax] - [$box yMax] ? [$cell yMin] - 4000 : [$cell yMax] + 1000}]
@@ -260,6 +261,16 @@ proc eco_buffer_at {iterm net name} {
   }
   [$buffer findITerm VDD] connect [$block findNet VDD]
   [$buffer findITerm VSS] connect [$block findNet VSS]
+}
+
+# the next free buffer name: an earlier round or held round of the ECO has made some (the
+# second round of release trial R4's partition stopped on a name its first round had used)
+proc eco_buffer_name {block count_name} {
+  upvar $count_name count
+  while {1} {
+    set name eco_buffer_[incr count]
+    if {[$block findInst $name] eq "NULL" && [$block findNet ${name}_net] eq "NULL"} { return $name }
+  }
 }
 
 proc eco_fix_electrical {} {
@@ -294,9 +305,9 @@ proc eco_fix_electrical {} {
       if {$larger ne ""} {
         $driver_inst swapMaster $larger
       } elseif {[[$inst getMaster] isBlock] && [$iterm isInputSignal]} {
-        eco_buffer_at $iterm $net eco_buffer_[incr count]
+        eco_buffer_at $iterm $net [eco_buffer_name $block count]
       } else {
-        eco_buffer_at $driver $net eco_buffer_[incr count]
+        eco_buffer_at $driver $net [eco_buffer_name $block count]
       }
     }
   }
