@@ -226,8 +226,8 @@ View                   Files                                       Made from
 =====================  ==========================================  =============================================
 layout                 ``zrtr_top.gds``                            the flow's final GDS, copied
 abstract               ``zrtr_top.lef``                            ``write_abstract_lef`` on the final database
-timing model           ``zrtr_top_slow.lib``, ``_typ.lib``,        ``write_timing_model``, one corner a session
-                       ``_fast.lib``
+timing model           ``zrtr_top_slow.lib``, ``_typ.lib``,        ``write_timing_model``, one corner a session;
+                       ``_fast.lib``                               checks moved by the derates (see below)
 netlist                ``zrtr_top.v``                              ``write_verilog``, without fill and decap cells
 netlist with supplies  ``zrtr_top.pg.v``                           ``write_verilog -include_pwr_gnd``, every cell
 parasitics             ``zrtr_top_slow.spef``, ``_typ.spef``,      the final extraction, capacitance scaled by
@@ -256,12 +256,17 @@ shift constraints are ``constraints/zrtr_top.shift.sdc`` read on the final datab
 as the flow's tree stage reads it, and written back. Both name the register whose clock arrival serves as each port
 budget's reference (``-reference_pin``), so they are plain SDC that needs none of the project's scripts.
 
-The timing models cover the functional mode. They are written without derates, which the chip's constraints apply.
-Every arc refers to ``clk_core``. The registers on the divided clocks are modelled as ``clk_core`` registers, whose
-edges coincide with theirs, because the model writer makes arcs only to clocks that start at a port. The chip's timer
-then checks each port at the next core edge, as the block's own constraints do. The ``min_clock_tree_path`` and
-``max_clock_tree_path`` of ``clk_core`` hold the full latency to the earliest and latest sink, the partitions' own
-latency included.
+The timing models cover the functional mode. Their delay arcs (clock to output, and input to output) are written
+without derates, which the chip's constraints apply to them as to any cell. A timer does not derate check arcs, so
+each setup and hold value at an input is moved by what the block's own derates (0.95 early, 1.05 late) add inside
+it: the input is timed against its clock with and without the derates, and the difference of the worst slacks is
+added (``flow/common/model_derates.tcl``; 0.007 to 0.235 ns at the top's slow view and 0.095 to 0.158 ns at the
+partition's, on trial R3's databases, ``runs/view_derates``). The model writer sets the derates aside while it
+measures, so without this step the values read better than the block's own timing. Every arc refers to ``clk_core``.
+The registers on the divided clocks are modelled as ``clk_core`` registers, whose edges coincide with theirs,
+because the model writer makes arcs only to clocks that start at a port. The chip's timer then checks each port at
+the next core edge, as the block's own constraints do. The ``min_clock_tree_path`` and ``max_clock_tree_path`` of
+``clk_core`` hold the full latency to the earliest and latest sink, the partitions' own latency included.
 
 ``make views`` fails if a tool reports an error while writing a view, if a constraint file names an object that the
 netlist does not have (each SDC is read back into OpenSTA on its netlist with the cell, SRAM and partition Liberty),

@@ -1,5 +1,5 @@
-Release trials (R1, R2)
-=======================
+Release trials
+==============
 
 The release is tried as a new user would: a clean clone of the repository in a folder of its own, an empty home
 folder and a bare environment (``PATH``, ``PDK_ROOT``, ``FLOW_HOME``), and ``make signoff`` on 12 threads pinned to
@@ -157,3 +157,51 @@ The project's own checks, run by the same ``make signoff``:
 Not done on trial R3: ``signoff run
 --record`` (``runs/signoff.csv`` still holds run T16's figures), the hand-off report excerpts of ``runs/handoff`` (run
 T16) and the integration notes' tables (runs T16 and L16).
+
+Trial R4 (commit c3f179f)
+-------------------------
+
+Commit c3f179f moves the timing views' setup and hold values by the sign-off SDC's derates (``runs/view_derates``),
+closes the partition with 0.18 ns of extra inter-clock uncertainty, and lets a held ECO round with no net to route
+skip the router. Started at 01:18 from a clean clone, in the same way, with a new empty home folder. The partition's
+flow reached its ECO; the first full-route round repaired 36 pins over a limit and routed 133 changed nets, and the
+second round's first session stopped after 52 minutes of the trial:
+
+.. code-block:: text
+
+   ECO electrical round 1: 6 pins over a limit
+   Error: eco.tcl, 429 invalid command name "NULL"
+   ECO: session 1 of round 2 failed
+
+The electrical repair names its buffers ``eco_buffer_1`` upwards in each session, and the first round had made two
+already (read from the round's input database), so the second round's ``dbInst_create`` returned no instance. In the
+earlier trials no later round had needed a buffer there. Commit 6b18a9d takes the next free name and stops with
+FLW-0955 when a buffer can't be made; on trial R4's round-2 input, the next names were ``eco_buffer_3`` and
+``eco_buffer_4``.
+
+Trial R5 (commit 6b18a9d)
+-------------------------
+
+Started at 02:23 from a clean clone of commit 6b18a9d, in the same way, with a new empty home folder. The partition's
+full-route ECO passed the point where trial R4 had stopped: its second round repaired 6 pins over a limit and routed
+34 changed nets. The first held round routed 52 to 57 nets in three passes (6, 4, 0 violations). The second held
+round's setup session then stopped after 74 minutes of the trial (03:37):
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_24200_/Y' and net '_05705_' at grid
+   (795600, 478800): found route to 1 pins, expected 3
+   Error: eco.tcl, 440 RSZ-0074
+
+The same driver had drawn three RSZ-0075 warnings (``makeBufferedNet failed``) in the first held round's repair,
+after that round's ``repair_design`` had buffered 6 nets. The warm-up of commit 6d24bf4 (an incremental global route
+started and ended before the repair) does not route anything: it takes the routes from the database's guides, which
+no step of a held round writes again, so a net whose pins a repair has changed keeps the guides of its old pins, in
+that session and in every later round. Trial R5 was stopped there.
+
+The next commit makes the warm-up a full global route of every net (``global_route -allow_congestion``), with an
+incremental global route kept open around ``repair_design``, the electrical repair and the link-pin balancing and
+ended before ``repair_timing``. A rerun of trial R5's three held rounds on its folder with that change (run H5, 3
+threads) passed the second held round's first repair (26 nets changed, as in trial R5) and its first route pass left
+6 violations; the machine was then replaced, with trial R5's folder, before run H5 ended, and no later figure of it
+was read. The change is first exercised in full by the next trial.
