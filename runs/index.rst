@@ -53,6 +53,11 @@ R1, R2   aa4a315,  partition  release trials [15]     n/a         n/a           
          ee53485
 L17      6d24bf4   partition  release trial R3        +0.108      0              +0.047    0       clean       release_trial
 T17      6d24bf4   top        release trial R3        +0.0001     0              +0.056    0       clean       release_trial
+V1       none      both       view derate study [16]  -0.220      n/a            n/a       n/a     not run     view_derates
+R4       c3f179f   partition  release trial [17]      n/a         n/a            n/a       n/a     not run     release_trial
+R5       6b18a9d   partition  release trial [17]      n/a         n/a            n/a       n/a     not run     release_trial
+H5       none      partition  held rounds [18]        n/a         n/a            n/a       n/a     not run     release_trial
+T18x     none      top        moved views [19]        -0.210      n/a            n/a       0       not run     view_derates
 =======  ========  =========  ======================  ==========  =============  ========  ======  ==========  =================
 
 [1] before the post-tree repair; the same flow rebuilt (L5) ended that repair at -0.041 ns.
@@ -97,6 +102,18 @@ were committed after the trial, with comments changed only.
 
 [15] ``make signoff`` from clean clones, stopped in the partition's ECO: R1 on an antenna rule, R2 on a crash of the
 resizer. Trial R3 made runs L17 and T17 in one ``make signoff`` from a clean clone, on 12 pinned threads.
+
+[16] sta and OpenROAD sessions on trial R3's databases; the slack is the pop loop's through the moved slow view, with
+the flow's extraction scaled per corner, not a sign-off figure.
+
+[17] ``make signoff`` from clean clones, stopped in the partition's ECO: R4 on a buffer name that an earlier round had
+taken, R5 on RSZ-0074 (stale global-route guides) in the second held round.
+
+[18] trial R5's three held rounds again with the warm-up of commit bc7ddb2, 3 threads; lost with the machine after the
+second round's first route pass.
+
+[19] trial R3's folder with the view step of commit c3f179f; the slack is the top's repair after global route, from
+the flow log; lost with the machine during detailed routing.
 
 Areas: L1 717,455 um2 synthesized (the four SRAMs 385,067 um2 of it); L3 285,652 um2 of standard cells placed, 54.0%
 starting and 59.0% placed utilization; T1 211,179 um2 of the top's own cells at synthesis.

@@ -94,3 +94,15 @@ clk_bin to clk_link    +7.426      +0.172
 =====================  ==========  =========
 
 (no path from ``clk_core`` to ``clk_bin`` registers). Each loses 0.03 ns with the new figure.
+
+Top on the moved views (run T18x)
+---------------------------------
+
+Trial R3's folder (commit 6d24bf4) was given the view step of commit c3f179f (its ``mk/top_flow.mk``,
+``mk/views.mk``, ``scripts/views/timing_model.tcl`` and ``flow/common/model_derates.tcl``, with the partition's
+constraints and database of run L17 unchanged, so 0.15 ns of inter-clock uncertainty), and ``make link-abstract`` then
+``make top-eco`` were run in it. The partition's views were moved as in the table above. The top's repair after its
+global route ended at -0.210 ns (flow log, global-route parasitics; trial R3's run T17: -0.081 ns), at
+``u_status_counters.count[150]``'s scan input, not on the pop loop. The machine was replaced while the top's detailed
+route ran, and no later figure of run T18x was read; its database is lost. The next release trial builds the same step
+from its own partition.
