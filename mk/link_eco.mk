@@ -7,7 +7,8 @@ LINK_REROUTE := $(LINK_WORK)/results/ihp-sg13g2/zrtr_link/reroute
 LINK_ECO := $(LINK_WORK)/results/ihp-sg13g2/zrtr_link/eco
 LINK_ECO_INPUTS := $(LINK_CONFIG) $(LINK_SDC) flow/common/eco.tcl flow/common/cut_resistance.tcl flow/common/eco_extract.tcl flow/common/eco_rounds.sh flow/zrtr_link/global_route.tcl \
   flow/zrtr_link/fastroute.tcl flow/common/fastroute.tcl
-LINK_HELD_INPUTS := $(LINK_ECO_INPUTS) flow/common/eco_held.sh flow/common/eco_held.py flow/common/eco_held.tcl
+LINK_HELD_INPUTS := $(LINK_ECO_INPUTS) flow/common/eco_held.sh flow/common/eco_held.py flow/common/eco_held.tcl \
+  mk/link_eco.mk
 LINK_REROUTE_ORFS = $(LINK_ORFS) FLOW_VARIANT=reroute
 LINK_ECO_ORFS = $(LINK_ORFS) FLOW_VARIANT=eco
 # Each round repairs against the route of the last and routes again. The first round's
@@ -20,6 +21,12 @@ LINK_ECO_ROUNDS ?= 2
 # +0.119 ns repaired, -1.015 ns routed, on a new size-1 fanout buffer), so each further
 # round repairs them again on their routed wires.
 LINK_HELD_ROUNDS ?= 3
+# The held route checks antennas only on a pass without violations, and runs the router
+# for 16 iterations a pass. In release trial R6's first held round every pass's route came
+# near (21, 18, 3, 30, 7 and 25 violations after 8 iterations, the third still falling),
+# and each antenna repair's new route then raised the count (the third pass's 3 to 12);
+# six passes left 34 (shorts and Metal2 to Metal5 spacing around a few long nets).
+LINK_HELD_SETTINGS := ECO_HELD_ANTENNA_LAST=1 ECO_HELD_ITERATIONS=16
 
 .PHONY: link-eco
 
@@ -30,7 +37,7 @@ $(LINK_REROUTE)/6_final.odb: $(LINK_RESULTS)/6_final.gds $(LINK_STAMPS)/eco
 	$(LINK_REROUTE_ORFS) do-6_report
 
 $(LINK_ECO)/6_1_fill.odb: $(LINK_REROUTE)/6_final.odb $(LINK_STAMPS)/held
-	ECO_MAKE="$(LINK_ECO_ORFS)" flow/common/eco_held.sh $(LINK_REROUTE) $(LINK_ECO) $(LINK_HELD_ROUNDS) "ECO_STEPS=setup,hold ECO_GRT_WARMUP=1"
+	$(LINK_HELD_SETTINGS) ECO_MAKE="$(LINK_ECO_ORFS)" flow/common/eco_held.sh $(LINK_REROUTE) $(LINK_ECO) $(LINK_HELD_ROUNDS) "ECO_STEPS=setup,hold ECO_GRT_WARMUP=1"
 
 $(LINK_ECO)/6_final.gds: $(LINK_ECO)/6_1_fill.odb
 	$(LINK_ECO_ORFS) do-6_report do-gds
