@@ -25,8 +25,12 @@ LINK_HELD_ROUNDS ?= 3
 # for 16 iterations a pass. In release trial R6's first held round every pass's route came
 # near (21, 18, 3, 30, 7 and 25 violations after 8 iterations, the third still falling),
 # and each antenna repair's new route then raised the count (the third pass's 3 to 12);
-# six passes left 34 (shorts and Metal2 to Metal5 spacing around a few long nets).
-LINK_HELD_SETTINGS := ECO_HELD_ANTENNA_LAST=1 ECO_HELD_ITERATIONS=16
+# six passes left 34 (shorts and Metal2 to Metal5 spacing around a few long nets). With
+# these two (trial R7), the passes left 15, 5, 6, 2, 3 and 0 violations, and the sixth
+# pass's route ended clean but one net stayed over the Metal2 antenna ratio after three
+# diodes: a net still over a ratio now counts as the pass's violation and is routed again
+# in the next pass, in up to eight passes.
+LINK_HELD_SETTINGS := ECO_HELD_ANTENNA_LAST=1 ECO_HELD_ITERATIONS=16 ECO_HELD_ANTENNA_NAMED=1 ECO_HELD_PASSES=8
 
 .PHONY: link-eco
 

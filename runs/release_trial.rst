@@ -205,3 +205,36 @@ ended before ``repair_timing``. A rerun of trial R5's three held rounds on its f
 threads) passed the second held round's first repair (26 nets changed, as in trial R5) and its first route pass left
 6 violations; the machine was then replaced, with trial R5's folder, before run H5 ended, and no later figure of it
 was read. The change is first exercised in full by the next trial.
+
+Trial R6 (commit bc7ddb2)
+-------------------------
+
+Started at 04:28 from a clean clone of commit bc7ddb2, in the same way, with a new empty home folder, on a new
+machine (the build folders of the earlier trials were gone with the old one). The partition's base route ended at
+05:06; its two full-route ECO rounds (05:07 to 05:57) repaired 34 and 13 pins over a limit and routed 120 and 47
+changed nets, with the warm-up of commit bc7ddb2 in each session. The first held round's repair changed 53 nets
+(repair_design 4 buffers in 9 nets, 5 cells resized, 1 pin swap, 1 hold buffer), and its held route did not converge:
+
+=======  ==============  ======================================  ===================================
+Pass     Nets routed     Violations after the route's 8          Violations at the pass's end, after
+                         iterations                              the antenna repairs' new routes
+=======  ==============  ======================================  ===================================
+1        103             21                                      72
+2        120             18                                      42
+3        134             3                                       12
+4        137             30                                      75
+5        151             7                                       25
+6        155             25                                      34
+=======  ==============  ======================================  ===================================
+
+.. code-block:: text
+
+   ECO held route: round 1, 34 violations after six passes
+   make: *** [mk/link_eco.mk:33: build/zrtr_link/results/ihp-sg13g2/zrtr_link/eco/6_1_fill.odb] Error 1
+
+``make signoff`` stopped with exit code 2 at 06:38 (130 minutes). The last pass's 34 violations were 21 shorts and 13
+spacing violations on Metal2 to Metal5, most of them around a few long nets (``g_link[3].class_stream[0]`` in 9 of
+them) near x 760 to 775 um. Each pass's route came near (3 violations in the third), and each of the up to three
+antenna repairs that followed placed diodes and routed again, which raised the count every time. Commit 3830f12
+checks antennas only on a pass that ends without violations and routes 16 iterations a pass, for the partition's held
+rounds.

@@ -340,14 +340,41 @@ def step_route(res):
         with open(drc_report) as stream:
             left = sum(1 for line in stream if line.startswith("violation type"))
         last_only = os.environ.get("ECO_HELD_ANTENNA_LAST", "0") == "1"
-        for round in range(1, 4) if left == 0 or not last_only else ():
+        repairs = int(os.environ.get("ECO_HELD_ANTENNA_REPAIRS", "3"))
+        checked = left == 0 or not last_only
+        clean = False
+        for round in range(1, repairs + 1) if checked else ():
             if not int(tcl(f"check_antennas -report_file {reports}/6_held_antenna_{round}.log") or 0):
+                clean = True
                 break
             tcl("repair_antennas -ratio_margin 10")
             os.remove(drc_report)
             tcl(route_command)
             if not os.path.exists(drc_report):
                 raise SystemExit("ECO held route: the detailed router wrote no report, see the step's log")
+        # With ECO_HELD_ANTENNA_NAMED = 1 the route after the last repair is checked too, and
+        # each net still over a ratio is written into the pass's report as a violation, so
+        # that the pass is not clean and the next one routes that net again. In release
+        # trial R7's first held round the last pass's route ended clean, but one net at a scan
+        # input (Metal2 ratio 252 against 200) stayed over after three repairs, each of which
+        # had placed a diode, and the round's final check stopped the flow (FLW-0952).
+        if checked and not clean and os.environ.get("ECO_HELD_ANTENNA_NAMED", "0") == "1":
+            final = f"{reports}/6_held_antenna_final.log"
+            if int(tcl(f"check_antennas -report_file {final}") or 0):
+                over = antenna_nets(final)
+                if not over:
+                    raise SystemExit(f"ECO held route: check_antennas failed but {final} names no net over a ratio")
+                with open(drc_report, "a") as stream:
+                    for name in over:
+                        net = block.findNet(name)
+                        if net is None:
+                            net = block.findNet(name.replace("\\", ""))
+                        if net is None:
+                            raise SystemExit(f"ECO held route: antenna report names {name}, which is no net")
+                        box = net_box(net)
+                        stream.write(f"violation type: Antenna\n\tsrcs: net:{name}\n"
+                                     f"\tbbox = ({box[0]:.4f}, {box[1]:.4f}) - ({box[2]:.4f}, {box[3]:.4f})\n")
+                print(f"ECO held route: {len(over)} nets still over an antenna ratio, named for the next pass")
     odb.write_db(design.getDb(), os.path.join(res, "6_0_held.odb"))
     if carry:
         odb.write_db(design.getDb(), os.path.join(res, f"6_0_held_{passes}.odb"))
@@ -463,6 +490,34 @@ def step_splice(res):
         restored += 1
     print(f"ECO held route: {restored} kept wires restored from the routed database")
     odb.write_db(main, os.path.join(res, "6_0_spliced.odb"))
+
+
+def antenna_nets(report):
+    """The nets that a check_antennas report names with a ratio over its limit."""
+    over = []
+    name = None
+    with open(report) as stream:
+        for line in stream:
+            match = re.match(r"\s*Net:\s*(\S+)", line)
+            if match:
+                name = match.group(1)
+            elif "VIOLATED" in line:
+                if name is None:
+                    raise SystemExit(f"ECO held route: a violation before any net in {report}")
+                if name not in over:
+                    over.append(name)
+    return over
+
+
+def net_box(net):
+    """The box in um of a net's pins, for the violation spots."""
+    dbu = net.getBlock().getDbUnitsPerMicron()
+    boxes = [term.getBBox() for term in net.getITerms()]
+    boxes += [pin.getBBox() for term in net.getBTerms() for pin in term.getBPins()]
+    if not boxes:
+        raise SystemExit(f"ECO held route: net {net.getName()} has no pin")
+    return (min(b.xMin() for b in boxes) / dbu, min(b.yMin() for b in boxes) / dbu,
+            max(b.xMax() for b in boxes) / dbu, max(b.yMax() for b in boxes) / dbu)
 
 
 def step_violations(report, spots):

@@ -3,7 +3,7 @@
 # on ROUTED/6_final.odb and .sdc. Each round runs the repair sessions of
 # flow/common/eco.tcl (setup or hold steps, no route), each SESSION given as make
 # variables; then it routes the nets that the repair changed with every other wire kept
-# (flow/common/eco_held.py), in up to six passes, each routing again the nets that the
+# (flow/common/eco_held.py), in up to ECO_HELD_PASSES passes (6 if unset), each routing again the nets that the
 # last ones' violations named or came near (with ECO_HELD_CARRY, only those, every
 # other wire of the earlier passes kept). A round's repair times its own new nets by
 # estimate, so the next round repairs them again on their routed wires. ECO_MAKE is the
@@ -38,7 +38,7 @@ for round in $(seq "$rounds"); do
   run routed flow/common/eco_held.tcl routed
   run cells flow/common/eco_held.py cells
   violations=
-  for pass in 1 2 3 4 5 6; do
+  for pass in $(seq "${ECO_HELD_PASSES:-6}"); do
     run route flow/common/eco_held.py "route_$pass"
     violations=$(grep -c "^violation type" "$reports/6_held_drc.rpt" || true)
     echo "ECO held route: round $round, pass $pass left $violations violations"
@@ -50,7 +50,7 @@ for round in $(seq "$rounds"); do
     sort -u -o "$dir/6_0_eco.release" "$dir/6_0_eco.release"
   done
   if [ "$violations" != 0 ]; then
-    echo "ECO held route: round $round, $violations violations after six passes"
+    echo "ECO held route: round $round, $violations violations after ${ECO_HELD_PASSES:-6} passes"
     exit 1
   fi
   run splice flow/common/eco_held.py splice
