@@ -238,3 +238,25 @@ them) near x 760 to 775 um. Each pass's route came near (3 violations in the thi
 antenna repairs that followed placed diodes and routed again, which raised the count every time. Commit 3830f12
 checks antennas only on a pass that ends without violations and routes 16 iterations a pass, for the partition's held
 rounds.
+
+Trial R7 (commit 3830f12, trial R6's folder)
+--------------------------------------------
+
+To save the two hours of the partition's base route and full-route rounds, whose inputs commit 3830f12 leaves as they
+were, trial R6's folder was checked out at commit 3830f12 and ``make signoff`` run again in it in the same way (06:40);
+make's content stamps kept every stage up to the full-route rounds and started the held rounds anew. This is not a
+clean-clone trial. The first held round's repair repeated trial R6's (53 nets), and its passes, now with antenna
+repairs only on a pass whose route ended clean and with 16 router iterations, left 15, 5, 6, 2, 3 and 0 violations.
+The fifth pass's route had ended clean too, but its antenna repairs' new routes left 3. The sixth pass's antenna
+repairs (4 nets, then 1, then the same 1) ended with a clean route, and the round's own check then stopped the flow at
+07:13:
+
+.. code-block:: text
+
+   [INFO ANT-0002] Found 1 net violations.
+   [ERROR FLW-0952] the held route broke antenna rules: see 6_held_antenna.log
+
+The net (``net7587``, to a scan input of ``g_link[3].u_queue_read.claimed[5]``) stood at a Metal2 ratio of 252
+against 200 after two diodes. Commit 14d3651 checks the route after the last repair too, writes each net still over a
+ratio into the pass's report as a violation, so that the pass is not clean and the next one routes that net again,
+and allows eight passes for the partition.

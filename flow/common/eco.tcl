@@ -389,22 +389,20 @@ if {[lsearch $eco_steps setup] >= 0 || [lsearch $eco_steps hold] >= 0} {
     # buffers, one of them a size-1 buffer in the datapath reset tree that, routed, drove
     # 0.383 pF in 1.66 ns. eco_fix_electrical then mends only what the timer reports over
     # a limit on the extracted wires.
-    # ECO_GRT_WARMUP=1 global-routes every net and then keeps an incremental global route
-    # open around repair_design and the electrical repair, so that repair_timing finds a
-    # global route for each net as it now stands. On a database that an ECO's route had
-    # written, repair_timing crashed at its first move (segmentation fault in
-    # GlobalRouter::addDirtyNet) whenever repair_design had changed nothing before it
-    # (release trial R2's partition, the top's second rounds); an incremental route started
-    # and ended before the repair mended that, but then took its routes from the database's
-    # guides, which are stale for nets that an earlier held round or this session's
-    # repair_design had changed, and release trial R5's second held round stopped in
-    # repair_timing with RSZ-0074 (a route to 1 of a net's 3 pins).
-    set grt_warm [expr {[info exists ::env(ECO_GRT_WARMUP)] && $::env(ECO_GRT_WARMUP)}]
-    if {$grt_warm} {
+    # ECO_GRT_WARMUP=1 starts and ends an incremental global route before the repair. On a
+    # database that an ECO's route had written, repair_timing crashed at its first move
+    # (segmentation fault in GlobalRouter::addDirtyNet) whenever repair_design had changed
+    # nothing before it: release trial R2's partition, and the top's second rounds. With
+    # the warm-up, the same repair of trial R2's partition ran through (4 cells resized).
+    # A global route of every net, with an incremental route kept open around repair_design
+    # and the electrical repair (commit bc7ddb2), made the repair change more: in release
+    # trial R6's first held round, 53 nets, whose held route did not converge in three
+    # trials (R6 to R8), where trial R5's first held round had converged in three passes.
+    if {[info exists ::env(ECO_GRT_WARMUP)] && $::env(ECO_GRT_WARMUP)} {
       source_env_var_if_exists FASTROUTE_TCL
-      global_route -allow_congestion
       global_route -start_incremental
-      puts "ECO: every net global-routed, an incremental global route open around the electrical repair"
+      global_route -end_incremental
+      puts "ECO: incremental global route started and ended before the repair"
     }
     if {![info exists ::env(ECO_REPAIR_DESIGN)] || $::env(ECO_REPAIR_DESIGN)} {
       set held [eco_hold_diode_fanout]
@@ -415,10 +413,6 @@ if {[lsearch $eco_steps setup] >= 0 || [lsearch $eco_steps hold] >= 0} {
     }
     eco_fix_electrical
     if {[info exists ::env(ECO_LINK_PINS)] && $::env(ECO_LINK_PINS)} { eco_balance_link_pins }
-    if {$grt_warm} {
-      global_route -end_incremental
-      puts "ECO: incremental global route ended before repair_timing"
-    }
     # ECO_SETUP_SKIP: moves that the setup repair leaves out, separated by commas (buffering,
     # gate_cloning, buffer_removal, ...: repair_timing's -skip_ flags). A move that adds or
     # removes a net is judged by the placement estimate and its new wires are routed after
@@ -427,7 +421,18 @@ if {[lsearch $eco_steps setup] >= 0 || [lsearch $eco_steps hold] >= 0} {
     if {[info exists ::env(ECO_SETUP_SKIP)]} {
       foreach move [split $::env(ECO_SETUP_SKIP) ,] { if {$move ne ""} { lappend skips -skip_$move } }
     }
-    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose {*}$skips
+    # Release trial R5's second held round stopped in repair_timing with RSZ-0074 (the
+    # rebuffering move found a global route to 1 of a net's 3 pins, on a net that the first
+    # round's repair_design had buffered); the same driver drew RSZ-0075 (makeBufferedNet
+    # failed) with every net global-routed anew (trial R6). On RSZ-0074 the setup repair
+    # runs again without the buffering moves; any other error stops the session.
+    if {[catch {repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose {*}$skips} message]} {
+      if {![string match "*RSZ-0074*" $message] || [lsearch $skips -skip_buffering] >= 0} {
+        error $message
+      }
+      puts "ECO: repair_timing stopped with RSZ-0074; the setup repair runs again without buffering"
+      repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose {*}$skips -skip_buffering
+    }
   }
   if {[lsearch $eco_steps hold] >= 0} {
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
