@@ -58,6 +58,9 @@ R4       c3f179f   partition  release trial [17]      n/a         n/a           
 R5       6b18a9d   partition  release trial [17]      n/a         n/a            n/a       n/a     not run     release_trial
 H5       none      partition  held rounds [18]        n/a         n/a            n/a       n/a     not run     release_trial
 T18x     none      top        moved views [19]        -0.210      n/a            n/a       0       not run     view_derates
+R6       bc7ddb2   partition  release trial [20]      n/a         n/a            n/a       n/a     not run     release_trial
+R7       3830f12   partition  held ECO [21]           n/a         n/a            n/a       n/a     not run     release_trial
+R8       14d3651   partition  held ECO [21]           n/a         n/a            n/a       n/a     not run     release_trial
 =======  ========  =========  ======================  ==========  =============  ========  ======  ==========  =================
 
 [1] before the post-tree repair; the same flow rebuilt (L5) ended that repair at -0.041 ns.
@@ -114,6 +117,13 @@ second round's first route pass.
 
 [19] trial R3's folder with the view step of commit c3f179f; the slack is the top's repair after global route, from
 the flow log; lost with the machine during detailed routing.
+
+[20] ``make signoff`` from a clean clone, stopped in the partition's first held ECO round (34 route violations after
+six passes).
+
+[21] ``make signoff`` run again in trial R6's folder at the named commit, every stage before the held ECO rounds kept
+by make's content stamps (not a clean-clone trial); stopped in the first held round: R7 on one net over the Metal2
+antenna ratio after a clean route, R8 on the same net after eight passes.
 
 Areas: L1 717,455 um2 synthesized (the four SRAMs 385,067 um2 of it); L3 285,652 um2 of standard cells placed, 54.0%
 starting and 59.0% placed utilization; T1 211,179 um2 of the top's own cells at synthesis.

@@ -260,3 +260,35 @@ The net (``net7587``, to a scan input of ``g_link[3].u_queue_read.claimed[5]``) 
 against 200 after two diodes. Commit 14d3651 checks the route after the last repair too, writes each net still over a
 ratio into the pass's report as a violation, so that the pass is not clean and the next one routes that net again,
 and allows eight passes for the partition.
+
+Trial R8 (commit 14d3651, trial R6's folder)
+--------------------------------------------
+
+Trial R6's folder again, checked out at commit 14d3651, ``make signoff`` run again at 07:14 (not a clean-clone trial).
+The first held round repeated trial R7's first four passes (15, 5, 6, 2 violations). From the fifth pass on, each
+pass's route ended clean or nearly so, and one net stayed over its antenna ratio after the pass's three repairs, so
+that it was named and routed again in the next pass:
+
+=======  ================================================================
+Pass     Left at the pass's end
+=======  ================================================================
+5        3 route violations after the antenna repairs, 1 net over a ratio
+6        route clean, 1 net over a ratio
+7        route clean, 1 net over a ratio
+8        route clean, 1 net over a ratio
+=======  ================================================================
+
+.. code-block:: text
+
+   ECO held route: round 1, 1 violations after 8 passes
+
+``make signoff`` stopped at 08:18. The net is ``net7587`` each time, at the same pin (a scan input of
+``g_link[3].u_queue_read.claimed[5]``), with the same Metal2 ratio of 252.19 against 200: a diode placed by each
+repair and a new route of the net did not change the Metal2 piece at that pin. Why the diode does not protect it was
+not found.
+
+The first held round's repair is the same in trials R6 to R8 (53 nets changed) and comes from the warm-up of commit
+bc7ddb2, a global route of every net before the repair. Trial R5's first held round, with the earlier warm-up, had
+converged in three passes (6, 4, 0). Commit b9106ed returns to the earlier warm-up and meets trial R5's stop
+(RSZ-0074 in the second held round's setup repair) by running the setup repair again without its buffering moves
+when it stops with that error.

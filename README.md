@@ -12,23 +12,29 @@ The picture is drawn by `make picture PICTURE_ODB=build/zrtr_top/results/ihp-sg1
 from the final top of run T17 (instance boxes only); `doc/images/zrtr_link_final.png` shows the final partition of
 run L17 the same way (both of commit 6d24bf4, release trial R3). Runs are recorded in `runs/`, and the release in `doc/release.rst`.
 
-**Status: one `make signoff` from a clean clone of commit 6d24bf4 gives SIGNOFF PASS at both levels, and every project
-script passes but flat timing across the hierarchy, which is still missed.** That run, release trial R3 on 12 pinned
-threads (141 minutes 38 seconds), made runs L17 (partition) and T17 (top) (`runs/release_trial`). The partition
+**Status: not signed off at the current commit.** The last `make signoff` that passed at both levels is release
+trial R3, from a clean clone of commit 6d24bf4 on 12 pinned threads (141 minutes 38 seconds; runs L17 and T17,
+`runs/release_trial`): SIGNOFF PASS at the partition and at the top, and every project script passing but flat timing
+across the hierarchy, which it misses by 0.343 ns. The commits since then close the partition with 0.18 ns of extra
+uncertainty between its clocks (derived from run T16's routed top; trial R3 used 0.15 ns), move the timing views'
+setup and hold values by the sign-off's derates, which the model writer sets aside (`runs/view_derates`: the pop loop
+through the partition's view reads -0.220 ns instead of -0.070 ns against flat timing's -0.343 ns on trial R3's
+databases), and change the partition's ECO. None of them has a passing full run: release trials R4 to R8 (commits
+c3f179f to 14d3651) stopped in the partition's ECO, R4 on a buffer name, R5 on RSZ-0074 in the resizer, and R6 to R8
+in the first held round, whose route did not converge (best: a clean route with one net over the Metal2 antenna
+ratio, 252.19 against 200); each cause and change is in `runs/release_trial`. Trial R9 of commit b9106ed, in trial
+R6's folder, is described there with what it reached. Every open item is in `signoff/pending`.
+
+The figures below are trial R3's (commit 6d24bf4) unless they name another run. In trial R3 the partition
 (`zrtr_link`) gives SIGNOFF PASS with 29 checks passed: setup +0.108 ns at the slow corner, hold +0.047 ns at the fast
-corner, no slew or capacitance pin over a limit (worst an SRAM data pin at 0.586 ns against 0.595), clock slew 67.5 ps,
-DRC, LVS and antenna clean. The top (`zrtr_top`, on run L17's views) gives SIGNOFF PASS with 30 checks passed: setup
-+0.0001 ns at the slow corner (the pop loop from `u_link3` to `u_link2`, timed through the partition's view), hold
-+0.056 ns (fast corner), recovery +1.954 ns, no pin over a limit, clock slew 57.4 ps, IR drop 0.097% and 0.070%, DRC,
-LVS, antenna and `levels` clean. The project's clock report, outline report, floorplan and scan settings, scan shift
-and four-state reset simulation pass on the same databases. Still missed: flat timing across the hierarchy reads
--0.343 ns at the slow corner on that pop loop (run T16 of commit fbeb28b: -0.129 ns), since the partition's timing view gives setup
-constraints at its inputs 0.19 to 0.22 ns better than the partition's own timing of the same paths; the partition was
-closed with 0.15 ns of extra uncertainty between its clocks, where run T16's routed branches give 0.176 ns (commit fbeb28b; not derived again on run T17)
-(specification, section "Clock budget"). Trials R1 and R2 (clean clones of commits aa4a315 and ee53485) had stopped in
-the partition's ECO, on an antenna rule of a net that the ECO's repair had made and on a crash of the resizer; both
-causes were mended before trial R3. Figures below that name runs T16 (commit fbeb28b) and L16 (commit c420de9) come from those runs, made stage by
-stage in one build folder with some stamps written again by hand. Every open item is in `signoff/pending`.
+corner, no slew or capacitance pin over a limit (worst an SRAM data pin at 0.586 ns against 0.595), clock slew
+67.5 ps, DRC, LVS and antenna clean. The top (`zrtr_top`, on run L17's views) gives SIGNOFF PASS with 30 checks
+passed: setup +0.0001 ns at the slow corner (the pop loop from `u_link3` to `u_link2`, timed through the partition's
+view), hold +0.056 ns (fast corner), recovery +1.954 ns, no pin over a limit, clock slew 57.4 ps, IR drop 0.097% and
+0.070%, DRC, LVS, antenna and `levels` clean. The project's clock report, outline report, floorplan and scan settings,
+scan shift and four-state reset simulation pass on the same databases. Figures that name runs T16 (commit fbeb28b)
+and L16 (commit c420de9) come from those runs, made stage by stage in one build folder with some stamps written again
+by hand.
 
 ## Targets and results
 
