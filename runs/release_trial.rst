@@ -284,8 +284,12 @@ Pass     Left at the pass's end
 
 ``make signoff`` stopped at 08:18. The net is ``net7587`` each time, at the same pin (a scan input of
 ``g_link[3].u_queue_read.claimed[5]``), with the same Metal2 ratio of 252.19 against 200: a diode placed by each
-repair and a new route of the net did not change the Metal2 piece at that pin. Why the diode does not protect it was
-not found.
+repair and a new route of the net did not change the Metal2 piece at that pin. The net's wire in the last pass's
+database (read with OpenROAD's Python on ``6_0_held.odb``, saved from the trial's folder) shows why: from its driver
+(``fanout7588``, at y 413 um) it runs on Metal3 and then down 283 um on Metal2 (x 39.8 um, y 131 to 414 um) straight
+into the scan input's Via1, so that this Metal2 piece joins nothing but the scan input until Metal3 is made. The eight
+diodes that the repairs had placed stand 12 to 43 um below the pin (x 36.9 um), beside the net's other load, on a
+second Metal2 piece that joins the first only through Metal3, so they do not protect it.
 
 The first held round's repair is the same in trials R6 to R8 (53 nets changed) and comes from the warm-up of commit
 bc7ddb2, a global route of every net before the repair. Trial R5's first held round, with the earlier warm-up, had
