@@ -61,6 +61,7 @@ T18x     none      top        moved views [19]        -0.210      n/a           
 R6       bc7ddb2   partition  release trial [20]      n/a         n/a            n/a       n/a     not run     release_trial
 R7       3830f12   partition  held ECO [21]           n/a         n/a            n/a       n/a     not run     release_trial
 R8       14d3651   partition  held ECO [21]           n/a         n/a            n/a       n/a     not run     release_trial
+R9       b9106ed   partition  ECO [21]                n/a         n/a            n/a       n/a     not run     release_trial
 =======  ========  =========  ======================  ==========  =============  ========  ======  ==========  =================
 
 [1] before the post-tree repair; the same flow rebuilt (L5) ended that repair at -0.041 ns.
@@ -123,7 +124,8 @@ six passes).
 
 [21] ``make signoff`` run again in trial R6's folder at the named commit, every stage before the held ECO rounds kept
 by make's content stamps (not a clean-clone trial); stopped in the first held round: R7 on one net over the Metal2
-antenna ratio after a clean route, R8 on the same net after eight passes.
+antenna ratio after a clean route, R8 on the same net after eight passes; R9 (the full-route rounds redone) was stopped
+in the first held round as a repeat of R8.
 
 Areas: L1 717,455 um2 synthesized (the four SRAMs 385,067 um2 of it); L3 285,652 um2 of standard cells placed, 54.0%
 starting and 59.0% placed utilization; T1 211,179 um2 of the top's own cells at synthesis.

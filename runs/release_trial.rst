@@ -291,8 +291,26 @@ into the scan input's Via1, so that this Metal2 piece joins nothing but the scan
 diodes that the repairs had placed stand 12 to 43 um below the pin (x 36.9 um), beside the net's other load, on a
 second Metal2 piece that joins the first only through Metal3, so they do not protect it.
 
-The first held round's repair is the same in trials R6 to R8 (53 nets changed) and comes from the warm-up of commit
-bc7ddb2, a global route of every net before the repair. Trial R5's first held round, with the earlier warm-up, had
-converged in three passes (6, 4, 0). Commit b9106ed returns to the earlier warm-up and meets trial R5's stop
-(RSZ-0074 in the second held round's setup repair) by running the setup repair again without its buffering moves
-when it stops with that error.
+The first held round's repair is the same in trials R6 to R8 (53 nets changed). It was taken to come from the
+warm-up of commit bc7ddb2, a global route of every net before the repair, since trial R5's first held round, with the
+earlier warm-up, had converged in three passes (6, 4, 0). Commit b9106ed returned to the earlier warm-up and meets
+trial R5's stop (RSZ-0074 in the second held round's setup repair) by running the setup repair again without its
+buffering moves when it stops with that error. Trial R9 showed the first of these wrong.
+
+Trial R9 (commit b9106ed, trial R6's folder)
+--------------------------------------------
+
+Trial R6's folder again, checked out at commit b9106ed, ``make signoff`` run again at 08:19 (not a clean-clone
+trial). Since ``flow/common/eco.tcl`` changed, make redid the two full-route ECO rounds on trial R6's base route, now
+with the earlier warm-up: they repaired 34 and 13 pins over a limit and routed 120 and 47 changed nets, as in trial
+R6. The first held round's repair then changed the same 53 nets (16 cells added, resized or moved), and its passes
+repeated trial R8's (15, then 5 violations). The trial was stopped at 09:55, in the third pass, as a repeat of
+trial R8.
+
+So the two warm-ups give the same repair on this base, and the global route of every net was not the cause of the
+held route's miss. Trial R5 differs from trials R6 to R9 before the held rounds already: its second full-route round
+repaired 6 pins and routed 34 nets, against 13 and 47 here. Trial R5 ran on the machine that was replaced before
+trial R6, and trial R6 is the first on the new one; the base routes of the two were not compared, since trial R5's
+folder was lost with the old machine. The partition's first held round on this base stays open
+(``partition_held_route``): its route converges to one net over the Metal2 antenna ratio, which the repair's diodes
+do not protect.

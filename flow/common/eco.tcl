@@ -394,10 +394,12 @@ if {[lsearch $eco_steps setup] >= 0 || [lsearch $eco_steps hold] >= 0} {
     # (segmentation fault in GlobalRouter::addDirtyNet) whenever repair_design had changed
     # nothing before it: release trial R2's partition, and the top's second rounds. With
     # the warm-up, the same repair of trial R2's partition ran through (4 cells resized).
-    # A global route of every net, with an incremental route kept open around repair_design
-    # and the electrical repair (commit bc7ddb2), made the repair change more: in release
-    # trial R6's first held round, 53 nets, whose held route did not converge in three
-    # trials (R6 to R8), where trial R5's first held round had converged in three passes.
+    # Commit bc7ddb2 global-routed every net first and kept an incremental route open around
+    # repair_design and the electrical repair, against trial R5's RSZ-0074 below. Its first
+    # held round's repair (trials R6 to R8, 53 nets) was then taken for the cause of that
+    # round's held route not converging, and this warm-up restored; but trial R9, with this
+    # warm-up on the same base, made the same repair (53 nets, same first pass), so the
+    # global route of every net was not the cause. RSZ-0074 is met by the fallback below.
     if {[info exists ::env(ECO_GRT_WARMUP)] && $::env(ECO_GRT_WARMUP)} {
       source_env_var_if_exists FASTROUTE_TCL
       global_route -start_incremental

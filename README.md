@@ -22,8 +22,8 @@ through the partition's view reads -0.220 ns instead of -0.070 ns against flat t
 databases), and change the partition's ECO. None of them has a passing full run: release trials R4 to R8 (commits
 c3f179f to 14d3651) stopped in the partition's ECO, R4 on a buffer name, R5 on RSZ-0074 in the resizer, and R6 to R8
 in the first held round, whose route did not converge (best: a clean route with one net over the Metal2 antenna
-ratio, 252.19 against 200); each cause and change is in `runs/release_trial`. Trial R9 of commit b9106ed, in trial
-R6's folder, is described there with what it reached. Every open item is in `signoff/pending`.
+ratio, 252.19 against 200), and trial R9 (commit b9106ed, in trial R6's folder) repeated trial R8's first held round
+and was stopped; each cause and change is in `runs/release_trial`. Every open item is in `signoff/pending`.
 
 The figures below are trial R3's (commit 6d24bf4) unless they name another run. In trial R3 the partition
 (`zrtr_link`) gives SIGNOFF PASS with 29 checks passed: setup +0.108 ns at the slow corner, hold +0.047 ns at the fast
