@@ -307,10 +307,12 @@ partitions by their Liberty views, and misses are reported without stopping the 
 Open items
 ----------
 
-Both levels give SIGNOFF PASS (runs L16 and T16), and every open item is listed in ``signoff/pending``. Those that
-reach the chip are:
+The tables of these notes carry runs L16 (commit c420de9) and T16 (commit fbeb28b), in which both levels give
+SIGNOFF PASS; the last passing ``make signoff`` is release trial R3 (commit 6d24bf4, runs L17 and T17), and the
+current commit has no passing run, since its partition's held ECO round has not converged (``runs/release_trial``).
+Every open item is listed in ``signoff/pending``. Those that reach the chip are:
 
-* Flat timing across the hierarchy (runs T16 and L16) misses setup by -0.129 ns on a path from one partition's
+* Flat timing across the hierarchy (runs T16 and L16; -0.343 ns in trial R3) misses setup by -0.129 ns on a path from one partition's
   candidate register through the top to another partition's prefetch register, which the top's sign-off times
   through the partition's Liberty view and meets; hold is met. The partitions' clock pins are within 0.042 ns of
   each other in run T16, and the partition's extra inter-clock uncertainty derived from run T16 is 0.176 ns, against

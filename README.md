@@ -16,13 +16,13 @@ run L17 the same way (both of commit 6d24bf4, release trial R3). Runs are record
 trial R3, from a clean clone of commit 6d24bf4 on 12 pinned threads (141 minutes 38 seconds; runs L17 and T17,
 `runs/release_trial`): SIGNOFF PASS at the partition and at the top, and every project script passing but flat timing
 across the hierarchy, which it misses by 0.343 ns. The commits since then close the partition with 0.18 ns of extra
-uncertainty between its clocks (derived from run T16's routed top; trial R3 used 0.15 ns), move the timing views'
-setup and hold values by the sign-off's derates, which the model writer sets aside (`runs/view_derates`: the pop loop
-through the partition's view reads -0.220 ns instead of -0.070 ns against flat timing's -0.343 ns on trial R3's
-databases), and change the partition's ECO. None of them has a passing full run: release trials R4 to R8 (commits
+uncertainty between its clocks (0.176 ns derived from run T16's routed top, commit fbeb28b; trial R3 used 0.15 ns), move the timing views'
+setup and hold values by the sign-off's derates, which the model writer sets aside (run V1 in `runs/view_derates`, sta
+sessions with commit c3f179f's view step on trial R3's databases of commit 6d24bf4: the pop loop through the
+partition's view reads -0.220 ns instead of -0.070 ns, against flat timing's -0.343 ns), and change the partition's ECO. None of them has a passing full run: release trials R4 to R8 (commits
 c3f179f to 14d3651) stopped in the partition's ECO, R4 on a buffer name, R5 on RSZ-0074 in the resizer, and R6 to R8
-in the first held round, whose route did not converge (best: a clean route with one net over the Metal2 antenna
-ratio, 252.19 against 200), and trial R9 (commit b9106ed, in trial R6's folder) repeated trial R8's first held round
+in the first held round, whose route did not converge (best: trial R8, commit 14d3651, a clean route with one net
+over the Metal2 antenna ratio, 252.19 against 200), and trial R9 (commit b9106ed, in trial R6's folder) repeated trial R8's first held round
 and was stopped; each cause and change is in `runs/release_trial`. Every open item is in `signoff/pending`.
 
 The figures below are trial R3's (commit 6d24bf4) unless they name another run. In trial R3 the partition
@@ -73,21 +73,21 @@ on the same databases.
 | Testbench coverage | 90% lines and branches | 100% lines, 100% branches | 6d24bf4, trial R3, `signoff run` |
 | Mutants | 85% and 70% | top bench 100% and 95% (1 survivor, argued equivalent); partition's bench 93.3% and 100% (2 survivors: one argued equivalent, one by an age bound only) | 6d24bf4, trial R3, `signoff run` |
 
-The top's own logic is over its 13,000-cell estimate, mostly the 64 status counters, with `PREFETCH_DEPTH` (which
+In trial R3 (commit 6d24bf4) the top's own logic is over its 13,000-cell estimate, mostly the 64 status counters, with `PREFETCH_DEPTH` (which
 sizes only the partitions) at 2. The partitions are 1,115 um tall, not the planned 1,290 um, because their outline
 follows 54% utilization at that depth; the die keeps its planned 3,480 by 1,600 um.
 
 The ECO stage of runs L13 to L15 and T10 to T11 (commits 8492ca5 to 0b5a73b) routed every signal net again, because the installed detailed router
 cannot route only the nets that an ECO changes on a routed database (`runs/eco_incremental`, trials E1 to E7; at the
 top trial E9 on the route code of b8e588e), and each new route moved the paths that its repair had met by 0.3 to 0.5 ns
-at the partition and 0.64 to 1.3 ns at the top (run T11 of 0b5a73b, run T14 of 04dbefb). The held route (trial E8, then run L16 of c420de9) routes the changed nets in a session where every other
+at the partition (runs L13 to L15, commits 8492ca5 to 0b5a73b) and 0.64 to 1.3 ns at the top (run T11 of 0b5a73b, run T14 of 04dbefb). The held route (trial E8, then run L16 of c420de9) routes the changed nets in a session where every other
 wire is fixed shapes and copies them back, and the partition's remaining setup miss closed with it; at the top it has
 not converged (runs T12 of c420de9 to T15 of b8e588e). Since commit 0789383 the top repairs on the global route's parasitics, so that its
 base route meets setup (+0.091 ns on the base route of runs T15 and T16), and since commit b8e588e its ECO leaves out the resizer's
-`repair_design`, whose estimated buffers had left the datapath reset at -0.354 ns in a trial, and routes every signal
+`repair_design`, whose estimated buffers had left the datapath reset at -0.354 ns in trial E12 (on run T15's base, commit b8e588e), and routes every signal
 net again along the base route's guides; since commit fbeb28b it also balances the partitions' clock pins on the
 extracted wires and repairs setup to a 0.25 ns margin by sizing only, since the route along the guides moved weakly
-driven paths by up to 0.18 ns (`runs/closure_fifth`).
+driven paths by up to 0.18 ns (trial E14 on run T15's base, `runs/closure_fifth`).
 
 ## Using the repository
 
@@ -96,7 +96,7 @@ The test command, which CI runs through `.ci/run`, is
     make check
 
 It runs the testbench, coverage and mutants through `signoff`, the partition's flow through detailed placement, the
-floorplan check, and the early sign-off of both levels (6 min 42 s on 8 cores from a clean clone of commit ad01c3f). Other targets:
+floorplan check, and the early sign-off of both levels (10 min 6 s on 8 cores from a clean clone of commit 2fdd7fb). Other targets:
 
 | Target | Result |
 |---|---|
