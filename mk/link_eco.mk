@@ -40,8 +40,14 @@ LINK_HELD_ROUNDS ?= 3
 # the nets near the spots (ECO_HELD_NEAR = 0.5, doubling each pass) made the passes
 # diverge (trial R10: 22, 7, 7, 36), as did keeping each pass's wires as well
 # (ECO_HELD_CARRY, trial E24: 22, 8, 4, 8, 34), and a router seed per pass changed nothing
-# (trial E23), so the partition stays at trial E22's setting (runs/release_trial).
-LINK_HELD_SETTINGS := ECO_HELD_ANTENNA_LAST=1 ECO_HELD_ITERATIONS=16 ECO_HELD_ANTENNA_NAMED=1 ECO_HELD_PASSES=8
+# (trial E23). More router iterations did not clear the first pass (trial E25: 16 left
+# after 62 of 64). Only a pass that would repeat the last one routes again the kept nets
+# nearest the last pass's spots (ECO_HELD_STUCK_NEAR = 0.5 um, doubling until one is
+# found): in trial E26 the fourth pass took one kept net within 1 um of E22's spot, and
+# the fifth pass's route ended without violations before its antenna repairs, which left
+# two; the sixth left one net over a ratio at a repeater's input (runs/release_trial).
+LINK_HELD_SETTINGS := ECO_HELD_ANTENNA_LAST=1 ECO_HELD_ITERATIONS=16 ECO_HELD_ANTENNA_NAMED=1 ECO_HELD_PASSES=8 \
+  ECO_HELD_STUCK_NEAR=0.5
 
 .PHONY: link-eco
 

@@ -13,6 +13,10 @@
 # cuts the Metal2 run in two, and its input gate is the second half's only gate. The net
 # and the repeater's new net are routed again by the held route, which checks their
 # antennas as it does for every net it routes.
+# The repeater is a sg13g2_buf_8, whose input gate area (0.7254 um2 in the cell library's
+# LEF) is 3.4 times a sg13g2_buf_2's (0.2132): in trial E26 the held route's new Metal2
+# run into a buf_2 repeater's input stood at ratio 265.56 against 200 after three diode
+# repairs (net6656 to eco_buffer_5/A), which the larger gate takes to about 78.
 #
 # eco_antenna_repeaters returns the number of repeaters placed. A report that names a
 # violation without a pin, or a pin that is not in the database, stops the session.
@@ -67,7 +71,7 @@ proc eco_antenna_repeaters {count_name} {
     set x [expr {([$from xMin] + [$to xMin]) / 2}]
     set y [expr {([$from yMin] + [$to yMin]) / 2}]
     set name [eco_buffer_name $block count]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
     set new_net [odb::dbNet_create $block ${name}_net]
     if {$buffer eq "NULL" || $new_net eq "NULL"} { utl::error FLW 955 "ECO: no new buffer or net named $name" }
     $buffer setLocation $x $y

@@ -14,7 +14,9 @@
 #           and the nets whose pins it swapped in cells left in place
 #   route   the scratch session: route the changed nets, the nets whose Metal1 and Metal2
 #           wires cross a changed cell, and those that the last passes' violations named or
-#           (with ECO_HELD_NEAR um given) that have a shape within that reach of one
+#           (with ECO_HELD_NEAR um given) that have a shape within that reach of one; a
+#           pass that would repeat the last one (with ECO_HELD_STUCK_NEAR um given) also
+#           routes the kept nets nearest the last pass's spots
 #   splice  the routed nets' wires copied into 6_0_eco.odb, written as 6_0_spliced.odb
 # and, run by python3 alone, "violations REPORT SPOTS": the nets named in a route's violations,
 # whose boxes are added to the file SPOTS.
@@ -251,6 +253,47 @@ def step_route(res):
                 near.append(net.getName())
     named += near
     route |= set(crossing) | set(named)
+    # A pass that would route the same nets as the last one, among the same kept wires,
+    # gives the same route (trial E22: the third to fifth passes each left the same Metal3
+    # spot at an SRAM's corner). With ECO_HELD_STUCK_NEAR um given, such a pass routes
+    # again the kept nets nearest the last pass's spots too: those with a shape within that
+    # reach on a spot's layer, the reach doubled until one is found, up to 16 times the
+    # given reach. They are added to the released nets, so that the later passes route them
+    # as well.
+    stuck_near = float(os.environ.get("ECO_HELD_STUCK_NEAR", "0"))
+    last_routed = set(read_lines(os.path.join(res, "6_0_held.netlist"))) if passes > 1 else set()
+    if stuck_near > 0 and not carried and route == last_routed:
+        last_spots = read_lines(os.path.join(res, "6_0_eco.last_spots"))
+        if not last_spots:
+            raise SystemExit("ECO held route: a pass repeats the last one, but the last pass left no spot")
+        stuck = []
+        stuck_reach = stuck_near / 2
+        while not stuck and stuck_reach < 16 * stuck_near:
+            stuck_reach *= 2
+            boxes_by_layer = {}
+            for line in last_spots:
+                fields = line.split()
+                x0, y0, x1, y1 = (float(value) for value in fields[:4])
+                boxes_by_layer.setdefault(fields[4] if len(fields) > 4 else None, []).append(
+                    (int((x0 - stuck_reach) * dbu), int((y0 - stuck_reach) * dbu),
+                     int((x1 + stuck_reach) * dbu), int((y1 + stuck_reach) * dbu)))
+            index = {layer: BoxIndex(boxes, 20 * dbu) for layer, boxes in boxes_by_layer.items()}
+            for net in block.getNets():
+                if not signal(net) or net.getName() in route or net.getWire() is None:
+                    continue
+                for via, layer, box, _, _ in wire_shapes(odb, net.getWire()):
+                    names = ({via.getBottomLayer().getName(), via.getTopLayer().getName()}
+                             if via is not None else {layer.getName()})
+                    if any(name in index and index[name].hits(box) for name in names | {None}):
+                        stuck.append(net.getName())
+                        break
+        print(f"ECO held route: the pass repeats the last one; {len(stuck)} kept nets within "
+              f"{stuck_reach:g} um of its spots routed again: {' '.join(sorted(stuck))}")
+        if stuck:
+            with open(os.path.join(res, "6_0_eco.release"), "a") as stream:
+                stream.write("".join(name + "\n" for name in stuck))
+            named += stuck
+            route |= set(stuck)
     held = 0
     patched = 0
     tech_db = block.getDataBase().getTech()
