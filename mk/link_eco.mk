@@ -6,9 +6,9 @@
 LINK_REROUTE := $(LINK_WORK)/results/ihp-sg13g2/zrtr_link/reroute
 LINK_ECO := $(LINK_WORK)/results/ihp-sg13g2/zrtr_link/eco
 LINK_ECO_INPUTS := $(LINK_CONFIG) $(LINK_SDC) flow/common/eco.tcl flow/common/cut_resistance.tcl flow/common/eco_extract.tcl flow/common/eco_rounds.sh flow/zrtr_link/global_route.tcl \
-  flow/zrtr_link/fastroute.tcl flow/common/fastroute.tcl
+  flow/zrtr_link/fastroute.tcl flow/common/fastroute.tcl mk/link_eco.mk
 LINK_HELD_INPUTS := $(LINK_ECO_INPUTS) flow/common/eco_held.sh flow/common/eco_held.py flow/common/eco_held.tcl \
-  flow/common/eco_antenna.tcl mk/link_eco.mk
+  flow/common/eco_antenna.tcl
 LINK_REROUTE_ORFS = $(LINK_ORFS) FLOW_VARIANT=reroute
 LINK_ECO_ORFS = $(LINK_ORFS) FLOW_VARIANT=eco
 # Each round repairs against the route of the last and routes again. The first round's
@@ -46,6 +46,11 @@ LINK_HELD_ROUNDS ?= 3
 # found): in trial E26 the fourth pass took one kept net within 1 um of E22's spot, and
 # the fifth pass's route ended without violations before its antenna repairs, which left
 # two; the sixth left one net over a ratio at a repeater's input (runs/release_trial).
+# Every repair session legalizes what it changed with the other cells locked, and takes back
+# a resize that the legalizer moved more than 10 um (ECO_MOVE_LIMIT, flow/common/eco.tcl):
+# in release trial R11 five resized cells moved 28 to 193 um and the first held round's
+# route read -0.656 ns where its repair had read -0.302.
+LINK_ECO_SESSION := ECO_GRT_WARMUP=1 ECO_MOVE_LIMIT=10
 LINK_HELD_SETTINGS := ECO_HELD_ANTENNA_LAST=1 ECO_HELD_ITERATIONS=16 ECO_HELD_ANTENNA_NAMED=1 ECO_HELD_PASSES=8 \
   ECO_HELD_STUCK_NEAR=0.5
 
@@ -54,11 +59,11 @@ LINK_HELD_SETTINGS := ECO_HELD_ANTENNA_LAST=1 ECO_HELD_ITERATIONS=16 ECO_HELD_AN
 link-eco: $(LINK_ECO)/6_final.gds
 
 $(LINK_REROUTE)/6_final.odb: $(LINK_RESULTS)/6_final.gds $(LINK_STAMPS)/eco
-	ECO_MAKE="$(LINK_REROUTE_ORFS)" flow/common/eco_rounds.sh $(LINK_RESULTS) $(LINK_REROUTE) $(LINK_ECO_ROUNDS) "ECO_STEPS=setup,hold,route ECO_GRT_WARMUP=1"
+	ECO_MAKE="$(LINK_REROUTE_ORFS)" flow/common/eco_rounds.sh $(LINK_RESULTS) $(LINK_REROUTE) $(LINK_ECO_ROUNDS) "ECO_STEPS=setup,hold,route $(LINK_ECO_SESSION)"
 	$(LINK_REROUTE_ORFS) do-6_report
 
 $(LINK_ECO)/6_1_fill.odb: $(LINK_REROUTE)/6_final.odb $(LINK_STAMPS)/held
-	$(LINK_HELD_SETTINGS) ECO_MAKE="$(LINK_ECO_ORFS)" flow/common/eco_held.sh $(LINK_REROUTE) $(LINK_ECO) $(LINK_HELD_ROUNDS) "ECO_STEPS=setup,hold ECO_GRT_WARMUP=1 ECO_ANTENNA_REPEATERS=1"
+	$(LINK_HELD_SETTINGS) ECO_MAKE="$(LINK_ECO_ORFS)" flow/common/eco_held.sh $(LINK_REROUTE) $(LINK_ECO) $(LINK_HELD_ROUNDS) "ECO_STEPS=setup,hold $(LINK_ECO_SESSION) ECO_ANTENNA_REPEATERS=1"
 
 $(LINK_ECO)/6_final.gds: $(LINK_ECO)/6_1_fill.odb
 	$(LINK_ECO_ORFS) do-6_report do-gds

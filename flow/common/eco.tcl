@@ -100,18 +100,60 @@ proc eco_snapshot {} {
   return $snap
 }
 
+# The cells that the repair added or resized are legalized with every other cell locked,
+# so a resized cell that no longer fits where it stands goes to the nearest gap, however
+# far: in release trial R11's first held round the legalizer moved five resized cells by
+# 28 to 193 um (place5568, buf_8 to buf_16, by 153 um, which put 263 um of wire on the
+# path it was sized for), and the repair, which times those nets on their old wires, read
+# -0.302 ns where the routed result read -0.656 ns. With ECO_MOVE_LIMIT um given, a
+# resized cell that the legalizer moved farther than that takes its old cell and place
+# again (the others are legalized once more around it), and every cell's move is reported.
 proc eco_place_changed {before} {
   set block [ord::get_db_block]
   set locked {}
+  set intended [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
         && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
+    } elseif {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+      dict set intended $name [$inst getLocation]
     }
   }
   detailed_placement
+  set limit [expr {[info exists ::env(ECO_MOVE_LIMIT)] ? $::env(ECO_MOVE_LIMIT) : 0}]
+  set reverted {}
+  dict for {name location} $intended {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    lassign $location x0 y0
+    lassign [$inst getLocation] x y
+    set moved [ord::dbu_to_microns [expr {abs($x - $x0) + abs($y - $y0)}]]
+    if {$moved < 1} continue
+    set resized [expr {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]}]
+    if {$resized && $limit > 0 && $moved > $limit} {
+      lassign [dict get $before $name] master old_location orient
+      set new_master [[$inst getMaster] getName]
+      if {![$inst swapMaster [[ord::get_db] findMaster $master]]} {
+        utl::error FLW 963 "ECO: $name could not take its old cell $master again"
+      }
+      $inst setOrient $orient
+      $inst setLocation {*}$old_location
+      $inst setPlacementStatus LOCKED
+      lappend reverted $inst
+      puts [format "ECO: %s sized %s to %s moved %.1f um in legalization; its old cell and place taken again" \
+        $name $master $new_master $moved]
+    } else {
+      puts [format "ECO: %s (%s, %s) moved %.1f um in legalization" $name [[$inst getMaster] getName] \
+        [expr {$resized ? "resized" : ([dict exists $before $name] ? "moved" : "new")}] $moved]
+    }
+  }
+  if {[llength $reverted]} {
+    detailed_placement
+  }
+  foreach inst $reverted { $inst setPlacementStatus PLACED }
   foreach inst $locked { $inst setPlacementStatus PLACED }
   check_placement -verbose
 }
