@@ -46,11 +46,15 @@ LINK_HELD_ROUNDS ?= 3
 # found): in trial E26 the fourth pass took one kept net within 1 um of E22's spot, and
 # the fifth pass's route ended without violations before its antenna repairs, which left
 # two; the sixth left one net over a ratio at a repeater's input (runs/release_trial).
-# Every repair session legalizes what it changed with the other cells locked, and takes back
-# a resize that the legalizer moved more than 10 um (ECO_MOVE_LIMIT, flow/common/eco.tcl):
-# in release trial R11 five resized cells moved 28 to 193 um and the first held round's
-# route read -0.656 ns where its repair had read -0.302.
-LINK_ECO_SESSION := ECO_GRT_WARMUP=1 ECO_MOVE_LIMIT=10
+# Every repair session legalizes what it changed with the other cells locked. In the held
+# rounds a resize that the legalizer moved more than 10 um is taken back (ECO_MOVE_LIMIT,
+# flow/common/eco.tcl): in release trial R11 five resized cells moved 28 to 193 um and the
+# first held round's route read -0.656 ns where its repair had read -0.302. The full-route
+# rounds route every net again around the moved cells and keep the moves: with the limit
+# there too (trial R12) they took back 50 resizes and ended at -0.687 ns, against -0.315
+# without it (trial R6, the same base).
+LINK_ECO_SESSION := ECO_GRT_WARMUP=1
+LINK_HELD_SESSION := $(LINK_ECO_SESSION) ECO_MOVE_LIMIT=10 ECO_ANTENNA_REPEATERS=1
 LINK_HELD_SETTINGS := ECO_HELD_ANTENNA_LAST=1 ECO_HELD_ITERATIONS=16 ECO_HELD_ANTENNA_NAMED=1 ECO_HELD_PASSES=8 \
   ECO_HELD_STUCK_NEAR=0.5
 
@@ -63,7 +67,7 @@ $(LINK_REROUTE)/6_final.odb: $(LINK_RESULTS)/6_final.gds $(LINK_STAMPS)/eco
 	$(LINK_REROUTE_ORFS) do-6_report
 
 $(LINK_ECO)/6_1_fill.odb: $(LINK_REROUTE)/6_final.odb $(LINK_STAMPS)/held
-	$(LINK_HELD_SETTINGS) ECO_MAKE="$(LINK_ECO_ORFS)" flow/common/eco_held.sh $(LINK_REROUTE) $(LINK_ECO) $(LINK_HELD_ROUNDS) "ECO_STEPS=setup,hold $(LINK_ECO_SESSION) ECO_ANTENNA_REPEATERS=1"
+	$(LINK_HELD_SETTINGS) ECO_MAKE="$(LINK_ECO_ORFS)" flow/common/eco_held.sh $(LINK_REROUTE) $(LINK_ECO) $(LINK_HELD_ROUNDS) "ECO_STEPS=setup,hold $(LINK_HELD_SESSION)"
 
 $(LINK_ECO)/6_final.gds: $(LINK_ECO)/6_1_fill.odb
 	$(LINK_ECO_ORFS) do-6_report do-gds

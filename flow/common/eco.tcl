@@ -494,7 +494,16 @@ if {[lsearch $eco_steps setup] >= 0 || [lsearch $eco_steps hold] >= 0} {
         error $message
       }
       puts "ECO: repair_timing stopped with RSZ-0074; the setup repair runs again without buffering"
-      repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose {*}$skips -skip_buffering
+      # Release trial R12's first held round met RSZ-0074 in that run too, on the same net
+      # (_05705_, a route to 1 of its 3 pins), after the first run had brought 36 failing
+      # endpoints down to 2 within the margin: the moves made before the error stand, and
+      # the hold repair, the route and the sign-off judge them.
+      if {[catch {repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose {*}$skips -skip_buffering} message]} {
+        if {![string match "*RSZ-0074*" $message]} {
+          error $message
+        }
+        puts "ECO: repair_timing without buffering stopped with RSZ-0074 too; the moves made before it stand"
+      }
     }
   }
   if {[lsearch $eco_steps hold] >= 0} {
