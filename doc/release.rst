@@ -71,10 +71,11 @@ misses by 0.343 ns, and the views and hand-off reports were written without an e
 trial R3's. No release tag carries it yet, and the tables of this note above are release 1.0's.
 
 The commits after trial R3 close the partition with 0.18 ns of extra uncertainty between its clocks, move the timing
-views' setup and hold values by the sign-off's derates, and change the partition's ECO. Trials R4 to R10 of them
-(commits c3f179f to 85fc4e3) stopped in the partition's ECO, and no release can be made from them until a
-``make signoff`` of one commit passes (``runs/release_trial``; open items ``release_records`` and
-``partition_held_route``).
+views' setup and hold values by the sign-off's derates, and change the partition's ECO. Trials R4 to R12 of them
+(commits c3f179f to 9b4ddab) stopped in the partition's ECO; since trial R11 its held rounds end, and what stops it
+is setup (-0.315 ns after the full-route rounds on this machine's base route, -0.572 and -0.493 ns at the third held
+round's repair estimate in trials R11 and E30). No release can be made from them until a ``make signoff`` of one commit passes
+(``runs/release_trial``; open items ``release_records``, ``partition_held_route`` and ``partition_eco_setup``).
 
 Commit c420de9 changes the ECO stage of both levels: after its repair it routes only the nets that the repair
 changed and keeps every other wire (``runs/closure_third``). Its partition, run L16, gives SIGNOFF PASS, which

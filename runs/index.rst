@@ -64,6 +64,10 @@ R8       14d3651   partition  held ECO [21]           n/a         n/a           
 R9       b9106ed   partition  ECO [21]                n/a         n/a            n/a       n/a     not run     release_trial
 E19-E24  none      partition  held ECO trials [22]    n/a         n/a            n/a       n/a     not run     release_trial
 R10      85fc4e3   partition  release trial [23]      n/a         n/a            n/a       n/a     not run     release_trial
+E25-E28  none      partition  held ECO trials [24]    n/a         n/a            n/a       n/a     not run     release_trial
+R11      5a87906   partition  held ECO [25]           -0.572      n/a            n/a       n/a     not run     release_trial
+R12      9b4ddab   partition  ECO [26]                -0.687      n/a            n/a       n/a     not run     release_trial
+E29-E30  none      partition  held ECO trials [27]    -0.493      n/a            n/a       n/a     not run     release_trial
 =======  ========  =========  ======================  ==========  =============  ========  ======  ==========  =================
 
 [1] before the post-tree repair; the same flow rebuilt (L5) ended that repair at -0.041 ns.
@@ -138,6 +142,22 @@ wires (E24).
 [23] ``make signoff`` in a clean clone of commit c907991 after its partition's base flow, brought forward by ``git
 pull`` to commits e4bf6d1, 0a78ff7 and 85fc4e3, each stage kept by make's content stamps where its inputs were
 unchanged; stopped in the partition's first held ECO round (22, 7, 7, 36 violations).
+
+[24] the first held ECO round, outside make, on trial R6's routed partition (commits 83d81e3 and 5a87906): 64 router
+iterations (E25, 16 violations left after 62), a pass that repeats the last routes the nets near its spots (E26,
+adopted), a diode repair on the pass's global route (E27, not adopted), and E26 with larger repeaters (E28, stopped
+for R11).
+
+[25] trial R10's clone brought forward to commit 5a87906 (the base flow and full-route rounds kept by make's content
+stamps); its first two held rounds ended without violations; setup is the third round's repair estimate; stopped in
+the third round's route, with the legalizer's moves of resized cells found as the cause of the setup miss.
+
+[26] the same clone brought forward to commit 9b4ddab; the full-route rounds redone with the move limit, ending at
+-0.687 ns (the first held round's reading before its repair); stopped by RSZ-0074 in that repair.
+
+[27] outside make on trial R6's routed partition: cells without room for their next size held from the repair (E29,
+stopped by RSZ-3006, dropped); three held rounds with the move limit (E30), setup from the third round's repair
+estimate.
 
 Areas: L1 717,455 um2 synthesized (the four SRAMs 385,067 um2 of it); L3 285,652 um2 of standard cells placed, 54.0%
 starting and 59.0% placed utilization; T1 211,179 um2 of the top's own cells at synthesis.

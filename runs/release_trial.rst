@@ -418,3 +418,121 @@ No stage after the partition's held ECO ran, so trial R10 has no sign-off figure
 open (``partition_held_route``). Since the reach made the passes diverge in trials R10 and E24, the commit after
 85fc4e3 returns the partition's held rounds to trial E22's setting (no reach), whose passes came nearest (one
 violation).
+
+Trials E25 to E28
+-----------------
+
+Four more first held rounds outside make, on trial R6's routed partition, with the repair of commit 0a78ff7 (the
+same two repeaters and 52 changed nets as trial E22, so the same first pass), 7 threads each, two side by side.
+Trial E25's first sixteen router iterations gave the same counts as trial E22's at 12 threads (1,595, 413, 349 and
+so on to 22), so the route does not depend on the thread count.
+
+- Trial E25 (commit 83d81e3, ``ECO_HELD_ITERATIONS=64``, everything else E22's): the first pass's router iterations
+  17 to 62 moved between 16 and 45 violations (22 after iteration 24, 17 after 40, 16 after 62); stopped there. More
+  iterations do not clear what the first pass leaves: its violations are against kept wires, which the pass cannot
+  move, and the next pass routes their nets again.
+- Trial E26 (commit 83d81e3 with the change of commit 5a87906 to ``flow/common/eco_held.py``,
+  ``ECO_HELD_STUCK_NEAR=0.5``): a pass that would route the same nets as the last one routes again the kept nets
+  nearest the last pass's spots too. Passes 1 to 3 were trial E22's (22, 3 and 1 violations, the third at E22's
+  Metal3 spot at ``g_link[2]``'s SRAM corner). The fourth would have repeated the third: it found no kept net
+  within 0.5 um of the spot and one within 1 um (``g_link[2].g_stream[0].u_prefetch.write``), routed 132 nets and
+  left one violation, on Metal4 at (767.42, 487.52) um, at the same corner. The fifth routed 133 nets with no
+  violation after 12 router iterations; the antenna check then found five nets over a ratio (six pins:
+  ``_00011_``, ``g_link[2].u_frontend.descrambled[6]``, ``scan_enable_tree_1_22_net`` at two pins, and the
+  inputs of both repeaters, ``eco_buffer_4/A`` and ``eco_buffer_5/A``), and the routes after its two diode repairs
+  (6 diodes, then 1) ended with 1 and 2 violations, the third check clean: 2 violations (Metal2 at (429.98, 114.81)
+  um, nets ``net5500`` and ``scan_enable_tree_1_22_net``). The sixth pass routed 134 nets clean, and its three
+  repairs' routes ended clean too, but ``net6656`` stayed over the Metal2 ratio at the repeater ``eco_buffer_5``'s
+  input after each (265.56 against 200 after the third), so the pass named it. Stopped in the seventh pass. The
+  stuck spot was cleared; what stopped the round was a repeater's input. Its sg13g2_buf_2 has an input gate of
+  0.2132 um2 (the cell library's LEF), so that half of ``net6656``'s run still exceeds the ratio on it; a
+  sg13g2_buf_8 (0.7254 um2, 3.4 times as large) takes the same wire to about 78. Commit 5a87906 makes both changes.
+- Trial E27 (E26 with a diode repair on the pass's global route before the detailed route, as the flow's global
+  route stage does): the repair placed one jumper and no diode, and ``check_placement`` then failed in the scratch
+  session (DPL-0010, blocked layers, 19,593 cells), since the kept wires there are special nets that it takes for
+  blockages. Stopped in its first pass and not adopted: the global route does not see the antennas that the
+  detailed route makes.
+- Trial E28 (E26 with the repeaters as sg13g2_buf_8) was stopped in its first pass, when release trial R11 took
+  the same round into ``make signoff`` (the route does not depend on the thread count).
+
+Trial R11 (commit 5a87906)
+--------------------------
+
+Trial R10's clone brought forward by ``git pull`` to commit 5a87906 and ``make signoff`` run in it again at 17:01 on
+the same 12 pinned threads. The base flow and the full-route rounds were kept by their content stamps (their inputs
+are unchanged since commit c907991), so the held stage started from trial R6's routed partition, as trials E22 to E28
+did. Figures are from the run's log and the held sessions' logs.
+
+- First held round: the repair placed the two repeaters, now sg13g2_buf_8, and changed 52 nets; it read setup
+  -0.315 ns before (10 endpoints, worst ``g_link[0].g_stream[0].u_prefetch.head``) and -0.302 ns after. The route
+  passes left 18, 7, 1, 6, 4 and 0 violations (115 to 142 nets routed, none of the passes a repeat of the last).
+  The sixth pass routed clean after 16 iterations; its antenna check found three nets over a ratio, the route after
+  the diode repair (4 diodes) ended clean and the second check found none. The round's final check passed. This is
+  the first held round on this machine's base route that ended.
+- Second held round: setup read -0.656 ns before its repair (7 endpoints, the same register) and -0.575 ns after; 13
+  nets changed; passes left 2, 1 and 0 violations (38 to 41 nets), and no diode was needed.
+- Third held round: -0.641 ns before its repair and -0.572 ns after; 9 nets changed. Stopped at 17:52 in its route,
+  since the partition would have ended with a setup miss near -0.57 ns.
+
+Cause of the setup miss, read in an sta session (not committed) on the second round's input with its extracted
+parasitics: the path from ``cand_pop[0]`` through ``place5569`` and ``place5568`` to the exclusive-or ``_25408_``
+(sg13g2_xnor2_1 at (793.9, 446.0) um), whose output runs 274 um to the register at (542.4, 427.1) um (0.734 ns at a
+0.921 ns slew). The first round's repair had sized ``place5568`` up from sg13g2_buf_8 to sg13g2_buf_16 at (679.2,
+423.4) um; the legalizer, with every other cell locked, found no room there and moved it 153 um west to (530.4,
+427.1) um, so that its wire to ``_25408_`` grew by the same length. The repair timed that net on its old wire and
+read -0.302 ns. A comparison of the routed partition before and after the first round (an odb session, not
+committed) shows five resized cells moved 28 to 193 um (``_21685_`` 193.0, ``place5568`` 152.6,
+``g_link[3].u_frontend.port_data[6]`` 130.1, ``place6875`` 47.3, ``place6711`` 28.4 um) and one 13.0 um; the two
+repeaters stand 118 and 160 um from the points halfway along their connections, which lie in the hard placement
+blockages beside the SRAM pairs. The full-route rounds use the same legalization (trial R6's log: the largest move
+of each of their sessions 70.5 to 150.2 um), so the moves can also account for some of what each full route lost
+against its repair. Commit 9b4ddab has every repair session take back a resize that the legalizer moved more than
+10 um and report every move (``ECO_MOVE_LIMIT``); an odb session on trial R6's routed partition with
+``place5568`` sized up as above took it back (152.6 um) and left a size change of ``_14248_`` that moved 1 um.
+
+Trial R12 (commit 9b4ddab)
+--------------------------
+
+The same clone brought forward to commit 9b4ddab and ``make signoff`` run again at 17:53 on the same 12 pinned
+threads. Since ``flow/common/eco.tcl`` changed, the full-route rounds were redone on the kept base flow. The first
+round's repair read -0.689 ns before (as in trial R6) and took back 23 resizes that the legalizer had moved 18 to 164
+um (``place5568``, sg13g2_buf_4 to sg13g2_buf_8 this time, by 163.9 um; ``place7000`` by 159.7 um); its estimate
+after the repair was -0.532 ns, where trial R6's first round, whose resizes stood where the legalizer put them, had
+read +0.075 ns. Nine more resized cells moved 1 to 10 um and stayed, and four new cells moved 7.5 to 19.6 um.
+The second round read -0.495 ns before its repair (so the first round's route came within 0.037 ns of its estimate),
+took back 27 more resizes and read -0.495 ns after it; its route ended at -0.687 ns (the first held round's reading
+before its repair), where trial R6's full-route rounds, with the same base and no limit, had ended at -0.315 ns. The
+first held round's repair then stopped the run at 18:55: ``repair_timing`` met RSZ-0074 (net ``_05705_`` from
+``_24200_/Y``, a global route to 1 of its 3 pins) after bringing 36 failing endpoints down to 2 within the margin,
+and the fallback without buffering, run here for the first time, met the same error on the same net. Commit 80de104
+keeps the limit for the held rounds only, and lets a second RSZ-0074 leave the moves made before it standing; a
+repair session of commit 80de104's ``flow/common/eco.tcl`` on R12's routed partition (3 threads, outside make) met
+the error twice, went on, took back 29 resizes and ended (-0.687 ns before and after: every size change that would
+have helped was taken back).
+
+Trial E29 (outside make, on trial R6's routed partition, commit 9b4ddab with a change to ``flow/common/eco.tcl`` that
+was not committed) held from the repair (dont-touch) every cell whose next larger size did not fit in the free sites
+beside it in its row, so that the repair would buffer instead: 5,434 of the 13,136 cells that have a larger size were
+held, and ``repair_design`` then stopped on RSZ-3006 (ODB-1211: a buffer before loads one of which was a held cell).
+The change was dropped.
+
+Where the partition's setup is lost on this machine, from the reports of trial R10's base flow (commit c907991's
+flow, kept in trials R11 and R12): the flow's report after the tree reads -1.47 ns, after the global route and its
+repair +0.02 ns, after the detailed route (its final report) -0.19 ns; the ECO's first session, on the kitted
+extraction with the technology LEF's cut resistances and the sign-off's capacitance scaling, reads -0.689 ns on the
+same routed partition (trials R6 and R12).
+
+Trial E30 (outside make, commit 9b4ddab's flow with the move limit given to the held rounds only, as commit 80de104
+does, on trial R6's routed partition, 12 threads): three held rounds. The first round's repair read -0.315 ns
+before and after (it took back the resizes that the legalizer moved 10.4 to 150.0 um, ``place5568`` among them, and
+a new hold buffer moved 93.8 um), changed 34 nets, and its passes left 14, 4, 6, 1, 2 and 0 violations (6 diodes).
+The second round read -0.507 ns before its repair and -0.503 ns after; 4 nets changed; passes 1, 6, 5 and 0. The
+third read -0.529 ns before and -0.493 ns after (11 nets changed); its setup repair met RSZ-0074 on trial R12's net
+``_05705_``, and the run without buffering went through. The worst path stays the one of trial R11:
+``_25408_`` (sg13g2_xnor2_1, the only size of that cell) drives 274 um of wire, 68 fF, to
+``g_link[0].g_stream[0].u_prefetch.head`` in 0.741 ns at a 0.961 ns slew (sta session on the third round's input,
+not committed), and the repair's buffering on that path ends in RSZ-0075 (makeBufferedNet failed) on its drivers.
+The held rounds now converge on this base route, with or without the limit, but they leave the partition 0.49 to
+0.53 ns short of setup, against -0.315 ns after the full-route rounds; trial R11's rounds, without the limit, read
+-0.656 and -0.641 ns. No trial on this machine has given a partition that meets setup after its ECO, so no top was
+built at the current commit.

@@ -19,15 +19,21 @@ across the hierarchy, which it misses by 0.343 ns. The commits since then close 
 uncertainty between its clocks (0.176 ns derived from run T16's routed top, commit fbeb28b; trial R3 used 0.15 ns), move the timing views'
 setup and hold values by the sign-off's derates, which the model writer sets aside (run V1 in `runs/view_derates`, sta
 sessions with commit c3f179f's view step on trial R3's databases of commit 6d24bf4: the pop loop through the
-partition's view reads -0.220 ns instead of -0.070 ns, against flat timing's -0.343 ns), and change the partition's ECO. None of them has a passing full run: release trials R4 to R10 (commits
-c3f179f to 85fc4e3) stopped in the partition's ECO, R4 on a buffer name, R5 on RSZ-0074 in the resizer, and R6 to R10
-in the first held round, whose route did not converge. Two causes were found and changed (commits e4bf6d1 and
-0a78ff7, trials E19 to E22): the held repair buffered two fanout nets that it should have held, which made trial R8's
-(commit 14d3651) net over the Metal2 antenna ratio (252.19 against 200), and a kept net over that ratio now gets a repeater. The route
-passes still end on a few spots: trial E22 (commit 0a78ff7) left one Metal3 violation, the same in three passes, at
-an SRAM's corner; routing the nets near the spots again made the passes diverge (trial R10 of commit 85fc4e3: 22, 7,
-7 and 36 violations; trial E24, commit 85fc4e3 with held-route settings that were not committed: 22, 8, 4, 8 and 34), so the make rules are back at trial E22's setting. Each cause
-and change is in `runs/release_trial`. Every open item is in `signoff/pending`.
+partition's view reads -0.220 ns instead of -0.070 ns, against flat timing's -0.343 ns), and change the partition's ECO. None of them has a passing full run: release trials R4 to R12 (commits
+c3f179f to 9b4ddab) stopped in the partition's ECO. Its held rounds now end: in trial R11 (commit 5a87906) a pass
+that would repeat the last one routes again the kept nets nearest its spots, and the antenna repeaters are
+sg13g2_buf_8, and its first two held rounds ended without a violation (18, 7, 1, 6, 4 and 0, then 2, 1 and 0). What
+stops the partition now is setup. On this machine's base route (trial R10's, of commit c907991's flow, whose full-route rounds repeated
+trial R6's) the full-route rounds end at -0.315 ns, and the held rounds cannot repair it: the repair's resizes have no room beside them, and
+the legalizer moved them up to 193 um, so that trial R11's held rounds read -0.656 ns and -0.641 ns after their
+routes. Taking such a resize back (commit 9b4ddab) keeps the repair's estimate honest but leaves nothing to gain:
+in the full-route rounds (trial R12) it ended at -0.687 ns, so commit 80de104 keeps it for the held rounds only;
+with that setting (trial E30, outside make, on trial R6's routed partition) three held rounds ended their routes
+and left -0.507 and -0.529 ns after the first two and -0.493 ns at the third round's repair estimate, on a
+sg13g2_xnor2_1 (the cell's only size) that drives 274 um of wire. The open row `partition_eco_setup` lists the three
+attempts and what limits them; no top was built at the current commit. That base flow's own reports read +0.02 ns after its global
+route and -0.19 ns after its route, where the ECO's extraction reads -0.689 ns before its first repair. Each cause and change is in
+`runs/release_trial`. Every open item is in `signoff/pending`.
 
 The figures below are trial R3's (commit 6d24bf4) unless they name another run. In trial R3 the partition
 (`zrtr_link`) gives SIGNOFF PASS with 29 checks passed: setup +0.108 ns at the slow corner, hold +0.047 ns at the fast
