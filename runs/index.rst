@@ -67,7 +67,7 @@ R10      85fc4e3   partition  release trial [23]      n/a         n/a           
 E25-E28  none      partition  held ECO trials [24]    n/a         n/a            n/a       n/a     not run     release_trial
 R11      5a87906   partition  held ECO [25]           -0.572      n/a            n/a       n/a     not run     release_trial
 R12      9b4ddab   partition  ECO [26]                -0.687      n/a            n/a       n/a     not run     release_trial
-E29-E30  none      partition  held ECO trials [27]    -0.493      n/a            n/a       n/a     not run     release_trial
+E29-E32  none      partition  held ECO trials [27]    -0.493      n/a            n/a       n/a     not run     release_trial
 =======  ========  =========  ======================  ==========  =============  ========  ======  ==========  =================
 
 [1] before the post-tree repair; the same flow rebuilt (L5) ended that repair at -0.041 ns.
@@ -156,8 +156,8 @@ the third round's route, with the legalizer's moves of resized cells found as th
 -0.687 ns (the first held round's reading before its repair); stopped by RSZ-0074 in that repair.
 
 [27] outside make on trial R6's routed partition: cells without room for their next size held from the repair (E29,
-stopped by RSZ-3006, dropped); three held rounds with the move limit (E30), setup from the third round's repair
-estimate.
+stopped by RSZ-3006, dropped); held rounds with the move limit (E30, stopped in the third), setup from the third round's repair
+estimate; buffers beside weak drivers of long wires (E31, -1.301 ns after two rounds, and E32, dropped).
 
 Areas: L1 717,455 um2 synthesized (the four SRAMs 385,067 um2 of it); L3 285,652 um2 of standard cells placed, 54.0%
 starting and 59.0% placed utilization; T1 211,179 um2 of the top's own cells at synthesis.

@@ -523,7 +523,8 @@ extraction with the technology LEF's cut resistances and the sign-off's capacita
 same routed partition (trials R6 and R12).
 
 Trial E30 (outside make, commit 9b4ddab's flow with the move limit given to the held rounds only, as commit 80de104
-does, on trial R6's routed partition, 12 threads): three held rounds. The first round's repair read -0.315 ns
+does, on trial R6's routed partition, 12 threads): three held rounds, the third stopped after its first pass (1
+violation). The first round's repair read -0.315 ns
 before and after (it took back the resizes that the legalizer moved 10.4 to 150.0 um, ``place5568`` among them, and
 a new hold buffer moved 93.8 um), changed 34 nets, and its passes left 14, 4, 6, 1, 2 and 0 violations (6 diodes).
 The second round read -0.507 ns before its repair and -0.503 ns after; 4 nets changed; passes 1, 6, 5 and 0. The
@@ -536,3 +537,22 @@ The held rounds now converge on this base route, with or without the limit, but 
 0.53 ns short of setup, against -0.315 ns after the full-route rounds; trial R11's rounds, without the limit, read
 -0.656 and -0.641 ns. No trial on this machine has given a partition that meets setup after its ECO, so no top was
 built at the current commit.
+
+Why the repair finds no room: the rows of trial R6's routed partition (fill taken out, an odb session not committed)
+between the SRAM pairs at the east end, x 740 to 827 um and y 423 to 470 um, where ``_25408_`` and the path's
+buffers stand, hold gaps of one or two sites only (0.48 to 0.96 um); a sg13g2_buf_4 needs eight. The partition's
+placement targets a density of 0.72 (``PLACE_DENSITY``) with no cell padding (the flow's
+``CELL_PAD_IN_SITES_GLOBAL_PLACEMENT`` and ``CELL_PAD_IN_SITES_DETAIL_PLACEMENT`` at their default of 0), and the
+flow's own repairs after placement filled that area. Padding the cells in detailed placement, so that the ECO finds
+room beside them, would change the base flow and was not tried.
+
+Trial E31 (outside make, commit 80de104's held-round setting with a change to ``flow/common/eco.tcl`` that was not
+committed, on trial R6's routed partition, 12 threads): before the setup repair, each size-1 or size-2 cell on a
+failing path that has no larger size and whose net's pins span more than 100 um got a sg13g2_buf_4 beside it
+(``ECO_WEAK_DRIVERS``). The first round buffered ``_25408_`` (274 um), ``_14058_`` (592 um) and ``_13701_`` (337 um),
+and its repair read -0.046 ns; but the legalizer moved the three buffers 234.7, 93.2 and 24.4 um, and after the
+round's route (passes 10, 5, 1, 1, 2, 1 and 0) the second round read -0.751 ns before its repair; it buffered
+``_25408_`` again, read -0.046 ns after it, routed clean in one pass, and the third round read -1.301 ns. Stopped
+and not adopted. Trial E32 (the same change, with the buffer put in the free row space nearest to its driver within
+12 rows before the legalizer, one repair session on E30's third-round input, 3 threads) found the nearest gap wide
+enough for the buffer 201.5 um away; the change was dropped, since the buffer cannot stand near the driver.

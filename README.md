@@ -28,10 +28,13 @@ trial R6's) the full-route rounds end at -0.315 ns, and the held rounds cannot r
 the legalizer moved them up to 193 um, so that trial R11's held rounds read -0.656 ns and -0.641 ns after their
 routes. Taking such a resize back (commit 9b4ddab) keeps the repair's estimate honest but leaves nothing to gain:
 in the full-route rounds (trial R12) it ended at -0.687 ns, so commit 80de104 keeps it for the held rounds only;
-with that setting (trial E30, outside make, on trial R6's routed partition) three held rounds ended their routes
-and left -0.507 and -0.529 ns after the first two and -0.493 ns at the third round's repair estimate, on a
-sg13g2_xnor2_1 (the cell's only size) that drives 274 um of wire. The open row `partition_eco_setup` lists the three
-attempts and what limits them; no top was built at the current commit. That base flow's own reports read +0.02 ns after its global
+with that setting (trial E30, outside make, on trial R6's routed partition) the first two held rounds ended their
+routes and left -0.507 and -0.529 ns, and the third round's repair estimate read -0.493 ns (the run was stopped in
+that round's route), on a
+sg13g2_xnor2_1 (the cell's only size) that drives 274 um of wire. The rows around that path, at the east end of the band between the SRAM
+pairs, keep gaps of one or two sites, so the repair has no room to size or buffer there; padding the cells in the
+base flow's placement was not tried. The open row `partition_eco_setup` lists the attempts and what limits them; no
+top was built at the current commit. That base flow's own reports read +0.02 ns after its global
 route and -0.19 ns after its route, where the ECO's extraction reads -0.689 ns before its first repair. Each cause and change is in
 `runs/release_trial`. Every open item is in `signoff/pending`.
 
