@@ -485,7 +485,7 @@ committed) shows five resized cells moved 28 to 193 um (``_21685_`` 193.0, ``pla
 ``g_link[3].u_frontend.port_data[6]`` 130.1, ``place6875`` 47.3, ``place6711`` 28.4 um) and one 13.0 um; the two
 repeaters stand 118 and 160 um from the points halfway along their connections, which lie in the hard placement
 blockages beside the SRAM pairs. The full-route rounds use the same legalization (trial R6's log: the largest move
-of each of their sessions 70.5 to 150.2 um), so the moves can also account for some of what each full route lost
+in its two full-route sessions 163.9 and 253.6 um), so the moves can also account for some of what each full route lost
 against its repair. Commit 9b4ddab has every repair session take back a resize that the legalizer moved more than
 10 um and report every move (``ECO_MOVE_LIMIT``); an odb session on trial R6's routed partition with
 ``place5568`` sized up as above took it back (152.6 um) and left a size change of ``_14248_`` that moved 1 um.

@@ -23,19 +23,23 @@ partition's view reads -0.220 ns instead of -0.070 ns, against flat timing's -0.
 c3f179f to 9b4ddab) stopped in the partition's ECO. Its held rounds now end: in trial R11 (commit 5a87906) a pass
 that would repeat the last one routes again the kept nets nearest its spots, and the antenna repeaters are
 sg13g2_buf_8, and its first two held rounds ended without a violation (18, 7, 1, 6, 4 and 0, then 2, 1 and 0). What
-stops the partition now is setup. On this machine's base route (trial R10's, of commit c907991's flow, whose full-route rounds repeated
-trial R6's) the full-route rounds end at -0.315 ns, and the held rounds cannot repair it: the repair's resizes have no room beside them, and
+stops the partition now is setup. On this machine's base route (trial R10's base flow, made with commit c907991's
+flow) the full-route rounds end at -0.315 ns (trial R6 of commit bc7ddb2, repeated in trial R10 of 0a78ff7 and read
+again by trial R11's first held repair), and the held rounds cannot repair it: the repair's resizes have no room beside them, and
 the legalizer moved them up to 193 um, so that trial R11's held rounds read -0.656 ns and -0.641 ns after their
 routes. Taking such a resize back (commit 9b4ddab) keeps the repair's estimate honest but leaves nothing to gain:
-in the full-route rounds (trial R12) it ended at -0.687 ns, so commit 80de104 keeps it for the held rounds only;
-with that setting (trial E30, outside make, on trial R6's routed partition) the first two held rounds ended their
+in the full-route rounds (trial R12 of commit 9b4ddab) it ended at -0.687 ns, so commit 80de104 keeps it for the
+held rounds only; with that setting (trial E30: commit 9b4ddab's code with the limit given to the held rounds only,
+as commit 80de104 does, outside make, on trial R6's routed partition) the first two held rounds ended their
 routes and left -0.507 and -0.529 ns, and the third round's repair estimate read -0.493 ns (the run was stopped in
 that round's route), on a
-sg13g2_xnor2_1 (the cell's only size) that drives 274 um of wire. The rows around that path, at the east end of the band between the SRAM
+sg13g2_xnor2_1 (the cell's only size) that drives 274 um of wire (an sta session on trial E30's third-round input).
+In trial R6's routed partition (commit bc7ddb2's flow, an odb session) the rows around that path, at the east end of the band between the SRAM
 pairs, keep gaps of one or two sites, so the repair has no room to size or buffer there; padding the cells in the
 base flow's placement was not tried. The open row `partition_eco_setup` lists the attempts and what limits them; no
-top was built at the current commit. That base flow's own reports read +0.02 ns after its global
-route and -0.19 ns after its route, where the ECO's extraction reads -0.689 ns before its first repair. Each cause and change is in
+top was built at the current commit. Trial R10's base flow (commit c907991's flow) reads +0.02 ns in its own
+report after its global route and -0.19 ns after its route, where the ECO's extraction reads -0.689 ns before its
+first repair (trials R6 of commit bc7ddb2 and R12 of 9b4ddab). Each cause and change is in
 `runs/release_trial`. Every open item is in `signoff/pending`.
 
 The figures below are trial R3's (commit 6d24bf4) unless they name another run. In trial R3 the partition
