@@ -14,7 +14,7 @@ LINK_SYNTH_INPUTS := $(LINK_CONFIG) $(LINK_RTL) $(LINK_SDC) flow/common/strict_s
 LINK_FLOORPLAN_INPUTS := $(LINK_CONFIG) flow/zrtr_link/floorplan.tcl flow/zrtr_link/pdn.tcl \
   flow/common/tracks.tcl flow/common/fastroute.tcl flow/zrtr_link/fastroute.tcl flow/common/scan_swap.tcl flow/common/checks.tcl flow/common/supply_checks.tcl
 LINK_PLACE_INPUTS := $(LINK_CONFIG) flow/zrtr_link/pins.tcl flow/zrtr_link/global_place.tcl flow/zrtr_link/bin_fanout.tcl flow/common/scan_stitch.tcl flow/common/repair_setup.tcl \
-  flow/common/place_checks.tcl flow/common/checks.tcl
+  flow/common/place_checks.tcl flow/common/checks.tcl flow/common/layer_rc.tcl
 LINK_CTS_INPUTS := $(LINK_CONFIG) $(LINK_SDC) flow/zrtr_link/cts_detach.tcl flow/zrtr_link/cts_taps.tcl flow/zrtr_link/post_cts.tcl flow/common/post_cts.tcl
 LINK_GRT_INPUTS := $(LINK_CONFIG) flow/common/fastroute.tcl flow/zrtr_link/fastroute.tcl flow/zrtr_link/global_route.tcl
 LINK_ROUTE_INPUTS := $(LINK_CONFIG)
@@ -61,6 +61,19 @@ $(LINK_RESULTS)/5_route.odb: $(LINK_RESULTS)/5_1_grt.odb $(LINK_STAMPS)/route
 
 $(LINK_RESULTS)/6_final.gds: $(LINK_RESULTS)/5_route.odb $(LINK_STAMPS)/finish
 	$(LINK_ORFS) do-finish do-gds
+
+# the routing layers' resistance and capacitance per um, fitted to the kit's extraction of the
+# base flow's routed partition (scripts/rc_fit.py); flow/common/layer_rc.tcl lists the output
+# of release trial R10's base route
+LINK_RC_FIT := $(LINK_WORK)/rc_fit
+
+.PHONY: link-rc-fit
+
+link-rc-fit: $(LINK_RESULTS)/6_final.gds
+	@mkdir -p $(LINK_RC_FIT)
+	ECO_EXTRACT_DB=$(abspath $(LINK_RESULTS)/6_final.odb) ECO_EXTRACT_SPEF=$(abspath $(LINK_RC_FIT)/6_final.spef) \
+	  $(LINK_ORFS) run RUN_SCRIPT=flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=rc_fit_extract > $(LINK_RC_FIT)/extract.log 2>&1
+	python3 scripts/rc_fit.py $(LINK_RESULTS)/6_final.def $(LINK_RC_FIT)/6_final.spef --nets $(LINK_RC_FIT)/nets.txt | tee $(LINK_RC_FIT)/fit.txt
 
 # pictures of the congestion after global routing and of the final layout
 LINK_PICTURES := $(LINK_WORK)/pictures

@@ -22,7 +22,7 @@ TOP_CTS_INPUTS := $(TOP_CONFIG) flow/zrtr_top/cts_trunk.tcl flow/zrtr_top/post_c
 TOP_GRT_INPUTS := $(TOP_CONFIG) flow/zrtr_top/antenna_diodes.tcl flow/zrtr_top/grt_repair.tcl
 TOP_ROUTE_INPUTS := $(TOP_CONFIG)
 TOP_PLACE_INPUTS := $(TOP_CONFIG) flow/zrtr_top/global_place.tcl flow/zrtr_top/reset_tree.tcl flow/zrtr_top/port_buffers.tcl flow/zrtr_top/place_groups.tcl \
-  flow/common/scan_stitch.tcl \
+  flow/common/scan_stitch.tcl flow/common/layer_rc.tcl \
   flow/zrtr_top/place_checks.tcl \
   flow/zrtr_top/checks.tcl flow/zrtr_top/repair_setup.tcl flow/common/checks.tcl
 
