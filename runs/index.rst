@@ -68,6 +68,8 @@ E25-E28  none      partition  held ECO trials [24]    n/a         n/a           
 R11      5a87906   partition  held ECO [25]           -0.572      n/a            n/a       n/a     not run     release_trial
 R12      9b4ddab   partition  ECO [26]                -0.687      n/a            n/a       n/a     not run     release_trial
 E29-E32  none      partition  held ECO trials [27]    -0.493      n/a            n/a       n/a     not run     release_trial
+C1       none      partition  estimate correlation    -0.689 [28] -4.777         n/a       0       not run     rc_fit
+E33-E37  none      partition  global route [29]       -0.320      -1.077         n/a       0       not run     rc_fit
 =======  ========  =========  ======================  ==========  =============  ========  ======  ==========  =================
 
 [1] before the post-tree repair; the same flow rebuilt (L5) ended that repair at -0.041 ns.
@@ -159,6 +161,14 @@ the third round's route, with the legalizer's moves of resized cells found as th
 stopped by RSZ-3006, dropped); held rounds with the move limit (E30, stopped in the third), setup from the third round's repair
 estimate; buffers beside weak drivers of long wires (E31, -1.301 ns after two rounds, and E32, dropped).
 
+[28] sta sessions on trial R10's base route (commit c907991's flow): its routed partition as the ECO's extraction reads
+it; the global route's estimate of the same partition read +0.025 ns with the platform's wire values and -0.442 ns with
+the fitted ones.
+
+[29] the base flow to its global route from a clean clone of commit 7f6e41a with cell padding (E33: overflow 2,723;
+E34: DPL-0036) or the fitted wire parasitics (E35: GRT-0232 in the incremental route; E36 and E37 with more Metal5 or
+Metal3 tracks); the figures are E36's written global route by the estimate with the fitted values, 7 threads.
+
 Areas: L1 717,455 um2 synthesized (the four SRAMs 385,067 um2 of it); L3 285,652 um2 of standard cells placed, 54.0%
 starting and 59.0% placed utilization; T1 211,179 um2 of the top's own cells at synthesis.
 
@@ -184,3 +194,4 @@ starting and 59.0% placed utilization; T1 211,179 um2 of the top's own cells at 
    closure_fourth
    closure_fifth
    release_trial
+   rc_fit
