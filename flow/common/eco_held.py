@@ -260,9 +260,12 @@ def step_route(res):
     # reach on a spot's layer, the reach doubled until one is found, up to 16 times the
     # given reach. They are added to the released nets, so that the later passes route them
     # as well.
+    # A round's first pass has no last pass to repeat, and a repair that changed no net
+    # leaves nothing to route (release trial R13's third held round stopped here on its
+    # first pass, with an empty set of nets equal to the empty "last" one).
     stuck_near = float(os.environ.get("ECO_HELD_STUCK_NEAR", "0"))
     last_routed = set(read_lines(os.path.join(res, "6_0_held.netlist"))) if passes > 1 else set()
-    if stuck_near > 0 and not carried and route == last_routed:
+    if stuck_near > 0 and not carried and passes > 1 and route and route == last_routed:
         last_spots = read_lines(os.path.join(res, "6_0_eco.last_spots"))
         if not last_spots:
             raise SystemExit("ECO held route: a pass repeats the last one, but the last pass left no spot")
