@@ -110,3 +110,16 @@ E36 and E37 ran from E35's tree (``make link-grt`` redid only the global route).
 
 Padding was dropped: the bands have no room for it (E33, E34). Commit f1e74b7 takes the fitted values and E36's
 Metal5 adjustment. Release trial R13 (``runs/release_trial``) runs them from a clean clone.
+
+Release trial R13's base route
+------------------------------
+
+Release trial R13 (clean clone of commit f1e74b7, 12 pinned threads; ``runs/release_trial``) made the partition's base
+flow with the fitted values. Its global route's repair ended at +0.087 ns by the estimate (max legalizer moves 49.0 and
+63.4 um), its detailed route took 20 minutes 47 seconds, and the flow's own final report reads +0.14 ns. The ECO's
+extraction of that base route reads -0.179 ns, TNS -0.317 ns, before the first repair, against -0.689 ns and TNS -4.777
+ns on trial R10's base route with the platform's values.
+
+``make link-rc-fit`` on that base route (3 threads, beside the trial) fits 8,865 signal nets: Metal2 0.1716, Metal3
+0.1812, Metal4 0.2069 and Metal5 0.1697 fF/um, 0.438 to 0.441 ohm/um (rms residual 6.02 fF), within 3% of the values
+that the flow carries, which were left as they are.

@@ -544,7 +544,7 @@ buffers stand, hold gaps of one or two sites only (0.48 to 0.96 um); a sg13g2_bu
 placement targets a density of 0.72 (``PLACE_DENSITY``) with no cell padding (the flow's
 ``CELL_PAD_IN_SITES_GLOBAL_PLACEMENT`` and ``CELL_PAD_IN_SITES_DETAIL_PLACEMENT`` at their default of 0), and the
 flow's own repairs after placement filled that area. Padding the cells in detailed placement, so that the ECO finds
-room beside them, would change the base flow and was not tried.
+room beside them, was tried later and failed the base flow (trials E33 and E34 in ``runs/rc_fit``).
 
 Trial E31 (outside make, commit 80de104's held-round setting with a change to ``flow/common/eco.tcl`` that was not
 committed, on trial R6's routed partition, 12 threads): before the setup repair, each size-1 or size-2 cell on a
@@ -556,3 +556,61 @@ round's route (passes 10, 5, 1, 1, 2, 1 and 0) the second round read -0.751 ns b
 and not adopted. Trial E32 (the same change, with the buffer put in the free row space nearest to its driver within
 12 rows before the legalizer, one repair session on E30's third-round input, 3 threads) found the nearest gap wide
 enough for the buffer 201.5 um away; the change was dropped, since the buffer cannot stand near the driver.
+
+Trial R13 (commit f1e74b7, continued at fe960af)
+-------------------------------------------------
+
+The cause of the partition's setup misses above was found in the estimates, not in the ECO (``runs/rc_fit``): with
+the platform's wire values the base flow's global route read +0.025 ns on trial R10's partition where the extraction
+of its route read -0.689 ns. Commit f1e74b7 fits the routing layers' values to the extraction and gives Metal5 more
+tracks in the partition's global route. Trial R13 started from a clean clone of that commit at 22:00:51, on 12 pinned
+threads.
+
+The partition's base flow took 32 minutes (detailed route 20 minutes 47 seconds, against 48 minutes 30 seconds in trial
+R10). Its global route's repair ended at +0.087 ns by the estimate, and the ECO's extraction of the routed base read
+-0.179 ns (TNS -0.317 ns) before the first repair, against -0.689 ns (TNS -4.777 ns) in trials R6 and R12.
+
+==============================  =================  ======================================================
+ECO round                        before / repaired  route
+==============================  =================  ======================================================
+full route 1 (89 nets changed)   -0.179 / +0.103    clean; antenna repairs left 55, 4, 2, 1, 1, 1 nets
+full route 2 (34 nets changed)   -0.032 / +0.113    clean; antenna repairs left 30, 4, 1, 1, 2, 1 nets
+held 1 (35 nets changed)         +0.077 / +0.108    passes 12, 5, 0 violations
+held 2 (2 nets changed)          -0.190 / +0.108    pass 1: 0 violations
+held 3 (no net changed)          +0.108 / +0.108    nothing to route
+==============================  =================  ======================================================
+
+Setup figures are the ECO's extraction at the slow corner, "before" on the last round's route. The full-route rounds'
+legalizer moved resized cells up to 125.3 um (48 moves reported); in the first held round the move limit took back six
+resizes (22.7 to 118.1 um) and a new sg13g2_buf_8 of the electrical repair moved 183.8 um.
+
+The third held round stopped the trial at 23:51:50: its repair changed no net, and the held route's check for a pass
+that repeats the last one took the round's empty first pass for one ("a pass repeats the last one, but the last pass
+left no spot"). Commit fe960af applies that check from a round's second pass and to a non-empty set of nets; the trial
+went on in the same folder, brought forward by ``git pull`` (every stage before the held rounds kept by make's content
+stamps, so from here on not a clean-clone trial). The three held rounds gave the same figures again and the third ran
+no router.
+
+``signoff run`` of the partition (signoff 1.6d, 3 threads beside the trial, its own output folder, outside make):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   FAIL  electrical   15 of 19 items passed
+         fail slew/func/slow_1p08V_125C: 7 pins over; worst g_link[3].u_sram.u_ram/A_DIN[8] 0.679 ns (at most 0.5952),
+              g_link[3].u_sram.u_ram/A_DIN[23] 0.6459 ns (at most 0.5952)
+         fail slew/func/typ_1p20V_25C: 1 pins over; worst g_link[3].u_sram.u_ram/A_DIN[8] 0.4883 ns (at most 0.476)
+   FAIL  record       15 of 16 items passed
+         fail wire_length_um: 1.2404e+06, recorded as 1.2664e+06 (within 2.53e+04)
+   figures: ... power_mw=28.868 ... setup_slack_ns=0.10214 hold_slack_ns=0.051745 ...
+   SIGNOFF FAIL zrtr_link (not signed off): 27 passed; failed: electrical, record
+
+Setup (+0.102 ns) and hold (+0.052 ns) are met; the DRC, LVS, antenna, IR, clocks and every other check pass. The
+record check compares with the figures recorded from run L17 (``runs/signoff.csv``); the partition's wire changed
+with the new estimates. The seven pins over the slew limit are SRAM inputs, the worst four the write data of
+``g_link[3]``'s SRAM, the upper SRAM of the upper pair: their drivers (``place6832``, ``place6847``, ``place6831``,
+sg13g2_buf_4, and ``place6835``, sg13g2_buf_2) stand in the front-end band (y 98 to 446 um), and their nets run 589 to
+1,046 um through a channel to the SRAM's pins (an sta session on the final database). The held rounds' electrical
+repair sized those drivers up each round, and the move limit took each size back, since the legalizer moved them 22.7
+to 118.1 um (``flow/common/eco.tcl``); the full-route rounds had repaired them (24 pins, then none), and their routes
+brought them back over. No partition of this trial is signed off.

@@ -119,6 +119,7 @@ floorplan check, and the early sign-off of both levels (7 min 56 s on 8 cores fr
 |---|---|
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make link-synth`, `link-floorplan`, `link-place` | partition flow stages, in `build/zrtr_link` |
+| `make link-rc-fit` | the routing layers' resistance and capacitance per um fitted to the kit's extraction of the partition's base route (`scripts/rc_fit.py`, in `build/zrtr_link/rc_fit`); `flow/common/layer_rc.tcl` carries the fit of release trial R10's base route (`runs/rc_fit`) |
 | `make link-abstract` | the partition's LEF and one Liberty per corner, in `build/zrtr_link_views` |
 | `make top-synth`, `top-floorplan`, `top-place` | top flow stages, in `build/zrtr_top` |
 | `make top-cts`, `top-grt`, `top-route`, `top-final` | later top stages |
