@@ -52,7 +52,9 @@ LINK_HELD_ROUNDS ?= 3
 # first held round's route read -0.656 ns where its repair had read -0.302. The full-route
 # rounds route every net again around the moved cells and keep the moves: with the limit
 # there too (trial R12) they took back 50 resizes and ended at -0.687 ns, against -0.315
-# without it (trial R6, the same base).
+# without it (trial R6, the same base). A size made for a slew or capacitance limit is kept
+# wherever it lands (trial E39 on release trial R13's partition: seven SRAM inputs over
+# their slew limit with the sizes taken back, none with them kept).
 LINK_ECO_SESSION := ECO_GRT_WARMUP=1
 LINK_HELD_SESSION := $(LINK_ECO_SESSION) ECO_MOVE_LIMIT=10 ECO_ANTENNA_REPEATERS=1
 LINK_HELD_SETTINGS := ECO_HELD_ANTENNA_LAST=1 ECO_HELD_ITERATIONS=16 ECO_HELD_ANTENNA_NAMED=1 ECO_HELD_PASSES=8 \

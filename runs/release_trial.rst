@@ -614,3 +614,21 @@ sg13g2_buf_4, and ``place6835``, sg13g2_buf_2) stand in the front-end band (y 98
 repair sized those drivers up each round, and the move limit took each size back, since the legalizer moved them 22.7
 to 118.1 um (``flow/common/eco.tcl``); the full-route rounds had repaired them (24 pins, then none), and their routes
 brought them back over. No partition of this trial is signed off.
+
+Trial E39 (outside make, commit fe960af with a change to ``flow/common/eco.tcl`` committed after it, on trial R13's full-route
+result, 3 threads, 48 minutes): the held rounds with each size that ``eco_fix_electrical`` makes for a slew or
+capacitance limit kept wherever the legalizer puts it, and the move limit left to the timing repair's sizes. Round 1
+kept the seven sizes (``place6847`` buf_4 to buf_8 moved 118.1 um, the others 7.6 to 68.1 um), changed 48 nets and
+routed them in passes of 13, 1 and 0 violations; it read -0.197 ns after its route and +0.109 ns after round 2's
+repair (6 nets, pass 1 clean); round 3 changed nothing. The electrical repair found no pin over a limit after round 1.
+``signoff run --only electrical,slack,routing,antenna`` (own output folder) on its final database:
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  electrical   19 of 19 items passed
+   figures: wire_length_um=1.2409e+06 period_ns=7.1429 setup_slack_ns=0.10214 hold_slack_ns=0.051432
+
+The other checks were not run on it. The change was committed for the next trial.

@@ -108,6 +108,12 @@ proc eco_snapshot {} {
 # -0.302 ns where the routed result read -0.656 ns. With ECO_MOVE_LIMIT um given, a
 # resized cell that the legalizer moved farther than that takes its old cell and place
 # again (the others are legalized once more around it), and every cell's move is reported.
+# A driver that eco_fix_electrical sized up for a slew or capacitance limit keeps its new
+# size wherever the legalizer put it: in release trial R13's held rounds the limit took
+# back each round's sizes of the drivers of seven SRAM inputs (moved 22.7 to 118.1 um),
+# and the partition's sign-off found those inputs over their slew limit (worst 0.679 ns
+# against 0.595); with the sizes kept (trial E39) the same rounds ended with none over and
+# setup and hold unchanged (+0.102 and +0.051 ns by signoff run).
 proc eco_place_changed {before} {
   set block [ord::get_db_block]
   set locked {}
@@ -133,7 +139,8 @@ proc eco_place_changed {before} {
     set moved [ord::dbu_to_microns [expr {abs($x - $x0) + abs($y - $y0)}]]
     if {$moved < 1} continue
     set resized [expr {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]}]
-    if {$resized && $limit > 0 && $moved > $limit} {
+    set electrical [expr {[info exists ::eco_electrical_sized] && [lsearch -exact $::eco_electrical_sized $name] >= 0}]
+    if {$resized && $limit > 0 && $moved > $limit && !$electrical} {
       lassign [dict get $before $name] master old_location orient
       set new_master [[$inst getMaster] getName]
       if {![$inst swapMaster [[ord::get_db] findMaster $master]]} {
@@ -147,7 +154,7 @@ proc eco_place_changed {before} {
         $name $master $new_master $moved]
     } else {
       puts [format "ECO: %s (%s, %s) moved %.1f um in legalization" $name [[$inst getMaster] getName] \
-        [expr {$resized ? "resized" : ([dict exists $before $name] ? "moved" : "new")}] $moved]
+        [expr {$resized ? ($electrical ? "resized for a limit" : "resized") : ([dict exists $before $name] ? "moved" : "new")}] $moved]
     }
   }
   if {[llength $reverted]} {
@@ -358,6 +365,7 @@ proc eco_fix_electrical {} {
       set larger [expr {[[$driver_inst getMaster] isBlock] ? "" : [eco_larger [$driver_inst getMaster]]}]
       if {$larger ne ""} {
         $driver_inst swapMaster $larger
+        lappend ::eco_electrical_sized [$driver_inst getName]
       } elseif {[[$inst getMaster] isBlock] && [$iterm isInputSignal]} {
         eco_buffer_at $iterm $net [eco_buffer_name $block count]
       } else {
