@@ -72,10 +72,14 @@ trial R3's. No release tag carries it yet, and the tables of this note above are
 
 The commits after trial R3 close the partition with 0.18 ns of extra uncertainty between its clocks, move the timing
 views' setup and hold values by the sign-off's derates, and change the partition's ECO. Trials R4 to R12 of them
-(commits c3f179f to 9b4ddab) stopped in the partition's ECO; since trial R11 its held rounds end, and what stops it
-is setup (-0.315 ns after the full-route rounds on this machine's base route, -0.572 and -0.493 ns at the third held
-round's repair estimate in trials R11 and E30). No release can be made from them until a ``make signoff`` of one commit passes
-(``runs/release_trial``; open items ``release_records``, ``partition_held_route`` and ``partition_eco_setup``).
+(commits c3f179f to 9b4ddab) stopped in the partition's ECO or left it short of setup (-0.315 ns after the full-route
+rounds on this machine's base route). The cause was the flow's wire estimates (``runs/rc_fit``); commit f1e74b7 fits
+them to the kit's extraction. Trial R13 (a clean clone of f1e74b7, its held rounds run again at fe960af in the same
+folder) met setup (+0.102 ns) and hold (+0.052 ns) at the partition and setup (+0.105 ns) at the top by ``signoff
+run`` outside make, but neither level is signed off: seven SRAM inputs over their slew limit and the record check at
+the partition, hold in shift mode (-0.026 ns) at the top, and flat timing -0.132 ns. No release can be made from
+these commits until a ``make signoff`` of one commit passes (``runs/release_trial``; open items ``release_records``,
+``partition_sram_slew``, ``top_shift_hold`` and ``flat_timing``).
 
 Commit c420de9 changes the ECO stage of both levels: after its repair it routes only the nets that the repair
 changed and keeps every other wire (``runs/closure_third``). Its partition, run L16, gives SIGNOFF PASS, which

@@ -15,32 +15,35 @@ run L17 the same way (both of commit 6d24bf4, release trial R3). Runs are record
 **Status: not signed off at the current commit.** The last `make signoff` that passed at both levels is release
 trial R3, from a clean clone of commit 6d24bf4 on 12 pinned threads (141 minutes 38 seconds; runs L17 and T17,
 `runs/release_trial`): SIGNOFF PASS at the partition and at the top, and every project script passing but flat timing
-across the hierarchy, which it misses by 0.343 ns. The commits since then close the partition with 0.18 ns of extra
-uncertainty between its clocks (0.176 ns derived from run T16's routed top, commit fbeb28b; trial R3 used 0.15 ns), move the timing views'
-setup and hold values by the sign-off's derates, which the model writer sets aside (run V1 in `runs/view_derates`, sta
-sessions with commit c3f179f's view step on trial R3's databases of commit 6d24bf4: the pop loop through the
-partition's view reads -0.220 ns instead of -0.070 ns, against flat timing's -0.343 ns), and change the partition's ECO. None of them has a passing full run: release trials R4 to R12 (commits
-c3f179f to 9b4ddab) stopped in the partition's ECO. Its held rounds now end: in trial R11 (commit 5a87906) a pass
-that would repeat the last one routes again the kept nets nearest its spots, and the antenna repeaters are
-sg13g2_buf_8, and its first two held rounds ended without a violation (18, 7, 1, 6, 4 and 0, then 2, 1 and 0). What
-stops the partition now is setup. On this machine's base route (trial R10's base flow, made with commit c907991's
-flow) the full-route rounds end at -0.315 ns (trial R6 of commit bc7ddb2, repeated in trial R10 of 0a78ff7 and read
-again by trial R11's first held repair), and the held rounds cannot repair it: the repair's resizes have no room beside them, and
-the legalizer moved them up to 193 um, so that trial R11's held rounds read -0.656 ns and -0.641 ns after their
-routes. Taking such a resize back (commit 9b4ddab) keeps the repair's estimate honest but leaves nothing to gain:
-in the full-route rounds (trial R12 of commit 9b4ddab) it ended at -0.687 ns, so commit 80de104 keeps it for the
-held rounds only; with that setting (trial E30: commit 9b4ddab's code with the limit given to the held rounds only,
-as commit 80de104 does, outside make, on trial R6's routed partition) the first two held rounds ended their
-routes and left -0.507 and -0.529 ns, and the third round's repair estimate read -0.493 ns (the run was stopped in
-that round's route), on a
-sg13g2_xnor2_1 (the cell's only size) that drives 274 um of wire (an sta session on trial E30's third-round input).
-In trial R6's routed partition (commit bc7ddb2's flow, an odb session) the rows around that path, at the east end of the band between the SRAM
-pairs, keep gaps of one or two sites, so the repair has no room to size or buffer there; padding the cells in the
-base flow's placement was not tried. The open row `partition_eco_setup` lists the attempts and what limits them; no
-top was built at the current commit. Trial R10's base flow (commit c907991's flow) reads +0.02 ns in its own
-report after its global route and -0.19 ns after its route, where the ECO's extraction reads -0.689 ns before its
-first repair (trials R6 of commit bc7ddb2 and R12 of 9b4ddab). Each cause and change is in
-`runs/release_trial`. Every open item is in `signoff/pending`.
+across the hierarchy, which it misses by 0.343 ns. Since then the partition is closed with 0.18 ns of extra
+uncertainty between its clocks (0.176 ns derived from run T16's routed top, commit fbeb28b; trial R3 used 0.15 ns),
+and the timing views' setup and hold values are moved by the sign-off's derates (run V1 in `runs/view_derates`).
+Release trials R4 to R12 (commits c3f179f to 9b4ddab) stopped in the partition's ECO or left it 0.3 to 0.7 ns short
+of setup. The cause was in the flow's wire estimates, not in the ECO: with the platform's values per um the
+partition's global route read +0.025 ns where the extraction of the same partition after its route read -0.689 ns
+(trial R10's base route, commit c907991's flow; `runs/rc_fit`): the long nets run round the SRAM pairs on Metal4 and
+Metal5, where the extraction gives 1.2 and 2 times the platform's capacitance per um. Commit f1e74b7 fits the routing layers'
+resistance and capacitance to the kit's extraction of a routed partition (`make link-rc-fit`).
+
+Release trial R13 (a clean clone of commit f1e74b7, whose held ECO rounds were run again at commit fe960af in the same
+folder after a fix for a round with nothing to route; `runs/release_trial`) then gave, by `signoff run` on its final
+databases (outside make, each in a folder of its own):
+
+- partition: setup +0.102 ns at the slow corner and hold +0.052 ns, met for the first time with 0.18 ns of
+  inter-clock uncertainty; DRC, LVS, antenna, IR and every other check pass but two: SIGNOFF FAIL on electrical
+  (seven SRAM inputs over their slew limit, worst `g_link[3].u_sram.u_ram/A_DIN[8]` 0.679 ns against 0.595) and on
+  record (its wire length, 1.2404e+06 um, against run L17's recorded 1.2664e+06);
+- top, on trial R13's partition views: setup +0.105 ns (the pop loop from `u_link0` to `u_link2`, through the views),
+  hold +0.019 ns in functional mode (typical corner), electrical, LVS, antenna, IR and the rest passing; SIGNOFF FAIL on hold in shift
+  mode (-0.026 ns at the slow corner, `scan_in[4]` to `u_link0/scan_in[0]`) and on `levels`, which reads the partition's failing verdict; DRC clean; 136.84 mW;
+- flat timing across the hierarchy (`make flat-timing` on the same databases): slow functional setup -0.132 ns (inside
+  `u_link1`, from the bin counter on `clk_bin` to a merge candidate register on `clk_core`; the pop loop reads -0.125
+  ns flat), hold -0.003 ns at the fast corner at an SRAM input inside `u_link0`.
+
+Commit 9fd893d lets the partition's ECO keep a size made for a slew limit wherever the legalizer puts it; on trial
+R13's partition (trial E39, the held rounds again outside make) that clears the seven SRAM inputs with setup and
+hold unchanged. The top's shift hold and flat timing are open, and no `make signoff` of the current commit has been
+made. Every open item is in `signoff/pending`.
 
 The figures below are trial R3's (commit 6d24bf4) unless they name another run. In trial R3 the partition
 (`zrtr_link`) gives SIGNOFF PASS with 29 checks passed: setup +0.108 ns at the slow corner, hold +0.047 ns at the fast
