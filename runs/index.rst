@@ -70,6 +70,9 @@ R12      9b4ddab   partition  ECO [26]                -0.687      n/a           
 E29-E32  none      partition  held ECO trials [27]    -0.493      n/a            n/a       n/a     not run     release_trial
 C1       none      partition  estimate correlation    -0.689 [28] -4.777         n/a       0       not run     rc_fit
 E33-E37  none      partition  global route [29]       -0.320      -1.077         n/a       0       not run     rc_fit
+R13      f1e74b7   partition  release trial [30]      +0.102      0              +0.052    0       clean       release_trial
+R13      f1e74b7   top        release trial [30]      +0.105      0              -0.026    0       clean       release_trial
+E38-E39  none      partition  slew trials [31]        +0.102      0              +0.051    0       not run     release_trial
 =======  ========  =========  ======================  ==========  =============  ========  ======  ==========  =================
 
 [1] before the post-tree repair; the same flow rebuilt (L5) ended that repair at -0.041 ns.
@@ -168,6 +171,15 @@ the fitted ones.
 [29] the base flow to its global route from a clean clone of commit 7f6e41a with cell padding (E33: overflow 2,723;
 E34: DPL-0036) or the fitted wire parasitics (E35: GRT-0232 in the incremental route; E36 and E37 with more Metal5 or
 Metal3 tracks); the figures are E36's written global route by the estimate with the fitted values, 7 threads.
+
+[30] ``make signoff`` from a clean clone of commit f1e74b7, its held ECO rounds run again at commit fe960af in the same
+folder (not a clean clone from there on); the figures are ``signoff run``'s of each level, run by hand outside make
+(the partition's SIGNOFF FAIL on electrical and record stopped ``make signoff`` before the top's), the top's hold the
+shift mode's miss; neither level signed off.
+
+[31] outside make: a 20% slew margin in the base flow to the global route (E38, not adopted), and the held rounds with
+sizes made for a slew limit kept, on trial R13's full-route result (E39, committed in 9fd893d); the figures are E39's,
+by ``signoff run --only electrical,slack,routing,antenna``.
 
 Areas: L1 717,455 um2 synthesized (the four SRAMs 385,067 um2 of it); L3 285,652 um2 of standard cells placed, 54.0%
 starting and 59.0% placed utilization; T1 211,179 um2 of the top's own cells at synthesis.
