@@ -116,7 +116,7 @@ The test command, which CI runs through `.ci/run`, is
     make check
 
 It runs the testbench, coverage and mutants through `signoff`, the partition's flow through detailed placement, the
-floorplan check, and the early sign-off of both levels (7 min 56 s on 8 cores from a clean clone of commit 07c3806). Other targets:
+floorplan check, and the early sign-off of both levels (10 min 27 s on 8 cores from a clean clone of commit 8efe78e). Other targets:
 
 | Target | Result |
 |---|---|
