@@ -77,9 +77,9 @@ rounds on this machine's base route). The cause was the flow's wire estimates (`
 them to the kit's extraction. Trial R13 (a clean clone of f1e74b7, its held rounds run again at fe960af in the same
 folder) met setup (+0.102 ns) and hold (+0.052 ns) at the partition and setup (+0.105 ns) at the top by ``signoff
 run`` outside make, but neither level is signed off: seven SRAM inputs over their slew limit and the record check at
-the partition, hold in shift mode (-0.026 ns) at the top, and flat timing -0.132 ns. No release can be made from
+the partition, hold in shift mode (-0.026 ns) and two clock targets at the top, and flat timing -0.132 ns. No release can be made from
 these commits until a ``make signoff`` of one commit passes (``runs/release_trial``; open items ``release_records``,
-``partition_sram_slew``, ``top_shift_hold`` and ``flat_timing``).
+``partition_sram_slew``, ``top_shift_hold``, ``top_clock_targets`` and ``flat_timing``).
 
 Commit c420de9 changes the ECO stage of both levels: after its repair it routes only the nets that the repair
 changed and keeps every other wire (``runs/closure_third``). Its partition, run L16, gives SIGNOFF PASS, which

@@ -38,11 +38,13 @@ databases (outside make, each in a folder of its own):
   mode (-0.026 ns at the slow corner, `scan_in[4]` to `u_link0/scan_in[0]`) and on `levels`, which reads the partition's failing verdict; DRC clean; 136.84 mW;
 - flat timing across the hierarchy (`make flat-timing` on the same databases): slow functional setup -0.132 ns (inside
   `u_link1`, from the bin counter on `clk_bin` to a merge candidate register on `clk_core`; the pop loop reads -0.125
-  ns flat), hold -0.003 ns at the fast corner at an SRAM input inside `u_link0`.
+  ns flat), hold -0.003 ns at the fast corner at an SRAM input inside `u_link0`;
+- the project's clock report (same databases): every target met at the partition; at the top clk_core's insertion
+  delay starts at 4.199 ns against the window's 4.2, and `u_link1`'s clock pins stand 0.108 ns apart against 0.1.
 
 Commit 9fd893d lets the partition's ECO keep a size made for a slew limit wherever the legalizer puts it; on trial
 R13's partition (trial E39, the held rounds again outside make) that clears the seven SRAM inputs with setup and
-hold unchanged. The top's shift hold and flat timing are open, and no `make signoff` of the current commit has been
+hold unchanged. The top's shift hold, its two clock targets and flat timing are open, and no `make signoff` of the current commit has been
 made. Every open item is in `signoff/pending`.
 
 The figures below are trial R3's (commit 6d24bf4) unless they name another run. In trial R3 the partition
