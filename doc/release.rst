@@ -73,7 +73,7 @@ trial R3's. No release tag carries it yet, and the tables of this note above are
 The commits after trial R3 close the partition with 0.18 ns of extra uncertainty between its clocks, move the timing
 views' setup and hold values by the sign-off's derates, and change the partition's ECO. Trials R4 to R12 of them
 (commits c3f179f to 9b4ddab) stopped in the partition's ECO or left it short of setup (-0.315 ns after the full-route
-rounds on this machine's base route). The cause was the flow's wire estimates (``runs/rc_fit``); commit f1e74b7 fits
+rounds of trials R6 and R10, commits bc7ddb2 and 0a78ff7). The cause was the flow's wire estimates (``runs/rc_fit``); commit f1e74b7 fits
 them to the kit's extraction. Trial R13 (a clean clone of f1e74b7, its held rounds run again at fe960af in the same
 folder) met setup (+0.102 ns) and hold (+0.052 ns) at the partition and setup (+0.105 ns) at the top by ``signoff
 run`` outside make, but neither level is signed off: seven SRAM inputs over their slew limit and the record check at

@@ -73,6 +73,7 @@ E33-E37  none      partition  global route [29]       -0.320      -1.077        
 R13      f1e74b7   partition  release trial [30]      +0.102      0              +0.052    0       clean       release_trial
 R13      f1e74b7   top        release trial [30]      +0.105      0              -0.026    0       clean       release_trial
 E38-E39  none      partition  slew trials [31]        +0.102      0              +0.051    0       not run     release_trial
+E40      none      top        global route [32]       -0.534      -1.029         n/a       0       not run     rc_fit
 =======  ========  =========  ======================  ==========  =============  ========  ======  ==========  =================
 
 [1] before the post-tree repair; the same flow rebuilt (L5) ended that repair at -0.041 ns.
@@ -180,6 +181,9 @@ shift mode's miss; neither level signed off.
 [31] outside make: a 20% slew margin in the base flow to the global route (E38, not adopted), and the held rounds with
 sizes made for a slew limit kept, on trial R13's full-route result (E39, committed in 9fd893d); the figures are E39's,
 by ``signoff run --only electrical,slack,routing,antenna``.
+
+[32] the top's base flow to its global route from a clean clone of commit f1e74b7 on trial R10's base partition's views,
+3 threads; the slack is a flow-only scan path (``runs/rc_fit``), read by an sta session on the written global route.
 
 Areas: L1 717,455 um2 synthesized (the four SRAMs 385,067 um2 of it); L3 285,652 um2 of standard cells placed, 54.0%
 starting and 59.0% placed utilization; T1 211,179 um2 of the top's own cells at synthesis.

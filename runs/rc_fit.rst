@@ -123,3 +123,17 @@ ns on trial R10's base route with the platform's values.
 ``make link-rc-fit`` on that base route (3 threads, beside the trial) fits 8,865 signal nets: Metal2 0.1716, Metal3
 0.1812, Metal4 0.2069 and Metal5 0.1697 fF/um, 0.438 to 0.441 ohm/um (rms residual 6.02 fF), within 3% of the values
 that the flow carries, which were left as they are.
+
+Trial E40: the top with the fitted values
+-----------------------------------------
+
+A clean clone of commit f1e74b7 with trial R10's base partition (``base/6_final.odb`` and ``.sdc``, no SPEF) copied in,
+``make top-grt`` on 3 pinned threads beside trial R13: the partition's views were written from that base, and the
+top's base flow reached its global route in 16 minutes (overflow 0, 2,803,327 um, 40 buffers from the repair, largest
+legalizer moves 45.4 and 29.5 um). Its setup repair ended at -0.530 ns, and the written global route reads -0.534 ns
+(TNS -1.029 ns, an sta session) at ``u_status_counters.count[248]``'s scan input: ``scan_lockup_0_0``
+(sg13g2_dllrq_1, on clk_core's falling edge) drives 0.136 pF, 608 um of wire to a sg13g2_buf_8. The flow's
+constraints leave ``scan_enable`` free, so that scan path is timed at the functional clocks; the sign-off's functional
+mode holds ``scan_enable`` low and its shift mode runs at 40 ns. Next, ``u_link3/cand_pop[2]`` read -0.258 ns through
+those early views. The trial showed that the top's flow runs through its global route with the fitted values; its
+timing, on views of an unfinished partition, was not carried further.

@@ -18,8 +18,9 @@ trial R3, from a clean clone of commit 6d24bf4 on 12 pinned threads (141 minutes
 across the hierarchy, which it misses by 0.343 ns. Since then the partition is closed with 0.18 ns of extra
 uncertainty between its clocks (0.176 ns derived from run T16's routed top, commit fbeb28b; trial R3 used 0.15 ns),
 and the timing views' setup and hold values are moved by the sign-off's derates (run V1 in `runs/view_derates`).
-Release trials R4 to R12 (commits c3f179f to 9b4ddab) stopped in the partition's ECO or left it 0.3 to 0.7 ns short
-of setup. The cause was in the flow's wire estimates, not in the ECO: with the platform's values per um the
+Release trials R4 to R12 (commits c3f179f to 9b4ddab) stopped in the partition's ECO or left it short of setup: -0.315
+ns after the full-route rounds (trials R6 of bc7ddb2 and R10 of 0a78ff7), -0.656 and -0.641 ns after trial R11's held
+rounds (5a87906), -0.687 ns in trial R12 (9b4ddab). The cause was in the flow's wire estimates, not in the ECO: with the platform's values per um the
 partition's global route read +0.025 ns where the extraction of the same partition after its route read -0.689 ns
 (trial R10's base route, commit c907991's flow; `runs/rc_fit`): the long nets run round the SRAM pairs on Metal4 and
 Metal5, where the extraction gives 1.2 and 2 times the platform's capacitance per um. Commit f1e74b7 fits the routing layers'
@@ -105,7 +106,7 @@ top trial E9 on the route code of b8e588e), and each new route moved the paths t
 at the partition (runs L13 to L15, commits 8492ca5 to 0b5a73b) and 0.64 to 1.3 ns at the top (run T11 of 0b5a73b, run T14 of 04dbefb). The held route (trial E8, then run L16 of c420de9) routes the changed nets in a session where every other
 wire is fixed shapes and copies them back, and the partition's remaining setup miss closed with it; at the top it has
 not converged (runs T12 of c420de9 to T15 of b8e588e). Since commit 0789383 the top repairs on the global route's parasitics, so that its
-base route meets setup (+0.091 ns on the base route of runs T15 and T16), and since commit b8e588e its ECO leaves out the resizer's
+base route meets setup (+0.091 ns on the base route of runs T15 and T16, made with the flow of commit 0789383), and since commit b8e588e its ECO leaves out the resizer's
 `repair_design`, whose estimated buffers had left the datapath reset at -0.354 ns in trial E12 (on run T15's base, commit b8e588e), and routes every signal
 net again along the base route's guides; since commit fbeb28b it also balances the partitions' clock pins on the
 extracted wires and repairs setup to a 0.25 ns margin by sizing only, since the route along the guides moved weakly
