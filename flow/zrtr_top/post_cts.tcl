@@ -180,12 +180,18 @@ foreach inst $links {
 puts "clock tree: $added buffers balance the partitions' clock pins"
 
 # Padding in coarse then fine steps, each placed beside the cell it drives, until the
-# middle of the measured spread reaches the target. The partitions set the root's
-# padding, and each tap's padding brings its clock's own registers to the same target.
-# The target sits 0.1 ns above the window's middle, since the routed tree of run T10 put
-# clk_core's earliest register 0.052 ns under the 4.2 ns floor with a target of 4.65.
+# middle of the measured spread (the root) or the mean (a tap) reaches the target. The
+# partitions set the root's padding, and each tap's padding brings its clock's own
+# registers to the same target. The target sits 0.1 ns above the window's middle, since
+# the routed tree of run T10 put clk_core's earliest register 0.052 ns under the 4.2 ns
+# floor with a target of 4.65.
+# A tap's registers are judged by their mean: the leaves split above stand far out in the
+# estimate and set the middle. In release trial R13 the split leaf of one clk_core
+# register read 5.199 ns padded, so the middle of clk_core's 297 registers (4.851) was
+# over the target with their mean at 4.606; routed, the same registers read 4.199 to
+# 4.606 ns, the earliest 1 ps under the window's floor.
 set target_delay 4.75
-proc pad {load_pin group location prefix} {
+proc pad {load_pin group location prefix measure} {
   upvar 1 links links target_delay target_delay
   set added 0
   foreach cell {sg13g2_dlygate4sd3_1 sg13g2_buf_2} step {0.6 0.1} share {1.0 0.5} {
@@ -194,7 +200,7 @@ proc pad {load_pin group location prefix} {
       set delays [insertion_by_clock $links]
       set values {}
       foreach key [dict keys $delays $group] { lappend values {*}[dict get $delays $key] }
-      if {$target_delay - [middle $values] < $step * $share} break
+      if {$target_delay - [$measure $values] < $step * $share} break
       set net [[sta::sta_to_db_pin [get_pins $load_pin]] getNet]
       insert_buffer -net [$net getName] -load_pins [list $load_pin] -buffer_cell $cell -location $location \
         -buffer_name "${prefix}_$added" -net_name "${prefix}_${added}_net"
@@ -208,14 +214,14 @@ proc pad {load_pin group location prefix} {
 set trunk [[ord::get_db_block] findInst clock_trunk_1]
 lassign [$trunk getLocation] x y
 set pads [pad clock_trunk_1/A "* partitions" \
-  [list [ord::dbu_to_microns [expr {$x + 4000}]] [ord::dbu_to_microns $y]] clock_root_pad]
+  [list [ord::dbu_to_microns [expr {$x + 4000}]] [ord::dbu_to_microns $y]] clock_root_pad middle]
 puts "clock tree: $pads pads at the root"
 
 foreach clock [dict keys $gates] {
   set tap [$block findInst "${clock}_tap"]
   lassign [$tap getLocation] x y
   set pads [pad "${clock}_tap/A" "$clock registers" \
-    [list [ord::dbu_to_microns [expr {$x - 12000}]] [ord::dbu_to_microns $y]] "${clock}_tap_pad"]
+    [list [ord::dbu_to_microns [expr {$x - 12000}]] [ord::dbu_to_microns $y]] "${clock}_tap_pad" mean]
   puts "clock tree: $pads pads ahead of ${clock}_tap"
 }
 detailed_placement
