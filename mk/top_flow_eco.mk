@@ -5,8 +5,9 @@
 
 TOP_ECO := $(TOP_WORK)/results/ihp-sg13g2/zrtr_top/eco
 TOP_ECO_INPUTS := mk/top_flow_eco.mk $(TOP_CONFIG) $(TOP_SDC) flow/common/eco.tcl flow/common/cut_resistance.tcl flow/common/eco_extract.tcl flow/common/eco_rounds.sh flow/common/eco_held.sh \
-  flow/common/eco_held.py flow/common/eco_held.tcl flow/common/fastroute.tcl constraints/zrtr_top.shift.sdc
-TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=eco
+  flow/common/eco_held.py flow/common/eco_held.tcl flow/common/fastroute.tcl \
+  flow/zrtr_top/eco_session.sh flow/zrtr_top/eco_mode.tcl constraints/zrtr_top.shift.sdc
+TOP_ECO_ORFS = flow/zrtr_top/eco_session.sh $(TOP_ORFS) FLOW_VARIANT=eco
 # The repair sessions: setup at the slow corner, hold at the fast corner and then at the
 # slow corner too, where the partitions' uplink inputs need more hold (run T14's route
 # left 22 of them short by up to 0.287 ns at the slow corner alone).
@@ -21,10 +22,11 @@ TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=eco
 # The partitions' clock pins are balanced to 0.06 ns: in release trial R13 the route moved
 # u_link1's from 0.077 ns apart (the ECO's reading) to 0.108 ns (the clock report's),
 # against 0.1.
-# Hold is repaired in shift mode too, at both corners (ECO_SDC): the routed database's
-# constraints are the functional mode's, and release trial R13's top missed shift-mode hold
-# by 0.026 ns at the slow corner (scan_in[4] to u_link0/scan_in[0]). On R13's final top the
-# two sessions added three hold cells, on scan inputs only (trial E41).
+# Hold is repaired in shift mode too, at both corners (ECO_SDC, flow/zrtr_top/eco_mode.tcl
+# through flow/zrtr_top/eco_session.sh): the routed database's constraints are the
+# functional mode's, and release trial R13's top missed shift-mode hold by 0.026 ns at the
+# slow corner (scan_in[4] to u_link0/scan_in[0]). On R13's final top the two sessions added
+# three hold cells, on scan inputs only (trial E41).
 TOP_ECO_SESSIONS := "CORNERS=slow ECO_STEPS=setup ECO_REPAIR_DESIGN=0 ECO_LINK_PINS=1 ECO_LINK_PINS_SPREAD=0.06 SETUP_SLACK_MARGIN=0.25 ECO_SETUP_SKIP=buffering,gate_cloning,buffer_removal" \
   "CORNERS=fast ECO_STEPS=hold" "CORNERS=slow ECO_STEPS=hold" \
   "CORNERS=slow ECO_STEPS=hold ECO_SDC=constraints/zrtr_top.shift.sdc" "CORNERS=fast ECO_STEPS=hold ECO_SDC=constraints/zrtr_top.shift.sdc"

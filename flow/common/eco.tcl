@@ -27,21 +27,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 set eco_steps [string map {, " "} $::env(ECO_STEPS)]
 set eco_in [expr {[file exists $::env(RESULTS_DIR)/6_0_eco.odb] && [lsearch $eco_steps setup] < 0 \
   ? "6_0_eco" : "6_0_routed"}]
-# ECO_SDC: the constraints of another mode, read instead of the routed database's for a
-# timing session (the top's shift-mode hold repair). The routed database's constraints are
-# the functional mode's, so the hold repair met shift-mode hold only by chance: release
-# trial R13's top missed it by 0.026 ns at the slow corner (scan_in[4] to u_link0/scan_in[0]).
-# The tree is built, so port budgets in the file take its mean arrival. A route session
-# reads the routed database's constraints and writes them with the route.
-if {[info exists ::env(ECO_SDC)] && $::env(ECO_SDC) ne ""} {
-  if {[lsearch $eco_steps route] >= 0} { utl::error FLW 968 "ECO_SDC is for timing sessions, not a route" }
-  set ::clock_tree_built 1
-  file copy -force $::env(ECO_SDC) $::env(RESULTS_DIR)/6_0_mode.sdc
-  load_design $eco_in.odb 6_0_mode.sdc
-  puts "ECO: constraints of $::env(ECO_SDC)"
-} else {
-  load_design $eco_in.odb 6_0_routed.sdc
-}
+load_design $eco_in.odb 6_0_routed.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -397,9 +383,7 @@ proc eco_fix_electrical {} {
 # with 0.05 to 0.07 ns more wire delay on their centre nets, and clk_core's leaves are
 # larger buffers. A buffer adds about 0.11 ns there, so a spread under 0.08 ns is left:
 # in trial T16, at 0.06 ns, u_link1 took three buffers (its clk_bin pin one) and the skew
-# within clk_bin rose to 0.731 ns. At 0.08, release trial R13's route moved u_link1's pins
-# from 0.077 to 0.108 ns apart, so the top's sessions give 0.06 again (mk/top_flow_eco.mk),
-# on a tree whose skew within clk_bin R13 measured at 0.518 ns.
+# within clk_bin rose to 0.731 ns.
 proc eco_link_pin_arrival {pin} {
   set vertex [lindex [$pin vertices] 0]
   return [expr {[[sta::vertex_worst_arrival_path_rf $vertex rise max] arrival] * 1e9}]
