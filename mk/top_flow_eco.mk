@@ -19,15 +19,17 @@ TOP_ECO_ORFS = flow/zrtr_top/eco_session.sh $(TOP_ORFS) FLOW_VARIANT=eco
 # by sizing only (ECO_SETUP_SKIP), since a route along the same guides moved the weakly
 # driven slot_enable paths by up to 0.18 ns with no change on them (run T15: +0.116 ns,
 # its trial E14: -0.063 ns, trial T16x with a margin of 0.1: -0.056 ns).
-# The partitions' clock pins are balanced to 0.06 ns: in release trial R13 the route moved
-# u_link1's from 0.077 ns apart (the ECO's reading) to 0.108 ns (the clock report's),
-# against 0.1.
+# The partitions' clock pins are balanced to 0.07 ns: in release trial R13, at 0.08, the
+# route moved u_link1's from 0.077 ns apart (the ECO's reading) to 0.108 ns (the clock
+# report's), against 0.1; the other three moved by 0.009 ns or less. At 0.06 (trial E43, on
+# the tree of commit 2bc6674) each buffer's 0.11 ns overshot and the pins took 13 buffers,
+# five at u_link3, one short of the loop's limit (FLW-0953); at 0.07 the same arrivals take 7.
 # Hold is repaired in shift mode too, at both corners (ECO_SDC, flow/zrtr_top/eco_mode.tcl
 # through flow/zrtr_top/eco_session.sh): the routed database's constraints are the
 # functional mode's, and release trial R13's top missed shift-mode hold by 0.026 ns at the
 # slow corner (scan_in[4] to u_link0/scan_in[0]). On R13's final top the two sessions added
 # three hold cells, on scan inputs only (trial E41).
-TOP_ECO_SESSIONS := "CORNERS=slow ECO_STEPS=setup ECO_REPAIR_DESIGN=0 ECO_LINK_PINS=1 ECO_LINK_PINS_SPREAD=0.06 SETUP_SLACK_MARGIN=0.25 ECO_SETUP_SKIP=buffering,gate_cloning,buffer_removal" \
+TOP_ECO_SESSIONS := "CORNERS=slow ECO_STEPS=setup ECO_REPAIR_DESIGN=0 ECO_LINK_PINS=1 ECO_LINK_PINS_SPREAD=0.07 SETUP_SLACK_MARGIN=0.25 ECO_SETUP_SKIP=buffering,gate_cloning,buffer_removal" \
   "CORNERS=fast ECO_STEPS=hold" "CORNERS=slow ECO_STEPS=hold" \
   "CORNERS=slow ECO_STEPS=hold ECO_SDC=constraints/zrtr_top.shift.sdc" "CORNERS=fast ECO_STEPS=hold ECO_SDC=constraints/zrtr_top.shift.sdc"
 # TOP_ECO_ROUTE: "held" runs the held rounds, which keep every wire they do not have to
