@@ -9,7 +9,7 @@ Outline and pins
 ----------------
 
 The abstract obstructs every layer from Metal1 to TopMetal2 over the whole outline, so the chip routes nothing over
-the block and meets each signal pin at the edge. The figures below were read from run T16's final database (``make handoff-reports``). The pin
+the block and meets each signal pin at the edge. The figures below were read from release trial R14's final database (``make handoff-reports``); run T16's were the same. The pin
 places are fixed by the top's floorplan script.
 
 =================================  =====  =====  =======  =========  ===========  =====================================
@@ -54,23 +54,23 @@ neighbours' see the same edge. The skew within each clock and across each ratio 
 clock pin may lead its read-data flip-flops by at most 0.3 ns. Arrivals are nominal, midway between the early and
 late derated arrival.
 
-The figures below are from the clock report of run T11, with run L15's partition inside it, and of run T16, with run
-L16's.
+The figures below are from the clock report of release trial R14, with R14's partition inside it, and of run T16,
+with run L16's.
 
 =========================  ===================  ====================  =================
-Figure                     Limit (ns)           Run T11 (ns)          Run T16 (ns)
+Figure                     Limit (ns)           Trial R14 (ns)        Run T16 (ns)
 =========================  ===================  ====================  =================
-``clk_core`` insertion     4.2 to 5.1           4.424 to 4.837        4.303 to 4.903
-``clk_link`` insertion     4.2 to 5.1           4.482 to 4.995        4.384 to 5.074
-``clk_bin`` insertion      4.2 to 5.1           4.441 to 4.934        4.337 to 4.985
-skew ``clk_core``          0.7                  0.413                 0.600
-skew ``clk_link``          0.7                  0.514                 0.691
-skew ``clk_bin``           0.7                  0.493                 0.647
-skew core/link             0.7                  0.397                 0.387
-skew core/bin              0.7                  0.196                 0.247
-skew link/bin              0.7                  0.214                 0.262
-SRAM clock lead            0.3                  0.281                 0.278
-partition pins, spread     0.1                  0.045                 0.042
+``clk_core`` insertion     4.2 to 5.1           4.354 to 4.774        4.303 to 4.903
+``clk_link`` insertion     4.2 to 5.1           4.443 to 4.893        4.384 to 5.074
+``clk_bin`` insertion      4.2 to 5.1           4.401 to 4.731        4.337 to 4.985
+skew ``clk_core``          0.7                  0.420                 0.600
+skew ``clk_link``          0.7                  0.450                 0.691
+skew ``clk_bin``           0.7                  0.330                 0.647
+skew core/link             0.7                  0.336                 0.387
+skew core/bin              0.7                  0.200                 0.247
+skew link/bin              0.7                  0.273                 0.262
+SRAM clock lead            0.3                  0.134                 0.278
+partition pins, spread     0.1                  0.053                 0.042
 =========================  ===================  ====================  =================
 
 Port timing
@@ -100,18 +100,20 @@ reset pins                            in     7.1429 to the                   asy
 ====================================  =====  ================  ============  ==========================================
 
 Worst slack at the port groups, setup at the slow corner and hold at the fast one, from ``make handoff-reports``.
-Run T11 was timed on run L15's partition views, run T16 on run L16's, which are each run's final partition's.
+Trial R14 was timed on R14's partition views, run T16 on run L16's, which are each run's final partition's. These
+reports use the flow's parasitics scaled per corner: at ``up_data`` they read R14's fast-corner hold at -0.016 ns
+(``up_data[258]`` into ``u_link2``), where the sign-off's own extraction reads the top's hold met (+0.025 ns).
 
 ====================================  ======================  ======================
-Ports                                 Run T11 setup, hold     Run T16 setup, hold
+Ports                                 Trial R14 setup, hold   Run T16 setup, hold
 ====================================  ======================  ======================
-``up_data``, ``up_marker``            1.251, 0.235            1.898, 0.024
-``down_data``                         0.827, 0.154            0.601, 0.223
-``frame_data``, ``frame_start``       1.770, 0.328            1.998, 0.165
-``core_phase``                        2.121, 0.517            1.248, 0.703
-``core_bin_zero``                     2.816, 0.249            2.712, 0.269
-``scan_in``, shift                    26.197, 0.084           26.346, 0.023
-``scan_out``, shift                   24.441, 0.263           24.071, 0.248
+``up_data``, ``up_marker``            1.616, -0.016           1.898, 0.024
+``down_data``                         0.641, 0.227            0.601, 0.223
+``frame_data``, ``frame_start``       2.040, 0.157            1.998, 0.165
+``core_phase``                        1.101, 0.570            1.248, 0.703
+``core_bin_zero``                     2.316, 0.378            2.712, 0.269
+``scan_in``, shift                    25.795, 0.037           26.346, 0.023
+``scan_out``, shift                   25.675, 0.225           24.071, 0.248
 ====================================  ======================  ======================
 
 Phase outputs and the front ends
@@ -209,10 +211,12 @@ obstructs it over the outline, so the chip's grid meets the straps at their ends
 The specification's static IR drop of 3% per rail is used up inside the block: 2.0% in each partition and 1.0% in
 the top's grid. The block's analysis feeds each net over the whole length of its TopMetal2 straps, so the drop along
 the straps themselves and everything up to their ends belongs to the chip's analysis. ``signoff run`` measured
-0.085% (1.02 mV) in run L16's partition and 0.090% on VSS and 0.087% on VDD (1.07 and 1.04 mV) in run T16's top,
-within their shares. Run T11's top had dropped 1.10% on VDD, all in the band's first row above the partitions, whose
+0.105% on VDD and 0.092% on VSS (1.26 and 1.10 mV) in release trial R14's partition and 0.092% on VDD and 0.091% on
+VSS (1.11 and 1.09 mV) in R14's top, within their shares (together 0.20%, against 3%); run T16's top read 0.090% and
+0.087%. Run T11's top had dropped 1.10% on VDD, all in the band's first row above the partitions, whose
 lower rail no strap reached; the top's flow takes that row out since commit c420de9. Power at the typical corner on the
-workload is 29.01 mW a partition (run L16) and 137.57 mW for the whole block (run T16).
+workload is 28.87 mW a partition and 136.90 mW for the whole block (release trial R14; runs L16 and T16: 29.01 and
+137.57 mW).
 
 Hand-off views
 --------------
@@ -307,16 +311,21 @@ partitions by their Liberty views, and misses are reported without stopping the 
 Open items
 ----------
 
-The tables of these notes carry runs L16 (commit c420de9) and T16 (commit fbeb28b), in which both levels give
-SIGNOFF PASS; the last passing ``make signoff`` is release trial R3 (commit 6d24bf4, runs L17 and T17), and the
-current commit has no passing run, since its partition's held ECO round has not converged (``runs/release_trial``).
-Every open item is listed in ``signoff/pending``. Those that reach the chip are:
+The tables of these notes carry release trial R14 (partition of commit 5eddd9f, top of commit 871cdd4, ``make
+signoff`` at 9e03548), whose partition gives SIGNOFF PASS and whose top gives SIGNOFF FAIL, and runs L16 (commit
+c420de9) and T16 (commit fbeb28b), in which both levels gave SIGNOFF PASS; the last passing ``make signoff`` is
+release trial R3 (commit 6d24bf4, runs L17 and T17) (``runs/release_trial``). Every open item is listed in
+``signoff/pending``. Those that reach the chip are:
 
-* Flat timing across the hierarchy (runs T16 and L16; -0.343 ns in trial R3) misses setup by -0.129 ns on a path from one partition's
-  candidate register through the top to another partition's prefetch register, which the top's sign-off times
-  through the partition's Liberty view and meets; hold is met. The partitions' clock pins are within 0.042 ns of
-  each other in run T16, and the partition's extra inter-clock uncertainty derived from run T16 is 0.176 ns, against
-  the 0.15 ns it was closed with (specification, section "Clock budget").
-* The hand-off reports time the views with the flow's parasitics and read the top's setup as -0.090 ns at one
-  endpoint, where the sign-off reads +0.107 ns; the sign-off's figures are the ones above.
+* The top's setup at the slow corner misses by 0.023 ns in trial R14, at one endpoint on the pop loop from
+  ``u_link0``'s candidate output through the top's pick to ``u_link2``'s pop input, timed through the partition's
+  view: a gate of the pick drives 440 um of wire to the repeater before ``u_link2``.
+* Flat timing across the hierarchy (trial R14) misses setup by 0.155 ns on the same loop, between candidate
+  registers of ``u_link0`` and ``u_link2``, and hold by 0.003 ns at an SRAM input inside a partition (fast corner).
+  The views read paths into the partitions better than flat timing does. The partitions' clock pins are within
+  0.053 ns of each other in trial R14; the partition is closed with 0.18 ns of extra inter-clock uncertainty,
+  derived from run T16 (0.176 ns; specification, section "Clock budget").
+* The hand-off reports time the views with the flow's parasitics and read the top's setup as -0.121 ns at four
+  endpoints and its fast hold as -0.016 ns at 27, where the sign-off reads -0.023 ns and +0.025 ns; the sign-off's
+  figures are the ones above.
 * Capture in test mode has no constraints, and the timing models cover the functional mode only.

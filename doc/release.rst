@@ -1,8 +1,8 @@
 Release 1.0
 ===========
 
-Release 1.0 of Zebulonite-RTR is the commit tagged ``v1.0``. Its figures are those of partition run L15 and top run
-T11, built by the make rules of commit 0b5a73b, which the release keeps unchanged but for the top's ECO rounds (one, as
+Release 1.0 of Zebulonite-RTR is the state of this note's commit 4656e5c; the tag ``v1.0`` that the note once named
+is not held by this repository. Its figures are those of partition run L15 and top run T11, built by the make rules of commit 0b5a73b, which the release keeps unchanged but for the top's ECO rounds (one, as
 run T11 was made), through the ECO stage and ``signoff run`` of each level. The design is
 not signed off: ``signoff run`` fails at both levels, and every open item is listed below and in ``signoff/pending``.
 
@@ -78,8 +78,18 @@ them to the kit's extraction. Trial R13 (a clean clone of f1e74b7, its held roun
 folder) met setup (+0.102 ns) and hold (+0.052 ns) at the partition and setup (+0.105 ns) at the top by ``signoff
 run`` outside make, but neither level is signed off: seven SRAM inputs over their slew limit and the record check at
 the partition, hold in shift mode (-0.026 ns) and two clock targets at the top, and flat timing -0.132 ns. No release can be made from
-these commits until a ``make signoff`` of one commit passes (``runs/release_trial``; open items ``release_records``,
-``partition_sram_slew``, ``top_shift_hold``, ``top_clock_targets`` and ``flat_timing``).
+these commits until a ``make signoff`` of one commit passes.
+
+Release trial R14 (``runs/release_trial``) built the partition by make from a clean clone of commit 5eddd9f and the top
+by make in the same clone brought to commit 871cdd4, which changed no input of the partition, then ran ``make
+signoff`` at commit 9e03548 (12 pinned threads, empty HOME). The partition gives SIGNOFF PASS (setup +0.102 ns, hold
++0.051 ns, its SRAM inputs within their slew limit, its record check passing). The top gives SIGNOFF FAIL: setup
+-0.023 ns at one endpoint on the pop loop, where one ``sg13g2_nor3_2`` drives 440 um to the repeater before
+``u_link2``, and the record check (874 excepted endpoints against run T16's 870). Its shift-mode hold (+0.075 ns) and
+every clock target are met. The project's checks, views and hand-off reports ran by make after ``make signoff`` had
+stopped: all pass but flat timing (-0.155 ns setup on the pop loop, -0.003 ns hold). The README's figures, the
+integration notes' tables and ``runs/handoff`` are R14's. No release is made from it, since the top is not signed off
+(open items ``top_setup``, ``top_record``, ``flat_timing`` and ``release_records``).
 
 Commit c420de9 changes the ECO stage of both levels: after its repair it routes only the nets that the repair
 changed and keeps every other wire (``runs/closure_third``). Its partition, run L16, gives SIGNOFF PASS, which

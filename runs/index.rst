@@ -74,7 +74,22 @@ R13      f1e74b7   partition  release trial [30]      +0.102      0             
 R13      f1e74b7   top        release trial [30]      +0.105      0              -0.026    0       clean       release_trial
 E38-E39  none      partition  slew trials [31]        +0.102      0              +0.051    0       not run     release_trial
 E40      none      top        global route [32]       -0.534      -1.029         n/a       0       not run     rc_fit
+E41-E43  none      top        ECO trials [33]         n/a         n/a            +0.124    n/a     not run     release_trial
+R14      5eddd9f   partition  release trial [34]      +0.102      0              +0.051    0       clean       release_trial
+R14      9e03548   top        release trial [34]      -0.023      -0.023         +0.025    0       clean       release_trial
+E44      none      top        ECO trial [35]          +0.153      n/a            n/a       n/a     not run     release_trial
 =======  ========  =========  ======================  ==========  =============  ========  ======  ==========  =================
+
+[35] outside make, on R14's base top: the ECO's setup session with buffering allowed; every buffering move failed
+(RSZ-0075), and the figure is the session's estimate after its sizing, as in R14's own session.
+
+[33] outside make, on trial R13's top: the shift-mode hold sessions on R13's final top (E41; the hold figure is the
+fast session's estimate), the tree padded by the registers' mean (E42), and the ECO of commit 0e9461a on E42's base
+route with the pins balanced to 0.06 ns (E43, stopped in its route).
+
+[34] partition by make from a clean clone of commit 5eddd9f; the clone brought to 871cdd4 for the top and to 9e03548
+(the partition's recorded figures) for ``make signoff``, with no partition input changed; 12 pinned threads; the
+figures are ``signoff run``'s in ``make signoff``. The top's hold figure is the fast corner's.
 
 [1] before the post-tree repair; the same flow rebuilt (L5) ended that repair at -0.041 ns.
 

@@ -9,55 +9,33 @@ is built as four placements of one hardened link partition (`zrtr_link`) under a
 ![Routed top: four partitions along the south edge, the top's logic in the north band](doc/images/zrtr_top_final.png)
 
 The picture is drawn by `make picture PICTURE_ODB=build/zrtr_top/results/ihp-sg13g2/zrtr_top/eco/6_final.odb PICTURE=doc/images/zrtr_top_final.png`
-from the final top of run T17 (instance boxes only); `doc/images/zrtr_link_final.png` shows the final partition of
-run L17 the same way (both of commit 6d24bf4, release trial R3). Runs are recorded in `runs/`, and the release in `doc/release.rst`.
+from the final top of release trial R14 (instance boxes only); `doc/images/zrtr_link_final.png` shows R14's final
+partition the same way. Runs are recorded in `runs/`, and the release in `doc/release.rst`.
 
-**Status: not signed off at the current commit.** The last `make signoff` that passed at both levels is release
-trial R3, from a clean clone of commit 6d24bf4 on 12 pinned threads (141 minutes 38 seconds; runs L17 and T17,
-`runs/release_trial`): SIGNOFF PASS at the partition and at the top, and every project script passing but flat timing
-across the hierarchy, which it misses by 0.343 ns. Since then the partition is closed with 0.18 ns of extra
-uncertainty between its clocks (0.176 ns derived from run T16's routed top, commit fbeb28b; trial R3 used 0.15 ns),
-and the timing views' setup and hold values are moved by the sign-off's derates (run V1 in `runs/view_derates`).
-Release trials R4 to R12 (commits c3f179f to 9b4ddab) stopped in the partition's ECO or left it short of setup: -0.315
-ns after the full-route rounds (trials R6 of bc7ddb2 and R10 of 0a78ff7), -0.656 and -0.641 ns after trial R11's held
-rounds (5a87906), -0.687 ns in trial R12 (9b4ddab). The cause was in the flow's wire estimates, not in the ECO: with the platform's values per um the
-partition's global route read +0.025 ns where the extraction of the same partition after its route read -0.689 ns
-(trial R10's base route, commit c907991's flow; `runs/rc_fit`): the long nets run round the SRAM pairs on Metal4 and
-Metal5, where the extraction gives 1.2 and 2 times the platform's capacitance per um. Commit f1e74b7 fits the routing layers'
-resistance and capacitance to the kit's extraction of a routed partition (`make link-rc-fit`).
+**Status: the partition is signed off; the top is not (setup -0.023 ns at one endpoint).** Release trial R14
+(`runs/release_trial`) built the partition by make from a clean clone of commit 5eddd9f, brought the clone to commit
+871cdd4 (no partition input changed, so make redid no partition stage) and built the top by make, then ran `make
+signoff` at commit 9e03548, all on 12 pinned threads with an empty HOME:
 
-Release trial R13 (a clean clone of commit f1e74b7, whose held ECO rounds were run again at commit fe960af in the same
-folder after a fix for a round with nothing to route; `runs/release_trial`) then gave, by `signoff run` on its final
-databases (outside make, each in a folder of its own):
+- partition (`zrtr_link`): **SIGNOFF PASS**, 29 checks: setup +0.102 ns at the slow corner, hold +0.051 ns at the
+  fast corner, no pin over a slew or capacitance limit (the seven SRAM inputs of trial R13 are within their limit),
+  DRC, LVS, antenna and IR clean, the record check passing on R14's recorded figures;
+- top (`zrtr_top`, on R14's partition views): **SIGNOFF FAIL** on `slack` (setup -0.023 ns at the slow corner on the
+  pop loop from `u_link0/cand_packet[89]` to `u_link2/cand_pop[2]`, one endpoint) and on `record` (874 excepted
+  endpoints against run T16's recorded 870); hold +0.025 ns, shift-mode hold +0.075 ns (met since the ECO repairs
+  that mode too), DRC, LVS, antenna, IR, electrical and `levels` pass; 136.90 mW;
+- since `make signoff` stops at a failing verdict, the project's checks, views and hand-off reports were run by make
+  in the same clone after it: the clock report meets every target at both levels (clk_core's insertion now starts at
+  4.354 ns, the partitions' clock pins stand at most 0.053 ns apart), the outline report, floorplan and scan settings,
+  scan shift and the four-state reset simulation pass, and the views were written and their SDC read back; flat
+  timing across the hierarchy misses setup by 0.155 ns (the pop loop) and hold by 0.003 ns.
 
-- partition: setup +0.102 ns at the slow corner and hold +0.052 ns, met for the first time with 0.18 ns of
-  inter-clock uncertainty; DRC, LVS, antenna, IR and every other check pass but two: SIGNOFF FAIL on electrical
-  (seven SRAM inputs over their slew limit, worst `g_link[3].u_sram.u_ram/A_DIN[8]` 0.679 ns against 0.595) and on
-  record (its wire length, 1.2404e+06 um, against run L17's recorded 1.2664e+06);
-- top, on trial R13's partition views: setup +0.105 ns (the pop loop from `u_link0` to `u_link2`, through the views),
-  hold +0.019 ns in functional mode (typical corner), electrical, LVS, antenna, IR and the rest passing; SIGNOFF FAIL on hold in shift
-  mode (-0.026 ns at the slow corner, `scan_in[4]` to `u_link0/scan_in[0]`) and on `levels`, which reads the partition's failing verdict; DRC clean; 136.84 mW;
-- flat timing across the hierarchy (`make flat-timing` on the same databases): slow functional setup -0.132 ns (inside
-  `u_link1`, from the bin counter on `clk_bin` to a merge candidate register on `clk_core`; the pop loop reads -0.125
-  ns flat), hold -0.003 ns at the fast corner at an SRAM input inside `u_link0`;
-- the project's clock report (same databases): every target met at the partition; at the top clk_core's insertion
-  delay starts at 4.199 ns against the window's 4.2, and `u_link1`'s clock pins stand 0.108 ns apart against 0.1.
+The top's miss is one gate: on the pop loop an `sg13g2_nor3_2`, the largest of its family, drives 440 um of wire to
+the repeater before `u_link2`'s `cand_pop[2]` (1.249 ns), and the top's ECO repairs setup by sizing only. Every open
+item is in `signoff/pending`; the top's are `top_setup`, `top_record` and `flat_timing`.
 
-Commit 9fd893d lets the partition's ECO keep a size made for a slew limit wherever the legalizer puts it; on trial
-R13's partition (trial E39, the held rounds again outside make) that clears the seven SRAM inputs with setup and
-hold unchanged. The top's shift hold, its two clock targets and flat timing are open, and no `make signoff` of the current commit has been
-made. Every open item is in `signoff/pending`.
-
-The figures below are trial R3's (commit 6d24bf4) unless they name another run. In trial R3 the partition
-(`zrtr_link`) gives SIGNOFF PASS with 29 checks passed: setup +0.108 ns at the slow corner, hold +0.047 ns at the fast
-corner, no slew or capacitance pin over a limit (worst an SRAM data pin at 0.586 ns against 0.595), clock slew
-67.5 ps, DRC, LVS and antenna clean. The top (`zrtr_top`, on run L17's views) gives SIGNOFF PASS with 30 checks
-passed: setup +0.0001 ns at the slow corner (the pop loop from `u_link3` to `u_link2`, timed through the partition's
-view), hold +0.056 ns (fast corner), recovery +1.954 ns, no pin over a limit, clock slew 57.4 ps, IR drop 0.097% and
-0.070%, DRC, LVS, antenna and `levels` clean. The project's clock report, outline report, floorplan and scan settings,
-scan shift and four-state reset simulation pass on the same databases. Figures that name runs T16 (commit fbeb28b)
-and L16 (commit c420de9) come from those runs, made stage by stage in one build folder with some stamps written again
-by hand.
+The figures below are trial R14's unless they name another run. The last `make signoff` that passed at both levels
+is release trial R3 (commit 6d24bf4, runs L17 and T17), whose figures `doc/release.rst` keeps.
 
 ## Targets and results
 
@@ -66,37 +44,37 @@ on the same databases.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Stream rate, saturated | at least 875 per 1000 core cycles | 875 | 6d24bf4, trial R3 (runs L17, T17), `signoff run` (testbench run `workload`) |
-| Uncontended latency | at most 24 core cycles | 18 | 6d24bf4, trial R3, `signoff run` (testbench run `latency`) |
-| Partition size | about 15,000 cells | 14,545 logic cells (15,939 with buffers) at `PREFETCH_DEPTH` 2 | 6d24bf4, trial R3, run L17, `signoff run` |
-| Top size, own logic | about 13,000 cells | 14,747 logic cells (16,520 with buffers) | 6d24bf4, trial R3, run T17, `signoff run` |
-| Partition utilization at start | 54% | 54.0% (261,658 um2 over 484,817 um2) | 6d24bf4, trial R3, floorplan check and outline report |
-| Channels between partitions | at most 40 um | 39.76 um, no cells in them | 6d24bf4, trial R3, outline report |
-| Outline | about twice as wide as tall; die-area goals | 3,480 by 1,600 um (2.17 to 1); partitions 830 by 1,115.1 um (925,533 um2, goal at most 926,000) | 6d24bf4, trial R3, outline report and `signoff run` |
-| Global route | no overflow | partition 0, top 0 | 6d24bf4, trial R3, flow logs `5_1_grt` |
-| Partition setup, slow corner | met | +0.108 ns (output `cand_packet[13]`; +0.119 ns inside); typical +0.453, fast +0.646; recovery +0.535 ns; run L16 (c420de9): +0.104 | 6d24bf4, trial R3, run L17, `signoff run` |
-| Partition hold | met | +0.047 ns (fast corner, `scan_in[3]` to a scan input); removal +0.047 ns; run L16 (c420de9): +0.0075 | 6d24bf4, trial R3, run L17, `signoff run` |
-| Top setup, slow corner | met | +0.0001 ns (`u_link3/cand_packet[88]` to `u_link2/cand_pop[2]`, through the partition's view); recovery +1.954 ns; typical +1.817, fast +2.118 ns; run T16 (fbeb28b): +0.107 ns | 6d24bf4, trial R3, run T17, `signoff run` |
-| Top hold | met | +0.056 ns (fast corner, `down_data[3]`), +0.080 ns (typical) | 6d24bf4, trial R3, run T17, `signoff run` |
-| Slew and capacitance | within the library limits | partition: none over (worst SRAM `A_DIN[4]` 0.586 ns against 0.595); top: none over (worst slew 2.272 ns against 2.507 on an antenna diode, capacitance 237 fF against 300) | 6d24bf4, trial R3, `signoff run` |
-| Clock slew | at most 150 ps (typical) | partition 67.5 ps; top 57.4 ps | 6d24bf4, trial R3, `signoff run` |
-| Insertion delay | 4.2 to 5.1 ns | clk_core 4.294 to 4.782, clk_link 4.392 to 5.025, clk_bin 4.294 to 4.869 ns | 6d24bf4, trial R3, clock report |
-| Skew within each clock | at most 0.7 ns | top 0.488, 0.634 and 0.575 ns; partition 0.291, 0.444, 0.137 ns | 6d24bf4, trial R3, clock report |
-| Skew per ratio | at most 0.7 ns | core/link 0.448, core/bin 0.147, link/bin 0.290 ns | 6d24bf4, trial R3, clock report |
-| Partition clock pins | within 0.1 ns of each other | at most 0.084 ns | 6d24bf4, trial R3, clock report |
-| SRAM clock lead | at most 0.3 ns | 0.279 ns | 6d24bf4, trial R3, clock report |
-| Flat timing across the hierarchy | met | slow func -0.343 ns (missed; the pop loop from a `u_link3` candidate register through the top to `u_link2`); hold +0.032 ns (fast func), +0.033 ns (fast shift); run T16 (fbeb28b): -0.129 ns | 6d24bf4, trial R3, `make flat-timing` |
-| Static IR drop | 2.0% partition, 1.0% top | partition 0.086% (1.03 mV); top 0.097% on VDD, 0.070% on VSS | 6d24bf4, trial R3, `signoff run` |
-| Power, typical corner, workload | reported | partition 28.98 mW; whole block 137.35 mW (the four partitions counted at run L17's figure) | 6d24bf4, trial R3, `signoff run` |
-| DRC | clean | clean at both levels (density not checked, see the open list) | 6d24bf4, trial R3, `signoff run` |
-| LVS | clean | clean at both levels | 6d24bf4, trial R3, `signoff run` |
-| Antenna | no violation | none at either level (the partitions' inputs are not checked at the top, see the open list) | 6d24bf4, trial R3, `signoff run` |
-| Four-state reset | no unknown control output | pass, 613 cycles (RTL simulation) | 6d24bf4, trial R3, `make xreset` |
-| Scan shift | every chain shifts | partition 4 chains of 591 (2,364 flip-flops), top 4 of 496 (1,984) | 6d24bf4, trial R3, `make scan-shift-link scan-shift-top` |
-| Testbench coverage | 90% lines and branches | 100% lines, 100% branches | 6d24bf4, trial R3, `signoff run` |
-| Mutants | 85% and 70% | top bench 100% and 95% (1 survivor, argued equivalent); partition's bench 93.3% and 100% (2 survivors: one argued equivalent, one by an age bound only) | 6d24bf4, trial R3, `signoff run` |
+| Stream rate, saturated | at least 875 per 1000 core cycles | 875 | 871cdd4/9e03548, trial R14, `signoff run` (testbench run `workload`) |
+| Uncontended latency | at most 24 core cycles | 18 | 871cdd4/9e03548, trial R14, `signoff run` (testbench run `latency`) |
+| Partition size | about 15,000 cells | 14,545 logic cells (15,939 with buffers) at `PREFETCH_DEPTH` 2 | 5eddd9f, trial R14, `signoff run` |
+| Top size, own logic | about 13,000 cells | 14,747 logic cells (16,520 with buffers); 72,927 placed cells at all levels | 871cdd4/9e03548, trial R14, `signoff run` |
+| Partition utilization at start | 54% | 54.0% (261,658 um2 over 484,817 um2) | 871cdd4/9e03548, trial R14, floorplan check and outline report |
+| Channels between partitions | at most 40 um | 39.76 um, no cells in them | 871cdd4/9e03548, trial R14, outline report |
+| Outline | about twice as wide as tall; die-area goals | 3,480 by 1,600 um (2.17 to 1); partitions 830 by 1,115.1 um (925,533 um2, goal at most 926,000) | 871cdd4/9e03548, trial R14, outline report and `signoff run` |
+| Global route | no overflow | partition 0, top 0 | 871cdd4/9e03548, trial R14, flow logs `5_1_grt` |
+| Partition setup, slow corner | met | +0.102 ns; typical +0.439, fast +0.627 ns; recovery +0.166 ns | 5eddd9f, trial R14, `signoff run` in `make signoff` |
+| Partition hold | met | +0.051 ns (fast corner); removal +0.219 ns | 5eddd9f, trial R14, `signoff run` in `make signoff` |
+| Top setup, slow corner | met | **-0.023 ns, missed** (`u_link0/cand_packet[89]` to `u_link2/cand_pop[2]`, through the partition's view); typical +1.449, fast +1.874 ns; recovery +2.179 ns | 871cdd4/9e03548, trial R14, `signoff run` in `make signoff` |
+| Top hold | met | +0.025 ns (fast corner), +0.073 ns (typical); shift mode +0.075 ns (fast) | 871cdd4/9e03548, trial R14, `signoff run` in `make signoff` |
+| Slew and capacitance | within the library limits | partition: none over (worst SRAM `A_ADDR[6]` 0.571 ns against 0.595); top: none over (worst slew 2.126 ns against 2.507 on an antenna diode, capacitance 227 fF against 300) | 871cdd4/9e03548, trial R14, `signoff run` |
+| Clock slew | at most 150 ps (typical) | partition 65.3 ps; top 95.5 ps | 871cdd4/9e03548, trial R14, `signoff run` |
+| Insertion delay | 4.2 to 5.1 ns | clk_core 4.354 to 4.774, clk_link 4.443 to 4.893, clk_bin 4.401 to 4.731 ns | 871cdd4/9e03548, trial R14, clock report |
+| Skew within each clock | at most 0.7 ns | top 0.420, 0.450 and 0.330 ns; partition 0.311, 0.378, 0.109 ns | 871cdd4/9e03548, trial R14, clock report |
+| Skew per ratio | at most 0.7 ns | core/link 0.336, core/bin 0.200, link/bin 0.273 ns | 871cdd4/9e03548, trial R14, clock report |
+| Partition clock pins | within 0.1 ns of each other | at most 0.053 ns | 871cdd4/9e03548, trial R14, clock report |
+| SRAM clock lead | at most 0.3 ns | 0.134 ns | 871cdd4/9e03548, trial R14, clock report |
+| Flat timing across the hierarchy | met | **slow func -0.155 ns, missed** (the pop loop from a `u_link0` candidate register through the top to `u_link2`); hold **-0.003 ns, missed** (fast corner, an SRAM input inside a partition) | 871cdd4/9e03548, trial R14, `make flat-timing` |
+| Static IR drop | 2.0% partition, 1.0% top | partition 0.105% on VDD (1.26 mV), 0.092% on VSS; top 0.092% on VDD (1.11 mV), 0.091% on VSS | 871cdd4/9e03548, trial R14, `signoff run` |
+| Power, typical corner, workload | reported | partition 28.87 mW; whole block 136.90 mW (the four partitions counted at R14's partition figure) | 871cdd4/9e03548, trial R14, `signoff run` |
+| DRC | clean | clean at both levels (density not checked, see the open list) | 871cdd4/9e03548, trial R14, `signoff run` |
+| LVS | clean | clean at both levels | 871cdd4/9e03548, trial R14, `signoff run` |
+| Antenna | no violation | none at either level (the partitions' inputs are not checked at the top, see the open list) | 871cdd4/9e03548, trial R14, `signoff run` |
+| Four-state reset | no unknown control output | pass, 613 cycles (RTL simulation) | 871cdd4/9e03548, trial R14, `make xreset` |
+| Scan shift | every chain shifts | partition 4 chains of 591 (2,364 flip-flops), top 4 of 496 (1,984) | 871cdd4/9e03548, trial R14, `make scan-shift-link scan-shift-top` |
+| Testbench coverage | 90% lines and branches | 100% lines, 100% branches | 871cdd4/9e03548, trial R14, `signoff run` |
+| Mutants | 85% and 70% | top bench 100% and 95% (1 survivor, argued equivalent); partition's bench 93.3% and 100% (2 survivors: one argued equivalent, one by an age bound only) | 871cdd4/9e03548, trial R14, `signoff run` |
 
-In trial R3 (commit 6d24bf4) the top's own logic is over its 13,000-cell estimate, mostly the 64 status counters, with `PREFETCH_DEPTH` (which
+In trial R14, as in trial R3, the top's own logic is over its 13,000-cell estimate, mostly the 64 status counters, with `PREFETCH_DEPTH` (which
 sizes only the partitions) at 2. The partitions are 1,115 um tall, not the planned 1,290 um, because their outline
 follows 54% utilization at that depth; the die keeps its planned 3,480 by 1,600 um.
 
