@@ -22,8 +22,9 @@ signoff` at commit 9e03548, all on 12 pinned threads with an empty HOME:
   DRC, LVS, antenna and IR clean, the record check passing on R14's recorded figures;
 - top (`zrtr_top`, on R14's partition views): **SIGNOFF FAIL** on `slack` (setup -0.023 ns at the slow corner on the
   pop loop from `u_link0/cand_packet[89]` to `u_link2/cand_pop[2]`, one endpoint) and on `record` (874 excepted
-  endpoints against run T16's recorded 870); hold +0.025 ns, shift-mode hold +0.075 ns (met since the ECO repairs
-  that mode too), DRC, LVS, antenna, IR, electrical and `levels` pass; 136.90 mW;
+  endpoints against run T16's recorded 870; `runs/signoff.csv` has since been written from R14's top by a `signoff
+  run --record` on the same databases, SIGNOFF FAIL on `slack` only); hold +0.025 ns, shift-mode hold +0.075 ns (the ECO now repairs that mode
+  too, and in R14 found nothing under its margin there), DRC, LVS, antenna, IR, electrical and `levels` pass; 136.90 mW;
 - since `make signoff` stops at a failing verdict, the project's checks, views and hand-off reports were run by make
   in the same clone after it: the clock report meets every target at both levels (clk_core's insertion now starts at
   4.354 ns, the partitions' clock pins stand at most 0.053 ns apart), the outline report, floorplan and scan settings,
@@ -32,7 +33,7 @@ signoff` at commit 9e03548, all on 12 pinned threads with an empty HOME:
 
 The top's miss is one gate: on the pop loop an `sg13g2_nor3_2`, the largest of its family, drives 440 um of wire to
 the repeater before `u_link2`'s `cand_pop[2]` (1.249 ns), and the top's ECO repairs setup by sizing only. Every open
-item is in `signoff/pending`; the top's are `top_setup`, `top_record` and `flat_timing`.
+item is in `signoff/pending`; the top's are `top_setup` and `flat_timing`.
 
 The figures below are trial R14's unless they name another run. The last `make signoff` that passed at both levels
 is release trial R3 (commit 6d24bf4, runs L17 and T17), whose figures `doc/release.rst` keeps.
@@ -97,7 +98,7 @@ The test command, which CI runs through `.ci/run`, is
     make check
 
 It runs the testbench, coverage and mutants through `signoff`, the partition's flow through detailed placement, the
-floorplan check, and the early sign-off of both levels (10 min 27 s on 8 cores from a clean clone of commit 8efe78e). Other targets:
+floorplan check, and the early sign-off of both levels (11 min 39 s on 3 cores from a clean clone of commit 9e03548, beside a sign-off run). Other targets:
 
 | Target | Result |
 |---|---|
@@ -110,7 +111,7 @@ floorplan check, and the early sign-off of both levels (10 min 27 s on 8 cores f
 | `make link-eco`, `top-eco` | the ECO stage on each level's routed database: repair against its extracted layout, at the partition in two rounds with a new route of every signal net and then three held rounds, at the top in one round routed again along the base route's guides (`TOP_ECO_KEEP=none` for a new global route, as run T14 was made; `TOP_ECO_ROUTE=held` for the held route; `TOP_ECO_KEEP=wires ECO_EXTRACT_APART=1 ECO_ROUTE_RETRIES=2` routes only the changed nets and keeps every other wire, as trial E17 in `runs/eco_incremental`, not yet the default); its result is the level's final database |
 | `make clock-report-link`, `clock-report-top`, `outline-report`, `flat-timing`, `scan-shift-link`, `scan-shift-top`, `xreset` | the project's own checks on built databases |
 | `make views`, `handoff-reports` | the hand-off views of both levels and their reports, in `build/views` (`doc/integration.rst`) |
-| `make signoff` | every level to GDS through its ECO stage, `signoff run` of both, the project's own checks, then the views |
+| `make signoff` | every level to GDS through its ECO stage, `signoff run` of both, the project's own checks, then the views; it stops at a SIGNOFF FAIL, after which `make floorplan-check scan-shift-link scan-shift-top xreset flat-timing clock-report-link clock-report-top outline-report views handoff-reports` runs the rest (as in trial R14) |
 | `make model` | the Murphi models (outside CI) |
 | `make picture` | the layout picture above |
 
