@@ -87,8 +87,8 @@ signoff`` at commit 9e03548 (12 pinned threads, empty HOME). The partition gives
 -0.023 ns at one endpoint on the pop loop, where one ``sg13g2_nor3_2`` drives 440 um to the repeater before
 ``u_link2``, and the record check (874 excepted endpoints against run T16's 870; ``runs/signoff.csv`` has since been written from
 R14's top, whose ``signoff run --record`` fails on setup only). Its shift-mode hold (+0.075 ns) and
-every clock target are met. The project's checks, views and hand-off reports ran by make after ``make signoff`` had
-stopped: all pass but flat timing (-0.155 ns setup on the pop loop, -0.003 ns hold). The README's figures, the
+every clock target are met. The project's checks ran by make beside ``make signoff`` once the top's slack check
+had failed, and the views and hand-off reports after it had stopped: all pass but flat timing (-0.155 ns setup on the pop loop, -0.003 ns hold). The README's figures, the
 integration notes' tables and ``runs/handoff`` are R14's. No release is made from it, since the top is not signed off
 (open items ``top_setup``, ``flat_timing`` and ``release_records``).
 

@@ -26,13 +26,14 @@ signoff` at commit 9e03548, all on 12 pinned threads with an empty HOME:
   run --record` on the same databases, SIGNOFF FAIL on `slack` only); hold +0.025 ns, shift-mode hold +0.075 ns (the ECO now repairs that mode
   too, and in R14 found nothing under its margin there), DRC, LVS, antenna, IR, electrical and `levels` pass; 136.90 mW;
 - since `make signoff` stops at a failing verdict, the project's checks, views and hand-off reports were run by make
-  in the same clone after it: the clock report meets every target at both levels (clk_core's insertion now starts at
+  in the same clone beside it (the checks while the top's DRC ran, once its slack check had failed; the views after): the clock report meets every target at both levels (clk_core's insertion now starts at
   4.354 ns, the partitions' clock pins stand at most 0.053 ns apart), the outline report, floorplan and scan settings,
   scan shift and the four-state reset simulation pass, and the views were written and their SDC read back; flat
   timing across the hierarchy misses setup by 0.155 ns (the pop loop) and hold by 0.003 ns.
 
-The top's miss is one gate: on the pop loop an `sg13g2_nor3_2`, the largest of its family, drives 440 um of wire to
-the repeater before `u_link2`'s `cand_pop[2]` (1.249 ns), and the top's ECO repairs setup by sizing only. Every open
+The top's miss sits at one gate: on the pop loop an `sg13g2_nor3_2`, the largest of its family, drives 440 um of
+wire to the repeater before `u_link2`'s `cand_pop[2]` (1.249 ns); the top's ECO repairs setup by sizing only, and its
+buffering moves fail on the routed database (RSZ-0075, trial E44). Every open
 item is in `signoff/pending`; the top's are `top_setup` and `flat_timing`.
 
 The figures below are trial R14's unless they name another run. The last `make signoff` that passed at both levels
