@@ -78,7 +78,11 @@ E41-E43  none      top        ECO trials [33]         n/a         n/a           
 R14      5eddd9f   partition  release trial [34]      +0.102      0              +0.051    0       clean       release_trial
 R14      9e03548   top        release trial [34]      -0.023      -0.023         +0.025    0       clean       release_trial
 E44      none      top        ECO trial [35]          +0.153      n/a            n/a       n/a     not run     release_trial
+E45      none      top        ECO trial [36]          -0.059      -0.059         +0.028    n/a     not run     release_trial
 =======  ========  =========  ======================  ==========  =============  ========  ======  ==========  =================
+
+[36] outside make, on R14's repaired top: a buffer beside the pop loop's ``sg13g2_nor3_2``, the ECO's route along the
+guides and ``signoff run --only slack,electrical``; the figures are that run's.
 
 [35] outside make, on R14's base top: the ECO's setup session with buffering allowed; every buffering move failed
 (RSZ-0075), and the figure is the session's estimate after its sizing, as in R14's own session.
