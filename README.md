@@ -9,8 +9,8 @@ is built as four placements of one hardened link partition (`zrtr_link`) under a
 ![Routed top: four partitions along the south edge, the top's logic in the north band](doc/images/zrtr_top_final.png)
 
 The picture is drawn by `make picture PICTURE_ODB=build/zrtr_top/results/ihp-sg13g2/zrtr_top/eco/6_final.odb PICTURE=doc/images/zrtr_top_final.png`
-from the final top of release trial R14 (instance boxes only); `doc/images/zrtr_link_final.png` shows R14's final
-partition the same way. Runs are recorded in `runs/`, and the release in `doc/release.rst`.
+from the final top of release trial R14 (top of commit 871cdd4, instance boxes only); `doc/images/zrtr_link_final.png`
+shows R14's final partition (commit 5eddd9f) the same way. Runs are recorded in `runs/`, and the release in `doc/release.rst`.
 
 **Status: the partition is signed off; the top is not (setup -0.023 ns at one endpoint).** Release trial R14
 (`runs/release_trial`) built the partition by make from a clean clone of commit 5eddd9f, brought the clone to commit
@@ -42,15 +42,17 @@ is release trial R3 (commit 6d24bf4, runs L17 and T17), whose figures `doc/relea
 ## Targets and results
 
 Figures of `signoff run` are from its run on the named run's final database; the others from the project's scripts
-on the same databases.
+on the same databases. In trial R14 the partition's databases were made at commit 5eddd9f and the top's at commit
+871cdd4 (on R14's partition), and `make signoff` ran at commit 9e03548, which changed only `runs/`; "871cdd4/9e03548"
+names a figure of the top or of both levels together, "5eddd9f" one of the partition alone.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
 | Stream rate, saturated | at least 875 per 1000 core cycles | 875 | 871cdd4/9e03548, trial R14, `signoff run` (testbench run `workload`) |
 | Uncontended latency | at most 24 core cycles | 18 | 871cdd4/9e03548, trial R14, `signoff run` (testbench run `latency`) |
 | Partition size | about 15,000 cells | 14,545 logic cells (15,939 with buffers) at `PREFETCH_DEPTH` 2 | 5eddd9f, trial R14, `signoff run` |
-| Top size, own logic | about 13,000 cells | 14,747 logic cells (16,520 with buffers); 72,927 placed cells at all levels | 871cdd4/9e03548, trial R14, `signoff run` |
-| Partition utilization at start | 54% | 54.0% (261,658 um2 over 484,817 um2) | 871cdd4/9e03548, trial R14, floorplan check and outline report |
+| Top size, own logic | about 13,000 cells | 14,747 logic cells (16,520 with buffers); 72,927 logic cells at all levels (the top's and four partitions') | 871cdd4/9e03548, trial R14, `signoff run` |
+| Partition utilization at start | 54% | 54.0% (261,658 um2 over 484,817 um2) | 5eddd9f, trial R14, floorplan check and outline report (run at 9e03548) |
 | Channels between partitions | at most 40 um | 39.76 um, no cells in them | 871cdd4/9e03548, trial R14, outline report |
 | Outline | about twice as wide as tall; die-area goals | 3,480 by 1,600 um (2.17 to 1); partitions 830 by 1,115.1 um (925,533 um2, goal at most 926,000) | 871cdd4/9e03548, trial R14, outline report and `signoff run` |
 | Global route | no overflow | partition 0, top 0 | 871cdd4/9e03548, trial R14, flow logs `5_1_grt` |
@@ -71,10 +73,10 @@ on the same databases.
 | DRC | clean | clean at both levels (density not checked, see the open list) | 871cdd4/9e03548, trial R14, `signoff run` |
 | LVS | clean | clean at both levels | 871cdd4/9e03548, trial R14, `signoff run` |
 | Antenna | no violation | none at either level (the partitions' inputs are not checked at the top, see the open list) | 871cdd4/9e03548, trial R14, `signoff run` |
-| Four-state reset | no unknown control output | pass, 613 cycles (RTL simulation) | 871cdd4/9e03548, trial R14, `make xreset` |
+| Four-state reset | no unknown control output | pass, 613 cycles (RTL simulation) | 9e03548, trial R14, `make xreset` |
 | Scan shift | every chain shifts | partition 4 chains of 591 (2,364 flip-flops), top 4 of 496 (1,984) | 871cdd4/9e03548, trial R14, `make scan-shift-link scan-shift-top` |
-| Testbench coverage | 90% lines and branches | 100% lines, 100% branches | 871cdd4/9e03548, trial R14, `signoff run` |
-| Mutants | 85% and 70% | top bench 100% and 95% (1 survivor, argued equivalent); partition's bench 93.3% and 100% (2 survivors: one argued equivalent, one by an age bound only) | 871cdd4/9e03548, trial R14, `signoff run` |
+| Testbench coverage | 90% lines and branches | 100% lines, 100% branches | 9e03548, trial R14, `signoff run` of both levels |
+| Mutants | 85% and 70% | top bench 100% and 95% (1 survivor, the formatter's `slot_enable` stuck at 1, argued equivalent); partition's bench 93.3% and 100% (2 survivors, a prefetch entry never reset and a bit of `now - stream`: one argued equivalent, one by an age bound only) | 9e03548, trial R14, `signoff run` of both levels |
 
 In trial R14, as in trial R3, the top's own logic is over its 13,000-cell estimate, mostly the 64 status counters, with `PREFETCH_DEPTH` (which
 sizes only the partitions) at 2. The partitions are 1,115 um tall, not the planned 1,290 um, because their outline
