@@ -51,11 +51,11 @@ LINK_FINAL := build/zrtr_link/results/ihp-sg13g2/zrtr_link/eco
 
 flat-timing:
 	@mkdir -p build/flat
-	for corner in slow fast; do for mode in func shift; do \
+	status=0; for corner in slow fast; do for mode in func shift; do \
 	  CORNER=$$corner MODE=$$mode TOP_V=$(TOP_FINAL)/6_final.v LINK_V=$(LINK_FINAL)/6_final.v \
 	  TOP_SPEF=$(TOP_FINAL)/6_final.spef LINK_SPEF=$(LINK_FINAL)/6_final.spef \
-	  sta -no_init -exit scripts/flat_timing.tcl > build/flat/$$corner.$$mode.txt || exit 1; \
-	  grep -A1 "^worst slack" build/flat/$$corner.$$mode.txt; done; done
+	  sta -no_init -exit scripts/flat_timing.tcl > build/flat/$$corner.$$mode.txt || status=1; \
+	  grep -A1 "^worst slack" build/flat/$$corner.$$mode.txt; tail -1 build/flat/$$corner.$$mode.txt; done; done; exit $$status
 
 # every level from its sources to GDS, the sign-off of both, then the project's own checks
 signoff: $(LINK_ECO)/6_final.gds

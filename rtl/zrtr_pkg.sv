@@ -1,7 +1,7 @@
 package zrtr_pkg;
 
   // sizing
-  localparam int PREFETCH_DEPTH = 2;
+  localparam int PREFETCH_DEPTH = 3;
   localparam int LINKS = 16;
   localparam int PARTITIONS = 4;
   localparam int STREAMS = 4;

@@ -16,8 +16,12 @@ module zrtr_queue_read
   localparam int CLAIM_WIDTH = $clog2(PREFETCH_DEPTH + 1);
 
   // the credit is kept as its complement (entries held plus reads in flight)
-  // so that reset clears it, and the highest credit is the fewest claimed
+  // so that reset clears it, and the highest credit is the fewest claimed.
+  // a credit returning in this cycle counts at once: its entry left the
+  // buffer at the pop one edge before, so the read issued with it lands in
+  // a free entry
   logic [STREAMS-1:0][CLAIM_WIDTH-1:0] claimed;
+  logic [STREAMS-1:0][CLAIM_WIDTH-1:0] claimed_now;
   logic [STREAMS-1:0]                  ready;
   logic [STREAMS-1:0]                  grant;
   logic [STREAMS-1:0]                  issued;
@@ -25,7 +29,8 @@ module zrtr_queue_read
   // scheduler
   always_comb begin
     for (int s = 0; s < STREAMS; s++) begin
-      ready[s] = (write_ptr[s] != read_ptr[s]) && (claimed[s] != CLAIM_WIDTH'(PREFETCH_DEPTH));
+      claimed_now[s] = claimed[s] - CLAIM_WIDTH'(credit_return[s]);
+      ready[s] = (write_ptr[s] != read_ptr[s]) && (claimed_now[s] != CLAIM_WIDTH'(PREFETCH_DEPTH));
     end
   end
 
@@ -34,9 +39,9 @@ module zrtr_queue_read
       grant[s] = ready[s];
       for (int t = 0; t < STREAMS; t++) begin
         if (t < s) begin
-          grant[s] = grant[s] && !(ready[t] && (claimed[t] <= claimed[s]));
+          grant[s] = grant[s] && !(ready[t] && (claimed_now[t] <= claimed_now[s]));
         end else if (t > s) begin
-          grant[s] = grant[s] && !(ready[t] && (claimed[t] < claimed[s]));
+          grant[s] = grant[s] && !(ready[t] && (claimed_now[t] < claimed_now[s]));
         end
       end
     end
@@ -61,7 +66,7 @@ module zrtr_queue_read
     end else begin
       for (int s = 0; s < STREAMS; s++) begin
         read_ptr[s] <= read_ptr[s] + 7'(grant[s]);
-        claimed[s] <= claimed[s] + CLAIM_WIDTH'(grant[s]) - CLAIM_WIDTH'(credit_return[s]);
+        claimed[s] <= claimed_now[s] + CLAIM_WIDTH'(grant[s]);
       end
       issued <= grant;
     end

@@ -117,3 +117,11 @@ report_tns -digits 3
 report_wns -digits 3
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+
+# a miss in either direction fails the corner and mode
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+if {$setup < 0 || $hold < 0} {
+  fail [format "%s %s: setup %.3f ns, hold %.3f ns" $corner $mode $setup $hold]
+}
+puts [format "PASS flat timing %s %s: setup %.3f ns, hold %.3f ns" $corner $mode $setup $hold]

@@ -58,23 +58,26 @@ output_ns = [0.0, 3.2]
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
-to = ["u_sync_core.rst_sync_n", "u_sync_core.stage_n"]
+to = ["u_sync_core.stage_n", "u_sync_core.release_n", "u_sync_core.rst_sync_n"]
+stages = 3
 modes = ["func"]
-reason = "core reset pin, released through its two-stage synchronizer on clk_core"
+reason = "core reset pin, asserted at once and released after two stages on clk_core, then a third stage without a clear before any register takes it as data"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_link_n"]
-to = ["u_sync_link.rst_sync_n", "u_sync_link.stage_n"]
+to = ["u_sync_link.stage_n", "u_sync_link.release_n", "u_sync_link.rst_sync_n"]
+stages = 3
 modes = ["func"]
-reason = "link reset pin, released through its two-stage synchronizer on clk_core"
+reason = "link reset pin, asserted at once and released after two stages on clk_core, then a third stage without a clear before any register takes it as data"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_bin_n"]
-to = ["u_sync_bin.rst_sync_n", "u_sync_bin.stage_n"]
+to = ["u_sync_bin.stage_n", "u_sync_bin.release_n", "u_sync_bin.rst_sync_n"]
+stages = 3
 modes = ["func"]
-reason = "bin reset pin, released through its two-stage synchronizer on clk_core"
+reason = "bin reset pin, asserted at once and released after two stages on clk_core, then a third stage without a clear before any register takes it as data"
 
 # scan inputs in the functional mode: the false path of the func constraints makes them
 # asynchronous; they reach only the scan-data pins of the partitions' first chain stages

@@ -1,16 +1,30 @@
 # checks that stop the flow with an error
 
 # check_setup must be clean, apart from inputs that case analysis holds or keeps from
-# every register, inputs that set_max_delay bounds, and scan pins that wait for the chains
+# every register, inputs that set_max_delay bounds, and scan pins that wait for the chains.
+# A port without any timed path is kept when it reaches a register or an output.
 proc check_constrained {} {
+  set endpoints {}
+  foreach object [concat [all_registers -data_pins] [all_outputs]] { dict set endpoints [get_full_name $object] 1 }
   set findings {}
   foreach finding [sta::check_timing_cmd 1 1 1 1 1 1 1] {
     set items [lmap name [lrange $finding 1 end] {
       set pin [sta::find_pin $name]
       if {$pin ne "NULL" && [sta::pin_sim_logic_value $pin] in {0 1}} continue
       if {$pin ne "NULL" && [$pin is_top_level_port]} {
-        set ends [find_timing_paths -from [get_ports $name] -path_delay min_max -group_path_count 1000]
-        if {[lsearch -exact [lmap end $ends { $end is_path_delay }] 0] < 0} continue
+        set port [get_ports $name]
+        set ends [find_timing_paths -from $port -path_delay min_max -group_path_count 1000]
+        if {[llength $ends]} {
+          if {[lsearch -exact [lmap end $ends { $end is_path_delay }] 0] < 0} continue
+        } elseif {[get_property $port direction] eq "input"} {
+          set reached [lmap path [find_timing_paths -from $port -unconstrained -group_path_count 1000 -endpoint_path_count 1] {
+            set end [get_full_name [get_property $path endpoint]]
+            if {[dict exists $endpoints $end]} { set end } else continue
+          }]
+          if {![llength $reached]} continue
+        } elseif {![llength [find_timing_paths -to $port -unconstrained]]} {
+          continue
+        }
       }
       if {[regexp {/(SCD|SCE)$} $name] && [[sta::sta_to_db_pin $pin] getNet] eq "NULL"} continue
       set name

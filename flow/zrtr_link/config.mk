@@ -32,13 +32,13 @@ export LAYER_PARASITICS_FILE = flow/common/layer_rc.tcl
 # floorplan
 # The outline gives 54% starting utilization, standard-cell area over the core left after
 # the SRAMs and their halos. The starting netlist (scan flip-flops swapped in, synthesis
-# buffers removed) has 261,658 um2 of cells, which needs 261,658 / 0.54 = 484,552 um2 of
-# free core. The two SRAM pairs, 2.1 um apart within a pair, take 424,937 um2 with their
-# 10 um halos and 3,036 um2 of gap. The SRAM width, the channels and the margins fix the
-# core width at 824.16 um, which gives 293 rows of 3.78 um (1,107.54 um, 484,817 um2 free,
-# 53.97%), in a die of 830 by 1,115.1 um.
-export DIE_AREA = 0 0 830 1115.1
-export CORE_AREA = 2.88 3.78 827.04 1111.32
+# buffers removed) has 314,668 um2 of cells, which needs 314,668 / 0.54 = 582,719 um2 of
+# free core. The two SRAM pairs, 2.1 um apart within a pair, take 427,973 um2 with their
+# 10 um halos and the gap. The SRAM width, the channels and the margins fix the core width
+# at 824.16 um, which gives 325 rows of 3.78 um (1,228.5 um, 584,507 um2 free, 53.83%), in
+# a die of 830 by 1,236.06 um.
+export DIE_AREA = 0 0 830 1236.06
+export CORE_AREA = 2.88 3.78 827.04 1232.28
 export MACRO_PLACE_HALO = 10 10
 # between the two SRAMs of a pair, for the wells and Metal2 of their shared edge (floorplan.tcl)
 export SRAM_PAIR_GAP = 2.1
