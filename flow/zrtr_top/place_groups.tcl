@@ -169,7 +169,9 @@ foreach run $merge_runs {
 
 # Repeaters on the loop's wires between the partitions and the merges, placed along the
 # way at most repeater_span apart. The partitions drive their candidate pins weakly, so
-# the first repeater of each sits at the pin, and the last one of each pop sits at its pin.
+# the first repeater of each sits at the pin. A pop starts with a repeater at the merge
+# and ends with one at its pin, since its driver is a pick gate of the merge (release
+# trial R14: a nor3_2 drove 440 um to the pin's repeater, 1.25 ns of the loop's worst path).
 # The flow's repair would leave the whole wire on the pin and buffer only its far end.
 set repeater_span [expr {1000 * $dbu}]
 # insert_buffer keeps the net's name on the load side, so the chain is built from the driver
@@ -198,7 +200,8 @@ foreach inst $links {
       if {[$iterm isOutputSignal]} {
         repeat [[$iterm getNet] getName] $pin $merge $count 0 $count "cand_repeater_$name"
       } else {
-        repeat [[$iterm getNet] getName] $merge $pin $count 1 [expr {$count + 1}] "pop_repeater_$name"
+        repeat [[$iterm getNet] getName] $merge $pin $count 0 [expr {$count + 1}] "pop_repeater_$name"
+        incr repeaters
       }
       incr repeaters $count
     }
