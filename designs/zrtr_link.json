@@ -39,7 +39,7 @@
     "seconds": 40,
     "instance": "dut.u_link0",
     "plusargs": ["+test=workload", "+test=window +seed=3", "+test=full +seed=6", "+test=latency +seed=2", "+test=uplink +seed=5",
-                 "+test=scan +seed=12", "+test=merge +seed=13"]
+                 "+test=scan +seed=12", "+test=merge +seed=13", "+test=rate +seed=14"]
   },
   "spec": "doc/specification.rst",
   "model": "model/zrtr_model.py",

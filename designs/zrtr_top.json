@@ -45,12 +45,12 @@
       "+test=config +seed=4",
       "+test=uplink +seed=5",
       "+test=full +seed=6",
-      "+test=reset_pins +seed=7",
       "+test=reset_order +seed=8",
       "+test=reset_long +seed=9",
       "+test=reset_random +seed=10",
-      "+test=reset_random +seed=11",
-      "+test=scan +seed=12"
+      "+test=scan +seed=12",
+      "+test=rate +seed=14",
+      "+test=reset_cycles +seed=15"
     ]
   },
   "spec": "doc/specification.rst",

@@ -18,6 +18,10 @@ CASES = os.path.join(ROOT, "tests", "cases")
 GENERATOR = "model/make_cases.py"
 
 POWER_UP = [(0, 0, 0)] * 6 + [(1, 1, 1)]
+# the shortest low time of a reset pin (Resets)
+RESET_MIN = 4
+# at the light loads of the reset_cycles run a packet leaves well within this many core cycles (42 at most seen)
+RESET_LIGHT = 64
 MAX_BODY = 16000
 
 
@@ -401,8 +405,8 @@ def full():
     return run
 
 
-def reset_pins():
-    run, rng = new_run("reset_pins", 7)
+def reset_pins(run, rng):
+    """each pin alone, long and at the minimum length from every core cycle of a bin, in a segment of its own"""
     segment = run.segment(POWER_UP, MAX_BODY)
     send = Sender(run, segment, rng)
     down = Downlink(segment)
@@ -436,7 +440,6 @@ def reset_pins():
     down.at_least(t + 64)
     down.read_counters()
     segment.length = down.end()
-    return run
 
 
 ORDERS = [("core", "link", "bin"), ("core", "bin", "link"), ("link", "core", "bin"), ("link", "bin", "core"),
@@ -532,8 +535,8 @@ def reset_long():
     return run
 
 
-def reset_random(seed):
-    run, rng = new_run("reset_random", seed)
+def reset_random_parts(run, rng):
+    """a power-up and a release in a random order, each followed by random resets in random traffic"""
     for part in range(2):
         if part == 0:
             preamble = POWER_UP
@@ -574,6 +577,147 @@ def reset_random(seed):
         if part == 1:
             down.read_counters()
         segment.length = down.end()
+
+
+def part_rng(seed):
+    """the random stream that a run of its own with this seed would use"""
+    return random.Random(seed * 7919 + 13)
+
+
+def reset_random():
+    """the parts drawn with seeds 10 and 11, one after the other"""
+    run, _ = new_run("reset_random", 10)
+    for seed in (10, 11):
+        reset_random_parts(run, part_rng(seed))
+    return run
+
+
+def reset_cycles():
+    run, rng = new_run("reset_cycles", 15)
+
+    # each pin alone, long and at the minimum length from every core cycle of a bin, drawn with seed 7
+    reset_pins(run, part_rng(7))
+
+    # Each pin alone at the minimum length, asserted in every core cycle of a frame, which takes in every core
+    # cycle of a bin, and so released in every one too. The bin pin goes first and restarts the frames, so each
+    # offset is taken from the frame that runs at the time, and the next pulse takes the nearest offset not yet
+    # done. Traffic runs across each fall, and around each release every link sends the two words that are not
+    # sampled, the two that only fill the history and the first one classified. The counters are read at the end,
+    # after the 64 datapath resets. The traffic is light enough that every packet accepted more than RESET_LIGHT
+    # core cycles before the next reset must leave.
+    segment = run.segment(POWER_UP, MAX_BODY)
+    segment.reset_loss = RESET_LIGHT
+    send = Sender(run, segment, rng)
+    down = Downlink(segment)
+    t = 96
+    for pin in ("bin", "core", "link"):
+        offsets = set(range(FRAME_CYCLES))
+        while offsets:
+            line = segment.timeline()
+            header = max(e for e in line.cfg_releases if e <= t) + 2
+            offset = min(offsets, key=lambda o: (header + o - t) % FRAME_CYCLES)
+            offsets.remove(offset)
+            fall = t + (header + offset - t) % FRAME_CYCLES
+            segment.pulse(pin, fall, RESET_MIN)
+            line = segment.timeline()
+            releases = line.cfg_releases if pin == "bin" else line.dp_releases
+            release = next(e for e in releases if e > fall)
+            send.random_traffic(fall - 32, release - 2, load=0.12)
+            for link in range(LINKS):
+                for w in range(release - 2, release + 8, 2):
+                    send.packet(w, link, rng.randrange(0, 100))
+            send.random_traffic(release + 8, release + 40, load=0.1)
+            if pin == "bin":
+                down.bin = release // 4 + 5
+                down.read(REG_WINDOW_MIN)
+                down.write(REG_WINDOW_MIN, 1 + offset % 3)
+            else:
+                down.at_least(release - 40)
+                down.read(REG_WINDOW_MIN)
+            t = max(down.bin * 4 + 24, release + RESET_LIGHT + 32)
+    down.at_least(t + 64)
+    down.read_counters()
+    segment.length = down.end()
+
+    # All three pins at the minimum length, asserted in every core cycle of a frame: each fall ends a segment,
+    # whose length places it, and the next segment starts from that reset. Traffic runs across the fall and after
+    # the release, and each segment reads window_min, written in the one before, to see that the configuration was
+    # reset. A segment lasts until the header after its last reply.
+    previous, previous_send = segment, send
+    offsets = set(range(FRAME_CYCLES))
+    while offsets:
+        line = previous.timeline()
+        header = max(e for e in line.cfg_releases if e <= previous.length) + 2
+        offset = min(offsets, key=lambda o: (header + o - previous.length) % FRAME_CYCLES)
+        offsets.remove(offset)
+        previous.length += (header + offset - previous.length) % FRAME_CYCLES
+        previous_send.random_traffic(previous.length - 32, previous.length, load=0.12)
+        segment = run.segment([(0, 0, 0)] * RESET_MIN + [(1, 1, 1)], MAX_BODY)
+        segment.reset_loss = RESET_LIGHT
+        send = Sender(run, segment, rng)
+        for link in range(LINKS):
+            for w in range(0, 8, 2):
+                send.packet(w, link, rng.randrange(0, 100))
+        send.random_traffic(8, 40, load=0.1)
+        down = Downlink(segment)
+        down.read(REG_WINDOW_MIN)
+        down.write(REG_WINDOW_MIN, 1 + offset % 3)
+        down.read(REG_TIME_BIN)
+        if offsets:
+            segment.length = (down.bin + 1) * 4 + FRAME_CYCLES + 8
+        else:
+            down.read_counters()
+            segment.length = down.end()
+        previous, previous_send = segment, send
+    return run
+
+
+def rate():
+    run, rng = new_run("rate", 14)
+
+    # A packet presented from t is popped at t+13 at the earliest (Rates and latency), and a frame with its header
+    # edge at F pops in its slot cycles F to F+27 what reached the merges since the previous frame's last slot, so
+    # its packets come from the words presented from F-17 to F+14. Frames are counted where that stretch lies
+    # inside a burst, with a margin of two link cycles at either end.
+    def counted(segment, first_word, last_word, counts):
+        segment.frame_counts.append((first_word + 17 + 4, last_word - 14 - 4, counts))
+
+    # One link alone at one packet per link cycle, every register at reset and the downlink idle: link 2 sends 300
+    # packets 3 to 6 bins old, all on stream 3, which the five-cycle loop over three prefetch entries carries at
+    # 16 packets a frame with no full drop.
+    segment = run.segment(POWER_UP, MAX_BODY)
+    send = Sender(run, segment, rng)
+    start, words = 32, 300
+    for i in range(words):
+        send.packet(start + 2 * i, 2, 3, 3)
+    last = start + 2 * (words - 1)
+    counted(segment, start, last, (0, 0, 0, 16))
+    down = Downlink(segment)
+    down.at_least(last + 64)
+    down.read_counters(links=[2])
+    segment.length = down.end()
+
+    # Two links on each stream at one packet per link cycle, 32 packets a frame against 28 slots: every slot of
+    # every frame is filled, and in 320 link cycles each queue gains about 40 packets, short of full. Links 0 and 1
+    # share a partition on stream 0, and links 0 to 2 keep partition 0 in the test.
+    segment = run.segment(POWER_UP, MAX_BODY)
+    send = Sender(run, segment, rng)
+    pairs = ((0, 1), (2, 12), (4, 9), (7, 13))
+    start, words = 32, 320
+    for i in range(words):
+        for stream, links in enumerate(pairs):
+            for link in links:
+                send.packet(start + 2 * i, link, rng.randint(0, 96), stream)
+    last = start + 2 * (words - 1)
+    counted(segment, start, last, (28, 28, 28, 28))
+    down = Downlink(segment)
+    down.at_least(last + 64)
+    for links in pairs:
+        for link in links:
+            down.read(counter_address(link, ACCEPTED))
+            down.read(counter_address(link, FULL_DROPS))
+    down.read(REG_CONFIG_ERRORS)
+    segment.length = down.end()
     return run
 
 
@@ -586,10 +730,10 @@ def scan():
     send.random_traffic(16, 320, load=0.2, ages=(0, 200))
     segment.length = 448
 
-    # Every pin falls, test_mode rises while the clocks stand still, and the pins rise again 30 scan edges later.
-    # That count puts the first header two edges after the bin edge that stands in for the release.
-    preamble = [(0, 0, 0)] * 36 + [(1, 1, 1)]
-    segment = run.segment(preamble, MAX_BODY, preamble_test=[False] * 6 + [True] * 31)
+    # Every pin falls, test_mode rises while the clocks stand still, and the pins rise again 29 scan edges later.
+    # That count puts the first header two edges after the edge that stands in for the release.
+    preamble = [(0, 0, 0)] * 35 + [(1, 1, 1)]
+    segment = run.segment(preamble, MAX_BODY, preamble_test=[False] * 6 + [True] * 30)
     segment.test_until = 240
     send = Sender(run, segment, rng)
 
@@ -643,8 +787,8 @@ def merge():
 
 
 RUNS = [
-    workload, latency, window, config, uplink, full, reset_pins, reset_order, reset_long,
-    lambda: reset_random(10), lambda: reset_random(11), scan, merge,
+    workload, latency, window, config, uplink, full, reset_order, reset_long, reset_random, scan, merge, rate,
+    reset_cycles,
 ]
 
 

@@ -194,8 +194,9 @@ class Segment:
     """An anchored stretch of a run: preamble lines with every pin low, then body lines from release edge E (t = 0).
 
     A preamble may raise test_mode while every pin is low. Test mode then holds the internal resets inactive, so the
-    datapath is out of reset before its clocks restart, and the bin edge two core edges after the pins are first
-    sampled high stands in for E. The body leaves test mode at line test_until.
+    datapath is out of reset before its clocks restart, and the last core edge at which the phase counter is still
+    held, two core edges after the pins are first sampled high, stands in for E. The body leaves test mode at line
+    test_until.
     """
 
     def __init__(self, preamble, length, preamble_down=None, preamble_test=None):
@@ -216,8 +217,14 @@ class Segment:
         # a fresh packet is checked against the packets offered more than this many core cycles before it, and a
         # margin of -1 takes in the packets offered at its own edge
         self.fresh_margin = 16
+        # accepted packets this close before a datapath reset may be lost; a segment whose traffic is light may
+        # take a smaller figure than RESET_LOSS, which allows for full queues
+        self.reset_loss = RESET_LOSS
         self.measure = None
         self.overload = set()
+        # (first, last, counts): every frame whose header edge lies from first to last carries counts[s] packets on
+        # stream s, or any number where counts[s] is None
+        self.frame_counts = []
         self._timeline = None
 
     # stimulus
@@ -287,7 +294,9 @@ class Timeline:
 
         self.sync = []
         for t in range(n):
-            self.sync.append(tuple(sampled_pin(t - 2)[i] & sampled_pin(t - 1)[i] & sampled_pin(t)[i] for i in range(3)))
+            # two cleared stages and a third without a clear: edge t sees the pins sampled at t-3, t-2 and t-1
+            self.sync.append(tuple(sampled_pin(t - 3)[i] & sampled_pin(t - 2)[i] & sampled_pin(t - 1)[i]
+                                   for i in range(3)))
             assert any(self.sync[-1]), "all three resets inside a body at edge %d hold the phase" % t
         assert self.sync[0][2] == 1
 
@@ -374,6 +383,7 @@ class RunResult:
         self.records = []
         self.replies = []
         self.constraints = []
+        self.counts = []
         self.measure = None
         senders = [Scrambler() for _ in range(LINKS)]
         for segment in run.segments:
@@ -495,6 +505,12 @@ class RunResult:
             reply.header += body
             self.replies.append(reply)
 
+        # packets per frame and stream
+        for first, last, counts in segment.frame_counts:
+            chosen = [t for t in sorted(headers) if first <= t <= last]
+            assert chosen, "no frame from %d to %d" % (first, last)
+            self.counts.extend((body + t, counts) for t in chosen)
+
         # order constraints against a backlog
         for t, link, mask in segment.fresh:
             fresh = record_at[(t, link)]
@@ -587,7 +603,7 @@ class RunResult:
         if not registers.link_enable >> link & 1:
             return (NEVER_LEAVES, plain)
         ambiguous = next_assert[t] is not None and next_assert[t] - t <= RESET_AMBIGUITY
-        lossy = next_assert[t] is not None and next_assert[t] - t <= RESET_LOSS
+        lossy = next_assert[t] is not None and next_assert[t] - t <= segment.reset_loss
         epoch_key = self._epoch_of(line, t)
         if marker != MARKER_PACKET:
             self._event(events, link, MARKER_ERRORS, t, epoch_key, "ambiguous" if ambiguous else "certain")
@@ -692,6 +708,7 @@ class RunResult:
         dump("uplink.hex", ["%0136x" % (markers << 512 | data) for markers, data in self.uplink])
         dump("records.hex", ["%01x%08x" % record for record in self.records])
         reply_lines = []
+        assert len(self.control) <= 1 << 16, "the replies' 16-bit header field cannot hold line %d" % len(self.control)
         for reply in self.replies:
             total_low, total_high, adjust = reply.sum if reply.sum else (0, 0, 0)
             value = reply.header
@@ -707,8 +724,10 @@ class RunResult:
             reply_lines.append("%032x" % value)
         dump("replies.hex", reply_lines)
         dump("constraints.hex", ["%05x%04x%05x" % c for c in self.constraints])
+        dump("counts.hex", ["%05x" % line + "".join("%02x" % (0xFF if n is None else n) for n in counts)
+                            for line, counts in self.counts])
         flags = (1 if self.run.rate_figure else 0) | (2 if self.run.latency_figure else 0)
         measure = self.measure or (0, 0)
         meta = [len(self.control), len(self.uplink), len(self.records), len(self.replies), len(self.constraints),
-                flags, measure[0], measure[1], self.run.seed, AGE_RANGE]
+                flags, measure[0], measure[1], self.run.seed, AGE_RANGE, len(self.counts)]
         dump("meta.hex", ["%08x" % value for value in meta])

@@ -5,11 +5,12 @@ module zrtr_tb;
   localparam int LINKS = 16;
   localparam int STREAMS = 4;
   localparam int SLOTS = 28;
-  localparam int MAX_LINES = 8192;
-  localparam int MAX_UPLINK = 2048;
-  localparam int MAX_RECORDS = 16384;
-  localparam int MAX_REPLIES = 256;
+  localparam int MAX_LINES = 65536;
+  localparam int MAX_UPLINK = 16384;
+  localparam int MAX_RECORDS = 32768;
+  localparam int MAX_REPLIES = 1024;
   localparam int MAX_CONSTRAINTS = 512;
+  localparam int MAX_COUNTS = 512;
   localparam int MAX_REPORTS = 25;
 
   localparam int MUST_LEAVE = 0;
@@ -95,8 +96,9 @@ module zrtr_tb;
   logic [35:0] record_mem[MAX_RECORDS];
   logic [127:0] reply_mem[MAX_REPLIES];
   logic [55:0] constraint_mem[MAX_CONSTRAINTS];
+  logic [51:0] count_mem[MAX_COUNTS];
   logic [63:0] self_test[19];
-  int line_count, uplink_count, record_count, reply_count, constraint_count;
+  int line_count, uplink_count, record_count, reply_count, constraint_count, count_count;
   int measure_start, measure_end;
   int age_range;
   int test_lines = 0;
@@ -176,6 +178,8 @@ module zrtr_tb;
   int full_drops_seen = 0;
   int order_pairs_checked = 0;
   int measured_packets[STREAMS];
+  int next_count = 0;
+  int counts_matched = 0;
 
   function automatic void reset_configuration_view();
     frame_number = '0;
@@ -223,7 +227,8 @@ module zrtr_tb;
           fail($sformatf("stream %0d reply %h, expected command and address %h", s, word[31:0], expected[95:80]));
         end else begin
           if (word[15:0] < expected[79:64] || word[15:0] > expected[63:48])
-            fail($sformatf("reply %h: value outside %0d..%0d", word[31:0], expected[79:64], expected[63:48]));
+            fail($sformatf("reply %h: value %0d outside %0d..%0d", word[31:0], word[15:0], expected[79:64],
+                           expected[63:48]));
           if (expected[47:44] != 0) begin
             sum_value[r] = cleared[word[23:16]] + int'(word[15:0]);
             sum_pending[r] = 1'b1;
@@ -270,8 +275,40 @@ module zrtr_tb;
     if (word_line[w] - record_line[i] > latency_max) latency_max = word_line[w] - record_line[i];
   endfunction
 
+  // Frames that the case expects a packet count of, on every stream whose expected count is not 8'hFF. A frame
+  // that was expected before this header and never completed is a miss.
+  function automatic void check_counts(int packets[STREAMS]);
+    bit match;
+    string text;
+    while (next_count < count_count && int'(count_mem[next_count][51:32]) < header_line) begin
+      fail($sformatf("no frame with a header at line %0d, whose packets are counted", count_mem[next_count][51:32]));
+      next_count++;
+    end
+    if (next_count >= count_count || int'(count_mem[next_count][51:32]) != header_line) return;
+    match = 1'b1;
+    text = "";
+    for (int s = 0; s < STREAMS; s++) begin
+      logic [7:0] expected;
+      expected = count_mem[next_count][8*(3-s)+:8];
+      if (expected == 8'hFF) begin
+        text = {text, $sformatf(" %0d/-", packets[s])};
+      end else begin
+        text = {text, $sformatf(" %0d/%0d", packets[s], expected)};
+        if (packets[s] != int'(expected)) begin
+          match = 1'b0;
+          fail($sformatf("stream %0d frame with its header at line %0d carries %0d packets, expected %0d", s,
+                         header_line, packets[s], expected));
+        end
+      end
+    end
+    $display("frame at line %0d, packets/expected on streams 0 to 3:%s", header_line, text);
+    if (match) counts_matched++;
+    next_count++;
+  endfunction
+
   function automatic void check_frame();
     bit measured;
+    int stream_packets[STREAMS];
     measured = control[header_line][24] && control[word_line[15]][24];
     if (measured) measured_frames++;
     frames_checked++;
@@ -304,7 +341,9 @@ module zrtr_tb;
         measured_packets[s] += packets;
         if (packets != SLOTS) fail($sformatf("stream %0d frame with %0d packets while saturated", s, packets));
       end
+      stream_packets[s] = packets;
     end
+    check_counts(stream_packets);
   endfunction
 
   function automatic void check_frames(logic [31:0] line_control, int line);
@@ -432,7 +471,7 @@ module zrtr_tb;
         frames_off = 1'b0;
         if (pins[2] && release_edge < 0) release_edge = edge_index;
       end
-      if (bin_high_edge >= 0 && edge_index >= bin_high_edge + 2 && release_edge < 0 && core_phase == 2'd0) begin
+      if (bin_high_edge >= 0 && edge_index >= bin_high_edge + 3 && release_edge < 0 && core_phase == 2'd0) begin
         release_edge = edge_index;
         if (!core_bin_zero) fail("core_bin_zero low after the release edge of rst_bin_n");
       end
@@ -451,21 +490,34 @@ module zrtr_tb;
   // end of run
   function automatic void final_checks();
     int left_full[LINKS];
+    int missing_from[LINKS];
     int missing;
     missing = 0;
-    for (int n = 0; n < LINKS; n++) left_full[n] = 0;
+    for (int n = 0; n < LINKS; n++) begin
+      left_full[n] = 0;
+      missing_from[n] = 0;
+    end
     if (next_record != record_count) fail($sformatf("%0d of %0d records offered", next_record, record_count));
     for (int i = 0; i < next_record; i++) begin
       if (record_class[i] == MUST_LEAVE && record_leave[i] < 0) begin
         missing++;
+        missing_from[record_link[i]]++;
         if (missing <= 5)
           fail($sformatf("packet %h from link %0d offered at line %0d never left", record_data[i], record_link[i],
                          record_line[i]));
       end
       if (record_class[i] == ACCEPTED_OR_FULL && record_leave[i] >= 0) left_full[record_link[i]]++;
     end
-    if (missing > 0) fail($sformatf("%0d accepted packets never left", missing));
+    if (missing > 0) begin
+      for (int n = 0; n < LINKS; n++)
+        if (missing_from[n] > 0) $display("link %0d: %0d accepted packets never left", n, missing_from[n]);
+      fail($sformatf("%0d accepted packets never left", missing));
+    end
     if (next_reply != reply_count) fail($sformatf("%0d of %0d replies seen", next_reply, reply_count));
+    while (next_count < count_count) begin
+      fail($sformatf("no frame with a header at line %0d, whose packets are counted", count_mem[next_count][51:32]));
+      next_count++;
+    end
 
     // cleared values and the final count against the events
     for (int r = 0; r < next_reply; r++) begin
@@ -577,9 +629,10 @@ module zrtr_tb;
     measure_start = int'(meta[6]);
     measure_end = int'(meta[7]);
     age_range = int'(meta[9]);
+    count_count = int'(meta[10]);
     if (line_count > MAX_LINES || uplink_count > MAX_UPLINK || record_count > MAX_RECORDS ||
-        reply_count > MAX_REPLIES || constraint_count > MAX_CONSTRAINTS || int'(meta[8]) != seed ||
-        age_range <= 0) begin
+        reply_count > MAX_REPLIES || constraint_count > MAX_CONSTRAINTS || count_count > MAX_COUNTS ||
+        int'(meta[8]) != seed || age_range <= 0) begin
       $display("BENCH FAIL case %s does not fit the bench", folder);
       $finish;
     end
@@ -588,6 +641,7 @@ module zrtr_tb;
     if (record_count > 0) $readmemh({folder, "/records.hex"}, record_mem, 0, record_count - 1);
     if (reply_count > 0) $readmemh({folder, "/replies.hex"}, reply_mem, 0, reply_count - 1);
     if (constraint_count > 0) $readmemh({folder, "/constraints.hex"}, constraint_mem, 0, constraint_count - 1);
+    if (count_count > 0) $readmemh({folder, "/counts.hex"}, count_mem, 0, count_count - 1);
     $readmemh("tests/cases/selftest.hex", self_test);
 
     // the bench's own CRCs against the model's
@@ -637,10 +691,12 @@ module zrtr_tb;
 
     for (int line = 0; line < line_count; line++) begin
       @(negedge root_clock);
-      // in test mode the body starts one edge after the pins are first sampled high
+      // the synchronizers' three stages put the release edge at the first bin edge three or more edges after the
+      // pins are first sampled high; in test mode the body starts at the last edge that holds the phase, two edges
+      // after the pins are first sampled high
       if (control[line][18]) begin
         waited = 0;
-        while (!(bin_high_edge >= 0 && edge_index >= bin_high_edge + (test_mode ? 1 : 2) && core_phase == 2'd0)) begin
+        while (!(bin_high_edge >= 0 && edge_index >= bin_high_edge + (test_mode ? 2 : 3) && core_phase == 2'd0)) begin
           waited++;
           if (waited > 40) begin
             fail("no release edge after rst_bin_n rises");
@@ -675,6 +731,7 @@ module zrtr_tb;
              line_count, frames_checked, next_record, packets_left, full_drops_seen, replies_checked, sums_checked,
              order_pairs_checked);
     $display("oldest packet out: %0d bins after its bin, against a range of %0d", age_max, age_range);
+    if (count_count > 0) $display("%0d of %0d frames with the packet counts expected", counts_matched, count_count);
     $display("%0d errors", errors);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);
