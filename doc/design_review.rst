@@ -13,7 +13,7 @@ Ref    Failing case                                    Severity  Fix            
 =====  ==============================================  ========  ==============================================  ==============================================
 R1     Window 0 to 255 with one stream saturated: a    serious   Merges compare ages, ``(now - bin) mod 1024``,  testbench run ``window`` (saturated stream from
        packet accepted at age 255 waits about 300                all against one ``now``, which is exact to      one partition, a light link in another);
-       bins and then meets a fresh packet 555 bins               1023 bins against a worst age of about 575.     Murphi pipeline model checks the age compare
+       bins and then meets a fresh packet 555 bins               1023 bins against a worst age of about 860.     Murphi pipeline model checks the age compare
        apart. A modulo-1024 compare of bins sends the
        fresh one first and is not transitive.
 R2     All three resets low stop ``clk_link`` and      serious   Every pin is synchronized on ``clk_core``,      testbench run ``reset_order`` (releases in every
@@ -30,8 +30,10 @@ R4     Formatters in the datapath reset lose           serious   Frame sequencer
        reply with the trailer.                                   the queue only after its trailer.
 R5     One domain's reset asserted asynchronously      serious   Internal resets change only at bin edges, and   static timing of recovery, removal and
        just before a link edge corrupts a running                their clear-to-output paths are timed like      clear-to-output paths in both modes; testbench
-       counter whose increment falls inside its                  data.                                           run ``reset_cycles`` (resets in every core
-       setting time.                                                                                             cycle of a bin)
+       counter whose increment falls inside its                  data.                                           run ``reset_cycles`` (each reset pin        
+       setting time.                                                                                             alone and all three together at the minimum
+                                                                                                                 length, asserted and released in each core
+                                                                                                                 cycle of a bin and of a frame, in traffic)
 R6     A 77 um east channel has about 225 routable     serious   Pointers and schedulers sit beside their own    partition global route with no overflow and
        tracks and the plan sent about 438 wires past             SRAM, so about 200 wires cross a row. The       its congestion report; runs L4 to L8
        each SRAM row.                                            channel is 120 um; revised in the floorplan     overflowed (best 11,644), run L11 routes

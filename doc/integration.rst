@@ -10,7 +10,8 @@ Outline and pins
 
 The abstract obstructs every layer from Metal1 to TopMetal2 over the whole outline, so the chip routes nothing over
 the block and meets each signal pin at the edge. The figures below were read from release trial R14's final database (``make handoff-reports``); run T16's were the same. The pin
-places are fixed by the top's floorplan script.
+places are fixed by the top's floorplan script. It centres the west-edge pins on the band above the partitions, so with
+the partitions of ``PREFETCH_DEPTH`` 3, 1,236.06 um tall, they stand about 60.5 um higher than in trial R14.
 
 =================================  =====  =====  =======  =========  ===========  =====================================
 Ports                              Dir    Width  Edge     Layer      Pin (um)     Place (um)
@@ -47,22 +48,27 @@ selects ``clk_scan`` while ``test_mode`` is high, and three clock gates at the c
 (every second core cycle) and ``clk_bin`` (every fourth). The divided clocks never leave the block. ``clk_scan`` is
 used only in shift mode and has no timing relation to ``clk_core``.
 
-The block's tree is built to bring ``clk_core`` to every flip-flop and SRAM clock pin, in the partitions too,
-between 4.2 and 5.1 ns after the ``clk_core`` pin at the slow corner, and is padded so that the middle of the
-spread lies near 4.75 ns. The chip's tree must treat the block as one sink with that latency, so that the block's registers and its
-neighbours' see the same edge. The skew within each clock and across each ratio is held to 0.7 ns, and an SRAM
-clock pin may lead its read-data flip-flops by at most 0.3 ns. Arrivals are nominal, midway between the early and
-late derated arrival.
+The block's tree must bring ``clk_core`` to every flip-flop and SRAM clock pin, in the partitions and on the divided
+clocks too, between 4.2 and 5.1 ns after the ``clk_core`` pin at the slow corner with OCV. With the sign-off's derates
+of 0.95 early and 1.05 late, every sink's early arrival must be at least 4.2 ns and its late arrival at most 5.1 ns, so
+a nominal arrival must lie between 4.421 and 4.857 ns. The skew within each clock and across each ratio must be at most
+0.7 ns, from one sink's late arrival to the other's early arrival, less the common path's pessimism. An SRAM clock pin
+may lead its read-data flip-flops by at most 0.3 ns. The flow pads the tree to a nominal target of 4.75 ns, and the
+chip's tree must treat the block as one sink with that latency, so that the block's registers and its neighbours' see
+the same edge.
 
-The figures below are from the clock report of release trial R14, with R14's partition inside it, and of run T16,
-with run L16's.
+The figures below are from the clock report of release trial R14, with R14's partition inside it, and of run T16, with
+run L16's. They are nominal arrivals, midway between the early and late derated arrival, and were measured at
+``PREFETCH_DEPTH`` 2. The table's insertion limits are the nominal band, and its skews are nominal differences. Under
+OCV, trial R14's figures give an earliest ``clk_core`` arrival of 4.136 ns and a latest ``clk_link`` arrival of
+5.138 ns, outside the window.
 
 =========================  ===================  ====================  =================
 Figure                     Limit (ns)           Trial R14 (ns)        Run T16 (ns)
 =========================  ===================  ====================  =================
-``clk_core`` insertion     4.2 to 5.1           4.354 to 4.774        4.303 to 4.903
-``clk_link`` insertion     4.2 to 5.1           4.443 to 4.893        4.384 to 5.074
-``clk_bin`` insertion      4.2 to 5.1           4.401 to 4.731        4.337 to 4.985
+``clk_core`` insertion     4.421 to 4.857       4.354 to 4.774        4.303 to 4.903
+``clk_link`` insertion     4.421 to 4.857       4.443 to 4.893        4.384 to 5.074
+``clk_bin`` insertion      4.421 to 4.857       4.401 to 4.731        4.337 to 4.985
 skew ``clk_core``          0.7                  0.420                 0.600
 skew ``clk_link``          0.7                  0.450                 0.691
 skew ``clk_bin``           0.7                  0.330                 0.647
@@ -143,16 +149,18 @@ whole bin and sampled at the next bin edge. The idle byte is 8'h00. A packet is 
 
 After a configuration reset the decoder hunts, and takes the first command that follows five idle bytes in a row. A
 bad CRC or an unknown command sends it back to hunting. After a lost reply the source must send nine idle bytes
-before its next command, because a corrupted byte can start a false packet that absorbs four of them. A frame
-numbered 0 tells the source that every outstanding reply was lost. The packet format, the CRC and the registers are
-given in the interface page.
+before its next command, because a corrupted byte can start a false packet that absorbs four of them. A reply that
+the first header after its executing edge does not carry was lost, and a configuration reset loses every waiting
+reply. The packet format, the CRC and the registers are given in the interface page.
 
 Resets
 ------
 
-The three reset pins are asynchronous and active low. Each enters a two-flip-flop synchronizer on ``clk_core`` that
-it clears directly, and the block asserts and releases its internal resets only at bin edges. The chip needs no
-timing relation between a reset pin and the clock.
+The three reset pins are asynchronous and active low. Each enters a synchronizer of three flip-flops on ``clk_core``,
+whose first two it clears directly, and the block asserts and releases its internal resets only at bin edges. A pin
+sampled low at a core edge asserts its resets at the first bin edge after it. A domain is released at the first bin
+edge that comes at least three core edges after the first core edge at which every pin that resets it is sampled
+high. The chip needs no timing relation between a reset pin and the clock.
 
 =================  =================================================  ==============================================
 Pin asserted       Resets                                             Keeps running
@@ -174,9 +182,9 @@ Test
 
 In functional mode ``test_mode`` and ``scan_enable`` are low. In shift mode both are high. The root mux then passes
 ``clk_scan`` and every clock gate is open, so every flip-flop is clocked by ``clk_scan`` in every cycle, and
-``scan_in[i]`` shifts to ``scan_out[i]`` through chain ``i``. The reset pins must be held high while the chains
-shift, because each clears its synchronizer's flip-flops directly and those flip-flops are in the chains. The shift
-constraints assume them high.
+``scan_in[i]`` shifts to ``scan_out[i]`` through chain ``i``. The reset pins must be held high while the chains shift,
+because each clears the first two flip-flops of its synchronizer directly and those flip-flops are in the chains. The
+shift constraints assume them high.
 
 ==============  =================  ================  ==================================================
 Chains          Lie in             Flip-flops each   Lockup latches
@@ -185,10 +193,12 @@ Chains          Lie in             Flip-flops each   Lockup latches
 4k+4 to 4k+7    partition ``k``    591               one in chain 4k+6 and one in chain 4k+7
 ==============  =================  ================  ==================================================
 
-The lengths were measured by ``make scan-shift-top`` and ``make scan-shift-link`` on runs T11 and L15, and the
-lockup latches (``scan_lockup_*``, ``sg13g2_dllrq_1``) read from their netlists. A chain is ordered by clock tree and
-has a lockup latch where it passes from one tree to the next. The latch is open while the launching tree's clock is
-low. Loading every chain takes 591 shift cycles at ``clk_scan``'s 40 ns period. Only shift is constrained. Capture
+The lengths were measured by ``make scan-shift-top`` and ``make scan-shift-link`` on runs T11 and L15, at
+``PREFETCH_DEPTH`` 2 and with synchronizers of two flip-flops, and the lockup latches (``scan_lockup_*``,
+``sg13g2_dllrq_1``) read from their netlists. In those runs loading every chain took 591 shift cycles at
+``clk_scan``'s 40 ns period. The chains of commit 06abb79's RTL have not been measured, and the partition's are longer
+by the prefetch entries that depth 3 adds. A chain is ordered by clock tree and has a lockup latch where it passes from
+one tree to the next. The latch is open while the launching tree's clock is low. Only shift is constrained. Capture
 with ``test_mode`` high and ``scan_enable`` low is not timed by the block's constraints.
 
 Power

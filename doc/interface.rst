@@ -86,8 +86,9 @@ Each sampled word of an enabled link is classified once, in this order:
 
 The queue of a link and stream is the storage between the uplink and the merges. It holds at least 64 packets that have
 not left; a packet is dropped as full only while 64 or more of that link's packets of that stream are waiting, so a test
-that keeps fewer than 64 waiting never sees a full drop. How far above 64 a queue reaches before it drops depends on the
-prefetch and is not promised.
+that keeps fewer than 64 waiting never sees a full drop. A packet waits from the edge at which its word is sampled until
+the link edge from which its frame word is presented, and the rule counts those waiting at the sample edge of the
+dropped word. How far above 64 a queue reaches before it drops depends on the prefetch and is not promised.
 
 The window settings and ``link_enable`` that apply to a word are those that the registers hold in the bin after the
 bin in which the word was presented.
@@ -104,7 +105,8 @@ Word  Bits      Content
 0     63:48     sync pattern 16'h5AC3
 0     47:46     stream number
 0     45:44     zero
-0     43:32     frame number, 0 in the first frame after the configuration side leaves reset
+0     43:32     frame number, 0 in the first frame after the configuration side leaves reset, counting up by one
+                each frame and wrapping from 4095 to 0
 0     31:0      reply slot (see Configuration); zero when it carries no reply
 1-14  31:0      packet slot ``2(w-1)``, the first of the word ``w``
 1-14  63:32     packet slot ``2(w-1)+1``
@@ -130,9 +132,11 @@ merge takes the oldest of the candidates present at that moment, measured as ``(
 bin, and a tie goes to the lower link or partition number. Which packets are candidates at any moment depends on queue
 timing that the ports do not show, so no order between links can be checked at the ports.
 
-While every stream has packets waiting, every slot of every frame is filled, which is 28 packets in 32 core cycles
-(875 per 1000 core cycles). Without contention a packet is presented in a frame word at most 24 core cycles after
-the core edge from which its link word was first presented.
+While the links that hold a stream's waiting packets can supply it at 7/8, every slot of its frames is filled, which is
+28 packets in 32 core cycles (875 per 1000 core cycles). A link supplies at most one packet per core cycle to its four
+streams together, and at most 3/5 to one stream. Without contention, which means that no other packet of its stream is
+waiting or presented meanwhile, a packet is presented in a frame word at most 24 core cycles after the core edge from
+which its link word was first presented.
 
 Configuration
 -------------
@@ -173,7 +177,7 @@ A reply is 32 bits: the command byte in bits 31:24, the address in 23:16 and the
 a four-entry queue. Each frame's headers carry the oldest waiting replies, at most four, in streams 0, 1, 2 and 3 in
 that order. A reply leaves the queue at the link edge that ends its frame's trailer, which is the next header's edge, and
 counts towards a full queue until then. A reply that enters the queue while a frame is under way waits for the next
-header.
+header. A reply that the first header after its executing edge does not carry was lost.
 
 Registers
 ---------
@@ -198,12 +202,15 @@ others      none                RO      0          read as zero
 
 RC counters saturate at 16'hFFFF. A write to one clears it and a read leaves it. The clear loads the counter with the
 events counted at that same edge, so that each event is in the reply or in the new count, and never in both or neither.
+The event of a word presented from link edge ``L`` is counted at link edge ``L+10``. ``config_errors`` counts an error
+at the bin edge after the one that sampled the offending byte.
 
 Resets
 ------
 
 The three reset pins are asynchronous and active low. Each is synchronized to ``clk_core``, and the block asserts and
-releases its internal resets only on bin edges. A pin must be held low for at least 4 core cycles.
+releases its internal resets only on bin edges. A pin must be held low for at least 4 core cycles. A pin sampled low at
+core edge ``k`` asserts the internal resets that it drives at the first bin edge after ``k``.
 
 =================  =================================================  ==============================================
 Pin asserted       Reset                                              Keeps running
@@ -217,17 +224,23 @@ all three          all of the above; ``core_phase`` is held at 0      ``clk_core
 =================  =================================================  ==============================================
 
 During a datapath reset no uplink word is sampled or counted, every queued packet is lost, and frames carry empty slots.
-A word sampled in the last 24 core cycles before the internal reset asserts may or may not be counted, and packets
-accepted before it that have not left are lost as the tail of their link and stream.
-During a configuration reset no downlink byte is sampled, no frame is sent (``frame_data`` and ``frame_start`` are 0)
-and the registers return to their reset values. Replies that were waiting are lost, so a sender must take a frame
-numbered 0 as the loss of every reply outstanding.
+The frame word presented from the edge at which a datapath reset asserts still carries the packets popped before that
+edge. A word sampled in the last 24 core cycles before the internal reset asserts may or may not be counted, and may be
+lost though counted. A packet that leaves has been counted. Packets accepted before the reset that have not left are
+lost as the tail of their link and stream.
 
-A domain leaves reset at its release edge ``E``: the first bin edge that comes at least two core edges after the first
+During a configuration reset no downlink byte is sampled, no frame is sent, the registers return to their reset values
+and waiting replies are lost. ``frame_data`` and ``frame_start`` are 0 during a configuration reset and until the first
+header at ``E+2``.
+
+A domain leaves reset at its release edge ``E``: the first bin edge that comes at least three core edges after the first
 core edge at which every pin that resets it is sampled high. After a datapath release the first word sampled is the one
 presented from link edge ``E+2``, and it and the next word only fill the descrambler history. After a configuration
 release the first byte sampled is the one presented from ``E``; the decoder then hunts for five idle bytes. Bin 0 begins
 at ``E``.
+
+With all three pins asserted, ``core_phase`` is 0 from the core edge after the one at which the last of them is sampled
+low. It reads 1 from the third core edge after the first core edge at which one of them is sampled high.
 
 The front ends must reset their own bin count together with the block, and should load it from ``core_bin_zero``.
 At power-up all three pins must be asserted together.

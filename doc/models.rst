@@ -115,7 +115,9 @@ The model leaves out:
   with the same limits
 * the uplink, descrambler and classify stages, full-drop counting and the datapath reset
 * the links 2 and 3 of each partition and the 28-of-32 slot pattern
-* packet contents other than age and sequence number, since packets move as whole records.
+* packet contents other than age and sequence number, since packets move as whole records
+* the design's depth of 3 and its count of a credit in the cycle in which it returns. The model's scheduler keeps two
+  entries and counts a returning credit at the next edge
 
 Variants
 --------
@@ -188,7 +190,7 @@ The models rest on the following choices, which the specification and interface 
    streams 2 and 3 are always zero, and the rule for a full reply queue can never apply, so no testbench can exercise
    it.
 5. A configuration reset can start at any link edge (when all three pins are asserted) and discards the queued
-   replies. A sender must take the first frame with frame number 0 as the loss of every outstanding reply.
+   replies. A sender takes a reply as lost when the first header after its executing edge does not carry it.
 6. A packet written into a prefetch buffer at core edge ``W`` is compared in the cycle after ``W`` and can be the
    candidate from ``W+1``. A packet written at the edge at which its link's head is popped is not part of that edge's
    pop successor.
@@ -197,6 +199,7 @@ The models rest on the following choices, which the specification and interface 
 8. Ages against the top's counter are one bin larger than against the partition's copy, because the copy is
    registered at the bin edge. The bound on ages at the merge must be taken against the top's counter and include that
    bin, the bin edge that can fall between classify and write, and the pipeline from write to pop, in addition to
-   ``window_max`` and the drain time. These add a few bins to the 575, which stays well below 1024.
+   ``window_max``, the drain time and the wait behind a younger head of the packet's own queue. These add a few bins
+   to the bound of about 860, which stays below 1024.
 9. While a stream holds a packet, a pop follows within four open slots in the model. A packet written into an empty
    queue at edge ``L`` is popped at ``L+5`` at the earliest, as in the data path table of the specification page.

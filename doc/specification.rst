@@ -22,20 +22,23 @@ Top                ``zrtr_top``     1          13,000 cells     global merge and
 
 The partition is hardened once and placed four times, all in R0. Partition ``k`` (instance ``u_link<k>``) serves
 links ``4k`` to ``4k+3``. Its sizing parameter is ``PREFETCH_DEPTH``, the prefetch entries for each link and stream
-(2 to 6, 2 as built), set in the package ``zrtr_pkg``.
+(3 to 6, 3 as built), set in the package ``zrtr_pkg``.
 
-The depth was chosen at the first synthesis, as the value that brings the partition nearest its planned 15,000 cells.
-The counts are those of the flow's synthesized netlist (ABC area script, slow corner), without buffers and tie cells,
-and the top's count is its own logic with the partitions as black boxes.
+Depth 3 is the smallest whose prefetch loop keeps up with one link (see Read scheduler and prefetch), and at it the
+partition is above its planned size. The counts are those of the flow's synthesized netlist (ABC area script, slow
+corner), without buffers and tie cells unless the row says otherwise, and the top's count is its own logic with the
+partitions as black boxes.
 
-==============  ==============  ==============================================
+==============  ==============  ==================================================================
 Level           Logic cells     Run
-==============  ==============  ==============================================
+==============  ==============  ==================================================================
 partition, 2    14,549          first synthesis, ``PREFETCH_DEPTH`` = 2
 partition, 3    16,622          first synthesis, ``PREFETCH_DEPTH`` = 3
 partition, 4    19,930          first synthesis, ``PREFETCH_DEPTH`` = 4
+partition, 3    18,735          synthesis of commit 06abb79 with the loop of five cycles, buffers
+                                and tie cells included (synthesis statistics report)
 top             about 11,200    first synthesis of the top's own logic (Yosys, typical library)
-==============  ==============  ==============================================
+==============  ==============  ==================================================================
 
 The prefetch buffers are most of the difference, 32 flip-flops and their multiplexers per entry, 16 buffers in each
 partition.
@@ -107,18 +110,22 @@ held for the whole slower period, and one that crosses the other way is sampled 
 Clock budget
 ~~~~~~~~~~~~
 
-The insertion delay from the ``clk_core`` port to every flip-flop and SRAM clock pin must lie between 4.2 and 5.1 ns at
-the slow corner. The top pads its tree at the root so that the mean lands near 4.65 ns, which leaves 0.45 ns each side. The
-partitions' own trees take 1.6 to 1.8 ns from their pins, so the top must reach the partition pins at about 2.4 to
-2.9 ns while its own registers sit near 4.65 ns. The stock tree builder's trunk from the west-edge pin reaches the
-partitions at 3.1 to 4.5 ns (run T3), so the top's trunk is built by hand. Repeaters carry the root from the mux to
-the three gates at the clock centre. Each gate drives an H-tree of its own to the four partitions' pins and one tap
-beside it, below which the tree builder makes the top's register tree. After the tree, the root is padded until the
-partitions' flip-flops are centred on 4.65 ns, each tap until its registers are, and each partition's three pins are
-balanced. A partition's flip-flops count as its pin's arrival plus the earliest and latest latency of its view, and all
-insertion delays are nominal, the late arrival less its 5% derate.
-Skew within each clock, and between ``clk_core`` and each divided clock at the flip-flops that talk across a ratio, is
-at most 0.7 ns. An SRAM clock pin may lead its read-data flip-flops by at most 0.3 ns.
+The insertion delay from the ``clk_core`` port to every flip-flop and SRAM clock pin, the divided clocks included, must
+lie between 4.2 and 5.1 ns at the slow corner with OCV. With the sign-off's derates of 0.95 early and 1.05 late, every
+sink's early arrival must be at least 4.2 ns and its late arrival at most 5.1 ns, so a nominal arrival must lie between
+4.421 and 4.857 ns, a band of 0.436 ns. Skew within each clock, and between ``clk_core`` and each divided clock at the
+flip-flops that talk across a ratio, is at most 0.7 ns at the same corner. Each skew runs from one sink's late arrival
+to the other's early arrival, less the common path's pessimism. An SRAM clock pin may lead its read-data flip-flops by
+at most 0.3 ns.
+
+The top's flow pads its tree to a nominal target of 4.75 ns. The partitions' own trees take 1.6 to 1.8 ns from their
+pins, so the top must reach the partition pins at about 2.95 to 3.15 ns while its own registers sit at the target. The
+stock tree builder's trunk from the west-edge pin reaches the partitions at 3.1 to 4.5 ns (run T3), so the top's trunk
+is built by hand. Repeaters carry the root from the mux to the three gates at the clock centre. Each gate drives an
+H-tree of its own to the four partitions' pins and one tap beside it, below which the tree builder makes the top's
+register tree. After the tree, each partition's three pins are balanced. The root is then padded until the middle of
+the partitions' flip-flops' estimated spread reaches the target, and each tap until the mean of its own registers
+does. A partition's flip-flops are estimated as its pin's arrival plus the earliest and latest latency of its view.
 
 Inside a partition each clock reaches each band through a tap of its own, and the tree builder adds only the trees
 below the taps, so no tree net passes an SRAM pair. A buffer below each clock pin feeds the merge band's tap and a
@@ -158,10 +165,12 @@ T16). The constraints now carry 0.18 ns, setup and hold, the derived figure roun
 Resets
 ------
 
-Each reset pin enters a two-flip-flop synchronizer on ``clk_core`` (``zrtr_reset_sync``) whose flip-flops the pin
-clears directly, so that assertion reaches the synchronizer output at once and release takes two core edges. No other
-flip-flop sees a reset pin. The reset controller (``zrtr_reset_control``) drives two internal resets from flip-flops on
-``clk_core``:
+Each reset pin enters a synchronizer of three flip-flops on ``clk_core`` (``zrtr_reset_sync``). The pin clears the first
+two directly, and release passes them in two core edges. The third has no clear and samples the second at every core
+edge, so that the assertion, which can fall at any moment, is resampled once before the reset controller and the phase
+counter take it as data. Assertion therefore reaches the synchronizer output at the first core edge after the pin falls,
+and release at the third core edge at which the pin is sampled high. No other flip-flop sees a reset pin. The reset
+controller (``zrtr_reset_control``) drives two internal resets from flip-flops on ``clk_core``:
 
 ``dp_rst_n``
   the datapath reset, asserted while any of the three synchronized resets is asserted;
@@ -186,9 +195,10 @@ its port registers sample their first word at ``E+4``.
 The release and clear paths are timed as data: recovery and removal at every flip-flop, and the clear-to-output arcs of
 flip-flops in reset into the logic that keeps running, such as ``stat_event`` into the counters.
 
-A pin held low at 4 core edges keeps its synchronizer output low at no fewer than 6 consecutive core edges, which always
-include a bin edge. That is the minimum length. Every flip-flop is cleared directly by the internal reset, so no
-pipeline or handshake needs further edges to be cleared.
+A pin held low for 4 core cycles is sampled low at 4 core edges or more. The third stage's output is then low from the
+first of them until the third edge after the last, so the reset controller reads it low at no fewer than 6 consecutive
+core edges, which always include a bin edge. That is the minimum length. Every flip-flop is cleared directly by the
+internal reset, so no pipeline or handshake needs further edges to be cleared.
 
 Data path
 ---------
@@ -231,15 +241,28 @@ Read scheduler and prefetch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each link and stream has a prefetch buffer of ``PREFETCH_DEPTH`` entries in the merge band. The scheduler beside each
-SRAM keeps a credit count for each stream: the free entries of the buffer less the reads in flight. In every core cycle
-it reads one packet for the stream whose queue is not empty and whose credit is highest and above zero, the lower
-stream on a tie. The count is kept as its complement, the entries held plus the reads in flight, which clears to
-zero. The
-read data is registered along the SRAM pins, travels up the channels and is written into the buffer one cycle
-later. A pop is registered in the merge band and returns down the channels as a credit one cycle later. A popped entry
-is therefore refilled after four cycles: credit at +1, read at +2, read data at +3, entry at +4. With two entries one
-link keeps up half a packet per core cycle on one stream, so a stream needs at least two links with packets to be
-saturated, and the sixteen links of a loaded stream give far more than the 7/8 that the frames take.
+SRAM keeps a credit count for each stream: the free entries of the buffer less the reads in flight. A credit counts in
+the cycle in which it returns. In every core cycle the scheduler reads one packet for the stream whose queue is not
+empty and whose credit is highest and above zero, the lower stream on a tie. The count is kept as its complement, the
+entries held plus the reads in flight, which clears to zero.
+
+A popped entry is back as a candidate five core cycles after its pop. With the candidate popped at core edge ``P``:
+
+=====  ======================================================================================
+Edge   Step
+=====  ======================================================================================
+P      the pop is registered in the merge band and returns down the channels as a credit
+P+1    the scheduler counts the credit at once and reads
+P+2    the read data is registered along the SRAM pins
+P+3    the entry is written into the buffer
+P+4    the stream merge loads it into the candidate register
+P+5    the global merge can pop it
+=====  ======================================================================================
+
+One link and stream therefore gets ``PREFETCH_DEPTH`` entries per five core cycles. At depth 3 that is 3/5 packet per
+core cycle, or about 16.8 over a frame's 28 slots, which is more than the 16 packets that one link sends in a frame at
+one packet per link cycle. One link keeps up alone, and two such links (1.2 packets per core cycle) saturate a stream at
+7/8. Depth 2 would give 2/5, about 11 a frame, which is why the range starts at 3.
 
 Stream merge and pop loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -267,9 +290,12 @@ partition on a tie, raises ``cand_pop`` to the winner when the formatter has a s
 winner. The loop, from a partition's candidate register through the top's compare and back to the same register, is
 one core cycle. The longest wire, from partition 0 or 3 to the middle of the top, is about 1.3 mm each way.
 
-Ages are exact to 1023 bins. A packet's age at a merge is at most ``window_max`` (255) plus the time to drain all its
-stream's queued and prefetched entries at 7/8, which is 16 links times (64 + 6) entries in 16 x 70 x 8/7 = 1280 core
-cycles, or 320 bins. The largest age, about 575 bins, is well inside the range.
+Ages are exact to 1023 bins. A packet at the head of its link's queue leaves once it is the oldest candidate, at most
+``window_max`` (255) plus the time to drain all its stream's queued and prefetched entries at 7/8 after its own bin.
+That drain is 16 links times (64 + 6) entries in 16 x 70 x 8/7 = 1280 core cycles, or 320 bins, so a head leaves by
+about 575 bins. A packet behind it in the same queue waits for it and can be up to ``window_max`` older, about 830 bins
+when the head leaves. Draining the rest of that link's own queue at 3/5 then takes about 70 x 5/3 = 117 core cycles, or
+29 bins. The largest age at a merge is therefore near 860 bins, below the 1024 bins at which the compare wraps.
 
 Formatter
 ~~~~~~~~~
@@ -291,7 +317,8 @@ A frame carries 28 packets in 32 core cycles, exactly 7/8, so the global merge m
 stream has packets. Each partition offers a new candidate right after a pop, so back-to-back pops work, and sixteen
 links' buffers feed each stream. Without contention a packet waits 13 core edges to be popped and 1 or 2 more to be
 presented, 14 or 15 in all. If it arrives while the trailer and header pass, it waits up to 4 more, which gives at most
-19 core cycles against the limit of 24.
+19 core cycles against the limit of 24. The testbench reads 875 packets per 1000 core cycles on the slowest stream
+and an uncontended latency of at most 18 core cycles (its figures at commit aeb1cf3).
 
 Configuration and counters
 --------------------------
@@ -309,16 +336,18 @@ edge, and the counter is loaded there with that edge's own event.
 Floorplan
 ---------
 
-The partition's outline follows from 54% starting utilization, measured as standard-cell area (scan flip-flops
-included, synthesis buffers left out) over the core area left after the SRAMs and their 10 um halos. At
-``PREFETCH_DEPTH`` 2 that is 261,658 um2 of cells in an outline of 830 by 1,115.1 um (53.97%, with the two SRAMs of
-a pair 2.1 um apart). The width is set by the SRAM (702.83 um) and the two channels beside it, and the height by the
-utilization; at depth 4 it would be about 1,370 um.
+The partition's outline follows from 54% starting utilization at the depth as built, measured as standard-cell area
+(scan flip-flops included, synthesis buffers left out) over the core area left after the SRAMs and their 10 um halos.
+At ``PREFETCH_DEPTH`` 3 the netlist has 314,668 um2 of cells at the floorplan, which need 314,668 / 0.54 = 582,719 um2
+of free core. The two SRAM pairs, with their halos and the 2.1 um between the SRAMs of a pair, take 427,973 um2. The
+width is set by the SRAM (702.83 um) and the two channels beside it, which make the core 824.16 um wide, and the height
+by the utilization. With 325 rows of 3.78 um (1,228.5 um) the core leaves 584,507 um2 free, 53.83%, in an outline of
+830 by 1,236.06 um.
 
 The die is 3,480 by 1,600 um, 2.18 times as wide as tall. The four partitions stand in a row along the south edge,
 all in R0, with channels of at most 40 um and a strip of three rows (11.34 um) under them for the top's uplink input
-buffers. The top's logic fills the band of about 469 um along the north edge; the die keeps the planned height, so the
-band has room for the pop-loop wiring and the clock centre.
+buffers. The partitions stand 0.84 um above the strip, and the top's logic, the pop-loop wiring and the clock centre
+fill the band of about 348 um between them and the north edge.
 
 Inside a partition the four SRAMs (702.83 by 136.97 um, pins on one long edge, Metal1 to Metal4 blocked) are placed in
 two back-to-back pairs, centred across the core, with a channel between each pair's halo and the core edge on either
@@ -328,21 +357,22 @@ Metal4 not at all. With the pairs flush west and one east channel of 111 um, the
 over the SRAMs, where no vertical track is free, because the router keeps a net near its bounding box and the channel
 lay up to 700 um away (run L8). A channel at each end halves that distance and the traffic at each band's mouth.
 
-The bands' heights follow the cell area of what they hold, so that the front-end and merge bands are about equally
-full (63,700, 23,800 and 173,900 um2 in the front-end, interface and merge bands at the floorplan). With a 190 um
-front-end band the merge band was 79% full, and the placer spilled prefetch cells below the upper pair, whose outputs
-then crossed it. The plan counted about 200 signals across each pair: the write data of the links above it or the read
-data of those below (about 35 bits each), prefetch credits, the bin counter, the window settings and the counter events.
+The front-end and interface bands are sized by the cells that they hold, about 63,700 um2 in the front-end band at the
+floorplan. The merge band holds the rest, the prefetch buffers among them, and takes the rest of the core's height. With
+a 190 um front-end band the merge band was 79% full, and the placer spilled prefetch cells below the upper pair, whose
+outputs then crossed it. The plan counted about 200 signals across each pair: the write data of the links above it or
+the read data of those below (about 35 bits each), prefetch credits, the bin counter, the window settings and the
+counter events.
 
 =================================  ========  ==========================================================================
 Region (south to north)            Height    Contents
 =================================  ========  ==========================================================================
 front-end band                     130 um    port registers, descramblers, classify and write stages of all four links,
                                              queue control and read-data registers of SRAM 0
-SRAM 0 (R0) and SRAM 1 (MX)        274 um    SRAM 0's pins face the front-end band
+SRAM 0 (R0) and SRAM 1 (MX)        276 um    SRAM 0's pins face the front-end band
 interface band                     80 um     queue control and read-data registers of SRAMs 1 and 2
-SRAM 2 (R0) and SRAM 3 (MX)        274 um    SRAM 2's pins face the interface band
-merge band                         350 um    queue control and read-data registers of SRAM 3, prefetch buffers, stream
+SRAM 2 (R0) and SRAM 3 (MX)        276 um    SRAM 2's pins face the interface band
+merge band                         466 um    queue control and read-data registers of SRAM 3, prefetch buffers, stream
                                              merges, candidate registers and the north pins
 =================================  ========  ==========================================================================
 
@@ -353,9 +383,11 @@ the detailed router did not converge (run L15, first route).
 Two nets with many loads are distributed by script rather than by the repair's buffering. Each bit of the partition's
 bin counter drives one buffer at the centre of its loads in the merge band, where the age keys of the stream merges
 take one core period, and one beside the register for the long run to the front ends, which have a full link period.
-The top's two internal resets, ``dp_rst_n`` and ``cfg_rst_n``, each get a tree built by location (groups of at most
-12 sinks within 250 um on a ``buf_4``, then ``buf_8`` and ``buf_16`` levels of at most 8, one buffer at the gate), so
-that their release reaches every register within one ``clk_core`` period.
+The top's two internal resets, ``dp_rst_n`` and ``cfg_rst_n``, each get a tree built by location, so that their release
+reaches every register within one ``clk_core`` period. The sinks are halved along the longer side of their spread until
+every group has at most 8 sinks (the library's fanout limit) within 250 um of width plus height, and a ``buf_4`` at the
+centre of each group drives it. The group buffers are joined in the same way by ``buf_8`` and then ``buf_16`` levels of
+at most 8 to a buffer, up to one buffer on the reset net, and repair leaves the trees alone.
 
 The top's configuration decoder, counters and reset controller sit at the west end of the top band near their pins.
 The clock centre, bin counter, global merge and crossbar sit in the middle, between partitions 1 and 2, with the four
@@ -378,7 +410,7 @@ The drops of the two levels add, so the specification's 3% is shared as above.
 Test
 ----
 
-Every flip-flop is a scan flip-flop. Each partition has four chains and the top four, about 1,000 flip-flops each,
+Every flip-flop is a scan flip-flop. There are four chains in each partition and four in the top, balanced by length and
 ordered by clock tree with a lockup latch wherever a chain passes from one tree to another. No chain ends on a
 synchronizer's first stage. Scan ports are declared in the RTL with their outputs tied low until insertion.
 
@@ -395,10 +427,11 @@ model-checked in Murphi (``model/*.m``).
 RTL freeze
 ----------
 
-The RTL under ``rtl/`` is frozen as it stands since commit 0ae69dc, the RTL of the first full pass to GDS (runs L11
-and T7) and of every later run. That pass called for no RTL change. Its setup misses are electrical: at the
+The RTL under ``rtl/`` was frozen at commit 0ae69dc, the RTL of the first full pass to GDS (runs L11 and T7) and of
+every run before commit 06abb79. That pass called for no RTL change. Its setup misses are electrical: at the
 partition, long wires around an SRAM pair driven by small cells and two hold delay cells on the write-pointer path
 into SRAM 3's read address (-1.419 ns at the slow corner), which sizing and buffering against the routed layout's
 extracted parasitics met before routing (+0.004 ns, ECO trial on run L11); at the top, nets of 188 and 190 fF on
 ``buf_1`` and ``a22oi_1`` cells on the pop loop, left by a flow that skipped its repair after global routing. From the
-freeze on, an RTL change needs a reason from a report, a review or a failing test, named in its commit.
+freeze on, an RTL change needs a reason from a report, a review or a failing test, named in its commit. Commit 06abb79
+changes the prefetch loop to five cycles at ``PREFETCH_DEPTH`` 3 and adds the synchronizers' third stage.

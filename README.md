@@ -73,7 +73,7 @@ names a figure of the top or of both levels together, "5eddd9f" one of the parti
 | DRC | clean | clean at both levels (density not checked, see the open list) | 871cdd4/9e03548, trial R14, `signoff run` |
 | LVS | clean | clean at both levels | 871cdd4/9e03548, trial R14, `signoff run` |
 | Antenna | no violation | none at either level (the partitions' inputs are not checked at the top, see the open list) | 871cdd4/9e03548, trial R14, `signoff run` |
-| Four-state reset | no unknown control output | pass, 613 cycles (RTL simulation) | 9e03548, trial R14, `make xreset` |
+| Four-state reset | no unknown control output | pass, 613 cycles (Icarus, generic-gate netlist synthesized from the RTL) | 9e03548, trial R14, `make xreset` |
 | Scan shift | every chain shifts | partition 4 chains of 591 (2,364 flip-flops), top 4 of 496 (1,984) | 871cdd4/9e03548, trial R14, `make scan-shift-link scan-shift-top` |
 | Testbench coverage | 90% lines and branches | 100% lines, 100% branches | 9e03548, trial R14, `signoff run` of both levels |
 | Mutants | 85% and 70% | top bench 100% and 95% (1 survivor, the formatter's `slot_enable` stuck at 1, argued equivalent); partition's bench 93.3% and 100% (2 survivors, a prefetch entry never reset and a bit of `now - stream`: one argued equivalent, one by an age bound only) | 9e03548, trial R14, `signoff run` of both levels |
