@@ -5,7 +5,7 @@
 
 TOP_ECO := $(TOP_WORK)/results/ihp-sg13g2/zrtr_top/eco
 TOP_ECO_INPUTS := mk/top_flow_eco.mk $(TOP_CONFIG) $(TOP_SDC) flow/common/eco.tcl flow/common/cut_resistance.tcl flow/common/eco_extract.tcl flow/common/eco_rounds.sh flow/common/eco_held.sh \
-  flow/common/eco_held.py flow/common/eco_held.tcl flow/common/fastroute.tcl \
+  flow/common/eco_held.py flow/common/eco_held.tcl flow/zrtr_top/fastroute.tcl \
   flow/zrtr_top/eco_session.sh flow/zrtr_top/eco_mode.tcl constraints/zrtr_top.shift.sdc
 TOP_ECO_ORFS = flow/zrtr_top/eco_session.sh $(TOP_ORFS) FLOW_VARIANT=eco
 # The repair sessions: setup at the slow corner, hold at the fast corner and then at the
