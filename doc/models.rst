@@ -18,12 +18,14 @@ a given message, so every kind of check is seen to fail. A time-out, a crash or 
 Model         States      Rules fired  Time (s)  Result
 ============  ==========  ===========  ========  ========
 ``config``    4,683,672   18,432,792   118       no error
-``pipeline``  2,020,874   6,443,994    50        no error
+``pipeline``  1,231,041   n/a          108       no error
 ============  ==========  ===========  ========  ========
 
-Times are wall clock on the build host with four threads. The configuration model explores its states in about 30 s
-and spends the rest proving its liveness property. The whole target, variants included, takes about 5 minutes from an
-empty build folder.
+The configuration model's figures are from four threads on the build host. The pipeline model's are from ``make model
+MODEL_THREADS=2`` on two cores shared with layout runs, run on the model of the five-cycle loop as committed, where
+the configuration model took 271 s and the whole target, variants included, 15.6 minutes from an empty build folder.
+Times on a loaded host vary by up to a factor of 2. The configuration model explores its states in about 30 s on four
+threads and spends the rest proving its liveness property.
 
 Configuration model
 -------------------
@@ -77,7 +79,7 @@ The pipeline model (``model/pipeline.m``) takes one step for each core edge. It 
 * a queue of two entries for each link, with pointers one bit wider and full at a difference of 2, written at link
   edges and read at core edges
 * the read scheduler with a credit count of ``PREFETCH_DEPTH`` = 2, which reads when the queue is not empty and the
-  credit is above zero
+  credit, counting a credit that returns in the same cycle, is above zero
 * the SRAM output after the read edge, the read-data register one edge later and the prefetch entry one edge after
   that
 * the pop registered in the merge band and returned as a credit one edge later
@@ -102,7 +104,7 @@ The checker verifies:
   packet of its link and the candidate equals its link's head, so every packet leaves exactly once and unchanged
 * order, in that each pop takes the oldest candidate by true age (the lower partition on a tie), and each candidate
   register holds the oldest head present in the cycle before (the lower link on a tie)
-* ages at the top of at most 6 bins, below 2^k
+* ages at the top of at most 5 bins, below 2^k
 * that while the stream holds a packet, no more than four open slots in a row pass without a pop.
 
 Cover properties show a full queue, a full prefetch buffer, two competing candidates and a candidate taken from the
@@ -111,13 +113,14 @@ popped link's second entry.
 The model leaves out:
 
 * the second stream, so the scheduler never chooses between streams. It would square the link state
-* more than five packets inside at once. A run with six took 364 s, explored 11,496,084 states and found no error
+* more than five packets inside at once. A run with six, on the model of the six-cycle loop, took 364 s, explored 11,496,084 states and found no error
   with the same limits
 * the uplink, descrambler and classify stages, full-drop counting and the datapath reset
 * the links 2 and 3 of each partition and the 28-of-32 slot pattern
 * packet contents other than age and sequence number, since packets move as whole records
-* the design's depth of 3 and its count of a credit in the cycle in which it returns. The model's scheduler keeps two
-  entries and counts a returning credit at the next edge
+* the design's depth of 3. With three entries the two variants that show a buffer overrun and a full queue no longer
+  fail within five packets inside (618,362 states, no error in either), and with six inside the model takes 236 s on two
+  threads, too near the 300 s limit, so the model keeps two entries
 
 Variants
 --------
@@ -133,8 +136,10 @@ Variant                     Change                               Expected failur
 ``pipeline-bins-4``         2-bit bins                           pop of a younger candidate
 ``pipeline-credits-3``      three credits for two entries        prefetch buffer overrun
 ``pipeline-full-3``         queue full at a difference of 3      both ports on one address
-``pipeline-age-5``          age limit of 5 bins                  ages stay within the limit
+``pipeline-age-4``          age limit of 4 bins                  ages stay within the limit
 ``pipeline-starve-3``       three open slots without a pop       stream with packets stopped popping
+``pipeline-lag-1``          returning credit counted one edge    ages stay within the limit
+                            late (``CREDIT_LAG`` = 1)
 ==========================  ===================================  ==========================================
 
 A decoder that hunts for four idle bytes also fails (``HUNT_IDLES`` = 4, run once, 4 s), as described under

@@ -31,8 +31,9 @@ $(eval $(call model_variant,config-slots-1,config,SLOTS,1,executed request witho
 $(eval $(call model_variant,pipeline-bins-4,pipeline,BINS,4,pop of a younger candidate))
 $(eval $(call model_variant,pipeline-credits-3,pipeline,CREDITS,PREFETCH_DEPTH+1,prefetch buffer overrun))
 $(eval $(call model_variant,pipeline-full-3,pipeline,FULL_DIFFERENCE,QUEUE_ENTRIES+1,both ports on one address))
-$(eval $(call model_variant,pipeline-age-5,pipeline,AGE_LIMIT,5,ages stay within the limit))
+$(eval $(call model_variant,pipeline-age-4,pipeline,AGE_LIMIT,4,ages stay within the limit))
 $(eval $(call model_variant,pipeline-starve-3,pipeline,STARVE_LIMIT,3,stream with packets stopped popping))
+$(eval $(call model_variant,pipeline-lag-1,pipeline,CREDIT_LAG,1,ages stay within the limit))
 
 # every verifier already runs four threads, so the runs go one at a time under -j
 .NOTPARALLEL: model

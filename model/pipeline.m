@@ -3,11 +3,17 @@ const
   LOCAL_LINKS: 2;
   QUEUE_ENTRIES: 2;
   FULL_DIFFERENCE: QUEUE_ENTRIES;
+  -- the design has three entries. with three, a full queue meets an arriving
+  -- packet only when six packets are inside, and one credit too many does not
+  -- overrun the buffer even then. at six the runs reach the 300 s limit on two
+  -- threads, so the model keeps two
   PREFETCH_DEPTH: 2;
   CREDITS: PREFETCH_DEPTH;
+  -- edges from a returning credit to its count (0 or 1), 0 in the design
+  CREDIT_LAG: 0;
   BINS: 8;
   ARRIVAL_AGE: 1;
-  AGE_LIMIT: 6;
+  AGE_LIMIT: 5;
   FRAME_CYCLES: 4;
   SLOT_CYCLES: 3;
   STARVE_LIMIT: 4;
@@ -317,7 +323,7 @@ ruleset choice: Arrivals do
     read: boolean;
     count: 0..2*QUEUE_ENTRIES-1;
     read_pointer: Pointer;
-    credit: 0..CREDITS;
+    credit: 0..CREDITS+1;
     returning: boolean;
     arriving: Packet;
     data: Packet;
@@ -375,9 +381,11 @@ ruleset choice: Arrivals do
         alias link: links[p][l] do
         count := queue_count(p, l);
         read_pointer := link.read_pointer;
-        credit := link.credit;
         returning := link.credit_return;
         arriving := link.read_data;
+
+        -- scheduler, with the credit returned by last edge's pop
+        credit := link.credit + (returning & CREDIT_LAG = 0 ? 1 : 0);
         read := count > 0 & credit > 0;
 
         -- port b read, pointer moves at the read
@@ -390,13 +398,12 @@ ruleset choice: Arrivals do
           link.read_pointer := (read_pointer + 1) % (2 * QUEUE_ENTRIES);
         end;
 
-        -- credit, with the pop returned one cycle late
-        if returning & !read then
-          assert credit < CREDITS "credit above the buffer depth";
-          link.credit := credit + 1;
-        elsif !returning & read then
-          link.credit := credit - 1;
+        -- credit, and the return of this edge's pop
+        if returning & CREDIT_LAG > 0 then
+          credit := credit + 1;
         end;
+        assert credit <= CREDITS "credit above the buffer depth";
+        link.credit := credit - (read ? 1 : 0);
         link.credit_return := pop[p] & candidates[p].link = l;
 
         -- prefetch buffer pop and write

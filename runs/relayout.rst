@@ -1,0 +1,89 @@
+New layout: prefetch loop, reset stage and checks
+================================================
+
+Four faults called for one new layout of both levels: a prefetch loop too slow for one link, a reset assertion that
+reached the reset controller as data without a synchronizing stage, a clock report that judged the insertion window
+and the skews without OCV, and two project checks that could not fail.
+
+Prefetch loop
+-------------
+
+At ``PREFETCH_DEPTH`` 2 an entry took six core cycles from its pop to its next pop: the credit was registered at the
+pop edge ``P``, the scheduler counted it at ``P+1`` and read at ``P+2``, the read data was registered at ``P+3``, the
+entry written at ``P+4``, the candidate loaded at ``P+5`` and popped at ``P+6``. One link and stream therefore got two
+packets in six core cycles, a third of a packet per core cycle, where one link at full rate sends half a packet per
+core cycle. The scheduler now counts a credit in the cycle in which it returns (``claimed_now`` in
+``zrtr_queue_read``), which takes one cycle out of the loop, and the depth is 3, the smallest that keeps up over five
+cycles: 3/5 packet per core cycle, about 16.8 of a frame's 28 slots against the 16 that one link sends. Depth 2 over
+five cycles would give about 11 a frame, so the specification's range now starts at 3.
+
+The testbench's run ``rate`` shows it (top bench, commit aeb1cf3's testbench):
+
+=============================================  ==================================  ==============================
+Part of run ``rate``                           RTL of commit 8f8235d               RTL of commit 06abb79
+=============================================  ==================================  ==============================
+link 2 alone, 300 packets on stream 3          10 packets a frame, 49 full drops   16 a frame, no full drop
+two links on each stream, one packet a link    20 packets a frame on every stream  28 a frame, no full drop
+cycle each
+=============================================  ==================================  ==============================
+
+The twelve runs of the bench before the change passed with the loop change alone (27 s), and the whole bench of
+commit aeb1cf3 passes on the new RTL (12 runs, 34.3 s; partition bench 8 runs, 34.1 s).
+
+The partition grows to 314,668 um2 of cells at the floorplan (261,658 at depth 2). At 54% starting utilization that
+gives 325 rows and a die of 830 by 1,236.06 um (53.83%), over the locked outline goal of 926,000 um2 set for depth 2
+(open list, ``zrtr_link:goals:die_area_um2``).
+
+Reset synchronizers
+-------------------
+
+Each synchronizer's two stages are cleared by the pin at any moment, and the reset controller and the phase counter
+sampled their output as data. A third stage without a clear now resamples it. The reset crossings of the sign-off
+configuration name the three stages (``stages = 3``). Release moves one core edge later: the release edge is the
+first bin edge at least three core edges after the pins are sampled high. The reference model follows, and the
+testbench's run ``reset_cycles`` drops each pin alone and all three together at the minimum length in every core
+cycle of a frame. On the RTL of commit 8f8235d it fails at its first reset inside the run (``core_bin_zero`` 1 where
+the model expects 0), and on the new RTL it passes. The four-state reset simulation passes on the new RTL (``make
+xreset``, 613 cycles).
+
+Checks that could not fail
+--------------------------
+
+``check_constrained`` (the partition's stop at the floorplan and at placement) skipped a port that had no timed path
+at all. On trial R15's partition floorplan with the delays of ``cand_pop[1]``, ``cand_pop[3]`` and
+``cand_valid[1]`` taken out of the constraints, the old procedure printed ``check_setup: clean``; the new one stops:
+
+.. code-block:: text
+
+   [ERROR FLW-0911] check_setup: Warning: There are 2 input ports missing set_input_delay. {cand_pop[1]}
+   {cand_pop[3]}; Warning: There is 1 output port missing set_output_delay. {cand_valid[1]}; ...
+
+On the full constraints it prints ``check_setup: clean``.
+
+``scripts/flat_timing.tcl`` only reported, and ``make flat-timing`` took the status of its last ``grep``. The script now
+exits non-zero on negative setup or hold slack, and the target fails when any corner and mode does. On trial E46's
+top and R15's partition from their trees, with estimated parasitics:
+
+.. code-block:: text
+
+   worst slack max -1.036
+   worst slack min 0.049
+   FAIL flat timing: slow func: setup -1.036 ns, hold 0.049 ns
+
+Trial E46: the top's global route over the taller partitions
+------------------------------------------------------------
+
+The top's base flow ran to its global route in a folder of its own on trial R15's partition views from the tree (4
+threads, commit e2b2d91). With the partitions 1,236 um tall the top's band is about 348 um, and the global route ended
+with ``GRT-0116``:
+
+.. code-block:: text
+
+   Metal3          315403        130716           41.44%             1 /  0 /  2
+   Metal5          308298        116439           37.77%             1 /  0 /  8
+   Total          1192679        330893           27.74%             2 /  0 / 10
+
+Every overflowing tile was horizontal, west of the second merge (x 1,360 to 1,390 um, y 1,267 to 1,591 um), among
+candidate packets, formatter registers and configuration data. The top now has a global route script of its own
+(``flow/zrtr_top/fastroute.tcl``) with an adjustment of 0.2 on Metal3 and Metal5, which carry the band's east-west
+traffic, and 0.3 on the other layers as before.
