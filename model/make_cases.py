@@ -101,6 +101,12 @@ class Sender:
     def idle(self, t, link):
         self.segment.word(t, link, MARKER_IDLE, self.rng.randrange(1 << 32))
 
+    def words_around(self, start, stop):
+        for link in range(LINKS):
+            for t in range(start, stop, 2):
+                if (t, link) not in self.segment.words:
+                    self.packet(t, link, self.rng.randrange(0, 100))
+
     def random_traffic(self, start, stop, links=range(LINKS), load=0.15, errors=0.01, idles=0.05, ages=(0, 200),
                        skip=()):
         for t in range(start - start % 2, stop, 2):
@@ -405,6 +411,12 @@ def full():
     return run
 
 
+def release_after(segment, pin, fall):
+    line = segment.timeline()
+    releases = line.cfg_releases if pin == "bin" else line.dp_releases
+    return next(e for e in releases if e > fall)
+
+
 def reset_pins(run, rng):
     """each pin alone, long and at the minimum length from every core cycle of a bin, in a segment of its own"""
     segment = run.segment(POWER_UP, MAX_BODY)
@@ -419,14 +431,9 @@ def reset_pins(run, rng):
     for pin, cycles, offset in plan:
         fall = t - t % 4 + offset - 1
         segment.pulse(pin, fall, cycles)
-        line = segment.timeline()
-        releases = line.cfg_releases if pin == "bin" else line.dp_releases
-        release = next(e for e in releases if e > fall)
+        release = release_after(segment, pin, fall)
         send.random_traffic(t - 120, release - 4, load=0.12)
-        for link in range(LINKS):
-            for w in range(release - 4, release + 10, 2):
-                if (w, link) not in segment.words:
-                    send.packet(w, link, rng.randrange(0, 100))
+        send.words_around(release - 4, release + 10)
         if pin == "bin":
             down.bin = release // 4 + 5
             down.read(REG_TIME_BIN)
@@ -619,13 +626,9 @@ def reset_cycles():
             offsets.remove(offset)
             fall = t + (header + offset - t) % FRAME_CYCLES
             segment.pulse(pin, fall, RESET_MIN)
-            line = segment.timeline()
-            releases = line.cfg_releases if pin == "bin" else line.dp_releases
-            release = next(e for e in releases if e > fall)
+            release = release_after(segment, pin, fall)
             send.random_traffic(fall - 32, release - 2, load=0.12)
-            for link in range(LINKS):
-                for w in range(release - 2, release + 8, 2):
-                    send.packet(w, link, rng.randrange(0, 100))
+            send.words_around(release - 2, release + 8)
             send.random_traffic(release + 8, release + 40, load=0.1)
             if pin == "bin":
                 down.bin = release // 4 + 5
