@@ -90,7 +90,14 @@ R14's top, whose ``signoff run --record`` fails on setup only). Its shift-mode h
 every clock target are met. The project's checks ran by make beside ``make signoff`` once the top's slack check
 had failed, and the views and hand-off reports after it had stopped: all pass but flat timing (-0.155 ns setup on the pop loop, -0.003 ns hold). The README's figures, the
 integration notes' tables and ``runs/handoff`` are R14's. No release is made from it, since the top is not signed off
-(open items ``top_setup``, ``flat_timing`` and ``release_records``).
+(open items ``top_setup``, ``flat_timing`` and ``release_records``). R14's clock targets were judged on nominal
+arrivals; under the sign-off's OCV derates its clk_core reaches its earliest sink at 4.136 ns and clk_link its
+latest at 5.138 ns, outside the 4.2 to 5.1 ns window.
+
+Commit 06abb79 changes the RTL: the prefetch loop takes five core cycles at ``PREFETCH_DEPTH`` 3, where the six-cycle
+loop at depth 2 gave one link a third of a packet per core cycle, and each reset synchronizer ends in a third stage
+without a clear. The partition's outline grows to 830 by 1,236.06 um. Every figure above is of the RTL before it, and
+no layout of the new RTL has been through ``make signoff`` yet (release trial R15, ``runs/relayout``).
 
 Commit c420de9 changes the ECO stage of both levels: after its repair it routes only the nets that the repair
 changed and keeps every other wire (``runs/closure_third``). Its partition, run L16, gives SIGNOFF PASS, which

@@ -79,7 +79,18 @@ R14      5eddd9f   partition  release trial [34]      +0.102      0             
 R14      9e03548   top        release trial [34]      -0.023      -0.023         +0.025    0       clean       release_trial
 E44      none      top        ECO trial [35]          +0.153      n/a            n/a       n/a     not run     release_trial
 E45      none      top        ECO trial [36]          -0.059      -0.059         +0.028    n/a     not run     release_trial
+E46      e2b2d91   top        global route (failed)   n/a         n/a            n/a       10      not run     relayout
+E46b     5f8f231   top        global route [37]       -0.619      -17.86         n/a       0       not run     relayout
+R15      06abb79   partition  ECO, held rounds [38]   +0.119      0              +0.027    0       not run     relayout
 =======  ========  =========  ======================  ==========  =============  ========  ======  ==========  =================
+
+[38] release trial R15, a clean clone of commit 06abb79 (``PREFETCH_DEPTH`` 3, five-cycle prefetch loop, third reset
+stage) by ``make signoff``, brought to commit 80f75b9 before its top started; the figures are the estimate of the
+partition's first held round after its repair, on its extraction of the routed layout.
+
+[37] the top's base flow in a folder of its own on R15's partition views from its tree, 4 threads; the figures are
+the flow's after its repair at the global route, with both corners loaded, the worst on a scan input
+(``u_status_counters.count[158]/SCD``, a flow-only path; ``top_flow_scan_paths`` in the open list).
 
 [36] outside make, on R14's repaired top: a buffer beside the pop loop's ``sg13g2_nor3_2``, the ECO's route along the
 guides and ``signoff run --only slack,electrical``; the figures are that run's.
@@ -230,3 +241,4 @@ starting and 59.0% placed utilization; T1 211,179 um2 of the top's own cells at 
    closure_fifth
    release_trial
    rc_fit
+   relayout

@@ -87,3 +87,45 @@ Every overflowing tile was horizontal, west of the second merge (x 1,360 to 1,39
 candidate packets, formatter registers and configuration data. The top now has a global route script of its own
 (``flow/zrtr_top/fastroute.tcl``) with an adjustment of 0.2 on Metal3 and Metal5, which carry the band's east-west
 traffic, and 0.3 on the other layers as before.
+
+The same flow with that script (trial E46b, commit 5f8f231, from the floorplan on) routed globally with no overflow
+after 8 of its 30 extra iterations, at 24.4% of the derated tracks (Metal3 34.5%, Metal5 32.8%). The repair after the
+global route ended at -0.619 ns, TNS -17.86 ns, with both corners loaded, the worst on the scan input of
+``u_status_counters.count[158]``, a path that only the flow times (open list, ``top_flow_scan_paths``). Its placement
+put the four merges at x 1,413.5, 1,705.7, 2,020.1 and 2,185.1 um (streams 1, 3, 2 and 0), and each pop now runs from
+a sg13g2_buf_8 beside its merge's pick gate (commit e2b2d91).
+
+The project's clock report, run on E46b's global route with estimated parasitics and R15's partition from its tree,
+exercised the top's side of the OCV judgement for the first time and failed, as expected on a top that is neither
+routed nor balanced on its final views: clk_core early 4.049 ns (at an SRAM's ``B_CLK`` in ``u_link2``) and late
+5.463 ns (at ``u_sync_core.release_n``), skew 1.198 ns with 0.215 ns of common-path pessimism at the core gate.
+
+Release trial R15
+-----------------
+
+A clean clone of commit 06abb79 in a folder of its own, an empty home folder and ``make signoff THREADS=10
+LINK_CORES=10 TOP_CORES=10`` pinned to cores 0 to 9. The clone was brought to commit 80f75b9 while the partition was
+in its ECO, before its top started, so that the top is built with the merge-end pop repeaters and its own global
+route adjustment. Those commits change no input of the partition's flow stages but one: designs/zrtr_link.json, which
+the partition's synthesis stamp reads, gained the partition bench's run ``rate``, so make's floorplan check in ``make
+signoff`` makes the partition again from synthesis to placement.
+
+The run started at 15:08 and the partition's tree was written at 15:23. Its global route had no overflow, and its repair there ended at +0.087 ns against its 0.1 ns margin.
+
+==============================================  ============  ===========
+Partition stage (ECO's extraction, slow/fast)   Setup (ns)    Hold (ns)
+==============================================  ============  ===========
+base route                                      +0.137        +0.016
+first full-route round, after its repair        +0.137        +0.016
+second full-route round, after its repair       +0.106        +0.024
+first held round, after its repair              +0.119        +0.027
+==============================================  ============  ===========
+
+The second full-route round's detailed route began at 13,797 violations (mostly Metal2 shorts, where the first
+round's began at 2,182) and reached none in its fourth optimization iteration. The first held round's repair put 5
+hold cells, an antenna repeater (``eco_buffer_1`` on ``g_link[0].g_stream[1].u_prefetch.entry[8]``, moved 160.4 um by
+the legalizer, open list ``held_antenna_repeaters``) and resized cells for 5 pins over a limit, and its first route
+pass stood at 9 Metal2 spacing violations for more than ten iterations.
+
+When this record was written the partition was still in its held rounds and the top had not started, so neither
+level has a sign-off figure from R15.

@@ -9,62 +9,58 @@ is built as four placements of one hardened link partition (`zrtr_link`) under a
 ![Routed top: four partitions along the south edge, the top's logic in the north band](doc/images/zrtr_top_final.png)
 
 The picture is drawn by `make picture PICTURE_ODB=build/zrtr_top/results/ihp-sg13g2/zrtr_top/eco/6_final.odb PICTURE=doc/images/zrtr_top_final.png`
-from the final top of release trial R14 (top of commit 871cdd4, instance boxes only); `doc/images/zrtr_link_final.png`
-shows R14's final partition (commit 5eddd9f) the same way. Runs are recorded in `runs/`, and the release in `doc/release.rst`.
+from the final top of release trial R14 (top of commit 871cdd4, instance boxes only), the layout before the five-cycle
+prefetch loop, whose partitions are 1,115.1 um tall; `doc/images/zrtr_link_final.png` shows R14's final partition
+(commit 5eddd9f) the same way. Runs are recorded in `runs/`, and the release in `doc/release.rst`.
 
-**Status: the partition is signed off; the top is not (setup -0.023 ns at one endpoint).** Release trial R14
-(`runs/release_trial`) built the partition by make from a clean clone of commit 5eddd9f, brought the clone to commit
-871cdd4 (no partition input changed, so make redid no partition stage) and built the top by make, then ran `make
-signoff` at commit 9e03548, all on 12 pinned threads with an empty HOME:
+**Status: not signed off.** Commit 06abb79 changed the RTL: the prefetch loop takes five core cycles instead of six
+and `PREFETCH_DEPTH` is 3, so that one link at full rate keeps up with its stream, and each reset synchronizer ends in
+a third stage without a clear (`runs/relayout`). The partition's outline follows at 54% starting utilization, 830 by
+1,236.06 um, over the die-area goal that was set for depth 2 (1,025,930 against 926,000 um2, `signoff/pending`). No
+`make signoff` has yet run through on this RTL. Release trial R15 (a clean clone of commit 06abb79, brought to commit
+80f75b9 before its top started, 10 pinned threads, empty HOME) had routed the partition and was in the partition's held
+ECO rounds, with its top still to build, when this README was written:
 
-- partition (`zrtr_link`): **SIGNOFF PASS**, 29 checks: setup +0.102 ns at the slow corner, hold +0.051 ns at the
-  fast corner, no pin over a slew or capacitance limit (the seven SRAM inputs of trial R13 are within their limit),
-  DRC, LVS, antenna and IR clean, the record check passing on R14's recorded figures;
-- top (`zrtr_top`, on R14's partition views): **SIGNOFF FAIL** on `slack` (setup -0.023 ns at the slow corner on the
-  pop loop from `u_link0/cand_packet[89]` to `u_link2/cand_pop[2]`, one endpoint) and on `record` (874 excepted
-  endpoints against run T16's recorded 870; `runs/signoff.csv` has since been written from R14's top by a `signoff
-  run --record` on the same databases, SIGNOFF FAIL on `slack` only); hold +0.025 ns, shift-mode hold +0.075 ns (the ECO now repairs that mode
-  too, and in R14 found nothing under its margin there), DRC, LVS, antenna, IR, electrical and `levels` pass; 136.90 mW;
-- since `make signoff` stops at a failing verdict, the project's checks, views and hand-off reports were run by make
-  in the same clone beside it (the checks while the top's DRC ran, once its slack check had failed; the views after): the clock report meets every target at both levels (clk_core's insertion now starts at
-  4.354 ns, the partitions' clock pins stand at most 0.053 ns apart), the outline report, floorplan and scan settings,
-  scan shift and the four-state reset simulation pass, and the views were written and their SDC read back; flat
-  timing across the hierarchy misses setup by 0.155 ns (the pop loop) and hold by 0.003 ns.
+- partition (`zrtr_link`): base route +0.137 ns setup and +0.016 ns hold by the ECO's extraction, first held round
+  +0.119 ns and +0.027 ns after its repair (estimates of the ECO's sessions, not of `signoff run`); global route
+  without overflow;
+- top (`zrtr_top`): not built in R15 yet. In trial E46 the top's global route over the taller partitions overflowed
+  by 10 units on Metal3 and Metal5, and with an adjustment of 0.2 on those layers (commit 5f8f231, trial E46b) it
+  routes without overflow;
+- RTL simulation (commit aeb1cf3's testbench): top bench 12 of 12 runs, partition bench 8 of 8, mutants 100% and 95%;
+  the new runs `rate` and `reset_cycles` fail on the RTL before commit 06abb79 and pass on it.
 
-The top's miss sits at one gate: on the pop loop an `sg13g2_nor3_2`, the largest of its family, drives 440 um of
-wire to the repeater before `u_link2`'s `cand_pop[2]` (1.249 ns); the top's ECO repairs setup by sizing only, and its
-buffering moves fail on the routed database (RSZ-0075, trial E44). Every open
-item is in `signoff/pending`; the top's are `top_setup` and `flat_timing`.
-
-The figures below are trial R14's unless they name another run. The last `make signoff` that passed at both levels
-is release trial R3 (commit 6d24bf4, runs L17 and T17), whose figures `doc/release.rst` keeps.
+The last `make signoff` that passed at both levels is release trial R3 (commit 6d24bf4, runs L17 and T17), whose
+figures `doc/release.rst` keeps. The table below gives each figure with its commit and run: figures of the present
+RTL name commit 06abb79 or later, and figures of trial R14 are those of the previous RTL and layout (depth 2, the
+six-cycle loop, two reset stages), kept until the new layout measures them.
 
 ## Targets and results
 
 Figures of `signoff run` are from its run on the named run's final database; the others from the project's scripts
-on the same databases. In trial R14 the partition's databases were made at commit 5eddd9f and the top's at commit
+on the same databases, unless the row names another stage. In trial R14 the partition's databases were made at commit 5eddd9f and the top's at commit
 871cdd4 (on R14's partition), and `make signoff` ran at commit 9e03548, which changed only `runs/`; "871cdd4/9e03548"
 names a figure of the top or of both levels together, "5eddd9f" one of the partition alone.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Stream rate, saturated | at least 875 per 1000 core cycles | 875 | 871cdd4/9e03548, trial R14, `signoff run` (testbench run `workload`) |
-| Uncontended latency | at most 24 core cycles | 18 | 871cdd4/9e03548, trial R14, `signoff run` (testbench run `latency`) |
-| Partition size | about 15,000 cells | 14,545 logic cells (15,939 with buffers) at `PREFETCH_DEPTH` 2 | 5eddd9f, trial R14, `signoff run` |
+| Stream rate, saturated | at least 875 per 1000 core cycles | 875 | aeb1cf3, `signoff run --only bench` (testbench run `workload`) |
+| Uncontended latency | at most 24 core cycles | 18 | aeb1cf3, `signoff run --only bench` (testbench run `latency`) |
+| Partition size | about 15,000 cells | 18,735 cells in the synthesis statistics (buffers and tie cells included) at `PREFETCH_DEPTH` 3 (06abb79, trial R15); 14,545 logic cells at depth 2 (5eddd9f, trial R14, `signoff run`) | as given |
 | Top size, own logic | about 13,000 cells | 14,747 logic cells (16,520 with buffers); 72,927 logic cells at all levels (the top's and four partitions') | 871cdd4/9e03548, trial R14, `signoff run` |
-| Partition utilization at start | 54% | 54.0% (261,658 um2 over 484,817 um2) | 5eddd9f, trial R14, floorplan check and outline report (run at 9e03548) |
+| Partition utilization at start | 54% | 53.8% (314,668 um2 over 584,507 um2) | 06abb79, trial R15, floorplan log |
 | Channels between partitions | at most 40 um | 39.76 um, no cells in them | 871cdd4/9e03548, trial R14, outline report |
-| Outline | about twice as wide as tall; die-area goals | 3,480 by 1,600 um (2.17 to 1); partitions 830 by 1,115.1 um (925,533 um2, goal at most 926,000) | 871cdd4/9e03548, trial R14, outline report and `signoff run` |
-| Global route | no overflow | partition 0, top 0 | 871cdd4/9e03548, trial R14, flow logs `5_1_grt` |
+| Outline | about twice as wide as tall; die-area goals | 3,480 by 1,600 um (2.17 to 1, trial R14); partitions 830 by 1,236.06 um (1,025,930 um2, **goal of at most 926,000 missed**, set for depth 2) | 06abb79, `flow/zrtr_link/config.mk`; top 871cdd4/9e03548, trial R14, outline report |
+| Global route | no overflow | partition 0 (06abb79, trial R15); top 10 on the taller partitions (trial E46, commit e2b2d91), 0 with the top's own adjustment (trial E46b, commit 5f8f231) | flow logs `5_1_grt` |
 | Partition setup, slow corner | met | +0.102 ns; typical +0.439, fast +0.627 ns; recovery +0.166 ns | 5eddd9f, trial R14, `signoff run` in `make signoff` |
 | Partition hold | met | +0.051 ns (fast corner); removal +0.219 ns | 5eddd9f, trial R14, `signoff run` in `make signoff` |
 | Top setup, slow corner | met | **-0.023 ns, missed** (`u_link0/cand_packet[89]` to `u_link2/cand_pop[2]`, through the partition's view); typical +1.449, fast +1.874 ns; recovery +2.179 ns | 871cdd4/9e03548, trial R14, `signoff run` in `make signoff` |
 | Top hold | met | +0.025 ns (fast corner), +0.073 ns (typical); shift mode +0.075 ns (fast) | 871cdd4/9e03548, trial R14, `signoff run` in `make signoff` |
 | Slew and capacitance | within the library limits | partition: none over (worst SRAM `A_ADDR[6]` 0.571 ns against 0.595); top: none over (worst slew 2.126 ns against 2.507 on an antenna diode, capacitance 227 fF against 300) | 871cdd4/9e03548, trial R14, `signoff run` |
 | Clock slew | at most 150 ps (typical) | partition 65.3 ps; top 95.5 ps | 871cdd4/9e03548, trial R14, `signoff run` |
-| Insertion delay | 4.2 to 5.1 ns | clk_core 4.354 to 4.774, clk_link 4.443 to 4.893, clk_bin 4.401 to 4.731 ns | 871cdd4/9e03548, trial R14, clock report |
-| Skew within each clock | at most 0.7 ns | top 0.420, 0.450 and 0.330 ns; partition 0.311, 0.378, 0.109 ns | 871cdd4/9e03548, trial R14, clock report |
-| Skew per ratio | at most 0.7 ns | core/link 0.336, core/bin 0.200, link/bin 0.273 ns | 871cdd4/9e03548, trial R14, clock report |
+| Insertion delay | 4.2 to 5.1 ns at the slow corner with OCV (early arrival at least 4.2, late at most 5.1) | not measured on the present layout; trial R14's nominal figures (clk_core 4.354 to 4.774, clk_link 4.443 to 4.893, clk_bin 4.401 to 4.731 ns) give **4.136 ns early (clk_core) and 5.138 ns late (clk_link), missed** under the derates | 871cdd4/9e03548, trial R14, clock report of the nominal measure |
+| Skew within each clock | at most 0.7 ns, late to early less the common path's pessimism | partition 0.480, 0.610 and 0.035 ns (base route of trial R15, commit 80f75b9's report); top not measured under OCV on a routed top (R14 nominal: 0.420, 0.450, 0.330 ns) | as given |
+| Skew per ratio | at most 0.7 ns, judged the same way | partition core/link 0.506, core/bin 0.454, link/bin 0.443 ns (base route of trial R15, commit 80f75b9's report); top not measured under OCV on a routed top (R14 nominal: 0.336, 0.200, 0.273 ns) | as given |
 | Partition clock pins | within 0.1 ns of each other | at most 0.053 ns | 871cdd4/9e03548, trial R14, clock report |
 | SRAM clock lead | at most 0.3 ns | 0.134 ns | 871cdd4/9e03548, trial R14, clock report |
 | Flat timing across the hierarchy | met | **slow func -0.155 ns, missed** (the pop loop from a `u_link0` candidate register through the top to `u_link2`); hold **-0.003 ns, missed** (fast corner, an SRAM input inside a partition) | 871cdd4/9e03548, trial R14, `make flat-timing` |
@@ -73,14 +69,16 @@ names a figure of the top or of both levels together, "5eddd9f" one of the parti
 | DRC | clean | clean at both levels (density not checked, see the open list) | 871cdd4/9e03548, trial R14, `signoff run` |
 | LVS | clean | clean at both levels | 871cdd4/9e03548, trial R14, `signoff run` |
 | Antenna | no violation | none at either level (the partitions' inputs are not checked at the top, see the open list) | 871cdd4/9e03548, trial R14, `signoff run` |
-| Four-state reset | no unknown control output | pass, 613 cycles (Icarus, generic-gate netlist synthesized from the RTL) | 9e03548, trial R14, `make xreset` |
+| Four-state reset | no unknown control output | pass, 613 cycles (Icarus, generic-gate netlist synthesized from the RTL) | RTL of 06abb79, `make xreset` |
 | Scan shift | every chain shifts | partition 4 chains of 591 (2,364 flip-flops), top 4 of 496 (1,984) | 871cdd4/9e03548, trial R14, `make scan-shift-link scan-shift-top` |
 | Testbench coverage | 90% lines and branches | 100% lines, 100% branches | 9e03548, trial R14, `signoff run` of both levels |
-| Mutants | 85% and 70% | top bench 100% and 95% (1 survivor, the formatter's `slot_enable` stuck at 1, argued equivalent); partition's bench 93.3% and 100% (2 survivors, a prefetch entry never reset and a bit of `now - stream`: one argued equivalent, one by an age bound only) | 9e03548, trial R14, `signoff run` of both levels |
+| Mutants | 85% and 70% | top bench 100% and 95% (1 survivor, the formatter's `slot_enable` stuck at 1, argued equivalent; aeb1cf3, `signoff run --only mutants`); partition's bench 93.3% and 100% (2 survivors, a prefetch entry never reset and a bit of `now - stream`: one argued equivalent, one by an age bound only; 9e03548, trial R14) | as given |
 
-In trial R14, as in trial R3, the top's own logic is over its 13,000-cell estimate, mostly the 64 status counters, with `PREFETCH_DEPTH` (which
-sizes only the partitions) at 2. The partitions are 1,115 um tall, not the planned 1,290 um, because their outline
-follows 54% utilization at that depth; the die keeps its planned 3,480 by 1,600 um.
+In trial R14, as in trial R3, the top's own logic is over its 13,000-cell estimate, mostly the 64 status counters.
+`PREFETCH_DEPTH` sizes only the partitions. At 3, the smallest depth whose five-cycle loop keeps up with one link,
+the partition's synthesis is above its planned 15,000 cells, and its outline at 54% utilization is 1,236.06 um tall
+against the planned 1,290 um; the die keeps its planned 3,480 by 1,600 um, which leaves the top a band of about
+348 um.
 
 The ECO stage of runs L13 to L15 and T10 to T11 (commits 8492ca5 to 0b5a73b) routed every signal net again, because the installed detailed router
 cannot route only the nets that an ECO changes on a routed database (`runs/eco_incremental`, trials E1 to E7; at the
