@@ -55,7 +55,11 @@ LINK_HELD_ROUNDS ?= 3
 # without it (trial R6, the same base). A size made for a slew or capacitance limit is kept
 # wherever it lands (trial E39 on release trial R13's partition: seven SRAM inputs over
 # their slew limit with the sizes taken back, none with them kept).
-LINK_ECO_SESSION := ECO_GRT_WARMUP=1
+# The setup repair leaves out buffer removal (ECO_SETUP_SKIP, flow/common/eco.tcl): release
+# trial R15's second held round stopped with a segmentation fault in repair_timing's first
+# move, an UnbufferMove whose slew estimate crashed in Resizer::stitchTrees, on its only
+# endpoint within the margin (+0.045 ns against 0.1).
+LINK_ECO_SESSION := ECO_GRT_WARMUP=1 ECO_SETUP_SKIP=buffer_removal
 LINK_HELD_SESSION := $(LINK_ECO_SESSION) ECO_MOVE_LIMIT=10 ECO_ANTENNA_REPEATERS=1
 LINK_HELD_SETTINGS := ECO_HELD_ANTENNA_LAST=1 ECO_HELD_ITERATIONS=16 ECO_HELD_ANTENNA_NAMED=1 ECO_HELD_PASSES=8 \
   ECO_HELD_STUCK_NEAR=0.5
