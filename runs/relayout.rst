@@ -127,5 +127,19 @@ hold cells, an antenna repeater (``eco_buffer_1`` on ``g_link[0].g_stream[1].u_p
 the legalizer, open list ``held_antenna_repeaters``) and resized cells for 5 pins over a limit, and its first route
 pass stood at 9 Metal2 spacing violations for more than ten iterations.
 
-When this record was written the partition was still in its held rounds and the top had not started, so neither
-level has a sign-off figure from R15.
+Its extraction then read setup +0.045 ns and hold -0.086 ns, and the second held round's setup repair stopped
+``make signoff`` at 19:22, 254 minutes in, with a segmentation fault at its first move:
+
+.. code-block:: text
+
+   0* |  0 |  0 |  0 |  0 |  0 | +0.0% |  0.045 |  0.0 |  0.0 |  1 | g_link\[3\].u_queue_read.fill_data\[31\]$_DFF_PN0_/D
+   Signal 11 received
+    3# rsz::Resizer::stitchTrees(...)
+    4# rsz::Resizer::estimateSlewsAfterBufferRemoval(...)
+    5# rsz::BaseMove::estimatedSlackOK(...)
+    6# rsz::UnbufferMove::doMove(...)
+   make: *** [mk/link_eco.mk:72: build/zrtr_link/results/ihp-sg13g2/zrtr_link/eco/6_1_fill.odb] Error 2
+
+The move that crashed was the resizer's buffer removal, on the round's only endpoint within the 0.1 ns margin. Commit
+898f5f8 leaves buffer removal out of every ECO session of the partition (``ECO_SETUP_SKIP=buffer_removal``), as the
+top's ECO already does. The top was not started, so neither level has a sign-off figure from R15.
