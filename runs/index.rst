@@ -81,12 +81,16 @@ E44      none      top        ECO trial [35]          +0.153      n/a           
 E45      none      top        ECO trial [36]          -0.059      -0.059         +0.028    n/a     not run     release_trial
 E46      e2b2d91   top        global route (failed)   n/a         n/a            n/a       10      not run     relayout
 E46b     5f8f231   top        global route [37]       -0.619      -17.86         n/a       0       not run     relayout
-R15      06abb79   partition  ECO, held rounds [38]   +0.119      0              +0.027    0       not run     relayout
+R15      06abb79   partition  ECO, held rounds [38]   +0.045      0              -0.086    0       not run     relayout
+E47      898f5f8   partition  ECO, held rounds [39]   +0.119      0              +0.026    0       not run     relayout
 =======  ========  =========  ======================  ==========  =============  ========  ======  ==========  =================
 
+[39] outside make, on R15's database after its first held round: the second and third held rounds with buffer
+removal left out (commit 898f5f8's session settings); the figures are the second round's estimate after its repair.
+
 [38] release trial R15, a clean clone of commit 06abb79 (``PREFETCH_DEPTH`` 3, five-cycle prefetch loop, third reset
-stage) by ``make signoff``, brought to commit 80f75b9 before its top started; the figures are the estimate of the
-partition's first held round after its repair, on its extraction of the routed layout.
+stage) by ``make signoff``, brought to commit 80f75b9 before its top started; the figures are the ECO's extraction
+after its first held round's route, where the second held round's repair stopped on a segmentation fault.
 
 [37] the top's base flow in a folder of its own on R15's partition views from its tree, 4 threads; the figures are
 the flow's after its repair at the global route, with both corners loaded, the worst on a scan input

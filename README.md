@@ -18,13 +18,15 @@ and `PREFETCH_DEPTH` is 3, so that one link at full rate keeps up with its strea
 a third stage without a clear (`runs/relayout`). The partition's outline follows at 54% starting utilization, 830 by
 1,236.06 um, over the die-area goal that was set for depth 2 (1,025,930 against 926,000 um2, `signoff/pending`). No
 `make signoff` has yet run through on this RTL. Release trial R15 (a clean clone of commit 06abb79, brought to commit
-80f75b9 before its top started, 10 pinned threads, empty HOME) had routed the partition and was in the partition's held
-ECO rounds, with its top still to build, when this README was written:
+80f75b9 before its top started, 10 pinned threads, empty HOME) routed the partition and stopped in the partition's
+second held ECO round, 254 minutes in, on a segmentation fault in the resizer's buffer removal (`runs/relayout`);
+since commit 898f5f8 the partition's ECO leaves that move out. Its top was not started:
 
 - partition (`zrtr_link`): base route +0.137 ns setup and +0.016 ns hold by the ECO's extraction, first held round
-  +0.119 ns and +0.027 ns after its repair (estimates of the ECO's sessions, not of `signoff run`); global route
-  without overflow;
-- top (`zrtr_top`): not built in R15 yet. In trial E46 the top's global route over the taller partitions overflowed
+  +0.045 ns and -0.086 ns after its route (estimates of the ECO's sessions, not of `signoff run`); global route
+  without overflow. Trial E47, outside make, took R15's database through the second held round's repair with buffer
+  removal left out (+0.119 ns, +0.026 ns by its estimate) and was in its held route when this README was written;
+- top (`zrtr_top`): not built on this RTL. In trial E46 the top's global route over the taller partitions overflowed
   by 10 units on Metal3 and Metal5, and with an adjustment of 0.2 on those layers (commit 5f8f231, trial E46b) it
   routes without overflow;
 - RTL simulation (commit aeb1cf3's testbench): top bench 12 of 12 runs, partition bench 8 of 8, mutants 100% and 95%;
@@ -112,7 +114,7 @@ floorplan check, and the early sign-off of both levels (11 min 39 s on 3 cores f
 | `make link-eco`, `top-eco` | the ECO stage on each level's routed database: repair against its extracted layout, at the partition in two rounds with a new route of every signal net and then three held rounds, at the top in one round routed again along the base route's guides (`TOP_ECO_KEEP=none` for a new global route, as run T14 was made; `TOP_ECO_ROUTE=held` for the held route; `TOP_ECO_KEEP=wires ECO_EXTRACT_APART=1 ECO_ROUTE_RETRIES=2` routes only the changed nets and keeps every other wire, as trial E17 in `runs/eco_incremental`, not yet the default); its result is the level's final database |
 | `make clock-report-link`, `clock-report-top`, `outline-report`, `flat-timing`, `scan-shift-link`, `scan-shift-top`, `xreset` | the project's own checks on built databases |
 | `make views`, `handoff-reports` | the hand-off views of both levels and their reports, in `build/views` (`doc/integration.rst`) |
-| `make signoff` | every level to GDS through its ECO stage, `signoff run` of both, the project's own checks, then the views; it stops at a SIGNOFF FAIL, after which `make floorplan-check scan-shift-link scan-shift-top xreset flat-timing clock-report-link clock-report-top outline-report views handoff-reports` runs the rest (as in trial R14) |
+| `make signoff` | every level to GDS through its ECO stage, `signoff run` of both, the project's own checks, then the views; it stops at a SIGNOFF FAIL, after which `make floorplan-check scan-shift-link scan-shift-top xreset flat-timing clock-report-link clock-report-top outline-report views handoff-reports` runs the rest (as in trial R14; `flat-timing` fails on negative slack in any corner and mode, and `clock-report-*` on any clock target missed, so add `-k` to run them all) |
 | `make model` | the Murphi models (outside CI) |
 | `make picture` | the layout picture above |
 
