@@ -143,3 +143,12 @@ Its extraction then read setup +0.045 ns and hold -0.086 ns, and the second held
 The move that crashed was the resizer's buffer removal, on the round's only endpoint within the 0.1 ns margin. Commit
 898f5f8 leaves buffer removal out of every ECO session of the partition (``ECO_SETUP_SKIP=buffer_removal``), as the
 top's ECO already does. The top was not started, so neither level has a sign-off figure from R15.
+
+Trial E47: the held rounds resumed with buffer removal left out
+---------------------------------------------------------------
+
+A copy of R15's folder, brought to commit 898f5f8, ran the second and third held rounds from R15's database after
+its first held round (a copy of ``flow/common/eco_held.sh`` that starts at the second round, outside make), with the
+partition's session settings of commit 898f5f8. The second round's setup repair ran through where R15's had crashed,
+and its estimate read +0.119 ns setup and +0.026 ns hold, with 5 hold cells and 37 cells added, resized or moved. Its
+first route pass left 15 violations.
