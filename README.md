@@ -101,7 +101,7 @@ The test command, which CI runs through `.ci/run`, is
     make check
 
 It runs the testbench, coverage and mutants through `signoff`, the partition's flow through detailed placement, the
-floorplan check, and the early sign-off of both levels (11 min 39 s on 3 cores from a clean clone of commit 9e03548, beside a sign-off run). Other targets:
+floorplan check, and the early sign-off of both levels (19 min 9 s on 5 cores from a clean clone of commit b1d74ad, beside a layout trial). Other targets:
 
 | Target | Result |
 |---|---|
