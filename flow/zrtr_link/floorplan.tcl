@@ -13,10 +13,10 @@ if {[llength $srams] != 4} {
 
 # two back-to-back pairs, pins on the long edge that faces a band: front-end band 130 um,
 # SRAM 0 R0 and SRAM 1 MX, interface band 80 um, SRAM 2 R0 and SRAM 3 MX, and the merge
-# band above. The band heights follow each band's cell area (front end 63,700 um2,
-# interface 23,800, merge 173,900), which leaves the front-end and merge bands equally
-# full; with a 190 um front-end band the merge band was 79% full and spilled its
-# prefetch cells below the upper pair.
+# band above. The lower bands' heights follow their cell area (front end 63,700 um2,
+# interface 23,800 at depth 2), and the merge band, which holds the prefetch buffers,
+# takes the rest of the core; with a 190 um front-end band the merge band was 79% full
+# and spilled its prefetch cells below the upper pair.
 set height [[[lindex $srams 0] getMaster] getHeight]
 set front_band [expr {round(130 * $dbu)}]
 set interface_band [expr {round(80 * $dbu)}]
