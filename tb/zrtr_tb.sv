@@ -453,7 +453,10 @@ module zrtr_tb;
     logic [2:0] pins, previous;
     pins = pins_at_edge[edge_index % 4];
     previous = pins_at_edge[(edge_index + 3) % 4];
-    if (edge_index >= 2) begin
+    // from power-up, with the pins low from the start, the synchronizers' last stage
+    // holds its unknown start value until the second edge, so the phase is held from
+    // the third
+    if (edge_index >= 3) begin
       if (pins == 3'b000 && previous == 3'b000 && core_phase != 2'd0)
         fail($sformatf("core_phase is %0d with every reset pin low", core_phase));
       if (!pins[2]) begin
