@@ -82,11 +82,12 @@ E45      none      top        ECO trial [36]          -0.059      -0.059        
 E46      e2b2d91   top        global route (failed)   n/a         n/a            n/a       10      not run     relayout
 E46b     5f8f231   top        global route [37]       -0.619      -17.86         n/a       0       not run     relayout
 R15      06abb79   partition  ECO, held rounds [38]   +0.045      0              -0.086    0       not run     relayout
-E47      898f5f8   partition  ECO, held rounds [39]   +0.119      0              +0.026    0       not run     relayout
+E47      898f5f8   partition  sign-off [39]           +0.117      0              -0.075    0       not run     relayout
 =======  ========  =========  ======================  ==========  =============  ========  ======  ==========  =================
 
 [39] outside make, on R15's database after its first held round: the second and third held rounds with buffer
-removal left out (commit 898f5f8's session settings); the figures are the second round's estimate after its repair.
+removal left out (commit 898f5f8's session settings); setup is the third round's estimate after its repair, hold is
+``signoff run``'s (fast corner), whose DRC had not ended when the row was written.
 
 [38] release trial R15, a clean clone of commit 06abb79 (``PREFETCH_DEPTH`` 3, five-cycle prefetch loop, third reset
 stage) by ``make signoff``, brought to commit 80f75b9 before its top started; the figures are the ECO's extraction

@@ -1,5 +1,5 @@
 New layout: prefetch loop, reset stage and checks
-================================================
+=================================================
 
 Four faults called for one new layout of both levels: a prefetch loop too slow for one link, a reset assertion that
 reached the reset controller as data without a synchronizing stage, a clock report that judged the insertion window
@@ -152,3 +152,25 @@ its first held round (a copy of ``flow/common/eco_held.sh`` that starts at the s
 partition's session settings of commit 898f5f8. The second round's setup repair ran through where R15's had crashed,
 and its estimate read +0.119 ns setup and +0.026 ns hold, with 5 hold cells and 37 cells added, resized or moved. Its
 first route pass left 15 violations.
+
+Its second pass left 2 violations and its third none; the third round's extraction read +0.117 ns setup and +0.014 ns
+hold, its repair +0.117 ns and +0.028 ns, and its route was clean after two passes. The flow's final report and GDS
+followed (20:16). A ``signoff run --record`` of E47's partition, outside make, then gave these checks before its DRC,
+which had not ended when this record was written:
+
+=============  =========================================================================================
+Check          E47's partition (commit 898f5f8's flow, commit 80f75b9's testbench and configuration)
+=============  =========================================================================================
+slack          **fail**: hold -0.075 ns at the fast corner, functional and shift mode,
+               ``g_link[3].u_frontend.class_word[14]`` to ``g_link[3].u_sram.u_ram/A_DIN[14]``, 6 of
+               6,055 endpoints, 0.169 ns in all, where the ECO's own estimate read +0.028 ns
+gatesim        **fail**: every run, ``core_phase is 1 with every reset pin low`` at the testbench's second
+               check after power-up (the third reset stage keeps its random start value until the second
+               edge); with the testbench of commit 6daf7af, 16 of 16 pass
+mutants        pass, with survivors 9 (a prefetch entry never reset, as before) and 13, new at depth 3:
+               ``u_prefetch.head[1]`` stuck at 0 in ``index + 1'b1``, which the benches do not catch
+=============  =========================================================================================
+
+Its other checks passed: design, size, placement, structure, grid, antenna, equiv, coverage, bench (the partition
+bench's 8 runs, ``rate`` among them), macros, crossings, parasitics, electrical, corners, exceptions, clocks,
+constrained, sdc, routing, rtl, power, ir and lvs.

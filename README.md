@@ -24,8 +24,10 @@ since commit 898f5f8 the partition's ECO leaves that move out. Its top was not s
 
 - partition (`zrtr_link`): base route +0.137 ns setup and +0.016 ns hold by the ECO's extraction, first held round
   +0.045 ns and -0.086 ns after its route (estimates of the ECO's sessions, not of `signoff run`); global route
-  without overflow. Trial E47, outside make, took R15's database through the second held round's repair with buffer
-  removal left out (+0.119 ns, +0.026 ns by its estimate) and was in its held route when this README was written;
+  without overflow. Trial E47, outside make, took R15's database through the second and third held rounds with buffer
+  removal left out, to a clean route and GDS; its `signoff run` fails on hold (-0.075 ns at the fast corner at
+  `g_link[3].u_sram.u_ram/A_DIN[14]`, 6 endpoints, `partition_hold_sram`) and failed on the gate-level runs until
+  the testbench of commit 6daf7af, with 23 other checks passing and its DRC not yet read when this README was written;
 - top (`zrtr_top`): not built on this RTL. In trial E46 the top's global route over the taller partitions overflowed
   by 10 units on Metal3 and Metal5, and with an adjustment of 0.2 on those layers (commit 5f8f231, trial E46b) it
   routes without overflow;
