@@ -155,8 +155,9 @@ first route pass left 15 violations.
 
 Its second pass left 2 violations and its third none; the third round's extraction read +0.117 ns setup and +0.014 ns
 hold, its repair +0.117 ns and +0.028 ns, and its route was clean after two passes. The flow's final report and GDS
-followed (20:16). A ``signoff run --record`` of E47's partition, outside make, then gave these checks before its DRC,
-which had not ended when this record was written:
+followed (20:16). A ``signoff run --record`` of E47's partition, outside make, then gave SIGNOFF FAIL on two checks,
+with the outline goal open and setup +0.121 ns, 34.78 mW and 18,731 synthesized cells; it wrote
+``runs/signoff.csv``'s partition rows:
 
 =============  =========================================================================================
 Check          E47's partition (commit 898f5f8's flow, commit 80f75b9's testbench and configuration)
@@ -173,4 +174,6 @@ mutants        pass, with survivors 9 (a prefetch entry never reset, as before) 
 
 Its other checks passed: design, size, placement, structure, grid, antenna, equiv, coverage, bench (the partition
 bench's 8 runs, ``rate`` among them), macros, crossings, parasitics, electrical, corners, exceptions, clocks,
-constrained, sdc, routing, rtl, power, ir and lvs.
+constrained, sdc, routing, rtl, power, ir, lvs and drc. The project's clock report on E47's final partition
+(``make clock-report-link``) met every target: skew 0.457 ns in clk_core, 0.612 in clk_link and 0.034 in clk_bin,
+0.447, 0.443 and 0.466 ns per ratio, SRAM lead 0.128 ns.

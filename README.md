@@ -25,9 +25,11 @@ since commit 898f5f8 the partition's ECO leaves that move out. Its top was not s
 - partition (`zrtr_link`): base route +0.137 ns setup and +0.016 ns hold by the ECO's extraction, first held round
   +0.045 ns and -0.086 ns after its route (estimates of the ECO's sessions, not of `signoff run`); global route
   without overflow. Trial E47, outside make, took R15's database through the second and third held rounds with buffer
-  removal left out, to a clean route and GDS; its `signoff run` fails on hold (-0.075 ns at the fast corner at
-  `g_link[3].u_sram.u_ram/A_DIN[14]`, 6 endpoints, `partition_hold_sram`) and failed on the gate-level runs until
-  the testbench of commit 6daf7af, with 23 other checks passing and its DRC not yet read when this README was written;
+  removal left out, to a clean route and GDS; its `signoff run` (outside make) gives SIGNOFF FAIL on hold (-0.075 ns at the fast corner at
+  `g_link[3].u_sram.u_ram/A_DIN[14]`, 6 endpoints, `partition_hold_sram`) and on the gate-level runs, which pass
+  with the testbench of commit 6daf7af; setup +0.121 ns, DRC, LVS, antenna and IR clean, 34.78 mW, 25 checks passing,
+  the outline goal open; the project's clock report meets every partition target (skews 0.457, 0.612 and 0.034 ns,
+  per ratio at most 0.466 ns); `runs/signoff.csv`'s partition rows are E47's;
 - top (`zrtr_top`): not built on this RTL. In trial E46 the top's global route over the taller partitions overflowed
   by 10 units on Metal3 and Metal5, and with an adjustment of 0.2 on those layers (commit 5f8f231, trial E46b) it
   routes without overflow;
