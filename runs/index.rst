@@ -87,7 +87,7 @@ E47      898f5f8   partition  sign-off [39]           +0.117      0             
 
 [39] outside make, on R15's database after its first held round: the second and third held rounds with buffer
 removal left out (commit 898f5f8's session settings); setup is the third round's estimate after its repair, hold is
-``signoff run``'s (fast corner), whose DRC had not ended when the row was written.
+``signoff run``'s (fast corner); its DRC is clean.
 
 [38] release trial R15, a clean clone of commit 06abb79 (``PREFETCH_DEPTH`` 3, five-cycle prefetch loop, third reset
 stage) by ``make signoff``, brought to commit 80f75b9 before its top started; the figures are the ECO's extraction
