@@ -33,8 +33,15 @@ since commit 898f5f8 the partition's ECO leaves that move out. Its top was not s
 - top (`zrtr_top`): not built on this RTL. In trial E46 the top's global route over the taller partitions overflowed
   by 10 units on Metal3 and Metal5, and with an adjustment of 0.2 on those layers (commit 5f8f231, trial E46b) it
   routes without overflow;
-- RTL simulation (commit aeb1cf3's testbench): top bench 12 of 12 runs, partition bench 8 of 8, mutants 100% and 95%;
-  the new runs `rate` and `reset_cycles` fail on the RTL before commit 06abb79 and pass on it.
+- RTL simulation: top bench 12 of 12 runs and partition bench 8 of 8 at commit aeb1cf3, top mutants 100% and 95%
+  (`signoff run --only bench,mutants`), and the top bench 12 of 12 again at commit 6daf7af; the new runs `rate` and
+  `reset_cycles` fail on the RTL before commit 06abb79 and pass on it.
+
+Every open item is in `signoff/pending`. On the present RTL they are above all `release_records`, the partition's
+hold at an SRAM input (`partition_hold_sram`), its outline goal (`zrtr_link:goals:die_area_um2`), the clock window
+under OCV (`top_clock_window`), the top's setup and flat timing (`top_setup`, `flat_timing`), the project's checks
+that need a top (`project_checks_new_layout`, `top_gatesim_new_rtl`) and a new mutant survivor
+(`mutant_survivor_head`).
 
 The last `make signoff` that passed at both levels is release trial R3 (commit 6d24bf4, runs L17 and T17), whose
 figures `doc/release.rst` keeps. The table below gives each figure with its commit and run: figures of the present
@@ -46,39 +53,42 @@ six-cycle loop, two reset stages), kept until the new layout measures them.
 Figures of `signoff run` are from its run on the named run's final database; the others from the project's scripts
 on the same databases, unless the row names another stage. In trial R14 the partition's databases were made at commit 5eddd9f and the top's at commit
 871cdd4 (on R14's partition), and `make signoff` ran at commit 9e03548, which changed only `runs/`; "871cdd4/9e03548"
-names a figure of the top or of both levels together, "5eddd9f" one of the partition alone.
+names a figure of the top or of both levels together, "5eddd9f" one of the partition alone. "E47" names trial E47's
+partition: release trial R15's layout of commit 06abb79, its second and third held rounds run outside make with the
+ECO settings of commit 898f5f8, and `signoff run --record` at commit 898f5f8 (`runs/relayout`). No top has been built
+on the present RTL, so every top figure below is of the previous layout.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Stream rate, saturated | at least 875 per 1000 core cycles | 875 | aeb1cf3, `signoff run --only bench` (testbench run `workload`) |
-| Uncontended latency | at most 24 core cycles | 18 | aeb1cf3, `signoff run --only bench` (testbench run `latency`) |
-| Partition size | about 15,000 cells | 18,735 cells in the synthesis statistics (buffers and tie cells included) at `PREFETCH_DEPTH` 3 (06abb79, trial R15); 14,545 logic cells at depth 2 (5eddd9f, trial R14, `signoff run`) | as given |
+| Stream rate, saturated | at least 875 per 1000 core cycles | 875 | aeb1cf3 and 6daf7af, `signoff run --only bench` (testbench run `workload`); the same in E47's `signoff run` |
+| Uncontended latency | at most 24 core cycles | 18 | aeb1cf3 and 6daf7af, `signoff run --only bench` (testbench run `latency`); the same in E47's `signoff run` |
+| Partition size | about 15,000 cells | **16,872 logic cells (18,731 with buffers) at `PREFETCH_DEPTH` 3, over the estimate** (E47, `signoff run`); 14,545 logic cells at depth 2 (5eddd9f, trial R14, `signoff run`) | as given |
 | Top size, own logic | about 13,000 cells | 14,747 logic cells (16,520 with buffers); 72,927 logic cells at all levels (the top's and four partitions') | 871cdd4/9e03548, trial R14, `signoff run` |
 | Partition utilization at start | 54% | 53.8% (314,668 um2 over 584,507 um2) | 06abb79, trial R15, floorplan log |
 | Channels between partitions | at most 40 um | 39.76 um, no cells in them | 871cdd4/9e03548, trial R14, outline report |
 | Outline | about twice as wide as tall; die-area goals | 3,480 by 1,600 um (2.17 to 1, trial R14); partitions 830 by 1,236.06 um (1,025,930 um2, **goal of at most 926,000 missed**, set for depth 2) | 06abb79, `flow/zrtr_link/config.mk`; top 871cdd4/9e03548, trial R14, outline report |
 | Global route | no overflow | partition 0 (06abb79, trial R15); top 10 on the taller partitions (trial E46, commit e2b2d91), 0 with the top's own adjustment (trial E46b, commit 5f8f231) | flow logs `5_1_grt` |
-| Partition setup, slow corner | met | +0.102 ns; typical +0.439, fast +0.627 ns; recovery +0.166 ns | 5eddd9f, trial R14, `signoff run` in `make signoff` |
-| Partition hold | met | +0.051 ns (fast corner); removal +0.219 ns | 5eddd9f, trial R14, `signoff run` in `make signoff` |
+| Partition setup, slow corner | met | +0.121 ns; typical +0.458, fast +0.642 ns (E47, `signoff run`); previous layout +0.102 ns (5eddd9f, trial R14, `signoff run` in `make signoff`) | as given |
+| Partition hold | met | **-0.075 ns, missed** at the fast corner, functional and shift mode (`g_link[3].u_sram.u_ram/A_DIN[14]`, 6 endpoints), +0.017 ns slow, +0.065 ns typical (E47, `signoff run`); previous layout +0.051 ns (5eddd9f, trial R14) | as given |
 | Top setup, slow corner | met | **-0.023 ns, missed** (`u_link0/cand_packet[89]` to `u_link2/cand_pop[2]`, through the partition's view); typical +1.449, fast +1.874 ns; recovery +2.179 ns | 871cdd4/9e03548, trial R14, `signoff run` in `make signoff` |
 | Top hold | met | +0.025 ns (fast corner), +0.073 ns (typical); shift mode +0.075 ns (fast) | 871cdd4/9e03548, trial R14, `signoff run` in `make signoff` |
-| Slew and capacitance | within the library limits | partition: none over (worst SRAM `A_ADDR[6]` 0.571 ns against 0.595); top: none over (worst slew 2.126 ns against 2.507 on an antenna diode, capacitance 227 fF against 300) | 871cdd4/9e03548, trial R14, `signoff run` |
-| Clock slew | at most 150 ps (typical) | partition 65.3 ps; top 95.5 ps | 871cdd4/9e03548, trial R14, `signoff run` |
+| Slew and capacitance | within the library limits | partition: none over (E47, `signoff run`); previous layout: partition none over, top none over (worst slew 2.126 ns against 2.507 on an antenna diode, capacitance 227 fF against 300) (871cdd4/9e03548, trial R14, `signoff run`) | as given |
+| Clock slew | at most 150 ps (typical) | partition 49.4 ps (E47, `signoff run`); top 95.5 ps (871cdd4/9e03548, trial R14, `signoff run`) | as given |
 | Insertion delay | 4.2 to 5.1 ns at the slow corner with OCV (early arrival at least 4.2, late at most 5.1) | not measured on the present layout; trial R14's nominal figures (clk_core 4.354 to 4.774, clk_link 4.443 to 4.893, clk_bin 4.401 to 4.731 ns) give **4.136 ns early (clk_core) and 5.138 ns late (clk_link), missed** under the derates | 871cdd4/9e03548, trial R14, clock report of the nominal measure |
-| Skew within each clock | at most 0.7 ns, late to early less the common path's pessimism | partition 0.480, 0.610 and 0.035 ns (base route of trial R15, commit 80f75b9's report); top not measured under OCV on a routed top (R14 nominal: 0.420, 0.450, 0.330 ns) | as given |
-| Skew per ratio | at most 0.7 ns, judged the same way | partition core/link 0.506, core/bin 0.454, link/bin 0.443 ns (base route of trial R15, commit 80f75b9's report); top not measured under OCV on a routed top (R14 nominal: 0.336, 0.200, 0.273 ns) | as given |
-| Partition clock pins | within 0.1 ns of each other | at most 0.053 ns | 871cdd4/9e03548, trial R14, clock report |
-| SRAM clock lead | at most 0.3 ns | 0.134 ns | 871cdd4/9e03548, trial R14, clock report |
-| Flat timing across the hierarchy | met | **slow func -0.155 ns, missed** (the pop loop from a `u_link0` candidate register through the top to `u_link2`); hold **-0.003 ns, missed** (fast corner, an SRAM input inside a partition) | 871cdd4/9e03548, trial R14, `make flat-timing` |
-| Static IR drop | 2.0% partition, 1.0% top | partition 0.105% on VDD (1.26 mV), 0.092% on VSS; top 0.092% on VDD (1.11 mV), 0.091% on VSS | 871cdd4/9e03548, trial R14, `signoff run` |
-| Power, typical corner, workload | reported | partition 28.87 mW; whole block 136.90 mW (the four partitions counted at R14's partition figure) | 871cdd4/9e03548, trial R14, `signoff run` |
-| DRC | clean | clean at both levels (density not checked, see the open list) | 871cdd4/9e03548, trial R14, `signoff run` |
-| LVS | clean | clean at both levels | 871cdd4/9e03548, trial R14, `signoff run` |
-| Antenna | no violation | none at either level (the partitions' inputs are not checked at the top, see the open list) | 871cdd4/9e03548, trial R14, `signoff run` |
-| Four-state reset | no unknown control output | pass, 613 cycles (Icarus, generic-gate netlist synthesized from the RTL) | RTL of 06abb79, `make xreset` |
-| Scan shift | every chain shifts | partition 4 chains of 591 (2,364 flip-flops), top 4 of 496 (1,984) | 871cdd4/9e03548, trial R14, `make scan-shift-link scan-shift-top` |
-| Testbench coverage | 90% lines and branches | 100% lines, 100% branches | 9e03548, trial R14, `signoff run` of both levels |
-| Mutants | 85% and 70% | top bench 100% and 95% (1 survivor, the formatter's `slot_enable` stuck at 1, argued equivalent; aeb1cf3, `signoff run --only mutants`); partition's bench 93.3% and 100% (2 survivors, a prefetch entry never reset and a bit of `now - stream`: one argued equivalent, one by an age bound only; 9e03548, trial R14) | as given |
+| Skew within each clock | at most 0.7 ns, late to early less the common path's pessimism | partition 0.457, 0.612 and 0.034 ns (E47's final partition, `make clock-report-link` of commit 80f75b9's report); top not measured under OCV on a routed top (R14 nominal: 0.420, 0.450, 0.330 ns) | as given |
+| Skew per ratio | at most 0.7 ns, judged the same way | partition core/link 0.447, core/bin 0.443, link/bin 0.466 ns (E47's final partition, `make clock-report-link`); top not measured under OCV on a routed top (R14 nominal: 0.336, 0.200, 0.273 ns) | as given |
+| Partition clock pins | within 0.1 ns of each other | at most 0.053 ns (previous layout) | 871cdd4/9e03548, trial R14, clock report |
+| SRAM clock lead | at most 0.3 ns | partition 0.128 ns (E47's final partition, `make clock-report-link`); 0.134 ns on the previous layout's top (871cdd4/9e03548, trial R14, clock report) | as given |
+| Flat timing across the hierarchy | met | not run on the present layout (its top was not built); previous layout **slow func -0.155 ns, missed** (the pop loop from a `u_link0` candidate register through the top to `u_link2`), hold **-0.003 ns, missed** (fast corner, an SRAM input inside a partition) | 871cdd4/9e03548, trial R14, `make flat-timing` |
+| Static IR drop | 2.0% partition, 1.0% top | partition 0.088% (1.06 mV, E47, `signoff run`); previous layout: partition 0.105% on VDD, top 0.092% on VDD (1.11 mV), 0.091% on VSS (871cdd4/9e03548, trial R14, `signoff run`) | as given |
+| Power, typical corner, workload | reported | partition 34.78 mW (E47, `signoff run`); previous layout: partition 28.87 mW, whole block 136.90 mW (871cdd4/9e03548, trial R14, `signoff run`) | as given |
+| DRC | clean | partition clean (E47, `signoff run`); both levels of the previous layout clean (871cdd4/9e03548, trial R14, `signoff run`); density not checked, see the open list | as given |
+| LVS | clean | partition clean (E47, `signoff run`); both levels of the previous layout clean (871cdd4/9e03548, trial R14, `signoff run`) | as given |
+| Antenna | no violation | partition none (E47, `signoff run`); none at either level of the previous layout (871cdd4/9e03548, trial R14, `signoff run`; the partitions' inputs are not checked at the top, see the open list) | as given |
+| Four-state reset | no unknown control output | pass, 613 cycles (Icarus, generic-gate netlist synthesized from the RTL of commit 06abb79) | e2b2d91, `make xreset` in the working folder |
+| Scan shift | every chain shifts | not run on the present layout; previous layout partition 4 chains of 591 (2,364 flip-flops), top 4 of 496 (1,984) | 871cdd4/9e03548, trial R14, `make scan-shift-link scan-shift-top` |
+| Testbench coverage | 90% lines and branches | partition bench 100% lines, 100% branches (E47, `signoff run`); both levels 100% and 100% on the previous RTL (9e03548, trial R14) | as given |
+| Mutants | 85% and 70% | top bench 100% and 95% (1 survivor, the formatter's `slot_enable` stuck at 1, argued equivalent; aeb1cf3, `signoff run --only mutants`); partition's bench 93.3% and 100% (2 survivors: a prefetch entry never reset, argued equivalent, and `u_prefetch.head[1]` stuck at 0 in `index + 1`, new at depth 3 and not caught; E47, `signoff run`) | as given |
 
 In trial R14, as in trial R3, the top's own logic is over its 13,000-cell estimate, mostly the 64 status counters.
 `PREFETCH_DEPTH` sizes only the partitions. At 3, the smallest depth whose five-cycle loop keeps up with one link,
