@@ -8,7 +8,8 @@ LINK_CORES ?= 4
 LINK_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(LINK_CONFIG) \
   WORK_HOME=$(LINK_WORK) FLOW_VARIANT=base NUM_CORES=$(LINK_CORES)
 
-LINK_RTL := designs/zrtr_link.json $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/zrtr_link.json)
+# the RTL files that the design file lists (its bench entries are no input of the layout)
+LINK_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/zrtr_link.json)
 LINK_SDC := constraints/zrtr_link.func.sdc
 LINK_SYNTH_INPUTS := $(LINK_CONFIG) $(LINK_RTL) $(LINK_SDC) flow/common/strict_sdc.tcl
 LINK_FLOORPLAN_INPUTS := $(LINK_CONFIG) flow/zrtr_link/floorplan.tcl flow/zrtr_link/pdn.tcl \

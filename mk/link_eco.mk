@@ -61,8 +61,12 @@ LINK_HELD_ROUNDS ?= 3
 # endpoint within the margin (+0.045 ns against 0.1).
 LINK_ECO_SESSION := ECO_GRT_WARMUP=1 ECO_SETUP_SKIP=buffer_removal
 LINK_HELD_SESSION := $(LINK_ECO_SESSION) ECO_MOVE_LIMIT=10 ECO_ANTENNA_REPEATERS=1
+# After the third round a check session times the routed result on its own extraction, and
+# up to two further rounds follow while it reads a miss (ECO_HELD_EXTRA, flow/common/eco_held.sh):
+# trial E47's third round put a buffer ahead of an SRAM's A_CLK for a slew limit, timed
+# it without its wires (hold +0.028 ns by its estimate), and the sign-off read -0.075 ns.
 LINK_HELD_SETTINGS := ECO_HELD_ANTENNA_LAST=1 ECO_HELD_ITERATIONS=16 ECO_HELD_ANTENNA_NAMED=1 ECO_HELD_PASSES=8 \
-  ECO_HELD_STUCK_NEAR=0.5
+  ECO_HELD_STUCK_NEAR=0.5 ECO_HELD_EXTRA=2
 
 .PHONY: link-eco
 

@@ -11,7 +11,8 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 
 TOP_VIEW_FILES := $(LINK_VIEWS)/zrtr_link.lef $(foreach corner,slow typ fast,$(LINK_VIEWS)/zrtr_link_$(corner).lib)
 TOP_JSON_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
-TOP_RTL := designs/zrtr_top.json designs/zrtr_link.json rtl/zrtr_pkg.sv \
+# the top's own RTL files (the design files' bench entries are no input of the layout)
+TOP_RTL := rtl/zrtr_pkg.sv \
   $(filter-out $(call TOP_JSON_FILES,designs/zrtr_link.json),$(call TOP_JSON_FILES,designs/zrtr_top.json))
 TOP_SDC := constraints/zrtr_top.func.sdc
 TOP_SYNTH_INPUTS := $(TOP_CONFIG) $(TOP_RTL) $(TOP_SDC) $(TOP_VIEW_FILES) flow/common/strict_sdc.tcl

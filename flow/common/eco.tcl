@@ -25,9 +25,15 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
 set eco_steps [string map {, " "} $::env(ECO_STEPS)]
-set eco_in [expr {[file exists $::env(RESULTS_DIR)/6_0_eco.odb] && [lsearch $eco_steps setup] < 0 \
-  ? "6_0_eco" : "6_0_routed"}]
-load_design $eco_in.odb 6_0_routed.sdc
+if {[lsearch $eco_steps check] >= 0} {
+  # a held round's result (flow/common/eco_held.sh)
+  set eco_in 6_1_fill
+  load_design 6_1_fill.odb 6_1_fill.sdc
+} else {
+  set eco_in [expr {[file exists $::env(RESULTS_DIR)/6_0_eco.odb] && [lsearch $eco_steps setup] < 0 \
+    ? "6_0_eco" : "6_0_routed"}]
+  load_design $eco_in.odb 6_0_routed.sdc
+}
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -425,6 +431,31 @@ proc eco_balance_link_pins {} {
     }
   }
   puts "ECO: $added buffers balance the blocks' clock pins"
+}
+
+# ECO_STEPS=check: the database timed on its own extraction with nothing changed, against
+# zero slack and the slew and capacitance limits (fanout is left out: repair_design counts
+# antenna diodes as loads, where the sign-off does not); writes "met" or "missed" with the
+# figures to 6_0_check.txt
+if {[lsearch $eco_steps check] >= 0} {
+  eco_extract 6_0_check
+  eco_report check
+  set setup [sta::worst_slack_cmd max]
+  set hold [sta::worst_slack_cmd min]
+  set rpt $::env(REPORTS_DIR)/6_eco_check.limits.rpt
+  report_check_types -max_slew -max_capacitance -violators > $rpt
+  set f [open $rpt]
+  set electrical [regexp -all {VIOLATED} [read $f]]
+  close $f
+  set setup_ns [expr {$setup * 1e9}]
+  set hold_ns [expr {$hold * 1e9}]
+  set verdict [expr {$setup_ns >= 0 && $hold_ns >= 0 && $electrical == 0 ? "met" : "missed"}]
+  set line [format "%s setup %.3f hold %.3f slew_capacitance_violators %d" $verdict $setup_ns $hold_ns $electrical]
+  puts "ECO check: $line"
+  set f [open $::env(RESULTS_DIR)/6_0_check.txt w]
+  puts $f $line
+  close $f
+  exit
 }
 
 set reroute_file $::env(RESULTS_DIR)/6_0_eco.nets

@@ -8,23 +8,43 @@
 # other wire of the earlier passes kept). A round's repair times its own new nets by
 # estimate, so the next round repairs them again on their routed wires. ECO_MAKE is the
 # flow's make command for the ECO's variant.
+#
+# After the last of the ROUNDS, and after each further round, a check session times the
+# routed result on its own extraction with nothing changed (ECO_STEPS=check); while it
+# reads a miss, up to ECO_HELD_EXTRA further rounds (0 if unset) follow. Without it, the
+# last round's changes were never timed on their routed wires before the sign-off: in
+# trial E47 the third round's electrical repair put a buffer ahead of an SRAM's A_CLK,
+# timed it without the wire to it, read hold +0.028 ns, and the sign-off read -0.075 ns.
+#
+# ECO_HELD_RESUME=N starts at round N in DIR as it stands, from the 6_1_fill.odb and .sdc
+# of round N-1 (a run that stopped, or one given further rounds).
 set -euo pipefail
 routed=$1
 dir=$2
 rounds=$3
 shift 3
-rm -rf "$dir"
-mkdir -p "$dir"
-cp "$routed/6_final.odb" "$dir/6_0_routed.odb"
-cp "$routed/6_final.sdc" "$dir/6_0_routed.sdc"
+extra=${ECO_HELD_EXTRA:-0}
+first=${ECO_HELD_RESUME:-1}
 # the flow's reports folder of the variant beside its results folder
 reports=${dir/\/results\//\/reports\/}
 [ "$reports" != "$dir" ] || { echo "ECO held route: $dir is not a results folder of the flow"; exit 1; }
-for round in $(seq "$rounds"); do
+if [ "$first" = 1 ]; then
+  rm -rf "$dir"
+  mkdir -p "$dir"
+  cp "$routed/6_final.odb" "$dir/6_0_routed.odb"
+  cp "$routed/6_final.sdc" "$dir/6_0_routed.sdc"
+else
+  [ -f "$dir/6_1_fill.odb" ] && [ -f "$dir/6_1_fill.sdc" ] || \
+    { echo "ECO held route: no 6_1_fill.odb and .sdc in $dir to resume round $first from"; exit 1; }
+fi
+round=$((first - 1))
+while :; do
+  round=$((round + 1))
   if [ "$round" -gt 1 ]; then
     mv "$dir/6_1_fill.odb" "$dir/6_0_routed.odb"
     mv "$dir/6_1_fill.sdc" "$dir/6_0_routed.sdc"
-    rm -f "$dir"/6_0_eco.* "$dir"/6_0_held.* "$dir"/6_0_held_* "$dir"/6_0_spliced.odb "$dir"/6_0_routed.def
+    rm -f "$dir"/6_0_eco.* "$dir"/6_0_held.* "$dir"/6_0_held_* "$dir"/6_0_spliced.odb "$dir"/6_0_routed.def \
+      "$dir"/6_0_check.*
   fi
   pass=1
   session=0
@@ -55,5 +75,20 @@ for round in $(seq "$rounds"); do
   fi
   run splice flow/common/eco_held.py splice
   run finish flow/common/eco_held.tcl finish
+  [ "$round" -lt "$rounds" ] && continue
+  rm -f "$dir/6_0_check.txt"
+  $ECO_MAKE ECO_STEPS=check run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM="6_0_held_${round}_check"
+  [ -f "$dir/6_0_check.txt" ] || { echo "ECO held route: round $round's check wrote no verdict"; exit 1; }
+  verdict=$(cat "$dir/6_0_check.txt")
+  echo "ECO held route: round $round checked: $verdict"
+  case $verdict in
+    met*) break ;;
+    missed*) ;;
+    *) echo "ECO held route: round $round's check: unparsed verdict"; exit 1 ;;
+  esac
+  if [ "$round" -ge $((rounds + extra)) ]; then
+    echo "ECO held route: round $round still misses by the ECO's extraction after $extra further rounds; the sign-off judges it"
+    break
+  fi
 done
 cp "$dir/6_1_fill.sdc" "$dir/6_final.sdc"
