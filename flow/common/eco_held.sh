@@ -16,8 +16,9 @@
 # trial E47 the third round's electrical repair put a buffer ahead of an SRAM's A_CLK,
 # timed it without the wire to it, read hold +0.028 ns, and the sign-off read -0.075 ns.
 #
-# ECO_HELD_RESUME=N starts at round N in DIR as it stands, from the 6_1_fill.odb and .sdc
-# of round N-1 (a run that stopped, or one given further rounds).
+# ECO_HELD_RESUME=N goes on in DIR as it stands after round N-1 (its 6_1_fill.odb and .sdc),
+# as the rounds would have gone on: with round N-1's check when it is the ROUNDS-th or
+# later, and round N if it is earlier or its check reads a miss.
 set -euo pipefail
 routed=$1
 dir=$2
@@ -37,8 +38,30 @@ else
   [ -f "$dir/6_1_fill.odb" ] && [ -f "$dir/6_1_fill.sdc" ] || \
     { echo "ECO held route: no 6_1_fill.odb and .sdc in $dir to resume round $first from"; exit 1; }
 fi
+# the check of the round just done: true when it meets, false when it misses
+check_round() {
+  rm -f "$dir/6_0_check.txt"
+  $ECO_MAKE ECO_STEPS=check run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM="6_0_held_${round}_check"
+  [ -f "$dir/6_0_check.txt" ] || { echo "ECO held route: round $round's check wrote no verdict"; exit 1; }
+  verdict=$(cat "$dir/6_0_check.txt")
+  echo "ECO held route: round $round checked: $verdict"
+  case $verdict in
+    met*) return 0 ;;
+    missed*)
+      [ "$round" -ge $((rounds + extra)) ] && \
+        echo "ECO held route: round $round still misses by the ECO's extraction after $extra further rounds; the sign-off judges it"
+      return 1 ;;
+    *) echo "ECO held route: round $round's check: unparsed verdict"; exit 1 ;;
+  esac
+}
 round=$((first - 1))
+resumed=$([ "$first" -gt 1 ] && echo 1 || echo 0)
 while :; do
+  if [ "$resumed" = 1 ]; then
+    # round N-1 is done: straight to its check, or on to round N
+    resumed=0
+    [ "$round" -ge "$rounds" ] && { check_round && break || { [ "$round" -ge $((rounds + extra)) ] && break; }; }
+  fi
   round=$((round + 1))
   if [ "$round" -gt 1 ]; then
     mv "$dir/6_1_fill.odb" "$dir/6_0_routed.odb"
@@ -76,19 +99,7 @@ while :; do
   run splice flow/common/eco_held.py splice
   run finish flow/common/eco_held.tcl finish
   [ "$round" -lt "$rounds" ] && continue
-  rm -f "$dir/6_0_check.txt"
-  $ECO_MAKE ECO_STEPS=check run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM="6_0_held_${round}_check"
-  [ -f "$dir/6_0_check.txt" ] || { echo "ECO held route: round $round's check wrote no verdict"; exit 1; }
-  verdict=$(cat "$dir/6_0_check.txt")
-  echo "ECO held route: round $round checked: $verdict"
-  case $verdict in
-    met*) break ;;
-    missed*) ;;
-    *) echo "ECO held route: round $round's check: unparsed verdict"; exit 1 ;;
-  esac
-  if [ "$round" -ge $((rounds + extra)) ]; then
-    echo "ECO held route: round $round still misses by the ECO's extraction after $extra further rounds; the sign-off judges it"
-    break
-  fi
+  check_round && break
+  [ "$round" -ge $((rounds + extra)) ] && break
 done
 cp "$dir/6_1_fill.sdc" "$dir/6_final.sdc"
