@@ -62,11 +62,16 @@ LINK_HELD_ROUNDS ?= 3
 LINK_ECO_SESSION := ECO_GRT_WARMUP=1 ECO_SETUP_SKIP=buffer_removal
 LINK_HELD_SESSION := $(LINK_ECO_SESSION) ECO_MOVE_LIMIT=10 ECO_ANTENNA_REPEATERS=1
 # After the third round a check session times the routed result on its own extraction, and
-# up to two further rounds follow while it reads a miss (ECO_HELD_EXTRA, flow/common/eco_held.sh):
+# up to three further rounds follow while it reads a miss (ECO_HELD_EXTRA, flow/common/eco_held.sh):
 # trial E47's third round put a buffer ahead of an SRAM's A_CLK for a slew limit, timed
 # it without its wires (hold +0.028 ns by its estimate), and the sign-off read -0.075 ns.
+# On E47's database (trial E48) the check read that -0.075 ns, the fourth round met hold
+# and left an SRAM input at its slew limit, and after the fifth round (its resize for that
+# input moved 101 um by the legalizer) a flip-flop's 680 um connection, under its limit
+# before, read 306.5 fF against 300: a round can leave a new miss of its own, so the
+# rounds may go on to a sixth.
 LINK_HELD_SETTINGS := ECO_HELD_ANTENNA_LAST=1 ECO_HELD_ITERATIONS=16 ECO_HELD_ANTENNA_NAMED=1 ECO_HELD_PASSES=8 \
-  ECO_HELD_STUCK_NEAR=0.5 ECO_HELD_EXTRA=2
+  ECO_HELD_STUCK_NEAR=0.5 ECO_HELD_EXTRA=3
 
 .PHONY: link-eco
 
