@@ -83,7 +83,12 @@ E46      e2b2d91   top        global route (failed)   n/a         n/a           
 E46b     5f8f231   top        global route [37]       -0.619      -17.86         n/a       0       not run     relayout
 R15      06abb79   partition  ECO, held rounds [38]   +0.045      0              -0.086    0       not run     relayout
 E47      898f5f8   partition  sign-off [39]           +0.117      0              -0.075    0       not run     relayout
+E48      c22b4cb   partition  sign-off [40]           +0.121      0              +0.025    0       clean       relayout
 =======  ========  =========  ======================  ==========  =============  ========  ======  ==========  =================
+
+[40] outside make, on E47's database: held rounds 4 to 6, each after a check session on the last round's route
+(commit 775b0c5's check, ``ECO_HELD_RESUME``); the figures are round 6's ``signoff run --record`` (SIGNOFF OPEN, every
+check passing, the outline goal open); round 5's sign-off had failed on one output pin at 306.5 fF against 300.
 
 [39] outside make, on R15's database after its first held round: the second and third held rounds with buffer
 removal left out (commit 898f5f8's session settings); setup is the third round's estimate after its repair, hold is

@@ -177,3 +177,65 @@ bench's 8 runs, ``rate`` among them), macros, crossings, parasitics, electrical,
 constrained, sdc, routing, rtl, power, ir, lvs and drc. The project's clock report on E47's final partition
 (``make clock-report-link``) met every target: skew 0.457 ns in clk_core, 0.612 in clk_link and 0.034 in clk_bin,
 0.447, 0.443 and 0.466 ns per ratio, SRAM lead 0.128 ns.
+
+Trial E48: held rounds checked on their routed wires
+----------------------------------------------------
+
+E47's hold miss came from its own last round. That round's electrical repair found ``g_link[3].u_sram.u_ram/A_CLK``
+over the fast library's 0.38 ns slew limit (0.39 ns by the ECO's extraction). The tree driver, a ``sg13g2_buf_16``,
+was already at its largest size, so the repair put ``eco_buffer_3`` (``sg13g2_buf_4``) beside the SRAM's clock pin. The
+session then timed the new buffer without the wire that feeds it: hold +0.028 ns by its estimate. The route put that
+wire back, and at sign-off the capturing clock came 0.302 ns later through the buffer and its wire. No later round
+timed that route before the sign-off. Since commit 775b0c5 a check session (``ECO_STEPS=check``,
+``flow/common/eco.tcl``) times each held round from the third on, on its own extraction with nothing changed. While
+it reads negative setup or hold slack, or a pin over a slew or capacitance limit, further rounds follow
+(``ECO_HELD_EXTRA``, ``flow/common/eco_held.sh``).
+
+Trial E48 is a clean clone of commit c22b4cb holding a copy of E47's partition folder. ``flow/common/eco_held.sh``
+continued there after E47's third round (``ECO_HELD_RESUME``, outside make), with the partition's held-round settings
+of ``mk/link_eco.mk``. Rounds 4 and 5 ran on 8 threads (cores 0 to 7) with ``ECO_HELD_EXTRA=2``. Round 6 ran on 3
+threads with ``ECO_HELD_EXTRA=3``, the setting that commit 192d346 makes the default. Each run had an empty HOME.
+
+=======  ==========================================================  =============================  ====================
+Round    repair                                                      route                          check after it
+=======  ==========================================================  =============================  ====================
+3 (E47)  (E47's)                                                     (E47's)                        setup +0.117, hold
+                                                                                                    -0.075 ns: missed
+4        7 hold buffers; 10 cells added, resized or moved (hold       23 nets changed; passes of 4   +0.117, +0.029, 1
+         cells moved up to 143.9 um by the legalizer)                 and 0 violations              pin over a limit
+5        ``place8908`` sized to ``sg13g2_buf_4`` for an SRAM input's  2 nets; one pass, clean        +0.117, +0.029, 1
+         slew limit, moved 101.3 um by the legalizer                                                pin over a limit
+6        ``repair_design`` mended 1 capacitance violation with no     6 nets changed, 11 routed;     +0.117, +0.029, none:
+         move                                                         one pass, clean                met
+=======  ==========================================================  =============================  ====================
+
+On E47's own database the check read hold -0.075 ns, the figure that E47's sign-off had read, where the round's
+repair had read +0.028 ns. This is the check seen failing. The pin over a limit after round 4 was
+``g_link[1].u_sram.u_ram/A_DIN[4]``, at 0.60 ns against its 0.5952 ns slew limit (slow corner). A ``signoff run
+--record`` on round 5's result (outside make, 3 threads) gave SIGNOFF FAIL on ``electrical``
+alone. ``g_link[0].u_queue_read.issued[3]`` drives ``fill_valid[3]`` 680 um away, and its output read 306.5 fF
+against its 300 fF limit, in both modes at the slow corner. That pin had not been over its limit before round 5, and
+``slack`` passed. Round 6's repair mended it and its check met.
+
+``signoff run signoff/zrtr_link.toml --record`` on round 6's final partition (outside make, 3 threads, cores 6 to 8,
+30 minutes) gives SIGNOFF OPEN: all 27 checks pass, and the outline goal is open (``zrtr_link:goals:die_area_um2``).
+It wrote ``runs/signoff.csv``'s partition rows:
+
+====================  ==========================================================================
+Figure                trial E48's partition (round 6)
+====================  ==========================================================================
+setup                 +0.121 ns (slow corner)
+hold                  +0.025 ns (fast corner)
+synthesized cells     18,731
+power                 34.78 mW (typical corner, workload)
+wire                  1,311,780 um
+mutants               passes; survivors 9 (a prefetch entry never reset) and 13 (``head[1]`` stuck
+                      at 0 in ``index + 1'b1``), both argued equivalent (open list)
+gate-level runs       16 of 16 pass
+DRC, LVS, antenna     clean
+====================  ==========================================================================
+
+Its partition views differ from those of round 5's database in hundreds of lines of the timing views. The area is
+903,613.375 against 903,606.062 um2, and the values are a few tenths of a picosecond apart. The abstract is the same.
+The top was therefore built again on round 6's views. A top started on round 5's views was stopped in its detailed
+route and left out.
