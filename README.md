@@ -13,35 +13,38 @@ from the final top of release trial R14 (top of commit 871cdd4, instance boxes o
 prefetch loop, whose partitions are 1,115.1 um tall; `doc/images/zrtr_link_final.png` shows R14's final partition
 (commit 5eddd9f) the same way. Runs are recorded in `runs/`, and the release in `doc/release.rst`.
 
-**Status: not signed off.** Commit 06abb79 changed the RTL: the prefetch loop takes five core cycles instead of six
-and `PREFETCH_DEPTH` is 3, so that one link at full rate keeps up with its stream, and each reset synchronizer ends in
-a third stage without a clear (`runs/relayout`). The partition's outline follows at 54% starting utilization, 830 by
-1,236.06 um, over the die-area goal that was set for depth 2 (1,025,930 against 926,000 um2, `signoff/pending`). No
-`make signoff` has yet run through on this RTL. Release trial R15 (a clean clone of commit 06abb79, brought to commit
-80f75b9 before its top started, 10 pinned threads, empty HOME) routed the partition and stopped in the partition's
-second held ECO round, 254 minutes in, on a segmentation fault in the resizer's buffer removal (`runs/relayout`);
-since commit 898f5f8 the partition's ECO leaves that move out. Its top was not started:
+**Status: not signed off.** Commit 06abb79 changed the RTL. The prefetch loop takes five core cycles instead of
+six, and `PREFETCH_DEPTH` is 3, so that one link at full rate keeps up with its stream. Each reset synchronizer ends
+in a third stage without a clear (`runs/relayout`). The partition's outline follows at 54% starting utilization, 830
+by 1,236.06 um. That is over the die-area goal set for depth 2: 1,025,930 against 926,000 um2 (`signoff/pending`).
+No `make signoff` has yet run through on this RTL at both levels:
 
-- partition (`zrtr_link`): base route +0.137 ns setup and +0.016 ns hold by the ECO's extraction, first held round
-  +0.045 ns and -0.086 ns after its route (estimates of the ECO's sessions, not of `signoff run`); global route
-  without overflow. Trial E47, outside make, took R15's database through the second and third held rounds with buffer
-  removal left out, to a clean route and GDS; its `signoff run` (outside make) gives SIGNOFF FAIL on hold (-0.075 ns at the fast corner at
-  `g_link[3].u_sram.u_ram/A_DIN[14]`, 6 endpoints, `partition_hold_sram`) and on the gate-level runs, which pass
-  with the testbench of commit 6daf7af; setup +0.121 ns, DRC, LVS, antenna and IR clean, 34.78 mW, 25 checks passing,
-  the outline goal open; the project's clock report meets every partition target (skews 0.457, 0.612 and 0.034 ns,
-  per ratio at most 0.466 ns); `runs/signoff.csv`'s partition rows are E47's;
-- top (`zrtr_top`): not built on this RTL. In trial E46 the top's global route over the taller partitions overflowed
-  by 10 units on Metal3 and Metal5, and with an adjustment of 0.2 on those layers (commit 5f8f231, trial E46b) it
-  routes without overflow;
+- partition (`zrtr_link`): trial E48's `signoff run --record` gives SIGNOFF OPEN. All 27 checks pass, and only the
+  outline goal is open. Setup is +0.121 ns and hold +0.025 ns (fast corner), with 16,872 logic cells, 34.78 mW, DRC,
+  LVS, antenna and IR clean, and 16 of 16 gate-level runs passing. The project's clock report meets every partition
+  target (skews 0.457, 0.612 and 0.034 ns, per ratio at most 0.466 ns, SRAM lead 0.127 ns). Scan shift passes
+  (4 chains of 731 flip-flops), as do the floorplan and scan settings check and the four-state reset simulation. E48
+  is release trial R15's layout (a clean clone of commit 06abb79, by make, to its first held ECO round) taken outside
+  make through the second and third held rounds (trial E47). It then ran held rounds 4 to 6, each after a check
+  session that times the last round's route on its own extraction (commits 775b0c5 and c22b4cb, `runs/relayout`).
+  E47's sign-off had missed hold by 0.075 ns at an SRAM data input. Its last round had put a buffer ahead of the
+  SRAM's clock pin and timed it without its wire, and the check read that miss. `runs/signoff.csv`'s partition rows
+  are E48's;
+- top (`zrtr_top`): not yet signed off on this RTL. Its flow runs by make in trial E48's folder (commit c22b4cb, on
+  E48's partition views, 6 pinned threads). Its base detailed route met 0 violations, and the reroute after its
+  antenna repair was still running after two hours of that step (`runs/relayout`). In trial E46 the top's global
+  route over the taller partitions overflowed by 10 units on Metal3 and Metal5. With an adjustment of 0.2 on those
+  layers (commit 5f8f231, trials E46b and E48) it routes without overflow;
+- release trial R16, a clean clone of commit c22b4cb by `make signoff` on 6 pinned threads, had taken the partition
+  through its base flow and its full-route ECO rounds when this was written;
 - RTL simulation: top bench 12 of 12 runs and partition bench 8 of 8 at commit aeb1cf3, top mutants 100% and 95%
-  (`signoff run --only bench,mutants`), and the top bench 12 of 12 again at commit 6daf7af; the new runs `rate` and
+  (`signoff run --only bench,mutants`), and the top bench 12 of 12 again at commit 6daf7af. The new runs `rate` and
   `reset_cycles` fail on the RTL before commit 06abb79 and pass on it.
 
-Every open item is in `signoff/pending`. On the present RTL they are above all `release_records`, the partition's
-hold at an SRAM input (`partition_hold_sram`), its outline goal (`zrtr_link:goals:die_area_um2`), the clock window
-under OCV (`top_clock_window`), the top's setup and flat timing (`top_setup`, `flat_timing`), the project's checks
-that need a top (`project_checks_new_layout`, `top_gatesim_new_rtl`) and a new mutant survivor
-(`mutant_survivor_head`).
+Every open item is in `signoff/pending`. On the present RTL the main ones are `release_records`, the partition's
+outline goal (`zrtr_link:goals:die_area_um2`), the clock window under OCV (`top_clock_window`), the top's setup and
+flat timing (`top_setup`, `flat_timing`), and the project's checks that need a top (`project_checks_new_layout`,
+`top_gatesim_new_rtl`).
 
 The last `make signoff` that passed at both levels is release trial R3 (commit 6d24bf4, runs L17 and T17), whose
 figures `doc/release.rst` keeps. The table below gives each figure with its commit and run: figures of the present
@@ -53,42 +56,43 @@ six-cycle loop, two reset stages), kept until the new layout measures them.
 Figures of `signoff run` are from its run on the named run's final database; the others from the project's scripts
 on the same databases, unless the row names another stage. In trial R14 the partition's databases were made at commit 5eddd9f and the top's at commit
 871cdd4 (on R14's partition), and `make signoff` ran at commit 9e03548, which changed only `runs/`; "871cdd4/9e03548"
-names a figure of the top or of both levels together, "5eddd9f" one of the partition alone. "E47" names trial E47's
+names a figure of the top or of both levels together, "5eddd9f" one of the partition alone. "E48" names trial E48's
 partition: release trial R15's layout of commit 06abb79, its second and third held rounds run outside make with the
-ECO settings of commit 898f5f8, and `signoff run --record` at commit 898f5f8 (`runs/relayout`). No top has been built
-on the present RTL, so every top figure below is of the previous layout.
+ECO settings of commit 898f5f8 (trial E47), then held rounds 4 to 6 with the checks of commit c22b4cb outside make,
+and `signoff run --record` and the project's partition checks at commit c22b4cb in E48's folder (`runs/relayout`). No
+top has been signed off on the present RTL, so every top figure below is of the previous layout.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Stream rate, saturated | at least 875 per 1000 core cycles | 875 | aeb1cf3 and 6daf7af, `signoff run --only bench` (testbench run `workload`); the same in E47's `signoff run` |
-| Uncontended latency | at most 24 core cycles | 18 | aeb1cf3 and 6daf7af, `signoff run --only bench` (testbench run `latency`); the same in E47's `signoff run` |
-| Partition size | about 15,000 cells | **16,872 logic cells (18,731 with buffers) at `PREFETCH_DEPTH` 3, over the estimate** (E47, `signoff run`); 14,545 logic cells at depth 2 (5eddd9f, trial R14, `signoff run`) | as given |
+| Stream rate, saturated | at least 875 per 1000 core cycles | 875 | aeb1cf3 and 6daf7af, `signoff run --only bench` (testbench run `workload`); the same in E48's `signoff run` |
+| Uncontended latency | at most 24 core cycles | 18 | aeb1cf3 and 6daf7af, `signoff run --only bench` (testbench run `latency`); the same in E48's `signoff run` |
+| Partition size | about 15,000 cells | **16,872 logic cells (18,731 with buffers) at `PREFETCH_DEPTH` 3, over the estimate** (E48, `signoff run`); 14,545 logic cells at depth 2 (5eddd9f, trial R14, `signoff run`) | as given |
 | Top size, own logic | about 13,000 cells | 14,747 logic cells (16,520 with buffers); 72,927 logic cells at all levels (the top's and four partitions') | 871cdd4/9e03548, trial R14, `signoff run` |
 | Partition utilization at start | 54% | 53.8% (314,668 um2 over 584,507 um2) | 06abb79, trial R15, floorplan log |
 | Channels between partitions | at most 40 um | 39.76 um, no cells in them | 871cdd4/9e03548, trial R14, outline report |
 | Outline | about twice as wide as tall; die-area goals | 3,480 by 1,600 um (2.17 to 1, trial R14); partitions 830 by 1,236.06 um (1,025,930 um2, **goal of at most 926,000 missed**, set for depth 2) | 06abb79, `flow/zrtr_link/config.mk`; top 871cdd4/9e03548, trial R14, outline report |
 | Global route | no overflow | partition 0 (06abb79, trial R15); top 10 on the taller partitions (trial E46, commit e2b2d91), 0 with the top's own adjustment (trial E46b, commit 5f8f231) | flow logs `5_1_grt` |
-| Partition setup, slow corner | met | +0.121 ns; typical +0.458, fast +0.642 ns (E47, `signoff run`); previous layout +0.102 ns (5eddd9f, trial R14, `signoff run` in `make signoff`) | as given |
-| Partition hold | met | **-0.075 ns, missed** at the fast corner, functional and shift mode (`g_link[3].u_sram.u_ram/A_DIN[14]`, 6 endpoints), +0.017 ns slow, +0.065 ns typical (E47, `signoff run`); previous layout +0.051 ns (5eddd9f, trial R14) | as given |
+| Partition setup, slow corner | met | +0.121 ns; typical +0.888, fast +1.329 ns (E48, `signoff run`); previous layout +0.102 ns (5eddd9f, trial R14, `signoff run` in `make signoff`) | as given |
+| Partition hold | met | +0.025 ns at the fast corner (`scan_in[3]` to a scan input), +0.109 ns slow, +0.132 ns typical; shift mode +0.050 ns fast (E48, `signoff run`); trial E47 missed by 0.075 ns at an SRAM data input (`runs/relayout`); previous layout +0.051 ns (5eddd9f, trial R14) | as given |
 | Top setup, slow corner | met | **-0.023 ns, missed** (`u_link0/cand_packet[89]` to `u_link2/cand_pop[2]`, through the partition's view); typical +1.449, fast +1.874 ns; recovery +2.179 ns | 871cdd4/9e03548, trial R14, `signoff run` in `make signoff` |
 | Top hold | met | +0.025 ns (fast corner), +0.073 ns (typical); shift mode +0.075 ns (fast) | 871cdd4/9e03548, trial R14, `signoff run` in `make signoff` |
-| Slew and capacitance | within the library limits | partition: none over (E47, `signoff run`); previous layout: partition none over, top none over (worst slew 2.126 ns against 2.507 on an antenna diode, capacitance 227 fF against 300) (871cdd4/9e03548, trial R14, `signoff run`) | as given |
-| Clock slew | at most 150 ps (typical) | partition 49.4 ps (E47, `signoff run`); top 95.5 ps (871cdd4/9e03548, trial R14, `signoff run`) | as given |
+| Slew and capacitance | within the library limits | partition: none over (worst capacitance 297.2 fF against 300, slew 0.583 ns against 0.595 at an SRAM input; E48, `signoff run`); previous layout: partition none over, top none over (worst slew 2.126 ns against 2.507 on an antenna diode, capacitance 227 fF against 300) (871cdd4/9e03548, trial R14, `signoff run`) | as given |
+| Clock slew | at most 150 ps (typical) | partition 49.4 ps (E48, `signoff run`); top 95.5 ps (871cdd4/9e03548, trial R14, `signoff run`) | as given |
 | Insertion delay | 4.2 to 5.1 ns at the slow corner with OCV (early arrival at least 4.2, late at most 5.1) | not measured on the present layout; trial R14's nominal figures (clk_core 4.354 to 4.774, clk_link 4.443 to 4.893, clk_bin 4.401 to 4.731 ns) give **4.136 ns early (clk_core) and 5.138 ns late (clk_link), missed** under the derates | 871cdd4/9e03548, trial R14, clock report of the nominal measure |
-| Skew within each clock | at most 0.7 ns, late to early less the common path's pessimism | partition 0.457, 0.612 and 0.034 ns (E47's final partition, `make clock-report-link` of commit 80f75b9's report); top not measured under OCV on a routed top (R14 nominal: 0.420, 0.450, 0.330 ns) | as given |
-| Skew per ratio | at most 0.7 ns, judged the same way | partition core/link 0.447, core/bin 0.443, link/bin 0.466 ns (E47's final partition, `make clock-report-link`); top not measured under OCV on a routed top (R14 nominal: 0.336, 0.200, 0.273 ns) | as given |
+| Skew within each clock | at most 0.7 ns, late to early less the common path's pessimism | partition 0.457, 0.612 and 0.034 ns (E48's final partition, `make clock-report-link`); top not measured under OCV on a routed top (R14 nominal: 0.420, 0.450, 0.330 ns) | as given |
+| Skew per ratio | at most 0.7 ns, judged the same way | partition core/link 0.447, core/bin 0.443, link/bin 0.466 ns (E48's final partition, `make clock-report-link`); top not measured under OCV on a routed top (R14 nominal: 0.336, 0.200, 0.273 ns) | as given |
 | Partition clock pins | within 0.1 ns of each other | at most 0.053 ns (previous layout) | 871cdd4/9e03548, trial R14, clock report |
-| SRAM clock lead | at most 0.3 ns | partition 0.128 ns (E47's final partition, `make clock-report-link`); 0.134 ns on the previous layout's top (871cdd4/9e03548, trial R14, clock report) | as given |
+| SRAM clock lead | at most 0.3 ns | partition 0.127 ns (E48's final partition, `make clock-report-link`); 0.134 ns on the previous layout's top (871cdd4/9e03548, trial R14, clock report) | as given |
 | Flat timing across the hierarchy | met | not run on the present layout (its top was not built); previous layout **slow func -0.155 ns, missed** (the pop loop from a `u_link0` candidate register through the top to `u_link2`), hold **-0.003 ns, missed** (fast corner, an SRAM input inside a partition) | 871cdd4/9e03548, trial R14, `make flat-timing` |
-| Static IR drop | 2.0% partition, 1.0% top | partition 0.088% (1.06 mV, E47, `signoff run`); previous layout: partition 0.105% on VDD, top 0.092% on VDD (1.11 mV), 0.091% on VSS (871cdd4/9e03548, trial R14, `signoff run`) | as given |
-| Power, typical corner, workload | reported | partition 34.78 mW (E47, `signoff run`); previous layout: partition 28.87 mW, whole block 136.90 mW (871cdd4/9e03548, trial R14, `signoff run`) | as given |
-| DRC | clean | partition clean (E47, `signoff run`); both levels of the previous layout clean (871cdd4/9e03548, trial R14, `signoff run`); density not checked, see the open list | as given |
-| LVS | clean | partition clean (E47, `signoff run`); both levels of the previous layout clean (871cdd4/9e03548, trial R14, `signoff run`) | as given |
-| Antenna | no violation | partition none (E47, `signoff run`); none at either level of the previous layout (871cdd4/9e03548, trial R14, `signoff run`; the partitions' inputs are not checked at the top, see the open list) | as given |
-| Four-state reset | no unknown control output | pass, 613 cycles (Icarus, generic-gate netlist synthesized from the RTL of commit 06abb79) | e2b2d91, `make xreset` in the working folder |
-| Scan shift | every chain shifts | not run on the present layout; previous layout partition 4 chains of 591 (2,364 flip-flops), top 4 of 496 (1,984) | 871cdd4/9e03548, trial R14, `make scan-shift-link scan-shift-top` |
-| Testbench coverage | 90% lines and branches | partition bench 100% lines, 100% branches (E47, `signoff run`); both levels 100% and 100% on the previous RTL (9e03548, trial R14) | as given |
-| Mutants | 85% and 70% | top bench 100% and 95% (1 survivor, the formatter's `slot_enable` stuck at 1, argued equivalent; aeb1cf3, `signoff run --only mutants`); partition's bench 93.3% and 100% (2 survivors: a prefetch entry never reset, argued equivalent, and `u_prefetch.head[1]` stuck at 0 in `index + 1`, new at depth 3 and not caught; E47, `signoff run`) | as given |
+| Static IR drop | 2.0% partition, 1.0% top | partition 0.088% (1.06 mV, E48, `signoff run`); previous layout: partition 0.105% on VDD, top 0.092% on VDD (1.11 mV), 0.091% on VSS (871cdd4/9e03548, trial R14, `signoff run`) | as given |
+| Power, typical corner, workload | reported | partition 34.78 mW (E48, `signoff run`); previous layout: partition 28.87 mW, whole block 136.90 mW (871cdd4/9e03548, trial R14, `signoff run`) | as given |
+| DRC | clean | partition clean (E48, `signoff run`); both levels of the previous layout clean (871cdd4/9e03548, trial R14, `signoff run`); density not checked, see the open list | as given |
+| LVS | clean | partition clean (E48, `signoff run`); both levels of the previous layout clean (871cdd4/9e03548, trial R14, `signoff run`) | as given |
+| Antenna | no violation | partition none (E48, `signoff run`); none at either level of the previous layout (871cdd4/9e03548, trial R14, `signoff run`; the partitions' inputs are not checked at the top, see the open list) | as given |
+| Four-state reset | no unknown control output | pass, 613 cycles (Icarus, generic-gate netlist synthesized from the RTL of commit 06abb79) | e2b2d91, `make xreset` in the working folder; the same at c22b4cb in E48's folder |
+| Scan shift | every chain shifts | partition 4 chains of 731 (2,924 flip-flops; E48, `make scan-shift-link`); the top's not run on the present layout; previous layout partition 4 chains of 591 (2,364), top 4 of 496 (1,984) (871cdd4/9e03548, trial R14, `make scan-shift-link scan-shift-top`) | as given |
+| Testbench coverage | 90% lines and branches | partition bench 100% lines, 100% branches (E48, `signoff run`); both levels 100% and 100% on the previous RTL (9e03548, trial R14) | as given |
+| Mutants | 85% and 70% | top bench 100% and 95% (1 survivor, the formatter's `slot_enable` stuck at 1, argued equivalent; aeb1cf3, `signoff run --only mutants`); partition's bench 93.3% and 100% (2 survivors, both argued equivalent: a prefetch entry never reset, and `u_prefetch.head[1]` stuck at 0 at the adder in `index + 1`, new at depth 3, whose sum is not used when that bit is 1; E48, `signoff run`) | as given |
 
 In trial R14, as in trial R3, the top's own logic is over its 13,000-cell estimate, mostly the 64 status counters.
 `PREFETCH_DEPTH` sizes only the partitions. At 3, the smallest depth whose five-cycle loop keeps up with one link,
@@ -115,7 +119,7 @@ The test command, which CI runs through `.ci/run`, is
     make check
 
 It runs the testbench, coverage and mutants through `signoff`, the partition's flow through detailed placement, the
-floorplan check, and the early sign-off of both levels (19 min 9 s on 5 cores from a clean clone of commit b1d74ad, beside a layout trial). Other targets:
+floorplan check, and the early sign-off of both levels (20 min 56 s on 3 cores from a clean clone of commit 01daafe, beside two layout runs). Other targets:
 
 | Target | Result |
 |---|---|
@@ -125,7 +129,7 @@ floorplan check, and the early sign-off of both levels (19 min 9 s on 5 cores fr
 | `make link-abstract` | the partition's LEF and one Liberty per corner, in `build/zrtr_link_views` |
 | `make top-synth`, `top-floorplan`, `top-place` | top flow stages, in `build/zrtr_top` |
 | `make top-cts`, `top-grt`, `top-route`, `top-final` | later top stages |
-| `make link-eco`, `top-eco` | the ECO stage on each level's routed database: repair against its extracted layout, at the partition in two rounds with a new route of every signal net and then three held rounds, at the top in one round routed again along the base route's guides (`TOP_ECO_KEEP=none` for a new global route, as run T14 was made; `TOP_ECO_ROUTE=held` for the held route; `TOP_ECO_KEEP=wires ECO_EXTRACT_APART=1 ECO_ROUTE_RETRIES=2` routes only the changed nets and keeps every other wire, as trial E17 in `runs/eco_incremental`, not yet the default); its result is the level's final database |
+| `make link-eco`, `top-eco` | the ECO stage on each level's routed database: repair against its extracted layout, at the partition in two rounds with a new route of every signal net and then three held rounds and up to three more while a check of the last round's route on its own extraction reads a miss, at the top in one round routed again along the base route's guides (`TOP_ECO_KEEP=none` for a new global route, as run T14 was made; `TOP_ECO_ROUTE=held` for the held route; `TOP_ECO_KEEP=wires ECO_EXTRACT_APART=1 ECO_ROUTE_RETRIES=2` routes only the changed nets and keeps every other wire, as trial E17 in `runs/eco_incremental`, not yet the default); its result is the level's final database |
 | `make clock-report-link`, `clock-report-top`, `outline-report`, `flat-timing`, `scan-shift-link`, `scan-shift-top`, `xreset` | the project's own checks on built databases |
 | `make views`, `handoff-reports` | the hand-off views of both levels and their reports, in `build/views` (`doc/integration.rst`) |
 | `make signoff` | every level to GDS through its ECO stage, `signoff run` of both, the project's own checks, then the views; it stops at a SIGNOFF FAIL, after which `make floorplan-check scan-shift-link scan-shift-top xreset flat-timing clock-report-link clock-report-top outline-report views handoff-reports` runs the rest (as in trial R14; `flat-timing` fails on negative slack in any corner and mode, and `clock-report-*` on any clock target missed, so add `-k` to run them all) |
