@@ -10,8 +10,8 @@ is built as four placements of one hardened link partition (`zrtr_link`) under a
 
 The picture is drawn by `make picture PICTURE_ODB=build/zrtr_top/results/ihp-sg13g2/zrtr_top/eco/6_final.odb PICTURE=doc/images/zrtr_top_final.png`
 from the final top of release trial R14 (top of commit 871cdd4, instance boxes only), the layout before the five-cycle
-prefetch loop, whose partitions are 1,115.1 um tall; `doc/images/zrtr_link_final.png` shows R14's final partition
-(commit 5eddd9f) the same way. Runs are recorded in `runs/`, and the release in `doc/release.rst`.
+prefetch loop, whose partitions are 1,115.1 um tall; `doc/images/zrtr_link_final.png` shows trial E48's final
+partition (830 by 1,236.06 um) the same way, drawn with `PICTURE_ODB` set to its `eco/6_final.odb`. Runs are recorded in `runs/`, and the release in `doc/release.rst`.
 
 **Status: not signed off.** Commit 06abb79 changed the RTL. The prefetch loop takes five core cycles instead of
 six, and `PREFETCH_DEPTH` is 3, so that one link at full rate keeps up with its stream. Each reset synchronizer ends
