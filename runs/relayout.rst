@@ -239,3 +239,19 @@ Its partition views differ from those of round 5's database in hundreds of lines
 903,613.375 against 903,606.062 um2, and the values are a few tenths of a picosecond apart. The abstract is the same.
 The top was therefore built again on round 6's views. A top started on round 5's views was stopped in its detailed
 route and left out.
+
+Trial E48's top
+---------------
+
+In trial E48's folder at commit c22b4cb, ``make link-abstract top-eco THREADS=6 LINK_CORES=6 TOP_CORES=6`` ran on
+cores 0 to 5 with an empty HOME. It wrote the partition's views from round 6's database, one corner a session, and
+built the top on them. The top went from synthesis to its global route in 21 minutes (22:33 to 22:54). Its global
+route is without overflow: Metal3 is 34.5% used and Metal5 33.2%. After the repair at the global route, the flow's
+estimate read -0.728 ns with both corners loaded (``top_flow_scan_paths``, ``grt_repair_corners``). The global route,
+by ``make picture`` with ``PICTURE_ODB`` set to its ``5_1_grt.odb``:
+
+.. image:: ../doc/images/zrtr_top_relayout.png
+
+The base detailed route reached 0 violations in 55 minutes. The reroute after its antenna repair then held one tile
+for about 40 minutes on one thread (94 violations, its fourth iteration), came down to 0 after eleven iterations, and
+began another reroute at 01:05. A top started on round 5's views was stopped during its detailed route and left out.
