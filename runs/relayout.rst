@@ -253,5 +253,5 @@ by ``make picture`` with ``PICTURE_ODB`` set to its ``5_1_grt.odb``:
 .. image:: ../doc/images/zrtr_top_relayout.png
 
 The base detailed route reached 0 violations in 55 minutes. The reroute after its antenna repair then held one tile
-for about 40 minutes on one thread (94 violations, its fourth iteration), came down to 0 after eleven iterations, and
-began another reroute at 01:05. A top started on round 5's views was stopped during its detailed route and left out.
+for about 40 minutes on one thread (94 violations, its fourth iteration), came down to 0, and
+another reroute after an antenna repair followed. A top started on round 5's views was stopped during its detailed route and left out.
