@@ -29,7 +29,11 @@ TOP_ECO_ORFS = flow/zrtr_top/eco_session.sh $(TOP_ORFS) FLOW_VARIANT=eco
 # functional mode's, and release trial R13's top missed shift-mode hold by 0.026 ns at the
 # slow corner (scan_in[4] to u_link0/scan_in[0]). On R13's final top the two sessions added
 # three hold cells, on scan inputs only (trial E41).
-TOP_ECO_SESSIONS := "CORNERS=slow ECO_STEPS=setup ECO_REPAIR_DESIGN=0 ECO_LINK_PINS=1 ECO_LINK_PINS_SPREAD=0.07 SETUP_SLACK_MARGIN=0.25 ECO_SETUP_SKIP=buffering,gate_cloning,buffer_removal" \
+# The setup session starts and ends an incremental global route before its repair
+# (ECO_GRT_WARMUP, as the partition's sessions do): in trial E48's top its first move, a
+# pin swap, stopped the session with a segmentation fault in GlobalRouter::addDirtyNet, the
+# fault that release trial R2's partition met without it.
+TOP_ECO_SESSIONS := "CORNERS=slow ECO_STEPS=setup ECO_REPAIR_DESIGN=0 ECO_LINK_PINS=1 ECO_LINK_PINS_SPREAD=0.07 SETUP_SLACK_MARGIN=0.25 ECO_SETUP_SKIP=buffering,gate_cloning,buffer_removal ECO_GRT_WARMUP=1" \
   "CORNERS=fast ECO_STEPS=hold" "CORNERS=slow ECO_STEPS=hold" \
   "CORNERS=slow ECO_STEPS=hold ECO_SDC=constraints/zrtr_top.shift.sdc" "CORNERS=fast ECO_STEPS=hold ECO_SDC=constraints/zrtr_top.shift.sdc"
 # TOP_ECO_ROUTE: "held" runs the held rounds, which keep every wire they do not have to
