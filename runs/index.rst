@@ -84,7 +84,11 @@ E46b     5f8f231   top        global route [37]       -0.619      -17.86        
 R15      06abb79   partition  ECO, held rounds [38]   +0.045      0              -0.086    0       not run     relayout
 E47      898f5f8   partition  sign-off [39]           +0.117      0              -0.075    0       not run     relayout
 E48      c22b4cb   partition  sign-off [40]           +0.121      0              +0.025    0       clean       relayout
+R16      c22b4cb   partition  ECO, held rounds [41]   +0.117      0              +0.029    0       not run     relayout
 =======  ========  =========  ======================  ==========  =============  ========  ======  ==========  =================
+
+[41] release trial R16, a clean clone of commit c22b4cb by ``make signoff`` on 6 threads, stopped by hand in its top's
+clock tree; the figures are the check after its fifth and last held round, the same as E48's fifth.
 
 [40] outside make, on E47's database: held rounds 4 to 6, each after a check session on the last round's route
 (commit 775b0c5's check, ``ECO_HELD_RESUME``); the figures are round 6's ``signoff run --record`` (SIGNOFF OPEN, every

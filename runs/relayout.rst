@@ -255,3 +255,27 @@ by ``make picture`` with ``PICTURE_ODB`` set to its ``5_1_grt.odb``:
 The base detailed route reached 0 violations in 55 minutes. The reroute after its antenna repair then held one tile
 for about 40 minutes on one thread (94 violations, its fourth iteration), came down to 0, and
 another reroute after an antenna repair followed. A top started on round 5's views was stopped during its detailed route and left out.
+
+Release trial R16: make from a clean clone of commit c22b4cb
+------------------------------------------------------------
+
+``make signoff THREADS=6 LINK_CORES=6 TOP_CORES=6`` ran from a clean clone of commit c22b4cb on cores 9 to 14 with an
+empty HOME, from 21:19. The partition's base route is byte for byte release trial R15's (``base/5_route.odb``, the same
+checksum), although R15 ran on 10 threads. The partition's GDS followed at 22:42, the full-route rounds at 00:47 and
+the held rounds at 02:20. Every held round read as in trials E47 and E48:
+
+=======  ===========================  ===============================================
+Round    route passes (violations)    check after it (setup, hold, pins over)
+=======  ===========================  ===============================================
+1        9, 2, 0
+2        15, 2, 0                     (E47's second round: 15, 2, 0)
+3        1, 0                         +0.117, -0.075 ns, none: missed
+4        4, 0                         +0.117, +0.029 ns, 1: missed
+5        0                            +0.117, +0.029 ns, 1: missed, and with
+                                      ``ECO_HELD_EXTRA=2`` the last round
+=======  ===========================  ===============================================
+
+At commit c22b4cb make therefore ends the partition's ECO at the database that trial E48's fifth round made, whose
+sign-off had failed on one pin at 306.5 fF. Commit 192d346 allows the sixth round that E48 needed. R16 was stopped
+by hand at 02:37, in its top's clock tree, to free its cores. The top's ECO at commit c22b4cb would have met the same
+fault as E48's top (commit 332a62e), and the top would not have finished within the session.
