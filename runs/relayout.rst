@@ -277,5 +277,6 @@ Round    route passes (violations)    check after it (setup, hold, pins over)
 
 At commit c22b4cb make therefore ends the partition's ECO at the database that trial E48's fifth round made, whose
 sign-off had failed on one pin at 306.5 fF. Commit 192d346 allows the sixth round that E48 needed. R16 was stopped
-by hand at 02:37, in its top's clock tree, to free its cores. The top's ECO at commit c22b4cb would have met the same
-fault as E48's top (commit 332a62e), and the top would not have finished within the session.
+by hand at 02:37, in its top's clock tree, to free its cores. Its top would have been built on the views of
+that fifth round, and its ECO at commit c22b4cb lacks the warm-up of commit 332a62e that E48's top needed; it was not
+run.
