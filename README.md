@@ -35,8 +35,10 @@ No `make signoff` has yet run through on this RTL at both levels:
   antenna repair was still running after two hours of that step (`runs/relayout`). In trial E46 the top's global
   route over the taller partitions overflowed by 10 units on Metal3 and Metal5. With an adjustment of 0.2 on those
   layers (commit 5f8f231, trials E46b and E48) it routes without overflow;
-- release trial R16, a clean clone of commit c22b4cb by `make signoff` on 6 pinned threads, had taken the partition
-  through its base flow and its full-route ECO rounds when this was written;
+- release trial R16, a clean clone of commit c22b4cb by `make signoff` on 6 pinned threads, repeated release trial
+  R15's base route byte for byte. Its held rounds read as E47's and E48's, round for round, up to E48's fifth round,
+  the last that commit c22b4cb allows (commit 192d346 allows the sixth). It was stopped in its top's clock tree
+  (`runs/relayout`);
 - RTL simulation: top bench 12 of 12 runs and partition bench 8 of 8 at commit aeb1cf3, top mutants 100% and 95%
   (`signoff run --only bench,mutants`), and the top bench 12 of 12 again at commit 6daf7af. The new runs `rate` and
   `reset_cycles` fail on the RTL before commit 06abb79 and pass on it.
