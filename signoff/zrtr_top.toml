@@ -58,7 +58,7 @@ output_ns = [0.0, 3.2]
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
-to = ["u_sync_core.stage_n", "u_sync_core.release_n", "u_sync_core.rst_sync_n"]
+to = ["u_sync_core.stage_n", "u_sync_core.release_n"]
 stages = 3
 modes = ["func"]
 reason = "core reset pin, asserted at once and released after two stages on clk_core, then a third stage without a clear before any register takes it as data"
@@ -66,7 +66,7 @@ reason = "core reset pin, asserted at once and released after two stages on clk_
 [[crossing]]
 scheme = "reset"
 from = ["rst_link_n"]
-to = ["u_sync_link.stage_n", "u_sync_link.release_n", "u_sync_link.rst_sync_n"]
+to = ["u_sync_link.stage_n", "u_sync_link.release_n"]
 stages = 3
 modes = ["func"]
 reason = "link reset pin, asserted at once and released after two stages on clk_core, then a third stage without a clear before any register takes it as data"
@@ -74,7 +74,7 @@ reason = "link reset pin, asserted at once and released after two stages on clk_
 [[crossing]]
 scheme = "reset"
 from = ["rst_bin_n"]
-to = ["u_sync_bin.stage_n", "u_sync_bin.release_n", "u_sync_bin.rst_sync_n"]
+to = ["u_sync_bin.stage_n", "u_sync_bin.release_n"]
 stages = 3
 modes = ["func"]
 reason = "bin reset pin, asserted at once and released after two stages on clk_core, then a third stage without a clear before any register takes it as data"

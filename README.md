@@ -9,8 +9,8 @@ is built as four placements of one hardened link partition (`zrtr_link`) under a
 ![Routed top: four partitions along the south edge, the top's logic in the north band](doc/images/zrtr_top_final.png)
 
 The picture is drawn by `make picture PICTURE_ODB=build/zrtr_top/results/ihp-sg13g2/zrtr_top/eco/6_final.odb PICTURE=doc/images/zrtr_top_final.png`
-from the final top of release trial R14 (top of commit 871cdd4, instance boxes only), the layout before the five-cycle
-prefetch loop, whose partitions are 1,115.1 um tall; `doc/images/zrtr_link_final.png` shows trial E48's final
+from trial E48's final top (the top's flow by make in E48's folder at commit c22b4cb, its ECO at commit 332a62e,
+instance boxes only), whose partitions are 1,236.06 um tall; `doc/images/zrtr_link_final.png` shows trial E48's final
 partition (830 by 1,236.06 um) the same way, drawn with `PICTURE_ODB` set to its `eco/6_final.odb`. Runs are recorded in `runs/`, and the release in `doc/release.rst`.
 
 **Status: not signed off.** Commit 06abb79 changed the RTL. The prefetch loop takes five core cycles instead of
