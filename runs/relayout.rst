@@ -254,7 +254,59 @@ by ``make picture`` with ``PICTURE_ODB`` set to its ``5_1_grt.odb``:
 
 The base detailed route reached 0 violations in 55 minutes. The reroute after its antenna repair then held one tile
 for about 40 minutes on one thread (94 violations, its fourth iteration), came down to 0, and
-another reroute after an antenna repair followed. A top started on round 5's views was stopped during its detailed route and left out.
+another reroute after an antenna repair followed, and the base GDS was written at 01:25 (2 hours 30 minutes after the
+global route). A top started on round 5's views was stopped during its detailed route and left out.
+
+The ECO's setup session then stopped at its first move, a pin swap, with a segmentation fault in the global router's
+callback:
+
+.. code-block:: text
+
+   0* | 0 | 0 | 0 | 0 | 0 | +0.0% | -0.175 | 0.0 | -0.2 | 22 | u_link0/cand_pop[0]
+   Signal 11 received
+    2# grt::GlobalRouter::addDirtyNet(odb::dbNet*)
+    3# odb::dbITerm::disconnect()
+    4# rsz::SwapPinsMove::swapPins(...)
+
+This is the fault that release trial R2's partition met, and the partition's sessions avoid it by starting and ending
+an incremental global route before the repair. Commit 332a62e gives the top's setup session that warm-up as well.
+With it, ``make top-eco`` redid only the ECO (the other stages' content stamps were unchanged) and ran through, from
+01:27 to 02:46. The setup session read -0.175 ns on the base route and -0.005 ns after sizing, 0.255 ns short of its
+margin. It balanced no clock pin, since each partition's three lay within 0.06 ns of one another. The fast functional hold session
+added 13 hold cells. The route along the base route's guides needed three antenna repairs (27, 3 and 1 nets over a ratio, then none).
+
+``signoff run signoff/zrtr_top.toml --record`` on E48's final top (12 threads, cores 0 to 11) fails on two checks:
+
+.. code-block:: text
+
+   FAIL  crossings    3 of 6 items passed, 79 s
+         fail reset/rst_core_n: u_sync_core.rst_sync_n: matches no crossing that an earlier entry has not taken
+   FAIL  slack        35 of 36 items passed, 94 s
+         fail setup/func/slow_1p08V_125C: -0.12568 ns (at least 0), u_link0/cand_packet[26] to u_link0/cand_pop[0]; 2 of 4659 endpoints miss
+
+The crossings failure was in the configuration. Each reset crossing named the synchronizer's third stage, which the
+pin does not reach (it has no clear). Commit aad8d1a names the two stages that the pin clears, with ``stages = 3``,
+and ``signoff run --only crossings`` with it passes on the same top. The setup miss is the pop loop (open list,
+``top_setup``). From ``u_link0``'s clock pin (3.236 ns) the path runs through the view's clock-to-output of 2.781 ns,
+two candidate repeaters, the top's pick (about 3.1 ns of gates) and three pop repeaters back into ``u_link0``.
+
+The project's checks on E48's final databases (``make -k scan-shift-top flat-timing clock-report-top outline-report``,
+then ``make views handoff-reports``, 3 threads, commit 332a62e's scripts):
+
+==========================  ====================================================================================
+Check                       Result
+==========================  ====================================================================================
+scan shift, top             pass: 4 chains, 1,987 scan flip-flops (the partitions' chains left to their own run)
+flat timing                 **fail**: slow functional setup -0.150 ns; hold +0.096 ns (slow), +0.043 ns (fast);
+                            shift mode met at both corners
+clock report, top           **fail**, 8 targets missed under OCV: insertion clk_core 4.220 to 5.140 ns, clk_link
+                            4.171 to 5.175 ns, clk_bin 4.288 to 5.229 ns (4.2 to 5.1); skew clk_core 0.710,
+                            clk_link 0.794, clk_bin 0.730, core/link 0.703, link/bin 0.742 ns (at most 0.7);
+                            met: core/bin 0.583 ns, partition clock pins 0.092 ns, SRAM lead 0.127 ns
+outline report              pass: 3,480 by 1,600 um, channels 39.76 um, partitions 830 by 1,236.06 um, 53.8%
+views, hand-off reports     written; the hand-off timing report, on the flow's scaled parasitics, reads the top's
+                            slow functional setup at -0.216 ns (``handoff_parasitics``)
+==========================  ====================================================================================
 
 Release trial R16: make from a clean clone of commit c22b4cb
 ------------------------------------------------------------
