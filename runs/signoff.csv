@@ -15,16 +15,16 @@ zrtr_link,timed_endpoints,15024
 zrtr_link,wire_length_um,1.31178e+06
 zrtr_top,bench_stream_rate_min,875
 zrtr_top,bench_uncontended_latency_max,18
-zrtr_top,cell_area_um2,324651
+zrtr_top,cell_area_um2,319839
 zrtr_top,core_area_um2,5.52884e+06
 zrtr_top,die_area_um2,5.568e+06
-zrtr_top,excepted_endpoints,874
+zrtr_top,excepted_endpoints,872
 zrtr_top,exceptions,11
-zrtr_top,hold_slack_ns,0.024779
+zrtr_top,hold_slack_ns,0.072553
 zrtr_top,max_delays_ns,7.1429
 zrtr_top,period_ns,7.14288
-zrtr_top,power_mw,136.898
-zrtr_top,setup_slack_ns,-0.022855
-zrtr_top,synth_cells,16520
-zrtr_top,timed_endpoints,11027
-zrtr_top,wire_length_um,2.42606e+06
+zrtr_top,power_mw,160.546
+zrtr_top,setup_slack_ns,-0.125676
+zrtr_top,synth_cells,16523
+zrtr_top,timed_endpoints,11038
+zrtr_top,wire_length_um,2.31488e+06
