@@ -30,11 +30,13 @@ No `make signoff` has yet run through on this RTL at both levels:
   E47's sign-off had missed hold by 0.075 ns at an SRAM data input. Its last round had put a buffer ahead of the
   SRAM's clock pin and timed it without its wire, and the check read that miss. `runs/signoff.csv`'s partition rows
   are E48's;
-- top (`zrtr_top`): not yet signed off on this RTL. Its flow runs by make in trial E48's folder (commit c22b4cb, on
-  E48's partition views, 6 pinned threads). Its base detailed route met 0 violations, and the reroute after its
-  antenna repair was still running after two hours of that step (`runs/relayout`). In trial E46 the top's global
-  route over the taller partitions overflowed by 10 units on Metal3 and Metal5. With an adjustment of 0.2 on those
-  layers (commit 5f8f231, trials E46b and E48) it routes without overflow;
+- top (`zrtr_top`): trial E48's top gives SIGNOFF FAIL. It was built by make in E48's folder on E48's partition
+  views (flow of commit c22b4cb, its ECO at commit 332a62e, 6 pinned threads), and its global route has no overflow.
+  Setup misses by 0.126 ns at 2 endpoints on the pop loop (`top_setup`). Hold is +0.073 ns, and DRC, LVS, antenna,
+  IR, electrical, gate-level runs (24 of 24) and mutants pass. The crossings check failed on a naming error in the
+  configuration, which commit aad8d1a corrects (`signoff run --only crossings` then passes on the same top). Flat
+  timing misses by 0.150 ns on the same loop. The project's clock report misses 8 targets under OCV, by 0.003 to
+  0.129 ns (`top_clock_window`). Scan shift, the outline report, views and hand-off reports pass or are written;
 - release trial R16, a clean clone of commit c22b4cb by `make signoff` on 6 pinned threads, repeated release trial
   R15's base route byte for byte. Its held rounds read as E47's and E48's, round for round, up to E48's fifth round,
   the last that commit c22b4cb allows (commit 192d346 allows the sixth). It was stopped in its top's clock tree
@@ -45,13 +47,12 @@ No `make signoff` has yet run through on this RTL at both levels:
 
 Every open item is in `signoff/pending`. On the present RTL the main ones are `release_records`, the partition's
 outline goal (`zrtr_link:goals:die_area_um2`), the clock window under OCV (`top_clock_window`), the top's setup and
-flat timing (`top_setup`, `flat_timing`), and the project's checks that need a top (`project_checks_new_layout`,
-`top_gatesim_new_rtl`).
+flat timing (`top_setup`, `flat_timing`).
 
 The last `make signoff` that passed at both levels is release trial R3 (commit 6d24bf4, runs L17 and T17), whose
 figures `doc/release.rst` keeps. The table below gives each figure with its commit and run: figures of the present
 RTL name commit 06abb79 or later, and figures of trial R14 are those of the previous RTL and layout (depth 2, the
-six-cycle loop, two reset stages), kept until the new layout measures them.
+six-cycle loop, two reset stages).
 
 ## Targets and results
 
@@ -61,42 +62,43 @@ on the same databases, unless the row names another stage. In trial R14 the part
 names a figure of the top or of both levels together, "5eddd9f" one of the partition alone. "E48" names trial E48's
 partition: release trial R15's layout of commit 06abb79, its second and third held rounds run outside make with the
 ECO settings of commit 898f5f8 (trial E47), then held rounds 4 to 6 with the checks of commit c22b4cb outside make,
-and `signoff run --record` and the project's partition checks at commit c22b4cb in E48's folder (`runs/relayout`). No
-top has been signed off on the present RTL, so every top figure below is of the previous layout.
+and `signoff run --record` and the project's partition checks at commit c22b4cb in E48's folder. For a top figure it
+names E48's top, built by make in that folder on E48's partition views (its ECO at commit 332a62e), with its
+`signoff run --record` and the project's checks at commit 332a62e (`runs/relayout`).
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
 | Stream rate, saturated | at least 875 per 1000 core cycles | 875 | aeb1cf3 and 6daf7af, `signoff run --only bench` (testbench run `workload`); the same in E48's `signoff run` |
 | Uncontended latency | at most 24 core cycles | 18 | aeb1cf3 and 6daf7af, `signoff run --only bench` (testbench run `latency`); the same in E48's `signoff run` |
 | Partition size | about 15,000 cells | **16,872 logic cells (18,731 with buffers) at `PREFETCH_DEPTH` 3, over the estimate** (E48, `signoff run`); 14,545 logic cells at depth 2 (5eddd9f, trial R14, `signoff run`) | as given |
-| Top size, own logic | about 13,000 cells | 14,747 logic cells (16,520 with buffers); 72,927 logic cells at all levels (the top's and four partitions') | 871cdd4/9e03548, trial R14, `signoff run` |
+| Top size, own logic | about 13,000 cells | **14,750 logic cells (16,523 with buffers), over the estimate**; 82,238 logic cells at all levels (the top's and four partitions', against about 73,000) | E48, `signoff run` |
 | Partition utilization at start | 54% | 53.8% (314,668 um2 over 584,507 um2) | 06abb79, trial R15, floorplan log |
-| Channels between partitions | at most 40 um | 39.76 um, no cells in them | 871cdd4/9e03548, trial R14, outline report |
-| Outline | about twice as wide as tall; die-area goals | 3,480 by 1,600 um (2.17 to 1, trial R14); partitions 830 by 1,236.06 um (1,025,930 um2, **goal of at most 926,000 missed**, set for depth 2) | 06abb79, `flow/zrtr_link/config.mk`; top 871cdd4/9e03548, trial R14, outline report |
-| Global route | no overflow | partition 0 (06abb79, trial R15); top 10 on the taller partitions (trial E46, commit e2b2d91), 0 with the top's own adjustment (trial E46b, commit 5f8f231) | flow logs `5_1_grt` |
+| Channels between partitions | at most 40 um | 39.76 um, no cells in them | E48, `make outline-report` |
+| Outline | about twice as wide as tall; die-area goals | 3,480 by 1,600 um (2.17 to 1, the top's goals met); partitions 830 by 1,236.06 um (1,025,930 um2, **goal of at most 926,000 missed**, set for depth 2) | E48, `make outline-report` and `signoff run`; the outline from 06abb79, `flow/zrtr_link/config.mk` |
+| Global route | no overflow | partition 0 (06abb79, trials R15 and R16); top 0 (E48; trial E46 at commit e2b2d91 overflowed by 10 before the top's own adjustment of commit 5f8f231) | flow logs `5_1_grt` |
 | Partition setup, slow corner | met | +0.121 ns; typical +0.888, fast +1.329 ns (E48, `signoff run`); previous layout +0.102 ns (5eddd9f, trial R14, `signoff run` in `make signoff`) | as given |
 | Partition hold | met | +0.025 ns at the fast corner (`scan_in[3]` to a scan input), +0.109 ns slow, +0.132 ns typical; shift mode +0.050 ns fast (E48, `signoff run`); trial E47 missed by 0.075 ns at an SRAM data input (`runs/relayout`); previous layout +0.051 ns (5eddd9f, trial R14) | as given |
-| Top setup, slow corner | met | **-0.023 ns, missed** (`u_link0/cand_packet[89]` to `u_link2/cand_pop[2]`, through the partition's view); typical +1.449, fast +1.874 ns; recovery +2.179 ns | 871cdd4/9e03548, trial R14, `signoff run` in `make signoff` |
-| Top hold | met | +0.025 ns (fast corner), +0.073 ns (typical); shift mode +0.075 ns (fast) | 871cdd4/9e03548, trial R14, `signoff run` in `make signoff` |
-| Slew and capacitance | within the library limits | partition: none over (worst capacitance 297.2 fF against 300, slew 0.583 ns against 0.595 at an SRAM input; E48, `signoff run`); previous layout: partition none over, top none over (worst slew 2.126 ns against 2.507 on an antenna diode, capacitance 227 fF against 300) (871cdd4/9e03548, trial R14, `signoff run`) | as given |
-| Clock slew | at most 150 ps (typical) | partition 49.4 ps (E48, `signoff run`); top 95.5 ps (871cdd4/9e03548, trial R14, `signoff run`) | as given |
-| Insertion delay | 4.2 to 5.1 ns at the slow corner with OCV (early arrival at least 4.2, late at most 5.1) | not measured on the present layout; trial R14's nominal figures (clk_core 4.354 to 4.774, clk_link 4.443 to 4.893, clk_bin 4.401 to 4.731 ns) give **4.136 ns early (clk_core) and 5.138 ns late (clk_link), missed** under the derates | 871cdd4/9e03548, trial R14, clock report of the nominal measure |
-| Skew within each clock | at most 0.7 ns, late to early less the common path's pessimism | partition 0.457, 0.612 and 0.034 ns (E48's final partition, `make clock-report-link`); top not measured under OCV on a routed top (R14 nominal: 0.420, 0.450, 0.330 ns) | as given |
-| Skew per ratio | at most 0.7 ns, judged the same way | partition core/link 0.447, core/bin 0.443, link/bin 0.466 ns (E48's final partition, `make clock-report-link`); top not measured under OCV on a routed top (R14 nominal: 0.336, 0.200, 0.273 ns) | as given |
-| Partition clock pins | within 0.1 ns of each other | at most 0.053 ns (previous layout) | 871cdd4/9e03548, trial R14, clock report |
-| SRAM clock lead | at most 0.3 ns | partition 0.127 ns (E48's final partition, `make clock-report-link`); 0.134 ns on the previous layout's top (871cdd4/9e03548, trial R14, clock report) | as given |
-| Flat timing across the hierarchy | met | not run on the present layout (its top was not built); previous layout **slow func -0.155 ns, missed** (the pop loop from a `u_link0` candidate register through the top to `u_link2`), hold **-0.003 ns, missed** (fast corner, an SRAM input inside a partition) | 871cdd4/9e03548, trial R14, `make flat-timing` |
-| Static IR drop | 2.0% partition, 1.0% top | partition 0.088% (1.06 mV, E48, `signoff run`); previous layout: partition 0.105% on VDD, top 0.092% on VDD (1.11 mV), 0.091% on VSS (871cdd4/9e03548, trial R14, `signoff run`) | as given |
-| Power, typical corner, workload | reported | partition 34.78 mW (E48, `signoff run`); previous layout: partition 28.87 mW, whole block 136.90 mW (871cdd4/9e03548, trial R14, `signoff run`) | as given |
-| DRC | clean | partition clean (E48, `signoff run`); both levels of the previous layout clean (871cdd4/9e03548, trial R14, `signoff run`); density not checked, see the open list | as given |
-| LVS | clean | partition clean (E48, `signoff run`); both levels of the previous layout clean (871cdd4/9e03548, trial R14, `signoff run`) | as given |
-| Antenna | no violation | partition none (E48, `signoff run`); none at either level of the previous layout (871cdd4/9e03548, trial R14, `signoff run`; the partitions' inputs are not checked at the top, see the open list) | as given |
+| Top setup, slow corner | met | **-0.126 ns, missed** (2 endpoints, the pop loop `u_link0/cand_packet[26]` to `u_link0/cand_pop[0]` through the partition's view); typical +1.364, fast +1.879 ns; recovery +1.319 ns (E48, `signoff run`); previous layout -0.023 ns (871cdd4/9e03548, trial R14) | as given |
+| Top hold | met | +0.073 ns (fast corner), +0.115 ns (typical), +0.225 ns (slow); shift mode +0.121 ns (fast) (E48, `signoff run`) | as given |
+| Slew and capacitance | within the library limits | none over at either level: partition worst capacitance 297.2 fF against 300, slew 0.583 ns against 0.595 at an SRAM input; top worst capacitance 295.6 fF, slew 2.486 ns against 2.507 on an antenna diode (E48, `signoff run`) | as given |
+| Clock slew | at most 150 ps (typical) | partition 49.4 ps, top 49.3 ps (E48, `signoff run`) | as given |
+| Insertion delay | 4.2 to 5.1 ns at the slow corner with OCV (early arrival at least 4.2, late at most 5.1) | **missed**: clk_core 4.220 to 5.140, clk_link 4.171 to 5.175, clk_bin 4.288 to 5.229 ns | E48, `make clock-report-top` |
+| Skew within each clock | at most 0.7 ns, late to early less the common path's pessimism | **missed at the top**: clk_core 0.710, clk_link 0.794, clk_bin 0.730 ns (`make clock-report-top`); the partition alone 0.457, 0.612 and 0.034 ns (`make clock-report-link`) | E48 |
+| Skew per ratio | at most 0.7 ns, judged the same way | top core/link **0.703, missed**, core/bin 0.583, link/bin **0.742, missed** (`make clock-report-top`); the partition alone 0.447, 0.443 and 0.466 ns (`make clock-report-link`) | E48 |
+| Partition clock pins | within 0.1 ns of each other | at most 0.092 ns (u_link1) | E48, `make clock-report-top` |
+| SRAM clock lead | at most 0.3 ns | 0.127 ns at the top's 16 SRAMs and in the partition alone | E48, `make clock-report-top` and `clock-report-link` |
+| Flat timing across the hierarchy | met | **slow func -0.150 ns, missed** (the pop loop); hold +0.096 ns slow, +0.043 ns fast; shift mode met | E48, `make flat-timing` |
+| Static IR drop | 2.0% partition, 1.0% top | partition 0.088% (1.06 mV); top 0.128% on VSS (1.54 mV), 0.114% on VDD (E48, `signoff run`) | as given |
+| Power, typical corner, workload | reported | partition 34.78 mW, whole block 160.55 mW (E48, `signoff run`) | as given |
+| DRC | clean | clean at both levels (E48, `signoff run`); density not checked, see the open list | as given |
+| LVS | clean | clean at both levels (E48, `signoff run`) | as given |
+| Antenna | no violation | none at either level (E48, `signoff run`; the partitions' inputs are not checked at the top, see the open list) | as given |
 | Four-state reset | no unknown control output | pass, 613 cycles (Icarus, generic-gate netlist synthesized from the RTL of commit 06abb79) | e2b2d91, `make xreset` in the working folder; the same at c22b4cb in E48's folder |
-| Scan shift | every chain shifts | partition 4 chains of 731 (2,924 flip-flops; E48, `make scan-shift-link`); the top's not run on the present layout; previous layout partition 4 chains of 591 (2,364), top 4 of 496 (1,984) (871cdd4/9e03548, trial R14, `make scan-shift-link scan-shift-top`) | as given |
-| Testbench coverage | 90% lines and branches | partition bench 100% lines, 100% branches (E48, `signoff run`); both levels 100% and 100% on the previous RTL (9e03548, trial R14) | as given |
-| Mutants | 85% and 70% | top bench 100% and 95% (1 survivor, the formatter's `slot_enable` stuck at 1, argued equivalent; aeb1cf3, `signoff run --only mutants`); partition's bench 93.3% and 100% (2 survivors, both argued equivalent: a prefetch entry never reset, and `u_prefetch.head[1]` stuck at 0 at the adder in `index + 1`, new at depth 3, whose sum is not used when that bit is 1; E48, `signoff run`) | as given |
+| Scan shift | every chain shifts | partition 4 chains of 731 (2,924 flip-flops), top 4 chains (1,987 flip-flops) | E48, `make scan-shift-link scan-shift-top` |
+| Testbench coverage | 90% lines and branches | top bench 100% lines (405 of 405) and 100% branches (154 of 154); partition bench 100% and 100% | E48, `signoff run` |
+| Mutants | 85% and 70% | top bench 100% and 95% (1 survivor, the formatter's `slot_enable` stuck at 1, argued equivalent; aeb1cf3, `signoff run --only mutants`, and the same in E48's `signoff run`); partition's bench 93.3% and 100% (2 survivors, both argued equivalent: a prefetch entry never reset, and `u_prefetch.head[1]` stuck at 0 at the adder in `index + 1`, new at depth 3, whose sum is not used when that bit is 1; E48, `signoff run`) | as given |
 
-In trial R14, as in trial R3, the top's own logic is over its 13,000-cell estimate, mostly the 64 status counters.
+In trial E48, as in trials R14 and R3, the top's own logic is over its 13,000-cell estimate, mostly the 64 status counters.
 `PREFETCH_DEPTH` sizes only the partitions. At 3, the smallest depth whose five-cycle loop keeps up with one link,
 the partition's synthesis is above its planned 15,000 cells, and its outline at 54% utilization is 1,236.06 um tall
 against the planned 1,290 um; the die keeps its planned 3,480 by 1,600 um, which leaves the top a band of about
