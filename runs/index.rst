@@ -85,7 +85,12 @@ R15      06abb79   partition  ECO, held rounds [38]   +0.045      0             
 E47      898f5f8   partition  sign-off [39]           +0.117      0              -0.075    0       not run     relayout
 E48      c22b4cb   partition  sign-off [40]           +0.121      0              +0.025    0       clean       relayout
 R16      c22b4cb   partition  ECO, held rounds [41]   +0.117      0              +0.029    0       not run     relayout
+E48      332a62e   top        sign-off [42]           -0.126      -0.230         +0.073    0       clean       relayout
 =======  ========  =========  ======================  ==========  =============  ========  ======  ==========  =================
+
+[42] the top's flow by make in E48's folder (commit c22b4cb) on E48's partition views, its ECO at commit 332a62e;
+the figures are its ``signoff run --record`` (SIGNOFF FAIL on slack and on the crossings configuration, corrected in
+commit aad8d1a).
 
 [41] release trial R16, a clean clone of commit c22b4cb by ``make signoff`` on 6 threads, stopped by hand in its top's
 clock tree; the figures are the check after its fifth and last held round, the same as E48's fifth.
