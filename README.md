@@ -45,7 +45,7 @@ No `make signoff` has yet run through on this RTL at both levels:
   (`signoff run --only bench,mutants`), and the top bench 12 of 12 again at commit 6daf7af. The new runs `rate` and
   `reset_cycles` fail on the RTL before commit 06abb79 and pass on it.
 
-Every open item is in `signoff/pending`. On the present RTL the main ones are `release_records`, the partition's
+Every open item is in `signoff/pending`, weaknesses and checks not run included. On the present RTL the main ones are `release_records`, the partition's
 outline goal (`zrtr_link:goals:die_area_um2`), the clock window under OCV (`top_clock_window`), the top's setup and
 flat timing (`top_setup`, `flat_timing`).
 
@@ -100,9 +100,9 @@ names E48's top, built by make in that folder on E48's partition views (its ECO 
 
 In trial E48, as in trials R14 and R3, the top's own logic is over its 13,000-cell estimate, mostly the 64 status counters.
 `PREFETCH_DEPTH` sizes only the partitions. At 3, the smallest depth whose five-cycle loop keeps up with one link,
-the partition's synthesis is above its planned 15,000 cells, and its outline at 54% utilization is 1,236.06 um tall
-against the planned 1,290 um; the die keeps its planned 3,480 by 1,600 um, which leaves the top a band of about
-348 um.
+the partition's synthesis is above its planned 15,000 cells (16,872 logic cells, E48), and its outline at 54%
+utilization is 1,236.06 um tall against the planned 1,290 um (commit 06abb79, `flow/zrtr_link/config.mk`); the die
+keeps its planned 3,480 by 1,600 um (E48, `make outline-report`), which leaves the top a band of about 348 um.
 
 The ECO stage of runs L13 to L15 and T10 to T11 (commits 8492ca5 to 0b5a73b) routed every signal net again, because the installed detailed router
 cannot route only the nets that an ECO changes on a routed database (`runs/eco_incremental`, trials E1 to E7; at the
