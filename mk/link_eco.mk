@@ -4,12 +4,15 @@
 # changed and keeps every other wire; the flow's own final report and GDS follow.
 
 LINK_REROUTE := $(LINK_WORK)/results/ihp-sg13g2/zrtr_link/reroute
+LINK_HELD := $(LINK_WORK)/results/ihp-sg13g2/zrtr_link/held
 LINK_ECO := $(LINK_WORK)/results/ihp-sg13g2/zrtr_link/eco
 LINK_ECO_INPUTS := $(LINK_CONFIG) $(LINK_SDC) flow/common/eco.tcl flow/common/cut_resistance.tcl flow/common/eco_extract.tcl flow/common/eco_rounds.sh flow/zrtr_link/global_route.tcl \
   flow/zrtr_link/fastroute.tcl flow/common/fastroute.tcl mk/link_eco.mk
 LINK_HELD_INPUTS := $(LINK_ECO_INPUTS) flow/common/eco_held.sh flow/common/eco_held.py flow/common/eco_held.tcl \
   flow/common/eco_antenna.tcl
+LINK_LOOP_INPUTS := $(LINK_HELD_INPUTS) flow/zrtr_link/eco_loop.tcl
 LINK_REROUTE_ORFS = $(LINK_ORFS) FLOW_VARIANT=reroute
+LINK_HELD_ORFS = $(LINK_ORFS) FLOW_VARIANT=held
 LINK_ECO_ORFS = $(LINK_ORFS) FLOW_VARIANT=eco
 # Each round repairs against the route of the last and routes again. The first round's
 # new nets are timed without wires, so its route can miss where the repair met (run L13:
@@ -81,8 +84,15 @@ $(LINK_REROUTE)/6_final.odb: $(LINK_RESULTS)/6_final.gds $(LINK_STAMPS)/eco
 	ECO_MAKE="$(LINK_REROUTE_ORFS)" flow/common/eco_rounds.sh $(LINK_RESULTS) $(LINK_REROUTE) $(LINK_ECO_ROUNDS) "ECO_STEPS=setup,hold,route $(LINK_ECO_SESSION)"
 	$(LINK_REROUTE_ORFS) do-6_report
 
-$(LINK_ECO)/6_1_fill.odb: $(LINK_REROUTE)/6_final.odb $(LINK_STAMPS)/held
-	$(LINK_HELD_SETTINGS) ECO_MAKE="$(LINK_ECO_ORFS)" flow/common/eco_held.sh $(LINK_REROUTE) $(LINK_ECO) $(LINK_HELD_ROUNDS) "ECO_STEPS=setup,hold $(LINK_HELD_SESSION)"
+$(LINK_HELD)/6_1_fill.odb: $(LINK_REROUTE)/6_final.odb $(LINK_STAMPS)/held
+	$(LINK_HELD_SETTINGS) ECO_MAKE="$(LINK_HELD_ORFS)" flow/common/eco_held.sh $(LINK_REROUTE) $(LINK_HELD) $(LINK_HELD_ROUNDS) "ECO_STEPS=setup,hold $(LINK_HELD_SESSION)"
+
+# The pop loop round: a held round whose repair takes the top's load on the candidate pins
+# and tighter loop budgets (flow/zrtr_link/eco_loop.tcl), checked against the partition's
+# own constraints as the held rounds are, with up to three further rounds on a miss.
+$(LINK_ECO)/6_1_fill.odb: $(LINK_HELD)/6_1_fill.odb $(LINK_STAMPS)/loop
+	$(LINK_HELD_SETTINGS) ECO_HELD_FROM=6_1_fill ECO_MAKE="$(LINK_ECO_ORFS)" flow/common/eco_held.sh $(LINK_HELD) $(LINK_ECO) 1 \
+	  "ECO_STEPS=setup,hold $(LINK_HELD_SESSION) ECO_SDC_OVERLAY=flow/zrtr_link/eco_loop.tcl"
 
 $(LINK_ECO)/6_final.gds: $(LINK_ECO)/6_1_fill.odb
 	$(LINK_ECO_ORFS) do-6_report do-gds

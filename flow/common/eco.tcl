@@ -38,6 +38,16 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
+# ECO_SDC_OVERLAY: constraints read over the database's own, for this session's repair
+# only. A route session writes its constraints with the database, so it takes none.
+if {[info exists ::env(ECO_SDC_OVERLAY)] && $::env(ECO_SDC_OVERLAY) ne ""} {
+  if {[lsearch $eco_steps route] >= 0 || [lsearch $eco_steps check] >= 0} {
+    utl::error FLW 969 "ECO_SDC_OVERLAY is for a repair session, not ECO_STEPS=$::env(ECO_STEPS)"
+  }
+  source $::env(ECO_SDC_OVERLAY)
+  puts "ECO: constraints of $::env(ECO_SDC_OVERLAY) read over the database's own"
+}
+
 
 source flow/common/cut_resistance.tcl
 

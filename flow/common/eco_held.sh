@@ -1,6 +1,6 @@
 #!/bin/bash
 # eco_held.sh ROUTED DIR ROUNDS SESSION...: the ECO's held rounds, in DIR (emptied first),
-# on ROUTED/6_final.odb and .sdc. Each round runs the repair sessions of
+# on ROUTED/6_final.odb and .sdc (ECO_HELD_FROM names another stem). Each round runs the repair sessions of
 # flow/common/eco.tcl (setup or hold steps, no route), each SESSION given as make
 # variables; then it routes the nets that the repair changed with every other wire kept
 # (flow/common/eco_held.py), in up to ECO_HELD_PASSES passes (6 if unset), each routing again the nets that the
@@ -25,6 +25,8 @@ dir=$2
 rounds=$3
 shift 3
 extra=${ECO_HELD_EXTRA:-0}
+# the routed database's stem in ROUTED: another stage's 6_1_fill, or 6_final
+from=${ECO_HELD_FROM:-6_final}
 first=${ECO_HELD_RESUME:-1}
 # the flow's reports folder of the variant beside its results folder
 reports=${dir/\/results\//\/reports\/}
@@ -32,8 +34,8 @@ reports=${dir/\/results\//\/reports\/}
 if [ "$first" = 1 ]; then
   rm -rf "$dir"
   mkdir -p "$dir"
-  cp "$routed/6_final.odb" "$dir/6_0_routed.odb"
-  cp "$routed/6_final.sdc" "$dir/6_0_routed.sdc"
+  cp "$routed/$from.odb" "$dir/6_0_routed.odb"
+  cp "$routed/$from.sdc" "$dir/6_0_routed.sdc"
 else
   [ -f "$dir/6_1_fill.odb" ] && [ -f "$dir/6_1_fill.sdc" ] || \
     { echo "ECO held route: no 6_1_fill.odb and .sdc in $dir to resume round $first from"; exit 1; }
