@@ -34,7 +34,8 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
 
-# outline at the specification's 54% starting utilization: 830 um wide, about 1,115 um tall
+# outline at the specification's 54% starting utilization at PREFETCH_DEPTH 3: 830 um wide, 1,236.06 um tall
+# (314,668 um2 of cells over 584,507 um2 of free core, 53.83%; specification, Floorplan)
 [[goal]]
 figure = "die_area_um2"
-max = 926000
+max = 1026000
