@@ -132,9 +132,10 @@ merge takes the oldest of the candidates present at that moment, measured as ``(
 bin, and a tie goes to the lower link or partition number. Which packets are candidates at any moment depends on queue
 timing that the ports do not show, so no order between links can be checked at the ports.
 
-While the links that hold a stream's waiting packets can supply it at 7/8, every slot of its frames is filled, which is
-28 packets in 32 core cycles (875 per 1000 core cycles). A link supplies at most one packet per core cycle to its four
-streams together, and at most 3/5 to one stream. Without contention, which means that no other packet of its stream is
+While at least two links hold packets of a stream and of no other stream, or every link holds packets of every stream,
+every slot of its frames is filled, which is 28 packets in 32 core cycles (875 per 1000 core cycles). A link supplies
+at most one packet per core cycle to its four streams together, and at most ``PREFETCH_DEPTH``/5, and at most one,
+packet per core cycle to one stream (3/5 as built). Without contention, which means that no other packet of its stream is
 waiting or presented meanwhile, a packet is presented in a frame word at most 24 core cycles after the core edge from
 which its link word was first presented.
 
