@@ -89,10 +89,12 @@ $(LINK_HELD)/6_1_fill.odb: $(LINK_REROUTE)/6_final.odb $(LINK_STAMPS)/held
 
 # The pop loop round: a held round whose repair takes the top's load on the candidate pins
 # and tighter loop budgets (flow/zrtr_link/eco_loop.tcl), checked against the partition's
-# own constraints as the held rounds are, with up to three further rounds on a miss.
+# own constraints as the held rounds are, with up to three further rounds on a miss. Its
+# resized port buffers keep their size wherever they land (ECO_MOVE_PORT_DRIVERS,
+# flow/common/eco.tcl).
 $(LINK_ECO)/6_1_fill.odb: $(LINK_HELD)/6_1_fill.odb $(LINK_STAMPS)/loop
 	$(LINK_HELD_SETTINGS) ECO_HELD_FROM=6_1_fill ECO_MAKE="$(LINK_ECO_ORFS)" flow/common/eco_held.sh $(LINK_HELD) $(LINK_ECO) 1 \
-	  "ECO_STEPS=setup,hold $(LINK_HELD_SESSION) ECO_SDC_OVERLAY=flow/zrtr_link/eco_loop.tcl"
+	  "ECO_STEPS=setup,hold $(LINK_HELD_SESSION) ECO_SDC_OVERLAY=flow/zrtr_link/eco_loop.tcl ECO_MOVE_PORT_DRIVERS=1"
 
 $(LINK_ECO)/6_final.gds: $(LINK_ECO)/6_1_fill.odb
 	$(LINK_ECO_ORFS) do-6_report do-gds

@@ -130,6 +130,11 @@ proc eco_snapshot {} {
 # and the partition's sign-off found those inputs over their slew limit (worst 0.679 ns
 # against 0.595); with the sizes kept (trial E39) the same rounds ended with none over and
 # setup and hold unchanged (+0.102 and +0.051 ns by signoff run).
+# With ECO_MOVE_PORT_DRIVERS=1 a resized driver of a port keeps its new size wherever it
+# lands too. The partition's port buffers fill the rows along its edge, so in the first try
+# of the pop loop round a larger size moved 12 to 88 um, and the limit took back 90 of its
+# 130 resizes (the loop's worst output from -0.229 to -0.205 ns of the round's budgets,
+# against -0.065 ns with them).
 proc eco_place_changed {before} {
   set block [ord::get_db_block]
   set locked {}
@@ -156,7 +161,13 @@ proc eco_place_changed {before} {
     if {$moved < 1} continue
     set resized [expr {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]}]
     set electrical [expr {[info exists ::eco_electrical_sized] && [lsearch -exact $::eco_electrical_sized $name] >= 0}]
-    if {$resized && $limit > 0 && $moved > $limit && !$electrical} {
+    set port_driver 0
+    if {[info exists ::env(ECO_MOVE_PORT_DRIVERS)] && $::env(ECO_MOVE_PORT_DRIVERS)} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]]} { set port_driver 1 }
+      }
+    }
+    if {$resized && $limit > 0 && $moved > $limit && !$electrical && !$port_driver} {
       lassign [dict get $before $name] master old_location orient
       set new_master [[$inst getMaster] getName]
       if {![$inst swapMaster [[ord::get_db] findMaster $master]]} {
@@ -170,7 +181,7 @@ proc eco_place_changed {before} {
         $name $master $new_master $moved]
     } else {
       puts [format "ECO: %s (%s, %s) moved %.1f um in legalization" $name [[$inst getMaster] getName] \
-        [expr {$resized ? ($electrical ? "resized for a limit" : "resized") : ([dict exists $before $name] ? "moved" : "new")}] $moved]
+        [expr {$resized ? ($electrical ? "resized for a limit" : ($port_driver ? "resized port driver" : "resized")) : ([dict exists $before $name] ? "moved" : "new")}] $moved]
     }
   }
   if {[llength $reverted]} {
