@@ -6,7 +6,13 @@
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
 
-set candidates [get_ports {cand_packet* cand_valid*}]
+# the pop loop's outputs: each stream's bin field (bits 31:24 of its word) and valid
+set candidates [get_ports cand_valid*]
+for {set stream 0} {$stream < 4} {incr stream} {
+  for {set bit 24} {$bit < 32} {incr bit} {
+    lappend candidates {*}[get_ports "cand_packet\[[expr {32 * $stream + $bit}]\]"]
+  }
+}
 set_load 0.045 $candidates
 unset_output_delay -max -clock clk_core $candidates
 set_output_delay {*}$core -max [expr {5.9429 + 0.25}] $candidates
