@@ -9,9 +9,9 @@ Outline and pins
 ----------------
 
 The abstract obstructs every layer from Metal1 to TopMetal2 over the whole outline, so the chip routes nothing over
-the block and meets each signal pin at the edge. The figures below were read from release trial R14's final database (``make handoff-reports``); run T16's were the same. The pin
-places are fixed by the top's floorplan script. It centres the west-edge pins on the band above the partitions, so with
-the partitions of ``PREFETCH_DEPTH`` 3, 1,236.06 um tall, they stand about 60.5 um higher than in trial R14.
+the block and meets each signal pin at the edge. The pin places are fixed by the top's floorplan script, which centres
+the west-edge pins on the band above the partitions. The figures below were read from trial E49's final database
+(``make handoff-reports``).
 
 =================================  =====  =====  =======  =========  ===========  =====================================
 Ports                              Dir    Width  Edge     Layer      Pin (um)     Place (um)
@@ -24,15 +24,15 @@ Ports                              Dir    Width  Edge     Layer      Pin (um)   
 ``frame_data[127:0]``              out    128    north    Metal2     0.2 x 0.72   x 1,494.24 to 1,738.08, streams 0 and 1
 ``frame_start``                    out    1      north    Metal2     0.2 x 0.72   x 1,740.00
 ``frame_data[255:128]``            out    128    north    Metal2     0.2 x 0.72   x 1,741.92 to 1,985.76, streams 2 and 3
-``down_data[7:0]``                 in     8      west     Metal3     0.72 x 0.2   y 1,455.72 (bit 7) to 1,432.20 (bit 0)
-``rst_bin_n``                      in     1      west     Metal3     0.72 x 0.2   y 1,428.84
-``rst_link_n``                     in     1      west     Metal3     0.72 x 0.2   y 1,425.48
-``rst_core_n``                     in     1      west     Metal3     0.72 x 0.2   y 1,422.12
-``clk_core``                       in     1      west     Metal3     0.72 x 0.2   y 1,418.76
-``clk_scan``                       in     1      west     Metal3     0.72 x 0.2   y 1,415.40
-``test_mode``, ``scan_enable``     in     2      west     Metal3     0.72 x 0.2   y 1,412.04 and 1,408.68
-``scan_in``, ``scan_out``          in,    20,    west     Metal3     0.72 x 0.2   y 1,405.32 (``scan_in[0]``) to
-                                   out    20                                      1,274.28 (``scan_out[19]``),
+``down_data[7:0]``                 in     8      west     Metal3     0.72 x 0.2   y 1,516.20 (bit 7) to 1,492.68 (bit 0)
+``rst_bin_n``                      in     1      west     Metal3     0.72 x 0.2   y 1,489.32
+``rst_link_n``                     in     1      west     Metal3     0.72 x 0.2   y 1,485.96
+``rst_core_n``                     in     1      west     Metal3     0.72 x 0.2   y 1,482.60
+``clk_core``                       in     1      west     Metal3     0.72 x 0.2   y 1,479.24
+``clk_scan``                       in     1      west     Metal3     0.72 x 0.2   y 1,475.88
+``test_mode``, ``scan_enable``     in     2      west     Metal3     0.72 x 0.2   y 1,472.52 and 1,469.16
+``scan_in``, ``scan_out``          in,    20,    west     Metal3     0.72 x 0.2   y 1,465.80 (``scan_in[0]``) to
+                                   out    20                                      1,334.76 (``scan_out[19]``),
                                                                                   alternating
 ``VDD``, ``VSS``                   inout         west,    TopMetal2  3.0 wide     full-width straps, see Power
                                                  east
@@ -189,15 +189,14 @@ shift constraints assume them high.
 ==============  =================  ================  ==================================================
 Chains          Lie in             Flip-flops each   Lockup latches
 ==============  =================  ================  ==================================================
-0 to 3          the top            496               one in chain 0 and one in chain 3
-4k+4 to 4k+7    partition ``k``    591               one in chain 4k+6 and one in chain 4k+7
+0 to 3          the top            496, 497, 497,    one in chain 0 and one in chain 3
+                                   497
+4k+4 to 4k+7    partition ``k``    731               one in chain 4k+6 and one in chain 4k+7
 ==============  =================  ================  ==================================================
 
-The lengths were measured by ``make scan-shift-top`` and ``make scan-shift-link`` on runs T11 and L15, at
-``PREFETCH_DEPTH`` 2 and with synchronizers of two flip-flops, and the lockup latches (``scan_lockup_*``,
-``sg13g2_dllrq_1``) read from their netlists. In those runs loading every chain took 591 shift cycles at
-``clk_scan``'s 40 ns period. The chains of commit 06abb79's RTL have not been measured, and the partition's are longer
-by the prefetch entries that depth 3 adds. A chain is ordered by clock tree and has a lockup latch where it passes from
+The lengths were measured by ``make scan-shift-top`` and ``make scan-shift-link`` on trial E49's final databases,
+and the lockup latches (``scan_lockup_*``, ``sg13g2_dllrq_1``) read from their netlists. Loading every chain takes
+731 shift cycles at ``clk_scan``'s 40 ns period. A chain is ordered by clock tree and has a lockup latch where it passes from
 one tree to the next. The latch is open while the launching tree's clock is low. Only shift is constrained. Capture
 with ``test_mode`` high and ``scan_enable`` low is not timed by the block's constraints.
 

@@ -279,10 +279,12 @@ old as packet ``j`` exactly when ``b_i > k`` and ``b_j <= k``, or both lie on th
 ``b_i <= b_j``, where ``b`` is the stored bin field. This was checked against every combination of the three 8-bit
 values.
 
-The loop's 7.14 ns are shared out as follows: inside the partition 1.2 ns from the clock to ``cand_packet`` and 2.3 ns
-from ``cand_pop`` to its registers, which leaves the top 3.64 ns for two wires of up to 1.3 mm and the compare, less
-the uncertainty. As placed, the partition uses 2.9 ns and the top 3.8 ns (run T2), so the top's share should grow
-when the partition's constraints are next revised. Each stream's merge is placed at the midpoint of that stream's
+The partition's constraints share out the loop's 7.14 ns as 1.2 ns from the clock to ``cand_packet`` and 2.3 ns from
+``cand_pop`` to its registers, which leaves the top 3.64 ns for two wires of up to 1.3 mm and the compare, less the
+uncertainty, and they assume 20 fF on each candidate pin. The routed top takes about 4.3 ns and loads a candidate pin
+with up to 45 fF (trial E48), so the partition's ECO ends with a round that repairs the loop's own ports against the
+45 fF and against budgets 0.25 ns tighter at ``cand_packet`` and ``cand_valid`` and 0.1 ns tighter at ``cand_pop``.
+Each stream's merge is placed at the midpoint of that stream's
 candidate pins across the four partitions, and the candidate and pop wires carry repeaters at most 1 mm apart.
 
 The top compares, for each stream, the four partitions' candidates by age against its own bin counter, the lower
