@@ -3,10 +3,12 @@
 # latency through the dividers, which mixes the corners when several are loaded, so setup
 # and hold are repaired in sessions of one corner each.
 
+TOP_ECO_ROUTED := $(TOP_WORK)/results/ihp-sg13g2/zrtr_top/eco_route
 TOP_ECO := $(TOP_WORK)/results/ihp-sg13g2/zrtr_top/eco
 TOP_ECO_INPUTS := mk/top_flow_eco.mk $(TOP_CONFIG) $(TOP_SDC) flow/common/eco.tcl flow/common/cut_resistance.tcl flow/common/eco_extract.tcl flow/common/eco_rounds.sh flow/common/eco_held.sh \
   flow/common/eco_held.py flow/common/eco_held.tcl flow/zrtr_top/fastroute.tcl \
   flow/zrtr_top/eco_session.sh flow/zrtr_top/eco_mode.tcl constraints/zrtr_top.shift.sdc
+TOP_ECO_ROUTED_ORFS = flow/zrtr_top/eco_session.sh $(TOP_ORFS) FLOW_VARIANT=eco_route
 TOP_ECO_ORFS = flow/zrtr_top/eco_session.sh $(TOP_ORFS) FLOW_VARIANT=eco
 # The repair sessions: setup at the slow corner, hold at the fast corner and then at the
 # slow corner too, where the partitions' uplink inputs need more hold (run T14's route
@@ -64,13 +66,36 @@ TOP_HELD_ROUNDS ?= 1
 top-eco: $(TOP_ECO)/6_final.gds
 
 ifeq ($(TOP_ECO_ROUTE),held)
-$(TOP_ECO)/6_1_fill.odb: $(TOP_RESULTS)/6_final.gds $(TOP_STAMPS)/eco
-	ECO_MAKE="$(TOP_ECO_ORFS)" flow/common/eco_held.sh $(TOP_RESULTS) $(TOP_ECO) $(TOP_HELD_ROUNDS) $(TOP_ECO_SESSIONS)
+$(TOP_ECO_ROUTED)/6_1_fill.odb: $(TOP_RESULTS)/6_final.gds $(TOP_STAMPS)/eco
+	ECO_MAKE="$(TOP_ECO_ROUTED_ORFS)" flow/common/eco_held.sh $(TOP_RESULTS) $(TOP_ECO_ROUTED) $(TOP_HELD_ROUNDS) $(TOP_ECO_SESSIONS)
 else
-$(TOP_ECO)/6_1_fill.odb: $(TOP_RESULTS)/6_final.gds $(TOP_STAMPS)/eco
-	ECO_MAKE="$(TOP_ECO_ORFS)" flow/common/eco_rounds.sh $(TOP_RESULTS) $(TOP_ECO) $(TOP_ECO_ROUNDS) $(TOP_ECO_SESSIONS) \
+$(TOP_ECO_ROUTED)/6_1_fill.odb: $(TOP_RESULTS)/6_final.gds $(TOP_STAMPS)/eco
+	ECO_MAKE="$(TOP_ECO_ROUTED_ORFS)" flow/common/eco_rounds.sh $(TOP_RESULTS) $(TOP_ECO_ROUTED) $(TOP_ECO_ROUNDS) $(TOP_ECO_SESSIONS) \
 	  "CORNERS=slow ECO_STEPS=route ECO_ROUTE_KEEP=$(TOP_ECO_KEEP)"
 endif
+
+$(TOP_ECO_ROUTED)/6_final.odb: $(TOP_ECO_ROUTED)/6_1_fill.odb
+	$(TOP_ECO_ROUTED_ORFS) do-6_report
+
+# The last misses: the routed result is sized once more, to a 0.1 ns margin on its own
+# extraction, and only the nets that this changed are routed, every other wire kept
+# (ECO_ROUTE_KEEP=wires, with the extraction in a session of its own so that the database
+# keeps the router's wires, runs/eco_incremental). A new route of every net moved the
+# paths that the first round had repaired: in trial E49 its setup session read at least
+# +0.156 ns everywhere after sizing, and the sign-off -0.038 ns at one reference register.
+TOP_ECO_FIX_SESSIONS := "CORNERS=slow ECO_STEPS=setup ECO_REPAIR_DESIGN=0 ECO_LINK_PINS=1 ECO_LINK_PINS_SPREAD=0.07 SETUP_SLACK_MARGIN=0.1 ECO_SETUP_SKIP=buffering,gate_cloning,buffer_removal ECO_GRT_WARMUP=1 ECO_EXTRACT_APART=1" \
+  "CORNERS=fast ECO_STEPS=hold ECO_EXTRACT_APART=1" "CORNERS=slow ECO_STEPS=hold ECO_EXTRACT_APART=1" \
+  "CORNERS=slow ECO_STEPS=hold ECO_SDC=constraints/zrtr_top.shift.sdc ECO_EXTRACT_APART=1" \
+  "CORNERS=fast ECO_STEPS=hold ECO_SDC=constraints/zrtr_top.shift.sdc ECO_EXTRACT_APART=1" \
+  "CORNERS=slow ECO_STEPS=route ECO_ROUTE_KEEP=wires"
+
+# A second round sizes again what the first one's route of its changed nets left short: in
+# trial E49 that route left one buffer 0.8 fF over its capacitance limit.
+TOP_ECO_FIX_ROUNDS ?= 2
+
+$(TOP_ECO)/6_1_fill.odb: $(TOP_ECO_ROUTED)/6_final.odb $(TOP_STAMPS)/eco
+	ECO_ROUTE_RETRIES=2 ECO_MAKE="$(TOP_ECO_ORFS)" flow/common/eco_rounds.sh $(TOP_ECO_ROUTED) $(TOP_ECO) $(TOP_ECO_FIX_ROUNDS) \
+	  $(TOP_ECO_FIX_SESSIONS)
 
 $(TOP_ECO)/6_final.gds: $(TOP_ECO)/6_1_fill.odb | check-link-views
 	$(TOP_ECO_ORFS) do-6_report do-gds
