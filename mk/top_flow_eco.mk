@@ -83,15 +83,16 @@ $(TOP_ECO_ROUTED)/6_final.odb: $(TOP_ECO_ROUTED)/6_1_fill.odb
 # keeps the router's wires, runs/eco_incremental). A new route of every net moved the
 # paths that the first round had repaired: in trial E49 its setup session read at least
 # +0.156 ns everywhere after sizing, and the sign-off -0.038 ns at one reference register.
-TOP_ECO_FIX_SESSIONS := "CORNERS=slow ECO_STEPS=setup ECO_REPAIR_DESIGN=0 ECO_LINK_PINS=1 ECO_LINK_PINS_SPREAD=0.07 SETUP_SLACK_MARGIN=0.1 ECO_SETUP_SKIP=buffering,gate_cloning,buffer_removal ECO_GRT_WARMUP=1 ECO_EXTRACT_APART=1" \
+TOP_ECO_FIX_SESSIONS := "CORNERS=slow ECO_STEPS=setup ECO_REPAIR_DESIGN=0 ECO_LINK_PINS=1 ECO_LINK_PINS_SPREAD=0.07 SETUP_SLACK_MARGIN=0.1 ECO_SETUP_SKIP=buffering,gate_cloning,buffer_removal ECO_GRT_WARMUP=1 ECO_EXTRACT_APART=1 ECO_LIMIT_MARGIN=2" \
   "CORNERS=fast ECO_STEPS=hold ECO_EXTRACT_APART=1" "CORNERS=slow ECO_STEPS=hold ECO_EXTRACT_APART=1" \
   "CORNERS=slow ECO_STEPS=hold ECO_SDC=constraints/zrtr_top.shift.sdc ECO_EXTRACT_APART=1" \
   "CORNERS=fast ECO_STEPS=hold ECO_SDC=constraints/zrtr_top.shift.sdc ECO_EXTRACT_APART=1" \
   "CORNERS=slow ECO_STEPS=route ECO_ROUTE_KEEP=wires"
 
-# A second round sizes again what the first one's route of its changed nets left short: in
-# trial E49 that route left one buffer 0.8 fF over its capacitance limit.
-TOP_ECO_FIX_ROUNDS ?= 2
+# Each further round sizes again what the last one's route of its changed nets left short.
+# Slew and capacitance are mended to 2% under their limits (ECO_LIMIT_MARGIN), since in trial
+# E49 the second round read a buffer under its 300 fF that the sign-off read at 300.8 fF.
+TOP_ECO_FIX_ROUNDS ?= 3
 
 $(TOP_ECO)/6_1_fill.odb: $(TOP_ECO_ROUTED)/6_final.odb $(TOP_STAMPS)/eco
 	ECO_ROUTE_RETRIES=2 ECO_MAKE="$(TOP_ECO_ORFS)" flow/common/eco_rounds.sh $(TOP_ECO_ROUTED) $(TOP_ECO) $(TOP_ECO_FIX_ROUNDS) \

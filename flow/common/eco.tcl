@@ -258,11 +258,27 @@ proc eco_remove_idle_buffers {} {
 # wire-load models, not the extracted wires. Each violating pin's driver is sized up within
 # its family; an SRAM output over its capacitance limit, and an SRAM input whose driver is
 # at its largest size, get a buffer beside the SRAM pin. A few rounds, each re-timed.
+# ECO_LIMIT_MARGIN, a percentage of each limit: pins that far under their limit are mended
+# too. The top's extraction and the sign-off's differ by a little: in trial E49 the ECO
+# read a buffer under its 300 fF and the sign-off read 300.8 fF.
 proc eco_violators {} {
   set rpt $::env(REPORTS_DIR)/6_eco_violators.rpt
+  set margin [expr {[info exists ::env(ECO_LIMIT_MARGIN)] ? $::env(ECO_LIMIT_MARGIN) / 100.0 : 0}]
+  set pins {}
+  if {$margin > 0} {
+    report_check_types -max_slew -max_capacitance -max_count 10000 -no_line_splits -digits 4 > $rpt
+    set f [open $rpt]
+    foreach line [split [read $f] "\n"] {
+      if {[regexp {^(\S+/\S+)\s+([\d.]+)\s+[-\d.]+\s+(-?[\d.]+) \((VIOLATED|MET)\)} $line -> pin limit slack]
+          && $slack < $margin * $limit} {
+        lappend pins $pin
+      }
+    }
+    close $f
+    return [lsort -unique $pins]
+  }
   report_check_types -max_slew -max_capacitance -violators > $rpt
   set f [open $rpt]
-  set pins {}
   foreach line [split [read $f] "\n"] {
     if {[regexp {^(\S+/\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin]} { lappend pins $pin }
   }
