@@ -332,3 +332,102 @@ sign-off had failed on one pin at 306.5 fF. Commit 192d346 allows the sixth roun
 by hand at 02:37, in its top's clock tree, to free its cores. Its top would have been built on the views of
 that fifth round, and its ECO at commit c22b4cb lacks the warm-up of commit 332a62e that E48's top needed; it was not
 run.
+
+Trial E49: the pop loop's partition share and the top's last misses
+--------------------------------------------------------------------
+
+Trial E48's top missed setup on the pop loop by 0.126 ns (``u_link0/cand_packet[26]`` to ``u_link0/cand_pop[0]``).
+Of the loop, the partition's view took 2.781 ns from its clock pin to ``cand_packet[26]``, of which 0.35 ns were a
+``sg13g2_buf_1`` at the port driving the top's 37 fF (its first repeater, a ``sg13g2_buf_16``, and about 20 fF of
+wire). The partition's constraints assume 20 fF on every output, and on them the port buffer met its budget, so no
+repair had sized it. The top took 4.32 ns for its wires and pick against the 3.64 ns that the port budgets leave it.
+The top's candidate pins carry up to 30 fF of wire (E48's top, slow corner), or 45 fF with a ``sg13g2_buf_16``.
+
+Partition: the pop loop round
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A held round after the held rounds (commit 90b3a0b, ``flow/zrtr_link/eco_loop.tcl``) repairs the loop's ports
+against 45 fF and against budgets 0.25 ns tighter at ``cand_packet`` bits 31:24 of each stream and ``cand_valid``,
+and 0.1 ns tighter at ``cand_pop``, then is checked against the partition's own constraints. It ran outside make in a
+copy of E48's folder (E49), on E48's sixth held round, 8 threads, empty HOME:
+
+=====  ===========================================================  ==================================================
+Try    What ran                                                     Result
+=====  ===========================================================  ==================================================
+1      all 132 candidate outputs, 10 um move limit                  90 of 130 resizes taken back by the limit (the
+                                                                    port buffers fill the rows along the edge), worst
+                                                                    -0.229 to -0.205 ns of the round's budgets;
+                                                                    stopped
+2      all 132 outputs, resized port buffers kept where they land    -0.229 to -0.065 ns; 179 cells, 444 nets; the
+       (``ECO_MOVE_PORT_DRIVERS``)                                  held route's first pass stood at 83 Metal2
+                                                                    spacing violations after 13 of 16 iterations
+                                                                    (about 16 minutes an iteration); stopped
+3      the loop's 36 outputs only (commit 90b3a0b)                  -0.229 to -0.065 ns (the flip-flop behind
+                                                                    ``cand_packet[24]`` at its largest size); 48
+                                                                    cells, 125 nets; route passes 15, 3, 2, 0;
+                                                                    check met: setup +0.136, hold +0.026 ns, no pin
+                                                                    over a limit
+=====  ===========================================================  ==================================================
+
+Try 3 sized 26 port buffers (17 to ``sg13g2_buf_8``), the one on ``cand_packet[26]`` among them, and 22 other cells.
+``signoff run signoff/zrtr_link.toml --record`` (5 threads, after the die-area goal's row was removed from the open
+list; a first run on 3 threads had failed only on that row) gives SIGNOFF PASS, 28 checks:
+
+==========================  ======================  ======================
+Figure                      Trial E48               Trial E49
+==========================  ======================  ======================
+setup, slow / typ / fast    +0.121 / +0.458 /       +0.132 / +0.458 /
+                            +0.642 ns               +0.642 ns
+hold, fast / slow           +0.025 / +0.109 ns      +0.022 / +0.109 ns
+power, workload             34.78 mW                34.80 mW
+IR drop                     0.088%                  0.088%
+die-area goal               1,025,930 um2,          1,025,930 um2, met
+                            missed (926,000)        (at most 1,026,000)
+==========================  ======================  ======================
+
+The project's partition checks on E49 (``make -k floorplan-check clock-report-link scan-shift-link xreset``) pass:
+skews 0.459, 0.614 and 0.035 ns, per ratio 0.446, 0.447 and 0.470 ns, SRAM lead 0.127 ns, 4 chains of 731
+flip-flops, 613 cycles of the four-state reset.
+
+Top: the ECO on the new views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make link-abstract`` wrote the partition's views from the loop round's database. The top kept E48's base (synthesis
+to route, made on E48's views), and its ECO ran as ``mk/top_flow_eco.mk`` of commit 90b3a0b runs it, by hand, on 10
+threads. On the base route its setup session read -0.014 ns where E48's had read -0.175 ns on E48's views, and
++0.156 ns after sizing. The route of every net along the guides then gave, by ``signoff run``:
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed
+         fail setup/func/slow_1p08V_125C: -0.038104 ns (at least 0), u_reset_control.phase[1]$_SDFF_PP0_/Q to g_stream[2].u_merge.reference[7]$_DFF_PN0_/D; 1 of 4659 endpoints miss
+   FAIL  electrical   17 of 19 items passed
+         fail slew/func/slow_1p08V_125C: 2 pins over; worst antenna_diode_1164/A 2.63 ns (at most 2.507), antenna_diode_832/A 2.558 ns (at most 2.507)
+
+The pop loop met (+0.039 ns). The view's clock-to-output on its path fell from 2.781 to 2.687 ns and the top's share
+from 4.321 to 4.239 ns. The new worst path runs from the phase counter at the band's west end through the bin
+adder to merge 2's reference register. Its cells are E48's. E48's final top, timed on its flow extraction scaled to
+the slow corner, reads it at +0.191 ns, and the new route loads two of the adder's nets with 77 and 48 fF where E48's
+had 67 and 39 fF. The rest of that sign-off passed (27 checks, DRC and LVS among them).
+
+The last misses were then mended on the routed database by the stage that commit 4c042d7 adds to the top's ECO.
+Each round sizes to a 0.1 ns margin on the routed result's own extraction and routes only the nets it changed, with
+every other wire kept. It ran outside make in a copy of the folder (E49b), on 8 threads:
+
+=====  =================================================  ==========================================================
+Round  Repair                                             Sign-off after it (slack, electrical)
+=====  =================================================  ==========================================================
+1      -0.038 to +0.126 ns by its reading (one resize,    slack met (worst +0.066 ns); one buffer at 300.8 fF
+       four pin swaps), 4 balance buffers at clock         against 300 (``place7763``)
+       pins, 2 hold cells; 17 nets, 1 retry
+2      2 pin swaps, 1 balance buffer; 5 nets               the same buffer at 300.8 fF: the round's extraction
+                                                           read it under 300 fF
+3      with ``ECO_LIMIT_MARGIN=2``: that buffer to         slack and electrical met
+       ``sg13g2_buf_2``,
+       2 balance buffers; 6 nets
+=====  =================================================  ==========================================================
+
+Rounds 1 and 2 ran before the margin existed, so a make run, which gives every round the margin, may not repeat them.
+The balancing of the partitions' clock pins added buffers in each round, mostly at ``u_link2``: the full route had
+moved the pins' spread past the 0.07 ns that it allows (``u_link0`` from 0.052 to 0.091 ns), and each later route
+moved it again by a few picoseconds.

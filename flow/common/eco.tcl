@@ -192,13 +192,30 @@ proc eco_place_changed {before} {
   check_placement -verbose
 }
 
-# nets that touch a new, resized or moved cell, or that lost one
-proc eco_changed_nets {before} {
+# a cell's pins and their nets, to find the pin swaps of the setup repair
+proc eco_pins {inst} {
+  lmap iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    list [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+}
+
+proc eco_connections {} {
+  set connections [dict create]
+  foreach inst [[ord::get_db_block] getInsts] { dict set connections [$inst getName] [eco_pins $inst] }
+  return $connections
+}
+
+# nets that touch a new, resized or moved cell, or one whose pins were swapped, or that
+# lost one. A swap keeps the cell in place, and its nets' kept wires then end at the other
+# pin: in trial E49b two nets were left open so.
+proc eco_changed_nets {before {connections {}}} {
   set block [ord::get_db_block]
   set nets [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        && (![dict exists $connections $name] || [dict get $connections $name] eq [eco_pins $inst])} {
       continue
     }
     foreach iterm [$inst getITerms] {
@@ -508,6 +525,7 @@ if {[lsearch $eco_steps setup] >= 0 || [lsearch $eco_steps hold] >= 0} {
   eco_report before
   remove_fillers
   set before [eco_snapshot]
+  set connections [eco_connections]
   set reroute [concat $reroute [eco_remove_idle_buffers]]
   # ECO_ANTENNA_REPEATERS=1: a repeater on each kept wire over an antenna ratio, ahead of
   # the repair, which then times it (flow/common/eco_antenna.tcl; the held rounds)
@@ -586,7 +604,7 @@ if {[lsearch $eco_steps setup] >= 0 || [lsearch $eco_steps hold] >= 0} {
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
   }
   eco_place_changed $before
-  foreach name [eco_changed_nets $before] {
+  foreach name [eco_changed_nets $before $connections] {
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     if {[lsearch -exact $reroute $name] < 0} { lappend reroute $name }
