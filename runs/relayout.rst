@@ -431,3 +431,9 @@ Rounds 1 and 2 ran before the margin existed, so a make run, which gives every r
 The balancing of the partitions' clock pins added buffers in each round, mostly at ``u_link2``: the full route had
 moved the pins' spread past the 0.07 ns that it allows (``u_link0`` from 0.052 to 0.091 ns), and each later route
 moved it again by a few picoseconds.
+
+The sign-off run on round 3's database then failed its routing check: ``_09527_`` and ``_11404_`` were open, each
+at a pin of a cell whose pins round 1 or 2 had swapped. A swap leaves the cell in place, so those rounds did not route
+its nets again, and the kept wires ended at the other pin. A route session of those two nets, every other wire kept,
+mended them (9 violations, then none). Commit 1e79f21 makes the ECO route the nets of a cell whose pins were swapped,
+so a make run would route them in the round that swapped them.
