@@ -57,27 +57,28 @@ may lead its read-data flip-flops by at most 0.3 ns. The flow pads the tree to a
 chip's tree must treat the block as one sink with that latency, so that the block's registers and its neighbours' see
 the same edge.
 
-The figures below are from the clock report of release trial R14, with R14's partition inside it, and of run T16, with
-run L16's. They are nominal arrivals, midway between the early and late derated arrival, and were measured at
-``PREFETCH_DEPTH`` 2. The table's insertion limits are the nominal band, and its skews are nominal differences. Under
-OCV, trial R14's figures give an earliest ``clk_core`` arrival of 4.136 ns and a latest ``clk_link`` arrival of
-5.138 ns, outside the window.
+The figures below are from the clock report of trial E49b (``make clock-report-top``), with trial E49's partition
+inside it, at the slow corner under OCV: each insertion is the earliest early arrival and the latest late arrival, and
+each skew runs from one sink's late arrival to another's early arrival, less the common path's pessimism.
 
-=========================  ===================  ====================  =================
-Figure                     Limit (ns)           Trial R14 (ns)        Run T16 (ns)
-=========================  ===================  ====================  =================
-``clk_core`` insertion     4.421 to 4.857       4.354 to 4.774        4.303 to 4.903
-``clk_link`` insertion     4.421 to 4.857       4.443 to 4.893        4.384 to 5.074
-``clk_bin`` insertion      4.421 to 4.857       4.401 to 4.731        4.337 to 4.985
-skew ``clk_core``          0.7                  0.420                 0.600
-skew ``clk_link``          0.7                  0.450                 0.691
-skew ``clk_bin``           0.7                  0.330                 0.647
-skew core/link             0.7                  0.336                 0.387
-skew core/bin              0.7                  0.200                 0.247
-skew link/bin              0.7                  0.273                 0.262
-SRAM clock lead            0.3                  0.134                 0.278
-partition pins, spread     0.1                  0.053                 0.042
-=========================  ===================  ====================  =================
+=========================  ===================  ====================
+Figure                     Limit (ns)           Trial E49b (ns)
+=========================  ===================  ====================
+``clk_core`` insertion     4.2 to 5.1           4.225 to **5.234**
+``clk_link`` insertion     4.2 to 5.1           **4.177** to **5.453**
+``clk_bin`` insertion      4.2 to 5.1           4.290 to **5.487**
+skew ``clk_core``          0.7                  **0.757**
+skew ``clk_link``          0.7                  **1.066**
+skew ``clk_bin``           0.7                  **0.986**
+skew core/link             0.7                  0.684
+skew core/bin              0.7                  0.680
+skew link/bin              0.7                  0.696
+SRAM clock lead            0.3                  0.127 (nominal)
+partition pins, spread     0.1                  0.054 (nominal)
+=========================  ===================  ====================
+
+The figures in bold miss their limits. The latest sinks of every clock lie in ``u_link2``, whose clock pins the
+ECO's last rounds delayed to keep each partition's three pins together.
 
 Port timing
 -----------
@@ -105,22 +106,20 @@ reset pins                            in     7.1429 to the                   asy
                                              synchronizers
 ====================================  =====  ================  ============  ==========================================
 
-Worst slack at the port groups, setup at the slow corner and hold at the fast one, from ``make handoff-reports``.
-Trial R14 was timed on R14's partition views, run T16 on run L16's, which are each run's final partition's. These
-reports use the flow's parasitics scaled per corner: at ``up_data`` they read R14's fast-corner hold at -0.016 ns
-(``up_data[258]`` into ``u_link2``), where the sign-off's own extraction reads the top's hold met (+0.025 ns).
+Worst slack at the port groups, setup at the slow corner and hold at the fast one, from ``make handoff-reports`` on
+trial E49b, timed on trial E49's partition views. These reports use the flow's parasitics scaled per corner.
 
-====================================  ======================  ======================
-Ports                                 Trial R14 setup, hold   Run T16 setup, hold
-====================================  ======================  ======================
-``up_data``, ``up_marker``            1.616, -0.016           1.898, 0.024
-``down_data``                         0.641, 0.227            0.601, 0.223
-``frame_data``, ``frame_start``       2.040, 0.157            1.998, 0.165
-``core_phase``                        1.101, 0.570            1.248, 0.703
-``core_bin_zero``                     2.316, 0.378            2.712, 0.269
-``scan_in``, shift                    25.795, 0.037           26.346, 0.023
-``scan_out``, shift                   25.675, 0.225           24.071, 0.248
-====================================  ======================  ======================
+====================================  ======================
+Ports                                 Trial E49b setup, hold
+====================================  ======================
+``up_data``, ``up_marker``            1.615, 0.019
+``down_data``                         0.698, 0.199
+``frame_data``, ``frame_start``       2.296, 0.133
+``core_phase``                        1.175, 0.722
+``core_bin_zero``                     2.707, 0.296
+``scan_in``, shift                    25.653, 0.085
+``scan_out``, shift                   24.599, 0.225
+====================================  ======================
 
 Phase outputs and the front ends
 --------------------------------
@@ -207,7 +206,7 @@ The block takes its supply on TopMetal2 straps that run the full width of the ou
 edges. They are its ``VDD`` and ``VSS`` pins.
 
 =====  ======  =========  =========  ==========  ================================
-Net    Straps  Width      Pitch      First       Centre lines (run T11)
+Net    Straps  Width      Pitch      First       Centre lines (trial E49b)
 =====  ======  =========  =========  ==========  ================================
 VSS    25      3.0 um     64 um      y 5.28      y 5.28 + 64k um, k = 0 to 24
 VDD    25      3.0 um     64 um      y 10.28     y 10.28 + 64k um, k = 0 to 24
@@ -220,12 +219,9 @@ obstructs it over the outline, so the chip's grid meets the straps at their ends
 The specification's static IR drop of 3% per rail is used up inside the block: 2.0% in each partition and 1.0% in
 the top's grid. The block's analysis feeds each net over the whole length of its TopMetal2 straps, so the drop along
 the straps themselves and everything up to their ends belongs to the chip's analysis. ``signoff run`` measured
-0.105% on VDD and 0.092% on VSS (1.26 and 1.10 mV) in release trial R14's partition and 0.092% on VDD and 0.091% on
-VSS (1.11 and 1.09 mV) in R14's top, within their shares (together 0.20%, against 3%); run T16's top read 0.090% and
-0.087%. Run T11's top had dropped 1.10% on VDD, all in the band's first row above the partitions, whose
-lower rail no strap reached; the top's flow takes that row out since commit c420de9. Power at the typical corner on the
-workload is 28.87 mW a partition and 136.90 mW for the whole block (release trial R14; runs L16 and T16: 29.01 and
-137.57 mW).
+0.088% (1.06 mV) in trial E49's partition and 0.129% (1.55 mV) in trial E49b's top, within their shares (together
+0.22%, against 3%). Power at the typical corner on the workload is 34.80 mW a partition and 160.65 mW for the whole
+block (trials E49 and E49b).
 
 Hand-off views
 --------------
@@ -320,21 +316,16 @@ partitions by their Liberty views, and misses are reported without stopping the 
 Open items
 ----------
 
-The tables of these notes carry release trial R14 (partition of commit 5eddd9f, top of commit 871cdd4, ``make
-signoff`` at 9e03548), whose partition gives SIGNOFF PASS and whose top gives SIGNOFF FAIL, and runs L16 (commit
-c420de9) and T16 (commit fbeb28b), in which both levels gave SIGNOFF PASS; the last passing ``make signoff`` is
-release trial R3 (commit 6d24bf4, runs L17 and T17) (``runs/release_trial``). Every open item is listed in
+The tables of these notes carry trial E49's partition and trial E49b's top, which both give SIGNOFF PASS in
+``signoff run`` and were laid out partly outside make (``runs/relayout``). Every open item is listed in
 ``signoff/pending``. Those that reach the chip are:
 
-* The top's setup at the slow corner misses by 0.023 ns in trial R14, at one endpoint on the pop loop from
-  ``u_link0``'s candidate output through the top's pick to ``u_link2``'s pop input, timed through the partition's
-  view: a gate of the pick drives 440 um of wire to the repeater before ``u_link2``.
-* Flat timing across the hierarchy (trial R14) misses setup by 0.155 ns on the same loop, between candidate
-  registers of ``u_link0`` and ``u_link2``, and hold by 0.003 ns at an SRAM input inside a partition (fast corner).
-  The views read paths into the partitions better than flat timing does. The partitions' clock pins are within
-  0.053 ns of each other in trial R14; the partition is closed with 0.18 ns of extra inter-clock uncertainty,
-  derived from run T16 (0.176 ns; specification, section "Clock budget").
-* The hand-off reports time the views with the flow's parasitics and read the top's setup as -0.121 ns at four
-  endpoints and its fast hold as -0.016 ns at 27, where the sign-off reads -0.023 ns and +0.025 ns; the sign-off's
-  figures are the ones above.
+* The clock tree misses the window under OCV (table above): the latest late arrival is 5.487 ns against 5.1 ns and
+  the skew within ``clk_link`` 1.066 ns against 0.7 ns. The chip's tree must allow for the block's spread.
+* Flat timing across the hierarchy misses setup by 0.057 ns at the slow corner, from the phase counter through the
+  bin adder to a reference register of the global merge, a path that the sign-off reads at +0.154 ns. Flat timing
+  reads the flow's parasitics, the sign-off its own extraction. The pop loop reads +0.029 ns flat and +0.097 ns at
+  the sign-off.
+* The hand-off reports time the views with the flow's parasitics and read the top's slow setup as -0.057 ns at the
+  same register, where the sign-off reads +0.097 ns at its worst endpoint.
 * Capture in test mode has no constraints, and the timing models cover the functional mode only.

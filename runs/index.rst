@@ -86,7 +86,19 @@ E47      898f5f8   partition  sign-off [39]           +0.117      0             
 E48      c22b4cb   partition  sign-off [40]           +0.121      0              +0.025    0       clean       relayout
 R16      c22b4cb   partition  ECO, held rounds [41]   +0.117      0              +0.029    0       not run     relayout
 E48      332a62e   top        sign-off [42]           -0.126      -0.230         +0.073    0       clean       relayout
+E49      e1a679a   partition  sign-off [43]           +0.132      0              +0.022    0       clean       relayout
+E49      90b3a0b   top        ECO, full route [44]    -0.038      -0.038         +0.068    0       clean       relayout
+E49b     1e79f21   top        sign-off [45]           +0.097      0              +0.068    0       clean       relayout
 =======  ========  =========  ======================  ==========  =============  ========  ======  ==========  =================
+
+[45] trial E49's top through three fix rounds that keep every unchanged wire and a route of two open nets, outside
+make; the figures are its ``signoff run --record`` (SIGNOFF PASS).
+
+[44] trial E48's base top and its ECO round on E49's partition views, outside make; the figures are a ``signoff run
+--record`` that failed on slack and on two antenna diode pins over the slew limit.
+
+[43] trial E48's partition through the pop loop round (commit 90b3a0b), outside make; the figures are its ``signoff
+run --record`` (SIGNOFF PASS).
 
 [42] the top's flow by make in E48's folder (commit c22b4cb) on E48's partition views, its ECO at commit 332a62e;
 the figures are its ``signoff run --record`` (SIGNOFF FAIL on slack and on the crossings configuration, corrected in

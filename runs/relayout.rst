@@ -437,3 +437,28 @@ at a pin of a cell whose pins round 1 or 2 had swapped. A swap leaves the cell i
 its nets again, and the kept wires ended at the other pin. A route session of those two nets, every other wire kept,
 mended them (9 violations, then none). Commit 1e79f21 makes the ECO route the nets of a cell whose pins were swapped,
 so a make run would route them in the round that swapped them.
+
+``signoff run signoff/zrtr_top.toml --record`` on the result (12 threads, E49b's folder at commit 1e79f21) gives
+SIGNOFF PASS, 29 checks. The project's checks on the same databases (``make -k scan-shift-top flat-timing
+clock-report-top outline-report``, then ``make views handoff-reports``):
+
+==========================  ====================================================================================
+Check                       Result
+==========================  ====================================================================================
+sign-off, top               pass: setup +0.097 ns (the pop loop, ``u_link0`` to ``u_link0``), the reference
+                            register +0.154 ns; hold +0.068 ns fast, +0.078 typical, +0.109 slow; 160.65 mW;
+                            IR drop 0.129%; clock slew 50.3 ps
+scan shift, top             pass: 4 chains, 1,987 scan flip-flops
+flat timing                 **fail**: slow functional setup -0.057 ns at ``g_stream[2].u_merge.reference[7]``
+                            (the flow's parasitics); the pop loop +0.029 ns; hold +0.097 ns slow, +0.043 ns fast
+clock report, top           **fail**, 6 targets missed under OCV: insertion clk_core 4.225 to 5.234 ns, clk_link
+                            4.177 to 5.453 ns, clk_bin 4.290 to 5.487 ns; skew clk_core 0.757, clk_link 1.066,
+                            clk_bin 0.986 ns; met: per ratio 0.684, 0.680, 0.696 ns, partition pins 0.054 ns,
+                            SRAM lead 0.127 ns
+outline report              pass: 3,480 by 1,600 um, channels 39.76 um, 53.8%
+views, hand-off reports     written; slow functional setup -0.057 ns on the flow's scaled parasitics
+==========================  ====================================================================================
+
+The latest sinks of every clock are ``u_link2``'s, after the balance buffers that the fix rounds put at its pins; in
+E48 the same report missed 8 targets, the latest arrival at 5.229 ns. Figures of E49's full-route top, whose sign-off
+failed on slack and electrical, were not carried into the README.

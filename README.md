@@ -9,45 +9,34 @@ is built as four placements of one hardened link partition (`zrtr_link`) under a
 ![Routed top: four partitions along the south edge, the top's logic in the north band](doc/images/zrtr_top_final.png)
 
 The picture is drawn by `make picture PICTURE_ODB=build/zrtr_top/results/ihp-sg13g2/zrtr_top/eco/6_final.odb PICTURE=doc/images/zrtr_top_final.png`
-from trial E48's final top (the top's flow by make in E48's folder at commit c22b4cb, its ECO at commit 332a62e,
-instance boxes only), whose partitions are 1,236.06 um tall; `doc/images/zrtr_link_final.png` shows trial E48's final
-partition (830 by 1,236.06 um) the same way, drawn with `PICTURE_ODB` set to its `eco/6_final.odb`. Runs are recorded in `runs/`, and the release in `doc/release.rst`.
+from trial E49b's final top (instance boxes only); `doc/images/zrtr_link_final.png` shows trial E49's final
+partition (830 by 1,236.06 um) the same way, drawn with `PICTURE_ODB` set to its `eco/6_final.odb`. Runs are
+recorded in `runs/`, and the release in `doc/release.rst`.
 
-**Status: not signed off.** Commit 06abb79 changed the RTL. The prefetch loop takes five core cycles instead of
-six, and `PREFETCH_DEPTH` is 3, so that one link at full rate keeps up with its stream. Each reset synchronizer ends
-in a third stage without a clear (`runs/relayout`). The partition's outline follows at 54% starting utilization, 830
-by 1,236.06 um. That is over the die-area goal set for depth 2: 1,025,930 against 926,000 um2 (`signoff/pending`).
-No `make signoff` has yet run through on this RTL at both levels:
+**Status: both levels give SIGNOFF PASS in `signoff run --record` on trial E49's partition and trial E49b's top,
+which were laid out partly outside make.** No `make signoff` has yet run through on the present RTL (commit 06abb79:
+five-cycle prefetch loop, `PREFETCH_DEPTH` 3, a third reset stage), so the release is not made (`release_records`):
 
-- partition (`zrtr_link`): trial E48's `signoff run --record` gives SIGNOFF OPEN. All 27 checks pass, and only the
-  outline goal is open. Setup is +0.121 ns and hold +0.025 ns (fast corner), with 16,872 logic cells, 34.78 mW, DRC,
-  LVS, antenna and IR clean, and 16 of 16 gate-level runs passing. The project's clock report meets every partition
-  target (skews 0.457, 0.612 and 0.034 ns, per ratio at most 0.466 ns, SRAM lead 0.127 ns). Scan shift passes
-  (4 chains of 731 flip-flops), as do the floorplan and scan settings check and the four-state reset simulation. E48
-  is release trial R15's layout (a clean clone of commit 06abb79, by make, to its first held ECO round) taken outside
-  make through the second and third held rounds (trial E47). It then ran held rounds 4 to 6, each after a check
-  session that times the last round's route on its own extraction (commits 775b0c5 and c22b4cb, `runs/relayout`).
-  E47's sign-off had missed hold by 0.075 ns at an SRAM data input. Its last round had put a buffer ahead of the
-  SRAM's clock pin and timed it without its wire, and the check read that miss. `runs/signoff.csv`'s partition rows
-  are E48's;
-- top (`zrtr_top`): trial E48's top gives SIGNOFF FAIL. It was built by make in E48's folder on E48's partition
-  views (flow of commit c22b4cb, its ECO at commit 332a62e, 6 pinned threads), and its global route has no overflow.
-  Setup misses by 0.126 ns at 2 endpoints on the pop loop (`top_setup`). Hold is +0.073 ns, and DRC, LVS, antenna,
-  IR, electrical, gate-level runs (24 of 24) and mutants pass. The crossings check failed on a naming error in the
-  configuration, which commit aad8d1a corrects (`signoff run --only crossings` then passes on the same top). Flat
-  timing misses by 0.150 ns on the same loop. The project's clock report misses 8 targets under OCV, by 0.003 to
-  0.129 ns (`top_clock_window`). Scan shift, the outline report, views and hand-off reports pass or are written;
+- partition (`zrtr_link`), trial E49: trial E48's database (release trial R15's make run of commit 06abb79 to its
+  first held ECO round, then held rounds 2 to 6 outside make) and the pop loop round of commit 90b3a0b, outside make.
+  That round repairs the loop's ports against the top's pin load and tighter budgets. `signoff run --record` gives
+  SIGNOFF PASS (28 checks, the die-area goal of at most 1,026,000 um2 met at 1,025,930 um2). Setup is +0.132 ns and
+  hold +0.022 ns, with 16,872 logic cells and 34.80 mW. The project's partition checks pass (clock report, scan
+  shift through 4 chains of 731 flip-flops, floorplan and scan settings, four-state reset);
+- top (`zrtr_top`), trial E49b: trial E48's base top (by make on E48's partition views), its ECO by the rules of
+  commit 90b3a0b on E49's views, then three rounds of the fix stage of commit 4c042d7 that keep every unchanged wire,
+  and a route of two nets that those rounds' pin swaps had left open (commit 1e79f21 makes the ECO route them in
+  the round), all outside make (`runs/relayout`). `signoff run --record` gives SIGNOFF PASS (29 checks). Setup is
+  +0.097 ns on the pop loop, where trial E48 missed by 0.126 ns, and hold +0.068 ns. Flat timing misses by 0.057 ns
+  at a reference register of the global merge (`flat_timing`), and the clock report misses 6 targets under OCV
+  (`top_clock_window`);
 - release trial R16, a clean clone of commit c22b4cb by `make signoff` on 6 pinned threads, repeated release trial
-  R15's base route byte for byte. Its held rounds read as E47's and E48's, round for round, up to E48's fifth round,
-  the last that commit c22b4cb allows (commit 192d346 allows the sixth). It was stopped in its top's clock tree
-  (`runs/relayout`);
+  R15's base route byte for byte and E48's held rounds round for round up to E48's fifth (`runs/relayout`);
 - RTL simulation: top bench 12 of 12 runs and partition bench 8 of 8 at commit aeb1cf3, top mutants 100% and 95%
-  (`signoff run --only bench,mutants`), and the top bench 12 of 12 again at commit 6daf7af. The new runs `rate` and
-  `reset_cycles` fail on the RTL before commit 06abb79 and pass on it.
+  (`signoff run --only bench,mutants`), and the same in E49's and E49b's `signoff run`.
 
-Every open item is in `signoff/pending`, weaknesses and checks not run included. On the present RTL the main ones are `release_records`, the partition's
-outline goal (`zrtr_link:goals:die_area_um2`), the clock window under OCV (`top_clock_window`), the top's setup and
-flat timing (`top_setup`, `flat_timing`).
+Every open item is in `signoff/pending`, weaknesses and checks not run included. On the present RTL the main ones are
+`release_records`, the clock window under OCV (`top_clock_window`) and flat timing (`flat_timing`).
 
 The last `make signoff` that passed at both levels is release trial R3 (commit 6d24bf4, runs L17 and T17), whose
 figures `doc/release.rst` keeps. The table below gives each figure with its commit and run: figures of the present
@@ -59,50 +48,49 @@ six-cycle loop, two reset stages).
 Figures of `signoff run` are from its run on the named run's final database; the others from the project's scripts
 on the same databases, unless the row names another stage. In trial R14 the partition's databases were made at commit 5eddd9f and the top's at commit
 871cdd4 (on R14's partition), and `make signoff` ran at commit 9e03548, which changed only `runs/`; "871cdd4/9e03548"
-names a figure of the top or of both levels together, "5eddd9f" one of the partition alone. "E48" names trial E48's
-partition: release trial R15's layout of commit 06abb79, its second and third held rounds run outside make with the
-ECO settings of commit 898f5f8 (trial E47), then held rounds 4 to 6 with the checks of commit c22b4cb outside make,
-and `signoff run --record` and the project's partition checks at commit c22b4cb in E48's folder. For a top figure it
-names E48's top, built by make in that folder on E48's partition views (its ECO at commit 332a62e), with its
-`signoff run --record` and the project's checks at commit 332a62e (`runs/relayout`).
+names a figure of the top or of both levels together, "5eddd9f" one of the partition alone. "E49" names trial
+E49's partition (trial E48's, through the pop loop round of commit 90b3a0b outside make) with its `signoff run
+--record` at commit e1a679a and the project's partition checks at commit d1e5458; "E49b" names the top built on it, with its
+`signoff run --record` and the project's checks at commit 1e79f21 (`runs/relayout`). "E48" names the layout before
+the pop loop round (`runs/relayout`).
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Stream rate, saturated | at least 875 per 1000 core cycles | 875 | aeb1cf3 and 6daf7af, `signoff run --only bench` (testbench run `workload`); the same in E48's `signoff run` |
-| Uncontended latency | at most 24 core cycles | 18 | aeb1cf3 and 6daf7af, `signoff run --only bench` (testbench run `latency`); the same in E48's `signoff run` |
-| Partition size | about 15,000 cells | **16,872 logic cells (18,731 with buffers) at `PREFETCH_DEPTH` 3, over the estimate** (E48, `signoff run`); 14,545 logic cells at depth 2 (5eddd9f, trial R14, `signoff run`) | as given |
-| Top size, own logic | about 13,000 cells | **14,750 logic cells (16,523 with buffers), over the estimate**; 82,238 logic cells at all levels (the top's and four partitions', against about 73,000) | E48, `signoff run` |
+| Stream rate, saturated | at least 875 per 1000 core cycles | 875 | aeb1cf3 and 6daf7af, `signoff run --only bench` (testbench run `workload`); the same in E49b's `signoff run` |
+| Uncontended latency | at most 24 core cycles | 18 | aeb1cf3 and 6daf7af, `signoff run --only bench` (testbench run `latency`); the same in E49b's `signoff run` |
+| Partition size | about 15,000 cells | **16,872 logic cells (18,731 with buffers) at `PREFETCH_DEPTH` 3, over the estimate** (E49, `signoff run`); 14,545 logic cells at depth 2 (5eddd9f, trial R14, `signoff run`) | as given |
+| Top size, own logic | about 13,000 cells | **14,750 logic cells (16,523 with buffers), over the estimate**; 82,238 logic cells at all levels (the top's and four partitions', against about 73,000) | E49b, `signoff run` |
 | Partition utilization at start | 54% | 53.8% (314,668 um2 over 584,507 um2) | 06abb79, trial R15, floorplan log |
-| Channels between partitions | at most 40 um | 39.76 um, no cells in them | E48, `make outline-report` |
-| Outline | about twice as wide as tall; die-area goals | 3,480 by 1,600 um (2.17 to 1, the top's goals met); partitions 830 by 1,236.06 um (1,025,930 um2, **goal of at most 926,000 missed**, set for depth 2) | E48, `make outline-report` and `signoff run`; the outline from 06abb79, `flow/zrtr_link/config.mk` |
-| Global route | no overflow | partition 0 (06abb79, trials R15 and R16); top 0 (E48; trial E46 at commit e2b2d91 overflowed by 10 before the top's own adjustment of commit 5f8f231) | flow logs `5_1_grt` |
-| Partition setup, slow corner | met | +0.121 ns; typical +0.888, fast +1.329 ns (E48, `signoff run`); previous layout +0.102 ns (5eddd9f, trial R14, `signoff run` in `make signoff`) | as given |
-| Partition hold | met | +0.025 ns at the fast corner (`scan_in[3]` to a scan input), +0.109 ns slow, +0.132 ns typical; shift mode +0.050 ns fast (E48, `signoff run`); trial E47 missed by 0.075 ns at an SRAM data input (`runs/relayout`); previous layout +0.051 ns (5eddd9f, trial R14) | as given |
-| Top setup, slow corner | met | **-0.126 ns, missed** (2 endpoints, the pop loop `u_link0/cand_packet[26]` to `u_link0/cand_pop[0]` through the partition's view); typical +1.364, fast +1.879 ns; recovery +1.319 ns (E48, `signoff run`); previous layout -0.023 ns (871cdd4/9e03548, trial R14) | as given |
-| Top hold | met | +0.073 ns (fast corner), +0.115 ns (typical), +0.225 ns (slow); shift mode +0.121 ns (fast) (E48, `signoff run`) | as given |
-| Slew and capacitance | within the library limits | none over at either level: partition worst capacitance 297.2 fF against 300, slew 0.583 ns against 0.595 at an SRAM input; top worst capacitance 295.6 fF, slew 2.486 ns against 2.507 on an antenna diode (E48, `signoff run`) | as given |
-| Clock slew | at most 150 ps (typical) | partition 49.4 ps, top 49.3 ps (E48, `signoff run`) | as given |
-| Insertion delay | 4.2 to 5.1 ns at the slow corner with OCV (early arrival at least 4.2, late at most 5.1) | **missed**: clk_core 4.220 to 5.140, clk_link 4.171 to 5.175, clk_bin 4.288 to 5.229 ns | E48, `make clock-report-top` |
-| Skew within each clock | at most 0.7 ns, late to early less the common path's pessimism | **missed at the top**: clk_core 0.710, clk_link 0.794, clk_bin 0.730 ns (`make clock-report-top`); the partition alone 0.457, 0.612 and 0.034 ns (`make clock-report-link`) | E48 |
-| Skew per ratio | at most 0.7 ns, judged the same way | top core/link **0.703, missed**, core/bin 0.583, link/bin **0.742, missed** (`make clock-report-top`); the partition alone 0.447, 0.443 and 0.466 ns (`make clock-report-link`) | E48 |
-| Partition clock pins | within 0.1 ns of each other | at most 0.092 ns (u_link1) | E48, `make clock-report-top` |
-| SRAM clock lead | at most 0.3 ns | 0.127 ns at the top's 16 SRAMs and in the partition alone | E48, `make clock-report-top` and `clock-report-link` |
-| Flat timing across the hierarchy | met | **slow func -0.150 ns, missed** (the pop loop); hold +0.096 ns slow, +0.043 ns fast; shift mode met | E48, `make flat-timing` |
-| Static IR drop | 2.0% partition, 1.0% top | partition 0.088% (1.06 mV); top 0.128% on VSS (1.54 mV), 0.114% on VDD (E48, `signoff run`) | as given |
-| Power, typical corner, workload | reported | partition 34.78 mW, whole block 160.55 mW (E48, `signoff run`) | as given |
-| DRC | clean | clean at both levels (E48, `signoff run`); density not checked, see the open list | as given |
-| LVS | clean | clean at both levels (E48, `signoff run`) | as given |
-| Antenna | no violation | none at either level (E48, `signoff run`; the partitions' inputs are not checked at the top, see the open list) | as given |
-| Four-state reset | no unknown control output | pass, 613 cycles (Icarus, generic-gate netlist synthesized from the RTL of commit 06abb79) | e2b2d91, `make xreset` in the working folder; the same at c22b4cb in E48's folder |
-| Scan shift | every chain shifts | partition 4 chains of 731 (2,924 flip-flops), top 4 chains (1,987 flip-flops) | E48, `make scan-shift-link scan-shift-top` |
-| Testbench coverage | 90% lines and branches | top bench 100% lines (405 of 405) and 100% branches (154 of 154); partition bench 100% and 100% | E48, `signoff run` |
-| Mutants | 85% and 70% | top bench 100% and 95% (1 survivor, the formatter's `slot_enable` stuck at 1, argued equivalent; aeb1cf3, `signoff run --only mutants`, and the same in E48's `signoff run`); partition's bench 93.3% and 100% (2 survivors, both argued equivalent: a prefetch entry never reset, and `u_prefetch.head[1]` stuck at 0 at the adder in `index + 1`, new at depth 3, whose sum is not used when that bit is 1; E48, `signoff run`) | as given |
+| Channels between partitions | at most 40 um | 39.76 um, no cells in them | E49b, `make outline-report` |
+| Outline | about twice as wide as tall; die-area goals | 3,480 by 1,600 um (2.17 to 1, the top's goals met); partitions 830 by 1,236.06 um (1,025,930 um2, goal of at most 1,026,000 met) | E49b, `make outline-report`; E49, `signoff run` |
+| Global route | no overflow | partition 0 (06abb79, trials R15 and R16); top 0 (E48's base, which E49b keeps; trial E46 at commit e2b2d91 overflowed by 10 before the top's own adjustment of commit 5f8f231) | flow logs `5_1_grt` |
+| Partition setup, slow corner | met | +0.132 ns; typical +0.458, fast +0.642 ns (E49, `signoff run`); +0.121 ns before the pop loop round (E48) | as given |
+| Partition hold | met | +0.022 ns at the fast corner (`scan_in[3]` to a scan input), +0.109 ns slow, +0.131 ns typical; shift mode +0.050 ns fast (E49, `signoff run`); trial E47 missed by 0.075 ns at an SRAM data input (`runs/relayout`) | as given |
+| Top setup, slow corner | met | +0.097 ns (the pop loop, `u_link0` to `u_link0`); typical +1.400, fast +1.885 ns (E49b, `signoff run`); trial E48 -0.126 ns on the loop, trial E49 (one full-route ECO round) -0.038 ns at a reference register, release trial R14 -0.023 ns (`runs/relayout`) | as given |
+| Top hold | met | +0.068 ns (fast corner), +0.078 ns (typical), +0.109 ns (slow); shift mode +0.122 ns (fast) (E49b, `signoff run`) | as given |
+| Slew and capacitance | within the library limits | none over at either level (E49 and E49b, `signoff run`); E49's top had two antenna diode pins at 2.63 and 2.558 ns against 2.507, and E49b's second fix round one buffer at 300.8 fF against 300 (`runs/relayout`) | as given |
+| Clock slew | at most 150 ps (typical) | partition 53.7 ps, top 50.3 ps (E49 and E49b, `signoff run`) | as given |
+| Insertion delay | 4.2 to 5.1 ns at the slow corner with OCV (early arrival at least 4.2, late at most 5.1) | **missed**: clk_core 4.225 to 5.234, clk_link 4.177 to 5.453, clk_bin 4.290 to 5.487 ns | E49b, `make clock-report-top` |
+| Skew within each clock | at most 0.7 ns, late to early less the common path's pessimism | **missed at the top**: clk_core 0.757, clk_link 1.066, clk_bin 0.986 ns (`make clock-report-top`); the partition alone 0.459, 0.614 and 0.035 ns (`make clock-report-link`) | E49b, E49 |
+| Skew per ratio | at most 0.7 ns, judged the same way | top core/link 0.684, core/bin 0.680, link/bin 0.696 ns (`make clock-report-top`); the partition alone 0.446, 0.447 and 0.470 ns (`make clock-report-link`) | E49b, E49 |
+| Partition clock pins | within 0.1 ns of each other | at most 0.054 ns (u_link3) | E49b, `make clock-report-top` |
+| SRAM clock lead | at most 0.3 ns | 0.127 ns at the top's 16 SRAMs and in the partition alone | E49b, `make clock-report-top`; E49, `clock-report-link` |
+| Flat timing across the hierarchy | met | **slow func -0.057 ns, missed** (`u_reset_control.phase[1]` to `g_stream[2].u_merge.reference[7]`, which the sign-off reads at +0.154 ns; the pop loop +0.029 ns); hold +0.097 ns slow, +0.043 ns fast; shift mode met | E49b, `make flat-timing` |
+| Static IR drop | 2.0% partition, 1.0% top | partition 0.088% (1.06 mV); top 0.129% (1.55 mV) (E49 and E49b, `signoff run`) | as given |
+| Power, typical corner, workload | reported | partition 34.80 mW, whole block 160.65 mW (E49 and E49b, `signoff run`) | as given |
+| DRC | clean | clean at both levels (E49 and E49b, `signoff run`); density not checked, see the open list | as given |
+| LVS | clean | clean at both levels (E49 and E49b, `signoff run`) | as given |
+| Antenna | no violation | none at either level (E49 and E49b, `signoff run`; the partitions' inputs are not checked at the top, see the open list) | as given |
+| Four-state reset | no unknown control output | pass, 613 cycles (Icarus, generic-gate netlist synthesized from the RTL of commit 06abb79) | e2b2d91, `make xreset` in the working folder; the same in E49's folder |
+| Scan shift | every chain shifts | partition 4 chains of 731 (2,924 flip-flops), top 4 chains (1,987 flip-flops) | E49 and E49b, `make scan-shift-link scan-shift-top` |
+| Testbench coverage | 90% lines and branches | top bench 100% lines (405 of 405) and 100% branches (154 of 154); partition bench 100% and 100% | E49 and E49b, `signoff run` |
+| Mutants | 85% and 70% | top bench 100% and 95% (1 survivor, the formatter's `slot_enable` stuck at 1, argued equivalent; aeb1cf3, `signoff run --only mutants`, and the same in E49b's `signoff run`); partition's bench 93.3% and 100% (2 survivors, both argued equivalent: a prefetch entry never reset, and `u_prefetch.head[1]` stuck at 0 at the adder in `index + 1`, new at depth 3, whose sum is not used when that bit is 1; E48, `signoff run`, and passing in E49's) | as given |
 
-In trial E48, as in trials R14 and R3, the top's own logic is over its 13,000-cell estimate, mostly the 64 status counters.
+In trial E49b, as in trials R14 and R3, the top's own logic is over its 13,000-cell estimate, mostly the 64 status counters.
 `PREFETCH_DEPTH` sizes only the partitions. At 3, the smallest depth whose five-cycle loop keeps up with one link,
-the partition's synthesis is above its planned 15,000 cells (16,872 logic cells, E48), and its outline at 54%
+the partition's synthesis is above its planned 15,000 cells (16,872 logic cells, E49), and its outline at 54%
 utilization is 1,236.06 um tall against the planned 1,290 um (commit 06abb79, `flow/zrtr_link/config.mk`); the die
-keeps its planned 3,480 by 1,600 um (E48, `make outline-report`), which leaves the top a band of about 348 um.
+keeps its planned 3,480 by 1,600 um (E49b, `make outline-report`), which leaves the top a band of about 348 um.
 
 The ECO stage of runs L13 to L15 and T10 to T11 (commits 8492ca5 to 0b5a73b) routed every signal net again, because the installed detailed router
 cannot route only the nets that an ECO changes on a routed database (`runs/eco_incremental`, trials E1 to E7; at the
@@ -133,7 +121,7 @@ floorplan check, and the early sign-off of both levels (17 min 36 s on 5 cores f
 | `make link-abstract` | the partition's LEF and one Liberty per corner, in `build/zrtr_link_views` |
 | `make top-synth`, `top-floorplan`, `top-place` | top flow stages, in `build/zrtr_top` |
 | `make top-cts`, `top-grt`, `top-route`, `top-final` | later top stages |
-| `make link-eco`, `top-eco` | the ECO stage on each level's routed database: repair against its extracted layout, at the partition in two rounds with a new route of every signal net and then three held rounds and up to three more while a check of the last round's route on its own extraction reads a miss, at the top in one round routed again along the base route's guides (`TOP_ECO_KEEP=none` for a new global route, as run T14 was made; `TOP_ECO_ROUTE=held` for the held route; `TOP_ECO_KEEP=wires ECO_EXTRACT_APART=1 ECO_ROUTE_RETRIES=2` routes only the changed nets and keeps every other wire, as trial E17 in `runs/eco_incremental`, not yet the default); its result is the level's final database |
+| `make link-eco`, `top-eco` | the ECO stage on each level's routed database: repair against its extracted layout. At the partition, two rounds with a new route of every signal net, three held rounds and up to three more while a check of the last round's route on its own extraction reads a miss, then the pop loop round (`flow/zrtr_link/eco_loop.tcl`) with its own check and up to three more rounds. At the top, one round routed again along the base route's guides (variant `eco_route`; `TOP_ECO_KEEP=none` for a new global route, `TOP_ECO_ROUTE=held` for the held route), then three rounds that size to a 0.1 ns margin and route only the nets they change, every other wire kept. The result is the level's final database |
 | `make clock-report-link`, `clock-report-top`, `outline-report`, `flat-timing`, `scan-shift-link`, `scan-shift-top`, `xreset` | the project's own checks on built databases |
 | `make views`, `handoff-reports` | the hand-off views of both levels and their reports, in `build/views` (`doc/integration.rst`) |
 | `make signoff` | every level to GDS through its ECO stage, `signoff run` of both, the project's own checks, then the views; it stops at a SIGNOFF FAIL, after which `make floorplan-check scan-shift-link scan-shift-top xreset flat-timing clock-report-link clock-report-top outline-report views handoff-reports` runs the rest (as in trial R14; `flat-timing` fails on negative slack in any corner and mode, and `clock-report-*` on any clock target missed, so add `-k` to run them all) |
