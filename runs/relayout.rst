@@ -460,5 +460,4 @@ views, hand-off reports     written; slow functional setup -0.057 ns on the flow
 ==========================  ====================================================================================
 
 The latest sinks of every clock are ``u_link2``'s, after the balance buffers that the fix rounds put at its pins; in
-E48 the same report missed 8 targets, the latest arrival at 5.229 ns. Figures of E49's full-route top, whose sign-off
-failed on slack and electrical, were not carried into the README.
+E48 the same report missed 8 targets, the latest arrival at 5.229 ns.
