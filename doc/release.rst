@@ -67,8 +67,7 @@ the same round with a segmentation fault in ``repair_timing``. Trial R3 (commit 
 started and ended before each partition repair) ran through in 141 minutes 38 seconds: SIGNOFF PASS at the partition
 (run L17: setup +0.108 ns, hold +0.047 ns) and at the top (run T17: setup +0.0001 ns, hold +0.056 ns), the project's
 clock report, outline report, floorplan check, scan shift and four-state reset pass, flat timing across the hierarchy
-misses by 0.343 ns, and the views and hand-off reports were written without an error. The README's figures are
-trial R3's. No release tag carries it yet, and the tables of this note above are release 1.0's.
+misses by 0.343 ns, and the views and hand-off reports were written without an error. No release tag carries it yet, and the tables of this note above are release 1.0's.
 
 The commits after trial R3 close the partition with 0.18 ns of extra uncertainty between its clocks, move the timing
 views' setup and hold values by the sign-off's derates, and change the partition's ECO. Trials R4 to R12 of them
@@ -88,8 +87,8 @@ signoff`` at commit 9e03548 (12 pinned threads, empty HOME). The partition gives
 ``u_link2``, and the record check (874 excepted endpoints against run T16's 870; ``runs/signoff.csv`` has since been written from
 R14's top, whose ``signoff run --record`` fails on setup only). Its shift-mode hold (+0.075 ns) and
 every clock target are met. The project's checks ran by make beside ``make signoff`` once the top's slack check
-had failed, and the views and hand-off reports after it had stopped: all pass but flat timing (-0.155 ns setup on the pop loop, -0.003 ns hold). The README's figures, the
-integration notes' tables and ``runs/handoff`` are R14's. No release is made from it, since the top is not signed off
+had failed, and the views and hand-off reports after it had stopped: all pass but flat timing (-0.155 ns setup on the pop loop, -0.003 ns hold). ``runs/handoff`` holds R14's
+hand-off reports. No release is made from it, since the top is not signed off
 (open items ``top_setup``, ``flat_timing`` and ``release_records``). R14's clock targets were judged on nominal
 arrivals; under the sign-off's OCV derates its clk_core reaches its earliest sink at 4.136 ns and clk_link its
 latest at 5.138 ns, outside the 4.2 to 5.1 ns window.
@@ -98,6 +97,13 @@ Commit 06abb79 changes the RTL: the prefetch loop takes five core cycles at ``PR
 loop at depth 2 gave one link a third of a packet per core cycle, and each reset synchronizer ends in a third stage
 without a clear. The partition's outline grows to 830 by 1,236.06 um. Every figure above is of the RTL before it, and
 no layout of the new RTL has been through ``make signoff`` yet (release trial R15, ``runs/relayout``).
+
+On the new RTL, trial E49's partition and trial E49b's top give SIGNOFF PASS in ``signoff run --record`` (partition
+setup +0.132 ns, hold +0.022 ns; top setup +0.097 ns, hold +0.068 ns), but both were laid out partly outside make.
+Release trial R17 (a clean clone of commit c7c9aaa by make) built the partition through its pop loop round, and its
+``signoff run`` gives SIGNOFF PASS (setup +0.131 ns, hold +0.033 ns). The README's figures and the
+integration notes' tables are E49's and E49b's, with R17's beside the partition's own. No release is made until a
+``make signoff`` of one commit passes at both levels (``release_records``).
 
 Commit c420de9 changes the ECO stage of both levels: after its repair it routes only the nets that the repair
 changed and keeps every other wire (``runs/closure_third``). Its partition, run L16, gives SIGNOFF PASS, which

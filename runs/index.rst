@@ -89,7 +89,11 @@ E48      332a62e   top        sign-off [42]           -0.126      -0.230        
 E49      e1a679a   partition  sign-off [43]           +0.132      0              +0.022    0       clean       relayout
 E49      90b3a0b   top        ECO, full route [44]    -0.038      -0.038         +0.068    0       clean       relayout
 E49b     1e79f21   top        sign-off [45]           +0.097      0              +0.068    0       clean       relayout
+R17      c7c9aaa   partition  sign-off [46]           +0.131      0              +0.033    0       clean       relayout
 =======  ========  =========  ======================  ==========  =============  ========  ======  ==========  =================
+
+[46] release trial R17, a clean clone of commit c7c9aaa by ``make`` on 10 threads on a new machine, through the
+partition's pop loop round; the figures are its ``signoff run`` (SIGNOFF PASS) and ``signoff run --record``.
 
 [45] trial E49's top through three fix rounds that keep every unchanged wire and a route of two open nets, outside
 make; the figures are its ``signoff run --record`` (SIGNOFF PASS).

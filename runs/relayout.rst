@@ -461,3 +461,52 @@ views, hand-off reports     written; slow functional setup -0.057 ns on the flow
 
 The latest sinks of every clock are ``u_link2``'s, after the balance buffers that the fix rounds put at its pins; in
 E48 the same report missed 8 targets, the latest arrival at 5.229 ns.
+
+Release trial R17: the partition by make from a clean clone of commit c7c9aaa
+------------------------------------------------------------------------------
+
+On a new machine, with every earlier build folder gone, ``make`` built the partition's final GDS from a clean clone of
+commit c7c9aaa on 10 pinned threads (cores 5 to 14), empty HOME, from 14:18. The base route's GDS followed at 14:57,
+the two full-route rounds at 15:45, the held rounds at 17:09 and the pop loop round at 17:29 (GDS 17:32). The held
+rounds did not repeat release trial R16's (R16's first round left 9, 2 and 0 violations): commit 1e79f21 has since
+made every ECO session route the nets of a cell whose pins its repair swapped, so the rounds route other nets.
+
+=======  =====================  =========================  ===========================================
+Round    nets, cells changed    route passes (violations)  check after it (setup, hold, pins over)
+=======  =====================  =========================  ===========================================
+held 1   413, 14                17, 4, 0
+held 2   762, 36                20, 3, 1, 0
+held 3   355, 8                 9, 0                       +0.114, -0.198 ns, 6: missed
+held 4   75, 28                 19, 2, 4, 0                +0.111, +0.032 ns, 2: missed
+held 5   343, 3                 2, 1, 1, 0                 +0.111, +0.033 ns, 1: missed
+held 6   2, 1                   0                          +0.111, +0.033 ns, none: met
+loop     120, 47                16, 2, 2, 0                +0.136, +0.037 ns, none: met
+=======  =====================  =========================  ===========================================
+
+As in trial E47, the third round's electrical repair put a ``sg13g2_buf_4`` (``eco_buffer_5``) ahead of
+``g_link[3].u_sram.u_ram/A_CLK`` (``eco_clock_buffer``), and the check after it read hold at -0.198 ns; the check's
+log gives no endpoint, so that buffer is not shown to be the cause. Rounds 4 to 6 mended the miss and the pins over a
+limit, each after a check that read a miss. The sixth round is the last that ``ECO_HELD_EXTRA`` allows.
+
+``signoff run signoff/zrtr_link.toml`` (10 threads, 17:32 to 17:41) gives SIGNOFF PASS, 29 checks; a ``signoff run
+--record`` on 5 threads wrote ``runs/signoff.csv``'s partition rows:
+
+==========================  ==============================  ==============================
+Figure                      Trial E49 (outside make)        Release trial R17 (make)
+==========================  ==============================  ==============================
+setup, slow / typ / fast    +0.132 / +0.458 / +0.642 ns     +0.131 / +0.457 / +0.642 ns
+hold, fast / slow / typ     +0.022 / +0.109 / +0.131 ns     +0.033 / +0.116 / +0.131 ns
+shift hold, fast            +0.050 ns                       +0.052 ns
+power, workload             34.80 mW                        34.83 mW
+IR drop                     0.088%                          0.082%
+clock slew (typical)        53.7 ps                         54.8 ps
+logic cells                 16,872                          16,872
+die area                    1,025,930 um2                   1,025,930 um2 (goal met)
+==========================  ==============================  ==============================
+
+The setup figure is a ``cand_packet`` output (``cand_packet[14]``, 0.131 ns), the hold figure ``scan_in[3]`` to a
+scan input. The final netlist holds 485 ``sg13g2_dlygate4sd3_1``.
+
+The project's partition checks (``make -k floorplan-check clock-report-link scan-shift-link xreset``, 17:41 to 17:47)
+pass: skews 0.458, 0.643 and 0.035 ns, per ratio 0.438, 0.449 and 0.465 ns, SRAM lead 0.127 ns, 4 chains of 731
+flip-flops, 613 cycles of the four-state reset.

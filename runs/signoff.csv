@@ -1,18 +1,18 @@
 name,figure,value
 zrtr_link,bench_stream_rate_min,875
 zrtr_link,bench_uncontended_latency_max,18
-zrtr_link,cell_area_um2,387168
+zrtr_link,cell_area_um2,387579
 zrtr_link,core_area_um2,1.01248e+06
 zrtr_link,die_area_um2,1.02593e+06
 zrtr_link,excepted_endpoints,550
 zrtr_link,exceptions,7
-zrtr_link,hold_slack_ns,0.022053
+zrtr_link,hold_slack_ns,0.032965
 zrtr_link,period_ns,7.14288
-zrtr_link,power_mw,34.802
-zrtr_link,setup_slack_ns,0.131571
+zrtr_link,power_mw,34.8337
+zrtr_link,setup_slack_ns,0.130693
 zrtr_link,synth_cells,18731
 zrtr_link,timed_endpoints,15024
-zrtr_link,wire_length_um,1.31284e+06
+zrtr_link,wire_length_um,1.31531e+06
 zrtr_top,bench_stream_rate_min,875
 zrtr_top,bench_uncontended_latency_max,18
 zrtr_top,cell_area_um2,319852
