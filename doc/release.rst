@@ -101,7 +101,7 @@ no layout of the new RTL has been through ``make signoff`` yet (release trial R1
 On the new RTL, trial E49's partition and trial E49b's top give SIGNOFF PASS in ``signoff run --record`` (partition
 setup +0.132 ns, hold +0.022 ns; top setup +0.097 ns, hold +0.068 ns), but both were laid out partly outside make.
 Release trial R17 (a clean clone of commit c7c9aaa by make) built the partition through its pop loop round, and its
-``signoff run`` gives SIGNOFF PASS (setup +0.131 ns, hold +0.033 ns). The README's figures and the
+``signoff run`` gives SIGNOFF PASS (setup +0.131 ns, hold +0.033 ns); its top by make was stopped in its ECO's fix rounds, before a sign-off. The README's figures and the
 integration notes' tables are E49's and E49b's, with R17's beside the partition's own. No release is made until a
 ``make signoff`` of one commit passes at both levels (``release_records``).
 

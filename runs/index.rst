@@ -90,7 +90,11 @@ E49      e1a679a   partition  sign-off [43]           +0.132      0             
 E49      90b3a0b   top        ECO, full route [44]    -0.038      -0.038         +0.068    0       clean       relayout
 E49b     1e79f21   top        sign-off [45]           +0.097      0              +0.068    0       clean       relayout
 R17      c7c9aaa   partition  sign-off [46]           +0.131      0              +0.033    0       clean       relayout
+R17      c7c9aaa   top        ECO, stopped [47]       +0.053      0              +0.164    0       not run     relayout
 =======  ========  =========  ======================  ==========  =============  ========  ======  ==========  =================
+
+[47] release trial R17's top, by make on R17's partition views, stopped by hand in its ECO's fix rounds; the figures
+are the first fix session's reading of the ECO round's routed result on its own extraction, not a sign-off.
 
 [46] release trial R17, a clean clone of commit c7c9aaa by ``make`` on 10 threads on a new machine, through the
 partition's pop loop round; the figures are its ``signoff run`` (SIGNOFF PASS) and ``signoff run --record``.

@@ -510,3 +510,17 @@ scan input. The final netlist holds 485 ``sg13g2_dlygate4sd3_1``.
 The project's partition checks (``make -k floorplan-check clock-report-link scan-shift-link xreset``, 17:41 to 17:47)
 pass: skews 0.458, 0.643 and 0.035 ns, per ratio 0.438, 0.449 and 0.465 ns, SRAM lead 0.127 ns, 4 chains of 731
 flip-flops, 613 cycles of the four-state reset.
+
+R17's top
+~~~~~~~~~
+
+In the same clone, ``make link-abstract top-eco`` (10 threads) wrote the partition's views one corner a session and
+built the top on them from 17:49. Its global route has no overflow (its repair after the global route ended at
+-0.426 ns at a status counter's scan input, ``top_flow_scan_paths``), and its detailed route took 27 minutes 34
+seconds, with one net over an antenna ratio left after the router's repairs (``top_route_runtime``). The ECO round
+along the guides (variant ``eco_route``) read setup -0.537 ns on the base route (``g_stream[1].u_formatter.upper[11]``)
+and +0.260 ns after 16 resizes and 8 pin swaps by its estimate, balanced the partitions' clock pins, and ended its
+route at 19:26. The fix stage's first session read the result on its own extraction at setup +0.053 ns and hold
++0.164 ns, with 7 slew, capacitance or fanout violators; its first round sized to +0.109 ns by estimate and routed 11
+nets, and its second read +0.025 ns on the new route, sized again to +0.109 ns and named 345 nets to route again. The run was
+stopped by hand at 19:35, in the route of its second fix round, to land this session's work within its time; R17's top has no sign-off.

@@ -35,7 +35,9 @@ five-cycle prefetch loop, `PREFETCH_DEPTH` 3, a third reset stage), so the relea
 - release trial R17, a clean clone of commit c7c9aaa by `make` on 10 pinned threads, built the partition through
   its pop loop round. Its `signoff run` gives SIGNOFF PASS (29 checks; setup +0.131 ns, hold +0.033 ns), and the
   project's partition checks pass. Its held rounds are not E48's, since commit 1e79f21 routes the nets of swapped
-  pins in every round, and it needed all six (`runs/relayout`);
+  pins in every round, and it needed all six. Its top, by `make` on R17's views, passed its global route without
+  overflow and its ECO round along the guides (setup +0.053 ns by the fix stage's extraction), and was stopped in its
+  fix rounds, unsigned, to land this work (`runs/relayout`);
 - RTL simulation: top bench 12 of 12 runs and partition bench 8 of 8 at commit aeb1cf3, top mutants 100% and 95%
   (`signoff run --only bench,mutants`), and the same in E49's and E49b's `signoff run`.
 
@@ -68,7 +70,7 @@ its `signoff run` and the project's partition checks on it.
 | Partition utilization at start | 54% | 53.8% (314,668 um2 over 584,507 um2) | 06abb79, trial R15, floorplan log |
 | Channels between partitions | at most 40 um | 39.76 um, no cells in them | E49b, `make outline-report` |
 | Outline | about twice as wide as tall; die-area goals | 3,480 by 1,600 um (2.17 to 1, the top's goals met); partitions 830 by 1,236.06 um (1,025,930 um2, goal of at most 1,026,000 met) | E49b, `make outline-report`; E49, `signoff run` |
-| Global route | no overflow | partition 0 (06abb79, trials R15 and R16); top 0 (E48's base, which E49b keeps; trial E46 at commit e2b2d91 overflowed by 10 before the top's own adjustment of commit 5f8f231) | flow logs `5_1_grt` |
+| Global route | no overflow | partition 0 (06abb79, trials R15 and R16; c7c9aaa, R17); top 0 (E48's base, which E49b keeps; R17's base top on R17's views; trial E46 at commit e2b2d91 overflowed by 10 before the top's own adjustment of commit 5f8f231) | flow logs `5_1_grt` |
 | Partition setup, slow corner | met | +0.132 ns; typical +0.458, fast +0.642 ns (E49, `signoff run`); by make +0.131 ns, typical +0.457, fast +0.642 ns (R17, `signoff run`); +0.121 ns before the pop loop round (E48) | as given |
 | Partition hold | met | +0.022 ns at the fast corner (`scan_in[3]` to a scan input), +0.109 ns slow, +0.131 ns typical; shift mode +0.050 ns fast (E49, `signoff run`); by make +0.033 ns fast, +0.116 ns slow, shift +0.052 ns (R17, `signoff run`); trial E47 missed by 0.075 ns at an SRAM data input (`runs/relayout`) | as given |
 | Top setup, slow corner | met | +0.097 ns (the pop loop, `u_link0` to `u_link0`); typical +1.400, fast +1.885 ns (E49b, `signoff run`); trial E48 -0.126 ns on the loop, trial E49 (one full-route ECO round) -0.038 ns at a reference register, release trial R14 -0.023 ns (`runs/relayout`) | as given |
