@@ -18,7 +18,7 @@ TOP_SDC := constraints/zrtr_top.func.sdc
 TOP_SYNTH_INPUTS := $(TOP_CONFIG) $(TOP_RTL) $(TOP_SDC) $(TOP_VIEW_FILES) flow/common/strict_sdc.tcl
 TOP_FLOORPLAN_INPUTS := $(TOP_CONFIG) flow/zrtr_top/floorplan.tcl flow/zrtr_top/rows.tcl flow/zrtr_top/pdn.tcl flow/zrtr_top/checks.tcl flow/common/tracks.tcl \
   flow/zrtr_top/fastroute.tcl flow/common/scan_swap.tcl flow/common/checks.tcl flow/common/supply_checks.tcl
-TOP_CTS_INPUTS := $(TOP_CONFIG) flow/zrtr_top/cts_trunk.tcl flow/zrtr_top/post_cts.tcl flow/zrtr_top/corner_timing.tcl $(TOP_SDC) \
+TOP_CTS_INPUTS := $(TOP_CONFIG) flow/zrtr_top/cts_trunk.tcl flow/zrtr_top/post_cts.tcl flow/zrtr_top/clock_pins.tcl flow/zrtr_top/corner_timing.tcl $(TOP_SDC) \
   constraints/zrtr_top.shift.sdc
 TOP_GRT_INPUTS := $(TOP_CONFIG) flow/zrtr_top/fastroute.tcl flow/zrtr_top/antenna_diodes.tcl flow/zrtr_top/grt_repair.tcl
 TOP_ROUTE_INPUTS := $(TOP_CONFIG)

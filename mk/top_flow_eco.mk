@@ -7,7 +7,7 @@ TOP_ECO_ROUTED := $(TOP_WORK)/results/ihp-sg13g2/zrtr_top/eco_route
 TOP_ECO := $(TOP_WORK)/results/ihp-sg13g2/zrtr_top/eco
 TOP_ECO_INPUTS := mk/top_flow_eco.mk $(TOP_CONFIG) $(TOP_SDC) flow/common/eco.tcl flow/common/cut_resistance.tcl flow/common/eco_extract.tcl flow/common/eco_rounds.sh flow/common/eco_held.sh \
   flow/common/eco_held.py flow/common/eco_held.tcl flow/zrtr_top/fastroute.tcl \
-  flow/zrtr_top/eco_session.sh flow/zrtr_top/eco_mode.tcl constraints/zrtr_top.shift.sdc
+  flow/zrtr_top/eco_session.sh flow/zrtr_top/eco_mode.tcl flow/zrtr_top/clock_pins.tcl constraints/zrtr_top.shift.sdc
 TOP_ECO_ROUTED_ORFS = flow/zrtr_top/eco_session.sh $(TOP_ORFS) FLOW_VARIANT=eco_route
 TOP_ECO_ORFS = flow/zrtr_top/eco_session.sh $(TOP_ORFS) FLOW_VARIANT=eco
 # The repair sessions: setup at the slow corner, hold at the fast corner and then at the
@@ -15,17 +15,16 @@ TOP_ECO_ORFS = flow/zrtr_top/eco_session.sh $(TOP_ORFS) FLOW_VARIANT=eco
 # left 22 of them short by up to 0.287 ns at the slow corner alone).
 # The setup session leaves out repair_design (ECO_REPAIR_DESIGN=0 in flow/common/eco.tcl):
 # on run T15's route its margins and estimates added 83 buffers for 6 slew pins over the
-# limit, and its routed wires left the datapath reset at -0.354 ns. It balances each
-# partition's three clock pins on the extracted wires (ECO_LINK_PINS=1): run T15's route
-# had left them 0.12 to 0.16 ns apart against 0.1. It repairs setup to a margin of 0.25 ns
+# limit, and its routed wires left the datapath reset at -0.354 ns. It balances the
+# partitions' clock pins on the extracted wires and brings each clock's own registers to its
+# partitions' sinks (ECO_LINK_PINS=1, flow/zrtr_top/clock_pins.tcl): run T15's route had left
+# a partition's pins 0.12 to 0.16 ns apart against 0.1. It repairs setup to a margin of 0.25 ns
 # by sizing only (ECO_SETUP_SKIP), since a route along the same guides moved the weakly
 # driven slot_enable paths by up to 0.18 ns with no change on them (run T15: +0.116 ns,
 # its trial E14: -0.063 ns, trial T16x with a margin of 0.1: -0.056 ns).
-# The partitions' clock pins are balanced to 0.07 ns: in release trial R13, at 0.08, the
+# Each partition's clock pins are balanced to 0.07 ns: in release trial R13, at 0.08, the
 # route moved u_link1's from 0.077 ns apart (the ECO's reading) to 0.108 ns (the clock
-# report's), against 0.1; the other three moved by 0.009 ns or less. At 0.06 (trial E43, on
-# the tree of commit 2bc6674) each buffer's 0.11 ns overshot and the pins took 13 buffers,
-# five at u_link3, one short of the loop's limit (FLW-0953); at 0.07 the same arrivals take 7.
+# report's), against 0.1; the other three moved by 0.009 ns or less.
 # Hold is repaired in shift mode too, at both corners (ECO_SDC, flow/zrtr_top/eco_mode.tcl
 # through flow/zrtr_top/eco_session.sh): the routed database's constraints are the
 # functional mode's, and release trial R13's top missed shift-mode hold by 0.026 ns at the

@@ -435,58 +435,6 @@ proc eco_fix_electrical {} {
   }
 }
 
-# The clock pins of each hardened block (a partition at the top) within ECO_LINK_PINS_SPREAD
-# ns (default 0.08) of each other, at the slow corner on the extracted wires, by a buffer
-# ahead of the earliest pin at a time, as the tree's hook does by its estimate
-# (flow/zrtr_top/post_cts.tcl). Run T15's route left them 0.12 to 0.16 ns apart, where
-# the hook had left 0.01: the clk_link and clk_bin trunks to the partitions were routed
-# with 0.05 to 0.07 ns more wire delay on their centre nets, and clk_core's leaves are
-# larger buffers. A buffer adds about 0.11 ns there, so a spread under 0.08 ns is left:
-# in trial T16, at 0.06 ns, u_link1 took three buffers (its clk_bin pin one) and the skew
-# within clk_bin rose to 0.731 ns.
-proc eco_link_pin_arrival {pin} {
-  set vertex [lindex [$pin vertices] 0]
-  return [expr {[[sta::vertex_worst_arrival_path_rf $vertex rise max] arrival] * 1e9}]
-}
-
-proc eco_balance_link_pins {} {
-  set block [ord::get_db_block]
-  set spread [expr {[info exists ::env(ECO_LINK_PINS_SPREAD)] ? $::env(ECO_LINK_PINS_SPREAD) : 0.08}]
-  set added 0
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ne "zrtr_link"} continue
-    for {set step 0} {1} {incr step} {
-      sta::worst_slack_cmd max
-      set arrivals {}
-      foreach clock {clk_core clk_link clk_bin} {
-        lappend arrivals [list $clock [eco_link_pin_arrival [sta::find_pin "[$inst getName]/$clock"]]]
-      }
-      set arrivals [lsort -real -index 1 $arrivals]
-      puts [format "ECO clock pins of %s: %s" [$inst getName] [join [lmap a $arrivals { format "%s %.3f" {*}$a }] ", "]]
-      if {[lindex $arrivals end 1] - [lindex $arrivals 0 1] <= $spread} break
-      if {$step == 6} { utl::error FLW 953 "the clock pins of [$inst getName] do not balance" }
-      set clock [lindex $arrivals 0 0]
-      set iterm [$inst findITerm $clock]
-      set box [$iterm getBBox]
-      set name "eco_clock_balance_[$inst getName]_${clock}_$added"
-      insert_buffer -net [[$iterm getNet] getName] -load_pins [list "[$inst getName]/$clock"] \
-        -buffer_cell sg13g2_buf_2 -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [expr {[$box yMax] + 4000}]]] \
-        -buffer_name $name -net_name "${name}_net"
-      # insert_buffer may append a number to the names it is given: the new net is the pin's
-      set net [$iterm getNet]
-      set driver ""
-      foreach it [$net getITerms] { if {[$it isOutputSignal]} { set driver [$it getInst] } }
-      if {$driver eq "" || [[$driver getMaster] getName] ne "sg13g2_buf_2"} {
-        utl::error FLW 954 "no new buffer ahead of [$inst getName]/$clock after insert_buffer"
-      }
-      $net setSigType CLOCK
-      puts "ECO: [$driver getName] ahead of [$inst getName]/$clock"
-      incr added
-    }
-  }
-  puts "ECO: $added buffers balance the blocks' clock pins"
-}
-
 # ECO_STEPS=check: the database timed on its own extraction with nothing changed, against
 # zero slack and the slew and capacitance limits (fanout is left out: repair_design counts
 # antenna diodes as loads, where the sign-off does not); writes "met" or "missed" with the
@@ -569,7 +517,23 @@ if {[lsearch $eco_steps setup] >= 0 || [lsearch $eco_steps hold] >= 0} {
       puts "ECO: repair_design left out (ECO_REPAIR_DESIGN=0)"
     }
     eco_fix_electrical
-    if {[info exists ::env(ECO_LINK_PINS)] && $::env(ECO_LINK_PINS)} { eco_balance_link_pins }
+    # ECO_LINK_PINS=1 (the top): the partitions' clock pins balanced again on the extracted
+    # wires (flow/zrtr_top/clock_pins.tcl, the tree stage's scheme), each partition's three
+    # within ECO_LINK_PINS_SPREAD ns (default 0.08) and all twelve within 0.1 ns where the
+    # steps allow, taking back earlier balance buffers too (a sg13g2_buf_2 adds about 0.11 ns
+    # there); then each clock's own registers at the top brought to its partitions' sinks by
+    # the pads ahead of its tap
+    if {[info exists ::env(ECO_LINK_PINS)] && $::env(ECO_LINK_PINS)} {
+      source flow/zrtr_top/clock_pins.tcl
+      set links [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} [lmap inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] eq "zrtr_link"} { set inst } else continue
+      }]]
+      set spread [expr {[info exists ::env(ECO_LINK_PINS_SPREAD)] ? $::env(ECO_LINK_PINS_SPREAD) : 0.08}]
+      set moved [balance_link_pins $links $spread 0.1 0.11 eco_clock_balance {sta::worst_slack_cmd max}]
+      puts "ECO: $moved balance buffers added or taken back at the partitions' clock pins"
+      set moved [align_register_taps $links 0.11 eco {sta::worst_slack_cmd max}]
+      puts "ECO: $moved pads added or taken back at the clocks' register taps"
+    }
     # ECO_SETUP_SKIP: moves that the setup repair leaves out, separated by commas (buffering,
     # gate_cloning, buffer_removal, ...: repair_timing's -skip_ flags). A move that adds or
     # removes a net is judged by the placement estimate and its new wires are routed after

@@ -161,22 +161,10 @@ if {$split} {
   report_insertion $links "leaves split"
 }
 
-# each partition's three pins within 0.06 ns of its latest one, by a buffer at the
-# earliest pin at a time; a buffer adds about 0.09 ns, so smaller gaps are left alone
-set added 0
-foreach inst $links {
-  for {set step 0} {1} {incr step} {
-    update_arrivals
-    set arrivals {}
-    foreach clock [dict keys $::link_latency] { lappend arrivals [list $clock [arrival [link_pin $inst $clock]]] }
-    set arrivals [lsort -real -index 1 $arrivals]
-    if {[lindex $arrivals end 1] - [lindex $arrivals 0 1] <= 0.06} break
-    if {$step == 6} { utl::error FLW 962 "the clock pins of [$inst getName] do not balance" }
-    set clock [lindex $arrivals 0 0]
-    delay_pin [sta::sta_to_db_pin [link_pin $inst $clock]] sg13g2_buf_2 "clock_balance_[$inst getName]_${clock}_$added"
-    incr added
-  }
-}
+# each partition's three pins within 0.06 ns of each other and all twelve within 0.1 ns
+# (flow/zrtr_top/clock_pins.tcl); a sg13g2_buf_2 adds about 0.09 ns on the placement estimate
+source flow/zrtr_top/clock_pins.tcl
+set added [balance_link_pins $links 0.06 0.1 0.09 clock_balance update_arrivals]
 puts "clock tree: $added buffers balance the partitions' clock pins"
 
 # Padding in coarse then fine steps, each placed beside the cell it drives, until the
