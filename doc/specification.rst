@@ -123,9 +123,14 @@ pins, so the top must reach the partition pins at about 2.95 to 3.15 ns while it
 stock tree builder's trunk from the west-edge pin reaches the partitions at 3.1 to 4.5 ns (run T3), so the top's trunk
 is built by hand. Repeaters carry the root from the mux to the three gates at the clock centre. Each gate drives an
 H-tree of its own to the four partitions' pins and one tap beside it, below which the tree builder makes the top's
-register tree. After the tree, each partition's three pins are balanced. The root is then padded until the middle of
-the partitions' flip-flops' estimated spread reaches the target, and each tap until the mean of its own registers
-does. A partition's flip-flops are estimated as its pin's arrival plus the earliest and latest latency of its view.
+register tree. After the tree, the partitions' pins are balanced: each partition's three within 0.06 ns of each other
+and all twelve within 0.1 ns, by buffers ahead of the earlier pins. The root is then padded until the middle of the
+partitions' flip-flops' estimated spread reaches the target, and each tap until the mean of its own registers does. A
+partition's flip-flops are estimated as its pin's arrival plus the earliest and latest latency of its view. The route
+moves these arrivals, so every setup session of the top's ECO times them again on the extracted wires. It balances the
+pins again (each partition within 0.07 ns), taking back balance buffers that earlier sessions added as well as adding
+new ones. Each tap then takes back pads or adds buffers so that the clock's own registers lie among its partitions'
+flip-flops without making the clock's latest sink later.
 
 Inside a partition each clock reaches each band through a tap of its own, and the tree builder adds only the trees
 below the taps, so no tree net passes an SRAM pair. A buffer below each clock pin feeds the merge band's tap and a
