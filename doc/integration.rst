@@ -57,28 +57,31 @@ may lead its read-data flip-flops by at most 0.3 ns. The flow pads the tree to a
 chip's tree must treat the block as one sink with that latency, so that the block's registers and its neighbours' see
 the same edge.
 
-The figures below are from the clock report of trial E49b (``make clock-report-top``), with trial E49's partition
-inside it, at the slow corner under OCV: each insertion is the earliest early arrival and the latest late arrival, and
+The figures below are from the clock report (``make clock-report-top``) of release trial R18, both levels built by
+make on commit 223a2bf, and of trial E49b, with trial E49's partition inside it, at the slow corner under OCV: each insertion is the earliest early arrival and the latest late arrival, and
 each skew runs from one sink's late arrival to another's early arrival, less the common path's pessimism.
 
-=========================  ===================  ====================
-Figure                     Limit (ns)           Trial E49b (ns)
-=========================  ===================  ====================
-``clk_core`` insertion     4.2 to 5.1           4.225 to **5.234**
-``clk_link`` insertion     4.2 to 5.1           **4.177** to **5.453**
-``clk_bin`` insertion      4.2 to 5.1           4.290 to **5.487**
-skew ``clk_core``          0.7                  **0.757**
-skew ``clk_link``          0.7                  **1.066**
-skew ``clk_bin``           0.7                  **0.986**
-skew core/link             0.7                  0.684
-skew core/bin              0.7                  0.680
-skew link/bin              0.7                  0.696
-SRAM clock lead            0.3                  0.127 (nominal)
-partition pins, spread     0.1                  0.054 (nominal)
-=========================  ===================  ====================
+=========================  ===================  ====================  ====================
+Figure                     Limit (ns)           Release trial R18     Trial E49b (ns)
+                                                (ns)
+=========================  ===================  ====================  ====================
+``clk_core`` insertion     4.2 to 5.1           4.247 to **5.266**    4.225 to **5.234**
+``clk_link`` insertion     4.2 to 5.1           4.270 to **5.363**    **4.177** to **5.453**
+``clk_bin`` insertion      4.2 to 5.1           4.443 to **5.387**    4.290 to **5.487**
+skew ``clk_core``          0.7                  **0.806**             **0.757**
+skew ``clk_link``          0.7                  **0.836**             **1.066**
+skew ``clk_bin``           0.7                  0.660                 **0.986**
+skew core/link             0.7                  **0.761**             0.684
+skew core/bin              0.7                  **0.934**             0.680
+skew link/bin              0.7                  **0.865**             0.696
+SRAM clock lead            0.3                  0.127 (nominal)       0.127 (nominal)
+partition pins, spread     0.1                  0.057 (nominal)       0.054 (nominal)
+=========================  ===================  ====================  ====================
 
-The figures in bold miss their limits. The latest sinks of every clock lie in ``u_link2``, whose clock pins the
-ECO's last rounds delayed to keep each partition's three pins together.
+The figures in bold miss their limits. In R18 the latest sinks are the top's own registers for ``clk_core`` and
+``clk_bin`` and an SRAM clock pin in ``u_link1`` for ``clk_link``; every clock's nominal mean lies above the middle of
+the band (4.774, 4.722 and 4.908 ns against 4.639 ns). In E49b the latest sinks of every clock lie in ``u_link2``,
+whose clock pins the ECO's fix rounds had delayed to keep each partition's three pins together.
 
 Port timing
 -----------
@@ -317,11 +320,17 @@ Open items
 ----------
 
 The tables of these notes carry trial E49's partition and trial E49b's top, which both give SIGNOFF PASS in
-``signoff run`` and were laid out partly outside make (``runs/relayout``). Every open item is listed in
+``signoff run`` and were laid out partly outside make, and the clock figures of release trial R18, whose two levels
+were built by make on commit 223a2bf and whose top gives SIGNOFF FAIL on the fanout of one clock buffer
+(``runs/relayout``). Every open item is listed in
 ``signoff/pending``. Those that reach the chip are:
 
-* The clock tree misses the window under OCV (table above): the latest late arrival is 5.487 ns against 5.1 ns and
-  the skew within ``clk_link`` 1.066 ns against 0.7 ns. The chip's tree must allow for the block's spread.
+* The clock tree misses the window under OCV (table above). In release trial R18, the layout of the present flow,
+  the latest late arrival is 5.387 ns against 5.1 ns, the skew within ``clk_link`` 0.836 ns and the skew between
+  ``clk_core`` and ``clk_bin`` 0.934 ns against 0.7 ns; in E49b 5.487 ns and 1.066 ns, with the per-ratio skews
+  met. The chip's tree must allow for the block's spread.
+* In R18, flat timing across the hierarchy misses setup by 0.071 ns between two partitions' global merge
+  candidates and fast hold by 0.118 ns inside ``u_link1``, at an SRAM's data input.
 * Flat timing across the hierarchy misses setup by 0.057 ns at the slow corner, from the phase counter through the
   bin adder to a reference register of the global merge, a path that the sign-off reads at +0.154 ns. Flat timing
   reads the flow's parasitics, the sign-off its own extraction. The pop loop reads +0.029 ns flat and +0.097 ns at

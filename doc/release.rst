@@ -102,7 +102,10 @@ On the new RTL, trial E49's partition and trial E49b's top give SIGNOFF PASS in 
 setup +0.132 ns, hold +0.022 ns; top setup +0.097 ns, hold +0.068 ns), but both were laid out partly outside make.
 Release trial R17 (a clean clone of commit c7c9aaa by make) built the partition through its pop loop round, and its
 ``signoff run`` gives SIGNOFF PASS (setup +0.131 ns, hold +0.033 ns); its top by make was stopped in its ECO's fix rounds, before a sign-off. The README's figures and the
-integration notes' tables are E49's and E49b's, with R17's beside the partition's own. No release is made until a
+integration notes' tables are E49's and E49b's, with R17's beside the partition's own and R18's clock figures
+beside E49b's. Release trial R18 (a clean clone of commit 223a2bf by make, both levels) repeats R17's partition, and
+its top gives SIGNOFF FAIL on one clock buffer output over the fanout limit (``top_leaf_split_fanout``), with setup
++0.110 ns and hold +0.093 ns; its clock report misses 8 targets (``top_clock_window``). No release is made until a
 ``make signoff`` of one commit passes at both levels (``release_records``).
 
 Commit c420de9 changes the ECO stage of both levels: after its repair it routes only the nets that the repair

@@ -91,7 +91,15 @@ E49      90b3a0b   top        ECO, full route [44]    -0.038      -0.038        
 E49b     1e79f21   top        sign-off [45]           +0.097      0              +0.068    0       clean       relayout
 R17      c7c9aaa   partition  sign-off [46]           +0.131      0              +0.033    0       clean       relayout
 R17      c7c9aaa   top        ECO, stopped [47]       +0.053      0              +0.164    0       not run     relayout
+R18      223a2bf   partition  sign-off [48]           +0.131      0              +0.033    0       clean       relayout
+R18      223a2bf   top        sign-off, failed [49]   +0.110      0              +0.093    0       clean       relayout
 =======  ========  =========  ======================  ==========  =============  ========  ======  ==========  =================
+
+[49] release trial R18's top, by make on R18's partition views (commit 223a2bf); the figures are its ``signoff
+run --record``, SIGNOFF FAIL on one clock buffer output over the fanout limit.
+
+[48] release trial R18, a clean clone of commit 223a2bf by ``make`` on 10 threads on a new machine; the figures are
+its ``signoff run --record`` (SIGNOFF PASS), the same as R17's.
 
 [47] release trial R17's top, by make on R17's partition views, stopped by hand in its ECO's fix rounds; the figures
 are the first fix session's reading of the ECO round's routed result on its own extraction, not a sign-off.

@@ -524,3 +524,117 @@ route at 19:26. The fix stage's first session read the result on its own extract
 +0.164 ns, with 7 slew, capacitance or fanout violators; its first round sized to +0.109 ns by estimate and routed 11
 nets, and its second read +0.025 ns on the new route, sized again to +0.109 ns and named 345 nets to route again. The run was
 stopped by hand at 19:35, in the route of its second fix round, to land this session's work within its time; R17's top has no sign-off.
+
+Release trial R18: both levels by make on commit 223a2bf
+---------------------------------------------------------
+
+Commit 223a2bf replaces the top's one-way balancing of the partitions' clock pins. Trial E49b's fix rounds had
+delayed each partition's pins after every route with one ``sg13g2_buf_2`` of about 0.11 ns at a time and never
+took one back (4, 1 and 2 buffers, most at ``u_link2``), so that the latest sinks of every clock came to lie in
+``u_link2`` and the clock report's latest late arrival rose from trial E48's 5.229 ns to 5.487 ns. The new
+``balance_link_pins`` (``flow/zrtr_top/clock_pins.tcl``) chooses for every pin how many balance buffers to take back
+or add, and ``align_register_taps`` pads or unpads each clock's register tap so that the top's own registers lie among
+the partitions' sinks without making the clock's latest sink later. The tree stage and every setup session of the
+ECO call them.
+
+Before any layout, the new procedures ran in the ECO's setup repair step alone on release trial R17's top databases
+(the input of R17's second fix round: all twelve pins 3.213 to 3.283 ns, setup +0.117 ns, hold -0.118 ns before any
+hold repair), outside make. ``make clock-report-top`` on R17's ECO round database (the old scheme, before its fix
+rounds) read clk_core 4.160 to 5.198, clk_link 4.144 to 5.339 and clk_bin 4.096 to 5.295 ns, skews 0.824, 0.982
+and 0.985 ns within the clocks and 0.867, 0.611 and 0.695 ns per ratio. A first try of R18's top, by make in R17's
+clone on R17's partition, ran through ``make top-eco`` with the same balancing as R18's top below; its machine was
+replaced while its sign-off ran, and none of its results after the make run were read.
+
+R18 is a clean clone of commit 223a2bf on a new machine, built by make on 10 pinned threads (cores 5 to 14), empty
+HOME, with the steps of ``make signoff`` run as their own targets so that each level's sign-off and checks run beside
+the next build on the other 5 cores.
+
+The partition
+~~~~~~~~~~~~~
+
+``make`` of the partition's final GDS ran from 14:42 to 17:42. Its base route, two full-route rounds, six held rounds
+and pop loop round repeat release trial R17's round for round (held round 3 read setup +0.114 ns and hold -0.198 ns
+with 6 pins over a limit, round 6 met at +0.111 and +0.033 ns, the pop loop round at +0.136 and +0.037 ns), since
+commit 223a2bf changes only the top's code. ``signoff run signoff/zrtr_link.toml --record`` (5 threads, 17:43 to
+17:55) gives SIGNOFF PASS, 28 checks (the lock check does not apply outside the project's working folder), and writes
+``runs/signoff.csv``'s partition rows unchanged from R17's: setup +0.131 ns, hold +0.033 ns, 34.83 mW, 18,731 cells
+with buffers, die 1,025,930 um2. The final netlist holds 485 ``sg13g2_dlygate4sd3_1``. The project's partition
+checks (``make -k floorplan-check clock-report-link scan-shift-link xreset``, to 18:01) pass: skews 0.458, 0.643
+and 0.035 ns, per ratio 0.438, 0.449 and 0.465 ns, SRAM lead 0.127 ns, 4 chains of 731 flip-flops, 613 cycles of
+the four-state reset.
+
+The top
+~~~~~~~
+
+From 17:43, ``make link-abstract top-eco`` wrote the partition's views one corner a session and built the top on
+them. The tree stage's balancing left every partition's pins as the tree built them (spread at most 0.020 ns, no
+balance buffer); the base route's GDS was written at 18:22.
+The ECO round along the guides read setup -0.537 ns on the base route and +0.256 ns after its repair by estimate
+(16 resizes, pin swaps on 6 cells). Its balancing found the pins at 3.052 to 3.289 ns on the extracted wires
+(``u_link2`` and ``u_link3`` spread 0.229 and 0.225 ns) and added 10 balance buffers (3.210 to 3.289 ns, each
+partition within 0.055 ns); its tap alignment added 2 pads at ``clk_link``'s register tap and 4 at ``clk_bin``'s,
+none at ``clk_core``'s. Its route of every signal net along the guides (1,395 changed) and one antenna repair ended
+at 19:45. The fix rounds read on their own extraction:
+
+=======  ======================  ================================  ================================
+Round    setup, hold (ns)        balancing                         nets routed again
+=======  ======================  ================================  ================================
+1        +0.104, +0.140          2 buffers, u_link0 and u_link1    647
+                                 clk_link (3.19 to 3.30 ns)
+2        +0.069, +0.143          none, pins 3.233 to 3.299 ns      5 (repaired to +0.110 ns)
+3        +0.110, +0.143          none                              0
+=======  ======================  ================================  ================================
+
+No round took a balance buffer back. ``make`` ended at 20:14. ``make -k scan-shift-top flat-timing
+clock-report-top outline-report`` (5 threads, to 20:19): scan shift passes (4 chains, 1,987 flip-flops) and the
+outline report passes; the clock report misses 8 targets and flat timing fails. ``make views handoff-reports`` ran
+through (to 20:25).
+
+==========================  ================  ================  ================
+Clock report figure (ns)    Trial E48         Trial E49b        Release trial R18
+==========================  ================  ================  ================
+clk_core insertion          4.220 to 5.140    4.225 to 5.234    4.247 to 5.266
+clk_link insertion          4.171 to 5.175    4.177 to 5.453    4.270 to 5.363
+clk_bin insertion           4.288 to 5.229    4.290 to 5.487    4.443 to 5.387
+skew clk_core               0.710             0.757             0.806
+skew clk_link               0.794             1.066             0.836
+skew clk_bin                0.730             0.986             0.660
+skew core/link              0.703             0.684             0.761
+skew core/bin               0.583             0.680             0.934
+skew link/bin               0.742             0.696             0.865
+partition pins, spread      0.092             0.054             0.057
+==========================  ================  ================  ================
+
+R18 brings the partitions' latest sinks down from E49b's (``clk_link`` 5.363 against 5.453 ns, ``clk_bin``'s
+partitions 5.317 against 5.487 ns), but it is worse than trial E48's accepted miss in every latest late arrival, in
+the skews within ``clk_core`` and ``clk_link`` and in all three per-ratio skews, and the per-ratio skews that E49b
+met are missed. The report's own groups show why:
+
+* ``clk_core``'s latest sink is the top's own ``u_reset_control.phase[0]`` (5.266 ns): the top's 300 ``clk_core``
+  registers spread from 4.515 to 4.976 ns nominal, wider than any partition's;
+* ``clk_bin``'s latest sink is the top's own ``u_time_bin.time_bin[9]`` (5.387 ns): the tap alignment had raised the
+  top's ``clk_bin`` registers by 4 pads toward the partitions' ``clk_bin`` sinks (4.98 to 5.02 ns nominal), which lie
+  about 0.2 ns after their ``clk_core`` sinks, and so away from the ``clk_core`` registers that they exchange data
+  with: core/bin 0.934 ns from ``u_time_bin.time_bin[9]`` to ``g_stream[3].u_merge.reference[7]``;
+* ``clk_link``'s latest sink is ``u_link1``'s SRAM clock pin ``g_link[3].u_sram.u_ram/A_CLK`` (5.363 ns), in the
+  partition whose ``clk_link`` pin the first fix round raised to reach all twelve pins;
+* every clock's nominal mean lies above the band's middle of 4.639 ns (4.774, 4.722 and 4.908 ns): the root is
+  padded to 4.75 ns at the tree stage on placement estimates, and no later step takes a pad back.
+
+The balancing judges each partition's pins and all twelve together, and the tap alignment each clock alone; neither
+judges the per-ratio skews or the window. Choosing pins, taps and the root's pad jointly against the clock report's
+own measures after the route was not tried.
+
+The top's ``signoff run signoff/zrtr_top.toml --record`` (10 threads, 20:14 to 20:39) gives SIGNOFF FAIL:
+28 checks pass, among them slack (setup +0.110 ns slow, +1.656 ns typical, +1.999 ns fast; hold +0.093 ns fast,
++0.100 ns typical, +0.149 ns slow; shift hold +0.099 ns fast), DRC, LVS, antenna, IR drop (0.139%), clock slew
+(53.6 ps) and power (160.51 mW); ``electrical`` fails on one pin in every mode and corner:
+``clkbuf_3_2_0_clk_core_tap_net/X`` drives 10 inputs against the fanout limit of 8. Its net carries four ``clk_core``
+leaf buffers and six copies of leaf buffers (``clock_leaf_split_0`` to ``5``) that the tree stage's leaf split
+(``flow/zrtr_top/post_cts.tcl``) fed from the leaves' own input; the ECO's electrical repair left it
+(``top_leaf_split_fanout``). The record's top rows were not copied into ``runs/signoff.csv``, which keeps E49b's.
+
+``make flat-timing`` reads slow functional setup at -0.071 ns (5 endpoints; ``u_link3/g_merge[1].u_merge.cand_packet[26]``
+to ``u_link0/g_merge[1].u_merge.cand_packet[30]``) and fast hold at -0.118 ns in functional and shift mode (4 endpoints;
+``u_link1/g_link[3].u_frontend.class_stream[0]`` to ``u_link1``'s ``g_link[3].u_sram.u_ram``); slow shift mode is met.
+The paths were not looked into further.

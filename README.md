@@ -38,11 +38,21 @@ five-cycle prefetch loop, `PREFETCH_DEPTH` 3, a third reset stage), so the relea
   pins in every round, and it needed all six. Its top, by `make` on R17's views, passed its global route without
   overflow and its ECO round along the guides (setup +0.053 ns by the fix stage's extraction), and was stopped in its
   fix rounds, unsigned, to land this work (`runs/relayout`);
+- release trial R18, a clean clone of commit 223a2bf by `make` on 10 pinned threads, built both levels with the
+  partitions' clock pins balanced both ways (`flow/zrtr_top/clock_pins.tcl`). Its partition repeats R17's round for
+  round and gives SIGNOFF PASS with R17's figures. Its top, by `make link-abstract top-eco` on R18's views, gives
+  SIGNOFF FAIL: its other 28 checks pass (setup +0.110 ns, hold +0.093 ns), and `electrical` finds one clock
+  buffer output that drives 10 inputs against the fanout limit of 8, where the tree stage hung six leaf copies
+  beside its four leaves (`top_leaf_split_fanout`).
+  Its clock report misses 8 targets, and is worse than trial E48's accepted miss in most of them: the latest
+  late arrival is 5.387 ns and the per-ratio skews, met in E49b, are 0.761 to 0.934 ns (`top_clock_window`). Flat
+  timing misses setup by 0.071 ns and fast hold by 0.118 ns (`flat_timing`) (`runs/relayout`);
 - RTL simulation: top bench 12 of 12 runs and partition bench 8 of 8 at commit aeb1cf3, top mutants 100% and 95%
   (`signoff run --only bench,mutants`), and the same in E49's and E49b's `signoff run`.
 
 Every open item is in `signoff/pending`, weaknesses and checks not run included. On the present RTL the main ones are
-`release_records`, the clock window under OCV (`top_clock_window`) and flat timing (`flat_timing`).
+`release_records`, the clock window under OCV (`top_clock_window`), flat timing (`flat_timing`) and the fanout of a
+leaf driver of the top's tree (`top_leaf_split_fanout`).
 
 The last `make signoff` that passed at both levels is release trial R3 (commit 6d24bf4, runs L17 and T17), whose
 figures `doc/release.rst` keeps. The table below gives each figure with its commit and run: figures of the present
@@ -59,7 +69,8 @@ E49's partition (trial E48's, through the pop loop round of commit 90b3a0b outsi
 --record` at commit e1a679a and the project's partition checks at commit d1e5458; "E49b" names the top built on it, with its
 `signoff run --record` and the project's checks at commit 1e79f21 (`runs/relayout`). "E48" names the layout before
 the pop loop round (`runs/relayout`). "R17" names the partition built by `make` from a clean clone of commit c7c9aaa,
-its `signoff run` and the project's partition checks on it.
+its `signoff run` and the project's partition checks on it. "R18" names both levels built by `make` from a clean
+clone of commit 223a2bf, their `signoff run --record` and the project's checks on them.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
@@ -77,12 +88,12 @@ its `signoff run` and the project's partition checks on it.
 | Top hold | met | +0.068 ns (fast corner), +0.078 ns (typical), +0.109 ns (slow); shift mode +0.122 ns (fast) (E49b, `signoff run`) | as given |
 | Slew and capacitance | within the library limits | none over at either level (E49 and E49b, `signoff run`); E49's top had two antenna diode pins at 2.63 and 2.558 ns against 2.507, and E49b's second fix round one buffer at 300.8 fF against 300 (`runs/relayout`) | as given |
 | Clock slew | at most 150 ps (typical) | partition 53.7 ps, top 50.3 ps (E49 and E49b, `signoff run`) | as given |
-| Insertion delay | 4.2 to 5.1 ns at the slow corner with OCV (early arrival at least 4.2, late at most 5.1) | **missed**: clk_core 4.225 to 5.234, clk_link 4.177 to 5.453, clk_bin 4.290 to 5.487 ns | E49b, `make clock-report-top` |
-| Skew within each clock | at most 0.7 ns, late to early less the common path's pessimism | **missed at the top**: clk_core 0.757, clk_link 1.066, clk_bin 0.986 ns (`make clock-report-top`); the partition alone 0.459, 0.614 and 0.035 ns (`make clock-report-link`) | E49b, E49 |
-| Skew per ratio | at most 0.7 ns, judged the same way | top core/link 0.684, core/bin 0.680, link/bin 0.696 ns (`make clock-report-top`); the partition alone 0.446, 0.447 and 0.470 ns (`make clock-report-link`) | E49b, E49 |
-| Partition clock pins | within 0.1 ns of each other | at most 0.054 ns (u_link3) | E49b, `make clock-report-top` |
-| SRAM clock lead | at most 0.3 ns | 0.127 ns at the top's 16 SRAMs and in the partition alone | E49b, `make clock-report-top`; E49, `clock-report-link` |
-| Flat timing across the hierarchy | met | **slow func -0.057 ns, missed** (`u_reset_control.phase[1]` to `g_stream[2].u_merge.reference[7]`, which the sign-off reads at +0.154 ns; the pop loop +0.029 ns); hold +0.097 ns slow, +0.043 ns fast; shift mode met | E49b, `make flat-timing` |
+| Insertion delay | 4.2 to 5.1 ns at the slow corner with OCV (early arrival at least 4.2, late at most 5.1) | **missed**: clk_core 4.247 to 5.266, clk_link 4.270 to 5.363, clk_bin 4.443 to 5.387 ns (R18); E49b 4.225 to 5.234, 4.177 to 5.453, 4.290 to 5.487 ns; trial E48, the accepted miss, 4.220 to 5.140, 4.171 to 5.175, 4.288 to 5.229 ns | R18 and E49b, `make clock-report-top` |
+| Skew within each clock | at most 0.7 ns, late to early less the common path's pessimism | **missed at the top**: clk_core 0.806, clk_link 0.836 ns, clk_bin 0.660 ns met (R18); E49b 0.757, 1.066, 0.986 ns; E48 0.710, 0.794, 0.730 ns (`make clock-report-top`); the partition alone 0.458, 0.643 and 0.035 ns (R17 and R18), 0.459, 0.614 and 0.035 ns (E49) (`make clock-report-link`) | as given |
+| Skew per ratio | at most 0.7 ns, judged the same way | **missed at the top in R18**: core/link 0.761, core/bin 0.934, link/bin 0.865 ns; E49b 0.684, 0.680, 0.696 ns, met; E48 0.703, 0.583, 0.742 ns (`make clock-report-top`); the partition alone 0.438, 0.449 and 0.465 ns (R17 and R18), 0.446, 0.447 and 0.470 ns (E49) (`make clock-report-link`) | as given |
+| Partition clock pins | within 0.1 ns of each other | at most 0.057 ns (u_link2) in R18; 0.054 ns (u_link3) in E49b | R18 and E49b, `make clock-report-top` |
+| SRAM clock lead | at most 0.3 ns | 0.127 ns at the top's 16 SRAMs and in the partition alone | R18 and E49b, `make clock-report-top`; R18 and E49, `clock-report-link` |
+| Flat timing across the hierarchy | met | **R18: slow func -0.071 ns** (`u_link3` to `u_link0`, global merge candidates) **and fast hold -0.118 ns** (inside `u_link1`, into an SRAM's data input), **missed**; E49b: **slow func -0.057 ns, missed** (`u_reset_control.phase[1]` to `g_stream[2].u_merge.reference[7]`, which the sign-off reads at +0.154 ns; the pop loop +0.029 ns); hold +0.097 ns slow, +0.043 ns fast; shift mode met | R18 and E49b, `make flat-timing` |
 | Static IR drop | 2.0% partition, 1.0% top | partition 0.088% (1.06 mV); top 0.129% (1.55 mV) (E49 and E49b, `signoff run`) | as given |
 | Power, typical corner, workload | reported | partition 34.80 mW, whole block 160.65 mW (E49 and E49b, `signoff run`) | as given |
 | DRC | clean | clean at both levels (E49 and E49b, `signoff run`); density not checked, see the open list | as given |
