@@ -638,3 +638,7 @@ leaf buffers and six copies of leaf buffers (``clock_leaf_split_0`` to ``5``) th
 to ``u_link0/g_merge[1].u_merge.cand_packet[30]``) and fast hold at -0.118 ns in functional and shift mode (4 endpoints;
 ``u_link1/g_link[3].u_frontend.class_stream[0]`` to ``u_link1``'s ``g_link[3].u_sram.u_ram``); slow shift mode is met.
 The paths were not looked into further.
+
+``doc/images/zrtr_top_r18.png`` shows R18's final top (instance boxes only), drawn by ``make picture
+PICTURE_ODB=build/zrtr_top/results/ihp-sg13g2/zrtr_top/eco/6_final.odb PICTURE=doc/images/zrtr_top_r18.png`` in R18's
+clone.
