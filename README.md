@@ -129,7 +129,7 @@ The test command, which CI runs through `.ci/run`, is
     make check
 
 It runs the testbench, coverage and mutants through `signoff`, the partition's flow through detailed placement, the
-floorplan check, and the early sign-off of both levels (11 min 55 s on 6 cores from a clean clone of commit 82c2962, empty HOME). Other targets:
+floorplan check, and the early sign-off of both levels (10 min 15 s on 6 cores from a clean clone of commit e32b7de, empty HOME). Other targets:
 
 | Target | Result |
 |---|---|
