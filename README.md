@@ -81,26 +81,26 @@ clone of commit 223a2bf, their `signoff run --record` and the project's checks o
 | Partition utilization at start | 54% | 53.8% (314,668 um2 over 584,507 um2) | 06abb79, trial R15, floorplan log |
 | Channels between partitions | at most 40 um | 39.76 um, no cells in them | E49b, `make outline-report` |
 | Outline | about twice as wide as tall; die-area goals | 3,480 by 1,600 um (2.17 to 1, the top's goals met); partitions 830 by 1,236.06 um (1,025,930 um2, goal of at most 1,026,000 met) | E49b, `make outline-report`; E49, `signoff run` |
-| Global route | no overflow | partition 0 (06abb79, trials R15 and R16; c7c9aaa, R17); top 0 (E48's base, which E49b keeps; R17's base top on R17's views; trial E46 at commit e2b2d91 overflowed by 10 before the top's own adjustment of commit 5f8f231) | flow logs `5_1_grt` |
+| Global route | no overflow | partition 0 (06abb79, trials R15 and R16; c7c9aaa, R17; 223a2bf, R18); top 0 (E48's base, which E49b keeps; R17's base top on R17's views; R18's on R18's views; trial E46 at commit e2b2d91 overflowed by 10 before the top's own adjustment of commit 5f8f231) | flow logs `5_1_grt` |
 | Partition setup, slow corner | met | +0.132 ns; typical +0.458, fast +0.642 ns (E49, `signoff run`); by make +0.131 ns, typical +0.457, fast +0.642 ns (R17, `signoff run`); +0.121 ns before the pop loop round (E48) | as given |
 | Partition hold | met | +0.022 ns at the fast corner (`scan_in[3]` to a scan input), +0.109 ns slow, +0.131 ns typical; shift mode +0.050 ns fast (E49, `signoff run`); by make +0.033 ns fast, +0.116 ns slow, shift +0.052 ns (R17, `signoff run`); trial E47 missed by 0.075 ns at an SRAM data input (`runs/relayout`) | as given |
-| Top setup, slow corner | met | +0.097 ns (the pop loop, `u_link0` to `u_link0`); typical +1.400, fast +1.885 ns (E49b, `signoff run`); trial E48 -0.126 ns on the loop, trial E49 (one full-route ECO round) -0.038 ns at a reference register, release trial R14 -0.023 ns (`runs/relayout`) | as given |
-| Top hold | met | +0.068 ns (fast corner), +0.078 ns (typical), +0.109 ns (slow); shift mode +0.122 ns (fast) (E49b, `signoff run`) | as given |
-| Slew and capacitance | within the library limits | none over at either level (E49 and E49b, `signoff run`); E49's top had two antenna diode pins at 2.63 and 2.558 ns against 2.507, and E49b's second fix round one buffer at 300.8 fF against 300 (`runs/relayout`) | as given |
-| Clock slew | at most 150 ps (typical) | partition 53.7 ps, top 50.3 ps (E49 and E49b, `signoff run`) | as given |
-| Insertion delay | 4.2 to 5.1 ns at the slow corner with OCV (early arrival at least 4.2, late at most 5.1) | **missed**: clk_core 4.247 to 5.266, clk_link 4.270 to 5.363, clk_bin 4.443 to 5.387 ns (R18); E49b 4.225 to 5.234, 4.177 to 5.453, 4.290 to 5.487 ns; trial E48, the accepted miss, 4.220 to 5.140, 4.171 to 5.175, 4.288 to 5.229 ns | R18 and E49b, `make clock-report-top` |
+| Top setup, slow corner | met | +0.097 ns (the pop loop, `u_link0` to `u_link0`); typical +1.400, fast +1.885 ns (E49b, `signoff run`); by make +0.110 ns, typical +1.656, fast +1.999 ns (R18, `signoff run`, whose verdict is SIGNOFF FAIL on one fanout); trial E48 -0.126 ns on the loop, trial E49 (one full-route ECO round) -0.038 ns at a reference register, release trial R14 -0.023 ns (`runs/relayout`) | as given |
+| Top hold | met | +0.068 ns (fast corner), +0.078 ns (typical), +0.109 ns (slow); shift mode +0.122 ns (fast) (E49b, `signoff run`); by make +0.093 ns fast, +0.100 ns typical, +0.149 ns slow, shift +0.099 ns fast (R18, `signoff run`) | as given |
+| Slew and capacitance | within the library limits | none over at either level (E49 and E49b, `signoff run`; R18 likewise, but one clock buffer output of R18's top drives 10 inputs against the fanout limit of 8, `top_leaf_split_fanout`); E49's top had two antenna diode pins at 2.63 and 2.558 ns against 2.507, and E49b's second fix round one buffer at 300.8 fF against 300 (`runs/relayout`) | as given |
+| Clock slew | at most 150 ps (typical) | partition 53.7 ps, top 50.3 ps (E49 and E49b, `signoff run`); partition 54.8 ps, top 53.6 ps (R18, `signoff run`) | as given |
+| Insertion delay | 4.2 to 5.1 ns at the slow corner with OCV (early arrival at least 4.2, late at most 5.1) | **missed**: clk_core 4.247 to 5.266, clk_link 4.270 to 5.363, clk_bin 4.443 to 5.387 ns (R18); E49b 4.225 to 5.234, 4.177 to 5.453, 4.290 to 5.487 ns; trial E48, the accepted miss, 4.220 to 5.140, 4.171 to 5.175, 4.288 to 5.229 ns | R18, E49b and E48, `make clock-report-top` |
 | Skew within each clock | at most 0.7 ns, late to early less the common path's pessimism | **missed at the top**: clk_core 0.806, clk_link 0.836 ns, clk_bin 0.660 ns met (R18); E49b 0.757, 1.066, 0.986 ns; E48 0.710, 0.794, 0.730 ns (`make clock-report-top`); the partition alone 0.458, 0.643 and 0.035 ns (R17 and R18), 0.459, 0.614 and 0.035 ns (E49) (`make clock-report-link`) | as given |
 | Skew per ratio | at most 0.7 ns, judged the same way | **missed at the top in R18**: core/link 0.761, core/bin 0.934, link/bin 0.865 ns; E49b 0.684, 0.680, 0.696 ns, met; E48 0.703, 0.583, 0.742 ns (`make clock-report-top`); the partition alone 0.438, 0.449 and 0.465 ns (R17 and R18), 0.446, 0.447 and 0.470 ns (E49) (`make clock-report-link`) | as given |
 | Partition clock pins | within 0.1 ns of each other | at most 0.057 ns (u_link2) in R18; 0.054 ns (u_link3) in E49b | R18 and E49b, `make clock-report-top` |
 | SRAM clock lead | at most 0.3 ns | 0.127 ns at the top's 16 SRAMs and in the partition alone | R18 and E49b, `make clock-report-top`; R18 and E49, `clock-report-link` |
 | Flat timing across the hierarchy | met | **R18: slow func -0.071 ns** (`u_link3` to `u_link0`, global merge candidates) **and fast hold -0.118 ns** (inside `u_link1`, into an SRAM's data input), **missed**; E49b: **slow func -0.057 ns, missed** (`u_reset_control.phase[1]` to `g_stream[2].u_merge.reference[7]`, which the sign-off reads at +0.154 ns; the pop loop +0.029 ns); hold +0.097 ns slow, +0.043 ns fast; shift mode met | R18 and E49b, `make flat-timing` |
-| Static IR drop | 2.0% partition, 1.0% top | partition 0.088% (1.06 mV); top 0.129% (1.55 mV) (E49 and E49b, `signoff run`) | as given |
-| Power, typical corner, workload | reported | partition 34.80 mW, whole block 160.65 mW (E49 and E49b, `signoff run`) | as given |
-| DRC | clean | clean at both levels (E49 and E49b, `signoff run`); density not checked, see the open list | as given |
-| LVS | clean | clean at both levels (E49 and E49b, `signoff run`) | as given |
-| Antenna | no violation | none at either level (E49 and E49b, `signoff run`; the partitions' inputs are not checked at the top, see the open list) | as given |
-| Four-state reset | no unknown control output | pass, 613 cycles (Icarus, generic-gate netlist synthesized from the RTL of commit 06abb79) | e2b2d91, `make xreset` in the working folder; the same in E49's folder |
-| Scan shift | every chain shifts | partition 4 chains of 731 (2,924 flip-flops), top 4 chains (1,987 flip-flops) | E49 and E49b, `make scan-shift-link scan-shift-top` |
+| Static IR drop | 2.0% partition, 1.0% top | partition 0.088% (1.06 mV); top 0.129% (1.55 mV) (E49 and E49b, `signoff run`); partition 0.082% (0.98 mV), top 0.139% (1.67 mV) (R18, `signoff run`) | as given |
+| Power, typical corner, workload | reported | partition 34.80 mW, whole block 160.65 mW (E49 and E49b, `signoff run`); partition 34.83 mW, whole block 160.51 mW (R18, `signoff run`) | as given |
+| DRC | clean | clean at both levels (E49 and E49b, and R18, `signoff run`); density not checked, see the open list | as given |
+| LVS | clean | clean at both levels (E49 and E49b, and R18, `signoff run`) | as given |
+| Antenna | no violation | none at either level (E49 and E49b, and R18, `signoff run`; the partitions' inputs are not checked at the top, see the open list) | as given |
+| Four-state reset | no unknown control output | pass, 613 cycles (Icarus, generic-gate netlist synthesized from the RTL of commit 06abb79) | e2b2d91, `make xreset` in the working folder; the same in E49's folder and in R18's clone |
+| Scan shift | every chain shifts | partition 4 chains of 731 (2,924 flip-flops), top 4 chains (1,987 flip-flops) | E49 and E49b, and R18, `make scan-shift-link scan-shift-top` |
 | Testbench coverage | 90% lines and branches | top bench 100% lines (405 of 405) and 100% branches (154 of 154); partition bench 100% and 100% | E49 and E49b, `signoff run` |
 | Mutants | 85% and 70% | top bench 100% and 95% (1 survivor, the formatter's `slot_enable` stuck at 1, argued equivalent; aeb1cf3, `signoff run --only mutants`, and the same in E49b's `signoff run`); partition's bench 93.3% and 100% (2 survivors, both argued equivalent: a prefetch entry never reset, and `u_prefetch.head[1]` stuck at 0 at the adder in `index + 1`, new at depth 3, whose sum is not used when that bit is 1; E48, `signoff run`, and passing in E49's) | as given |
 
